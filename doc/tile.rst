@@ -1,0 +1,398 @@
+Tile partition (cps_tile)
+=========================
+
+A tile holds one 64x64 quadrant of the level-0 grid in its own eight banks and
+runs every level-0 step on it: loading, smoothing, residual and restriction,
+prolongation and read-out. The four instances are identical. Each works in
+local coordinates ``(r, c)`` with ``(0, 0)`` at the outer corner of the grid and
+``(63, 63)`` at its centre, and the static input ``tile_id`` gives the colour
+phase ``p = tile_id[0] ^ tile_id[1]``. The local colour of ``(r, c)`` is
+``(r + c + p) mod 2`` and equals the global point colour in every instance.
+
+The tile contains the units listed below, one module each.
+
+==================  ==========================================================
+Module              Function
+==================  ==========================================================
+cps_tile            port registers, bank port multiplexing, lanes, write-back
+cps_tile_ctrl       command decoding, read schedule, window steps, commit
+cps_ram_256x64      wrapper of one fakeram_256x64 bank (eight instances)
+cps_window          three-word window of four rows, nine-point stencil
+cps_row_buffer      old words of the previous row of the colour being updated
+cps_halo_buffer     pending and committed neighbour lines
+cps_lane            smoother lane (one or two instances, ``LANES``)
+cps_restrict        residual of two points per cycle, cell means, rs_ queue
+cps_prolong         coarse corrections, seam exchange, fine corrections
+==================  ==========================================================
+
+The relay between tiles, cps_halo_xchg, is instantiated at the top and is
+described in section 6.
+
+
+1 Bank map
+----------
+
+Each point is stored as 32 bits, ``{v[19:0], rho[11:0]}``. A 64-bit word holds
+two points of one colour in one row, so the eight single-port banks split the
+quadrant by colour and by row modulo 4.
+
+==============  ==============================================================
+Item            Rule
+==============  ==============================================================
+Bank            ``(k, m)`` with colour ``k`` and ``m = r mod 4``
+Address         ``(r >> 2) * 16 + j`` for word ``j`` (0 to 15) of row ``r``
+First column    ``c0 = (k + r + p) mod 2``, the parity of the word's columns
+Point 0         column ``c0 + 4j``, bits [31:0]
+Point 1         column ``c0 + 4j + 2``, bits [63:32]
+==============  ==============================================================
+
+Column ``c`` of any colour therefore lies in word ``c >> 2`` at point
+``(c >> 1) & 1`` of the bank of its colour. Columns ``4g`` to ``4g + 3`` of one
+row are word ``g`` of the two colours, which is what a load beat, a read-out
+request and a restriction or prolongation beat use.
+
+
+2 Smoothing
+-----------
+
+2.1 Schedule
+~~~~~~~~~~~~
+
+A SMOOTH command updates every point of colour ``k`` once. With two lanes the
+tile reads one word per cycle, rows 0 to 63 and words 0 to 15 in order, with no
+gap between rows. While it reads row ``r``, word ``j`` it reads five banks and
+writes one:
+
+==========================  =======  =========================================
+Bank                        Access   Use
+==========================  =======  =========================================
+``(k, r mod 4)``            read     centre points, rho, row buffer
+``(k, (r + 1) mod 4)``      read     lower diagonals (SE, SW)
+``(k', (r - 1) mod 4)``     read     north neighbours
+``(k', r mod 4)``           read     east and west neighbours
+``(k', (r + 1) mod 4)``     read     south neighbours
+``(k, (r - 1) mod 4)``      write    results of row ``r - 1`` (and the end of
+                                     ``r - 2``) as they leave the lanes
+row buffer word ``j``       read     upper diagonals (NE, NW), old values
+==========================  =======  =========================================
+
+The written bank is never read while row ``r`` is read. The upper diagonals of
+row ``r`` are the old colour-``k`` words of row ``r - 1``, which is being
+written, so the tile keeps the centre words it read for row ``r - 1`` in a
+16-word row buffer and reads them from there. Every read of colour ``k`` thus
+returns its value from before the half-sweep, and colour ``k'`` is not written,
+so the result equals a Jacobi step on one colour whatever the lane count. Reads
+of rows -1 and 64 are not issued.
+
+With one lane the schedule is the same at one word every two cycles, point 0 in
+the first cycle and point 1 in the second. The lane result of point 0 is held
+until point 1 leaves, and the whole word is written at once.
+
+2.2 Window alignment and reflection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window keeps, for four rows (slots) and both colours, the words ``j - 1``,
+``j`` and ``j + 1``. Slot ``s`` holds row ``base - 1 + s`` and is loaded from
+bank ``(k, (base - 1 + s) mod 4)``. Smoothing uses slots 0 to 2 with the centre
+in slot 1, and slot 0 of colour ``k`` is loaded from the row buffer. A word is
+processed in the cycle after its successor enters the window, so word 15 of row
+``r`` is processed while word 0 of row ``r + 1`` enters. This is why rows need
+no gap.
+
+The stencil selects each neighbour from the window by its column offset from
+``4j`` (-1 to 4) and its row offset. The outer edge reflects about the half
+cell and the inner edge reads the committed halo lines:
+
+===========================  =================================================
+Position                     Value used
+===========================  =================================================
+W of column 0                the point itself
+N of row 0                   the point itself
+NW, NE of row 0              W, E of the point
+NW of column 0               N of the point
+SW of column 0               S of the point
+E of column 63               hx line, row ``r``
+NE, SE of column 63          hx line, rows ``r - 1`` and ``r + 1``
+S of row 63                  hy line, column ``c``
+SW, SE of row 63             hy line, columns ``c - 1`` and ``c + 1``
+SE of ``(63, 63)``           corner value
+===========================  =================================================
+
+2.3 Write-back and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each read is issued in cycle ``T``. The bank data enter the window at the end
+of ``T + 1``, the stencil is registered at the end of ``T + 3`` (the word is
+processed one word later), the lane takes 12 cycles and the write is presented
+to the bank in cycle ``T + 17``. With one lane the write follows in cycle
+``T + 19``. Both are inside the 20-cycle limit of the specification, and a
+concurrent assertion in cps_tile checks the distance and the word address of
+every write. A SMOOTH command takes 1,060 cycles with two lanes and 2,084 with
+one, from the command register to sq_done. This includes the 32-cycle tail
+before the commit (section 5.3).
+
+
+3 Lane pipeline
+---------------
+
+cps_lane computes the update of contract form exactly, one point per cycle,
+with no stall input. The radicand is below ``4 (2^17)^2 + (2^17)^2 + 64 * 4095 *
+2^15 < 2^37``, so the root has 19 bits. The stages are listed below. Stage 1
+takes the lane inputs in the cycle in_valid is asserted, and out_valid follows
+12 cycles later.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+1      ``|sEW - sNS|`` and ``|dd|`` limited to 2^17 - 1 (both signs formed
+       in parallel), ``sEW + sNS``, the two 6 x 20 halves of ``f s``
+2      squarer partial products (8 x 8, 8 x 9, 9 x 9 bits) of both
+       differences, term ``t`` by level, numerator base
+       ``2 (sEW + sNS) + 8 c_l + 4``
+3      radicand ``4 dx^2 + dd^2 + 64 t`` from the seven partial terms
+4      root bits 18 to 15
+5      root bits 14 to 12
+6-11   root bits 11 to 0, two per stage
+12     ``base - q``, arithmetic shift by 3, saturation to 20 bits
+=====  ==================================================================
+
+The root is formed digit by digit with a restoring remainder one bit wider than
+the partial root, so no stage has more than two 20-bit subtractions in series.
+
+
+4 Residual and restriction
+--------------------------
+
+A RESTRICT command streams the 32x32 cells of the tile in local raster order,
+two cells per beat (cells ``2n`` and ``2n + 1`` of cell row ``R'``), 512 beats.
+For each beat the tile reads word ``n + 1`` of all eight banks at once (rows
+``2R' - 1`` to ``2R' + 2``) into the window. It then takes four cycles, one per
+centre word: ``(2R', colour 0)``, ``(2R', 1)``, ``(2R' + 1, 0)`` and
+``(2R' + 1, 1)``. Point 0 of each word lies in cell ``2n`` and point 1 in cell
+``2n + 1``, so the two residual pipelines each add four points into one cell.
+The residual uses the committed halo lines at the inner edge and reflection at
+the outer edge, as the smoother does.
+
+cps_restrict forms ``N`` in five stages (magnitudes and signs, 11 x 11 partial
+products, 44-bit products, ``D`` with the sign folded in, residual). The cell
+word is ``{v_c[19:0], r_c[11:0]}`` with ``v_c = (sum v + 2) >>> 2`` and
+``r_c = (sum r + 8) >>> 4`` limited to -2,048 .. 2,047. The division by 16
+follows the reference model: it turns the level-0 residual (1/2,048 units) into
+level-1 units (1/512), and the level-0 right-hand side is ``(f s + 2^13) >> 14``.
+
+The rs_ port is a four-entry queue whose first entry is the port register. A
+beat is read from the banks only when the queue entries plus the beats still in
+the pipeline leave room for it, so rs_ready can be held low for any time without
+loss. With rs_ready high the pass takes four cycles per beat, 2,048 cycles plus
+the pipeline. With rs_ready high three cycles in four it took 2,505 cycles.
+
+
+5 Halo exchange
+---------------
+
+5.1 Lines and buffers
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile keeps three neighbour values for its inner edges: the hx line (local
+column 64, rows 0 to 63), the hy line (local row 64, columns 0 to 63) and the
+corner ``(64, 64)``. The neighbour's local index equals the tile's own, because
+the mirroring maps its row or column 63 onto the same index. Each value has a
+pending copy, written by arriving messages, and a committed copy, which is the
+only one that the stencil reads. The pending lines always hold the neighbour's
+latest values, so a commit copies all of them.
+
+Every write of a local row 63 or column 63 point (by a lane, the loader or
+prolongation) sends a message in the cycle after the write data are formed.
+Lanes and prolongation send from their result registers, and the loader sends
+for every beat that touches row 63 or group 15.
+
+5.2 Message format
+~~~~~~~~~~~~~~~~~~
+
+The hx and hy messages have 48 bits. Bits [47:46] give the kind, and the
+remaining fields depend on it as follows.
+
+=====  ================  ====================================================
+Kind   Name              Fields
+=====  ================  ====================================================
+0      one potential     [45:40] index, [19:0] value
+1      potential pair    [45:40] index of value 0 at [19:0], value 1 at
+                         [39:20] belongs to index + 2
+2      seam correction   hx: [44:40] cell row ``I``, [20:0] ``e(I, 31)``.
+                         hy: [45:42] pair ``w``, [20:0] ``e(31, 2w)``,
+                         [41:21] ``e(31, 2w + 1)``
+3      load              [45:40] index, entries index to index + 3 become 0
+=====  ================  ====================================================
+
+The index is the row for hx and the column for hy. The corner message has 21
+bits. With [20] clear, [19:0] is the potential of ``(63, 63)``. With [20] set
+it carries ``e(31, 31)`` in two beats on consecutive cycles: [19:0] of ``e``
+first and then its sign bit in [0].
+
+5.3 Link timing and commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every link has four register stages from the lane result register to the
+neighbour's pending line: the tile output port register, one relay register in
+cps_halo_xchg, the tile input port register and the pending line. Assertions
+in cps_tile check the output stage and the pending update, and cps_halo_xchg
+checks its own stage.
+
+Pending values are committed inside each pass, just before sq_done, and not by
+a separate command. The commit waits long enough for the neighbours' last
+messages: 32 cycles after the last window step of SMOOTH, 12 cycles after the
+last write of PROLONG. The sequencer must send each pass command to the four
+tiles in the same cycle, and up to 8 cycles of skew between tiles are covered.
+The loader has no pass of its own, so the sequencer sends COMMIT after the last
+load beat. COMMIT waits 12 cycles and then commits.
+
+
+6 Halo relay (cps_halo_xchg)
+----------------------------
+
+The relay connects the links in the pairs below with one register each, valid
+reset to 0. Its ports are named by tile, ``{nw,ne,sw,se}_{hx,hy,hy_corner}_out_valid``
+and ``_out_data`` (from the tiles) and ``_in_valid`` and ``_in_data`` (to the
+tiles).
+
+=========  =========================================
+Link       Pairs
+=========  =========================================
+hx         NW and NE, SW and SE
+hy         NW and SW, NE and SE
+hy_corner  NW and SE, NE and SW
+=========  =========================================
+
+
+7 Commands
+----------
+
+Commands arrive on sq_cmd_valid, sq_cmd_op and sq_cmd_color. The tile accepts a
+command only while it is idle, and sq_done is a one-cycle pulse at the end. The
+cycle counts below were measured from the command register to sq_done.
+
+=======  ========  ========================================  =================
+Op       Name      Pass                                      Cycles
+=======  ========  ========================================  =================
+0        SMOOTH    one half-sweep of sq_cmd_color, commit    1,060 (2 lanes),
+                                                             2,084 (1 lane)
+1        RESTRICT  residual, 512 rs_ beats, commit           about 2,070
+2        PROLONG   mean and correction, seam exchange,       3,040 to 3,090
+                   fine corrections, commit                  with pr_ gaps
+3        COMMIT    wait 12 cycles, commit                    15
+4        CLEAR     zero both copies of every halo line       3
+=======  ========  ========================================  =================
+
+CLEAR returns the halo buffers to the state after reset. The ld_ and po_ ports
+must be quiet while a command runs, and a command must not start while ld_ or
+po_ traffic is in flight.
+
+
+8 Prolongation
+--------------
+
+The top sends the tile's own 32x32 ``v_c`` over pr_ in local raster order, two
+cells per beat. The tile keeps three rows of cell corrections ``e`` in
+registers and works one cell row at a time in this order: mean(0), mean(1),
+correct(0), mean(2), correct(1), and so on to correct(31).
+
+A mean step of cell row ``I`` reads word ``w`` of both colours of fine rows
+``2I`` and ``2I + 1`` (four banks) for each pr_ beat and forms
+``e = v_c - ((v00 + v01 + v10 + v11 + 2) >>> 2)`` for cells ``2w`` and
+``2w + 1``. These fine rows are not yet corrected. The ``e`` of column 31 goes
+to the hx neighbour, all of row 31 to the hy neighbour, and ``e(31, 31)`` to the
+diagonal tile.
+
+A correct step of cell row ``I`` visits word ``w`` of ``(2I, colour 0)``,
+``(2I, 1)``, ``(2I + 1, 0)`` and ``(2I + 1, 1)`` for ``w`` from 0 to 15. Each
+bank is read every fourth cycle and written three cycles after its read. The
+correction uses the cell rows ``I - 1``, ``I`` and ``I + 1``, reflected at the
+outer edge, and the neighbours' ``e`` of column 32, row 32 and the corner.
+A correct step waits until the hx neighbour's ``e(I + 1, 31)`` has arrived (all
+hy and corner values for the last row), which lockstep tiles never notice.
+
+The pr_ input is a four-entry queue with a registered pr_ready, which falls
+when two entries are taken. A PROLONG pass takes 32 x 64 correction cycles plus
+the mean steps, about 3,050 cycles.
+
+
+9 Load and read-out
+-------------------
+
+A load beat on ld_ writes word ``ld_group`` of both colours of row ``ld_row``,
+``v = 0`` and ``rho`` = the sample, in the cycle after the port register. Samples
+0 and 2 go to the colour of column ``4g`` and samples 1 and 3 to the other.
+ld_ has no back-pressure and accepts a beat every cycle.
+
+A read-out request on po_ reads word ``po_group`` of both colours of row
+``po_row``. po_valid and po_data follow exactly 3 cycles after po_req, and a
+request can be made every cycle.
+
+
+10 Latencies
+------------
+
+The latencies that verification relies on are listed below.
+
+==================================  ===========================================
+Path                                Cycles
+==================================  ===========================================
+cps_lane, in_valid to out_valid     12
+SMOOTH, bank read to write          17 (2 lanes), 19 (1 lane)
+halo link, result to pending line   4
+po_req to po_valid                  3
+sq_cmd_valid to first bank read     2
+==================================  ===========================================
+
+
+11 Registers and size
+---------------------
+
+The register count of the tile, with two lanes, is listed below as counted
+from the RTL.
+
+==================================  ========
+Group                               Flops
+==================================  ========
+halo lines, pending and committed   5,160
+prolongation (e rows, seam e)       3,800
+window (4 rows, 2 colours, 3 words) 1,536
+two lanes                           2,170
+restriction and rs_ queue           1,620
+row buffer                          1,024
+port registers                      420
+stencil and write-back              470
+total                               about 16,200
+==================================  ========
+
+A trial synthesis of the tile with two lanes, against the slow-corner RVT
+library only and with no constraints on the ports, gave 60,059 cells, of which
+15,087 are registers, and met the 1,000 ps clock by an estimate of 8 ps. The
+worst path runs from the stencil register into the density product of the
+residual pipeline. The result is 2.4 times the plan's estimate of 25,000 cells
+per tile and must be carried into the floorplan. The largest savings available
+are to keep the received seam corrections in the committed halo lines, which
+prolongation does not read (1,365 flops), to give slot 3 of the window to
+restriction only, and to share one residual pipeline between the two points.
+
+
+12 Lane count
+-------------
+
+``LANES`` is 1 or 2 and defaults to 2. Any other value declares an unpacked
+array of size 0, which stops elaboration without a system task. Three lanes
+would need a third word from a single-port bank in every cycle.
+
+
+13 Departures from the plan
+---------------------------
+
+The specification departs from the plan in these points:
+
+- Pending halo values are committed at the end of each pass by the tile, not
+  by the sequencer. COMMIT remains for the load, which has no pass.
+- CLEAR zeroes the halo lines only. The load already sets ``v = 0``.
+- The halo message carries a kind field in place of the two presence bits, so
+  that loads, seam corrections and potentials share the links.
+- The root has 19 bits, not 20, from the radicand bound of section 3.
+- The restricted residual is divided by 16, as the reference model does.

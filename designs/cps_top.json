@@ -1,0 +1,109 @@
+{
+  "top": "cps_top",
+  "files": [
+    "rtl/cps_sync.sv",
+    "rtl/cps_clock_gate.sv",
+    "rtl/cps_cdc_send.sv",
+    "rtl/cps_cdc_receive.sv",
+    "rtl/cps_ram_256x64.sv",
+    "rtl/cps_ram_256x256.sv",
+    "rtl/cps_ram_256x128.sv",
+    "rtl/cps_ram_128x64.sv",
+    "rtl/cps_lane.sv",
+    "rtl/cps_window.sv",
+    "rtl/cps_row_buffer.sv",
+    "rtl/cps_halo_buffer.sv",
+    "rtl/cps_restrict.sv",
+    "rtl/cps_prolong.sv",
+    "rtl/cps_tile_ctrl.sv",
+    "rtl/cps_tile.sv",
+    "rtl/cps_halo_xchg.sv",
+    "rtl/cps_coarse_window.sv",
+    "rtl/cps_coarse_operator.sv",
+    "rtl/cps_coarse_merge.sv",
+    "rtl/cps_coarse_restrict.sv",
+    "rtl/cps_coarse_prolong.sv",
+    "rtl/cps_coarse_gather.sv",
+    "rtl/cps_coarse_scatter.sv",
+    "rtl/cps_coarse_ctrl.sv",
+    "rtl/cps_coarse.sv",
+    "rtl/cps_ring_chain.sv",
+    "rtl/cps_ring.sv",
+    "rtl/cps_loader.sv",
+    "rtl/cps_phase.sv",
+    "rtl/cps_vseq.sv",
+    "rtl/cps_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cps_top_tb",
+    "files": [
+      "tb/cps_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=flat",
+      "+test=seams",
+      "+test=zero_color",
+      "+test=stalls +seed=2",
+      "+test=ring",
+      "+test=reset_core +seed=3",
+      "+test=reset_ring +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=sweeps"
+    ]
+  },
+  "spec": "doc/index.rst",
+  "model": "model/cps_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "cps_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cps_top/config.mk",
+    "sdc": [
+      "constraints/cps_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

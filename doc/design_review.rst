@@ -1,0 +1,130 @@
+=============
+Design review
+=============
+
+1 Reviews
+=========
+
+The architecture plan was reviewed before any design work, by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it step by step, recomputed its budgets and
+reported only faults that they could show. Nine faults were found (R1 to R9),
+and revision 2 of the plan and this specification carry their fixes. The
+reviewers also checked and found correct the bank mapping for smoothing, load
+and read-out, the point-colour phase and halo indexing under all four
+mirrorings, the raster order of both streams, the cycle counts of the
+throughput table, the 4-cycle halo links, the three I/O budgets and the tile
+outline with its pin edges. The split of the IR-drop limit could not be judged
+without the chip's bump pitch.
+
+A second review of the refined design showed five more faults (S1 to S5).
+One of them, the slow decay of the lowest mode (S1), is still open.
+
+
+2 Faults and fixes
+==================
+
+Each fault is listed below with its failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Model tests are in
+``model/test_model.py``, bench runs are runs of the top-level testbench, and
+runs marked planned have not been made yet.
+
+===  ==============================================  ========  ==============================================  ==========================================
+No.  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
+===  ==============================================  ========  ==============================================  ==========================================
+R1   With u itself stored and reflected evenly at    high      The banks hold v = u - u_ref, v is reflected    Model tests
+     the outer edge, a flat density started from               about the half cell and the lane adds c_l. The  test_flat_power_of_two_gives_zero,
+     u_ref pulls edge point (0, 64) down by 63 h²              loader sums each colour plane, and the          test_flat_other_level_stays_near_constant
+     in one update. No convex solution has zero                sequencer scales the density by s before the    and test_residual_falls (the dark case
+     normal slope on every edge, so the residual               solve. A flat density then gives v = 0 exactly  included). Bench run flat.
+     cannot fall.                                              at the power-of-two levels from 64 to 2,048,
+                                                               and at other levels v settles near a constant
+                                                               because the level-0 right-hand side rounds one
+                                                               code low.
+
+R2   Halo values go stale after load and             high      Every write to an edge line or the corner       Bench runs seams and workload, bit-exact
+     prolongation. In plane 2, V-cycle 1, NW point             point, by a lane, the loader or the             over two planes and several V-cycles. RTL
+     (63, 1) reads the SW row 64 of the previous               prolongation unit, is sent on the halo link.    assertion of the 4-cycle halo link in
+     plane, post-smoothing reads seam values before            Pending values are committed at the end of      cps_halo_xchg and cps_tile.
+     their correction, and the residual pass starts            every pass after the link has drained, and
+     before the last pending copy is committed.                prolongation uses committed values only.
+
+R3   Vertex-centred coarsening puts the coarse       high      Coarsening is cell-centred at every level,      Model tests test_mirror_both_is_exact and
+     points on odd local lines in SW, NE and SE.               with 2x2 means, bilinear prolongation weights   test_mirror_single_is_close. Bench run
+     Level-1 point (32, 0) is SW local (63, 0),                9/16, 3/16, 3/16 and 1/16, and reflection       seams.
+     whose full weighting needs NW rows 62 and 63              about the half cell. The FAS term is formed at
+     and their right-hand side, which no tile                  the top in an operator pass of its own, and
+     holds, so 127 level-1 points cannot be formed.            the corrections of seam cells cross the halo
+                                                               links before prolongation.
+
+R4   With deferred write-back, word j of row r is    high      A one-row buffer of old words serves the next   RTL assertions of the 20-cycle bound in
+     read at cycle 16r + j and can be written only             row's upper diagonals. The bank written, (k,    cps_tile (every tile lane) and cps_coarse
+     from cycle 16r + 32. Read to write-back then              r-1), is idle during row r, so each word is     (the top lane).
+     takes 32 cycles (64 with one lane), over the              written as it leaves the pipeline, about 19
+     20-cycle limit.                                           cycles after its read.
+
+R5   A core reset alone returns the core             medium    Each reset is synchronized into the other       Bench runs reset_core, reset_ring and
+     configuration to its defaults while the ring              domain, and either one returns both ends of     reset_both.
+     keeps and reads back the programmed values. A             the crossing to idle. The ring side sends the
+     ring reset between request and sample lets the            whole configuration again after a reset, and
+     core take a word that is being cleared, or see            the core applies it at a frame boundary. The
+     a false toggle.                                           minimum reset lengths cover the synchronizers
+                                                               of both domains.
+
+R6   A register behind a clock gate whose enable is  medium    cps_clock_gate passes the clock while its       Bench run reset_both from a random start,
+     0 during a synchronous reset is never cleared.            domain's reset is asserted, and the minimum     and the check in every bench run that
+     Write-queue valid bits, for example, keep                 reset length counts one gated edge.             den_ready and ph_valid are never unknown
+     their power-up state and write a random word                                                              after reset, in the four-state simulator.
+     after reset.                                                                                              Gate-level bench runs from random start
+                                                                                                               states, planned.
+
+R7   Level-0 restriction sends 4,096 coarse points   medium    Restriction writes whole 8-point level-1        Bench run workload (FIGURE color_cycles
+     into two macros without bit masks.                        words, which the top gathers from the tiles'    and vcycle_cycles).
+     Point-by-point writes need a                              beats of two cells. ``rs_`` and ``pr_`` stay
+     read-modify-write, which doubles the step to              64 bits wide.
+     4,096 cycles and a one-lane frame to 1.99 ms.
+
+R8   The 100 x 125 um top area holds 7,352 um² of    medium    The tile is narrowed to about 230 x 92 um, so   Top placement run, planned: macro
+     macros plus their pin channels. That leaves               the top area grows to about 110 x 125 um. The   legality, utilization of the top area,
+     4.8 um for the pins of the level-2 macro and              level-3 macro and part of the logic are placed  global-route overflow.
+     about 90% density for 17,600 cells, before                in the band above NW and in the strip, the top
+     about 3,700 hold buffers on the SRAM inputs.              is sized at about 55% utilization, and no
+                                                               macro is rotated.
+
+R9   The 14 um strip under the notch carries at      medium    The strip is widened to about 20 um and kept    Top global route run, planned: overflow
+     least 528 wires (hx, hy, ``ld_``, ``po_``,                free of tile placement. ``rs_`` and ``pr_``     and congestion map of the strip.
+     ``rs_``, ``pr_`` and scan) against 674 tracks             stay 64 bits, and the halo links carry 48-bit
+     after the global-route reduction, before                  line messages and a 21-bit corner message.
+     relays and repeaters.
+
+S1   A weak density ramp solved from v = 0 keeps     high      Open. Reducing the remainder to 1% needs about  Model test test_ramp_lowest_mode, which
+     about a quarter of its lowest-frequency error             15 sweeps at level 3, which puts the frame      measures 0.263 of the mode left on the
+     after 16 V-cycles. On the 16x16 grid one sweep            over 2 ms. The default sweep counts are kept,   ramp case.
+     shrinks that mode only by ((1 + cos(π/16))/2)²            and the remainder is listed as open in
+     = 0.981. Four sweeps leave 0.926, a whole                 signoff/pending.
+     V-cycle with the finer levels leaves 0.914,
+     and 0.914^16 = 0.24.
+
+S2   An all-black colour plane sums to zero, so      medium    A plane whose samples sum to zero is not        Model test test_zero_colour. Bench run
+     neither the normalizing factor (16,384 / 0)               solved. v stays 0, no V-cycle runs and every    zero_color.
+     nor the solution is defined. A divider that               phase is zero.
+     saturates gives a drifting checkerboard.
+
+S3   A ring reset that ends after the core reset     high      After either reset ends, the ring side sends    Bench runs reset_ring and reset_both.
+     can leave the sequencer waiting for                       the whole configuration. The core discards a
+     configuration for good. A ring reset pulse                partial set and applies complete ones at a
+     during a transfer, and what the core keeps                frame boundary. A ring reset alone returns the
+     after a ring reset alone, were not specified.             ring side to the defaults, which the core
+                                                               applies at the next frame boundary.
+
+S4   After a core reset in mid-frame, the density    medium    A core reset discards the frame in progress.    Bench run reset_core.
+     source and the block disagree on the frame                The density source must restart at beat 0 of
+     position for good, because the stream carries             plane 0 and the phase receiver must clear its
+     no frame marker.                                          count, as the specification and the
+                                                               integration notes require.
+
+S5   If the top lane passes all eight points of a    medium    The top lane splits each level-1 word into      RTL assertions of the 20-cycle bound in
+     level-1 word through its one lane before the              groups of points. It reads the word again for   cps_coarse (the top lane) and cps_tile
+     write, read to write-back takes at least 25               each group and merges that group's results      (every tile lane).
+     cycles, over the 20-cycle limit.                          into the write.
+===  ==============================================  ========  ==============================================  ==========================================

@@ -1,0 +1,320 @@
+Top level (cps_top)
+===================
+
+The top holds the control of the solver and its three interfaces. The
+sequencer runs the frame, plane and V-cycle loops and commands the four tiles
+and the coarse levels. The loader and the phase unit connect the two streams to
+the tiles, and the ring unit carries the configuration in from the ring clock
+and the status back. The coarse levels are described in :doc:`coarse` and the
+halo relay in :doc:`tile`.
+
+The top's own units are listed below, one module each.
+
+=================  =========  ===================================================
+Module             Instance   Function
+=================  =========  ===================================================
+cps_vseq           u_vseq     plane loop, normalizing factor, V-cycle commands,
+                              status
+cps_loader         u_loader   density stream to the tiles' ld\_ ports, plane sum
+cps_phase          u_phase    po\_ reads in raster order, scale, wrap, ph\_ stream
+cps_ring           u_ring     ring unit: chain and both crossings
+cps_ring_chain     u_chain    ring registers REG0 to REG5, ring-side configuration
+cps_cdc_send       (2)        source end of a four-phase crossing with held data
+cps_cdc_receive    (2)        destination end of that crossing
+cps_sync           (4 + 4)    two-flop synchronizer, for resets and handshakes
+cps_clock_gate                clock gate wrapper (used in the tiles and relay)
+cps_ram_256x256    (2)        wrapper of fakeram7_256x256 (level 1)
+cps_ram_256x128    (1)        wrapper of fakeram_256x128 (level 2)
+cps_ram_128x64     (1)        wrapper of fakeram7_128x64 (level 3)
+=================  =========  ===================================================
+
+
+1 Sequencer
+-----------
+
+1.1 Plane loop
+~~~~~~~~~~~~~~
+
+The sequencer handles one plane at a time in the states below. The plane
+number counts 0, 1, 2 and wraps to 0 at the end of a frame, when the frame
+count is incremented.
+
+===============  =============================================================
+State            Action
+===============  =============================================================
+S_CLEAR          send CLEAR to the tiles
+S_CLEAR_WAIT     wait for sq_done from all four tiles
+S_LOAD_START     wait until a configuration has been applied since reset, then
+                 start the loader (den_ready rises)
+S_LOAD           wait for the loader's done, then send COMMIT to the tiles
+S_COMMIT_WAIT    wait for sq_done from all four tiles
+S_DIVIDE_START   a zero sum goes to S_EMIT_START, a sum up to 2^19 sets s to
+                 2^20 - 1, a larger sum starts the division
+S_DIVIDE         one quotient bit per cycle, 20 cycles
+S_CYCLE_START    load the V-cycle count
+S_STEP_START     load the sweep count of the step, skip a step with none
+S_STEP_ISSUE     send the step's command to the tiles, the coarse levels or both
+S_STEP_WAIT      wait for every done that the command asked for
+S_EMIT_START     start the phase unit
+S_EMIT           wait for the phase unit's done, then go to the next plane
+===============  =============================================================
+
+COMMIT is needed after the load because the loader has no pass of its own in
+the tiles. Every other tile command commits its halo lines before sq_done.
+CLEAR returns the tiles' halo lines to their reset state, so every plane starts
+from the same state whatever the plane before it left.
+
+A configuration set is applied while the plane number is 0 and no density beat
+of it has been taken. The loader reports the first beat with one register
+stage, so a set may still be applied in the cycle after that beat. Nothing that
+the set controls is used before the solve. The sequencer drives the status
+fields busy (set by the first beat of plane 0, cleared after the last phase beat
+of plane 2) and frame count.
+
+1.2 V-cycle
+~~~~~~~~~~~
+
+A V-cycle is the 13 steps below. A smoothing step of n sweeps sends 2n
+half-sweep commands, red (point color 0) first, and a step with n = 0 is
+skipped. The tile op codes are 0 SMOOTH, 1 RESTRICT, 2 PROLONG, 3 COMMIT and
+4 CLEAR. The coarse op codes are 0 SMOOTH, 1 GATHER, 2 RESTRICT, 3 PROLONG and
+4 SCATTER.
+
+====  ==================================  ==============  ================  =====
+Step  Work                                Tiles           Coarse            Level
+====  ==================================  ==============  ================  =====
+0     pre-smoothing, level 0 (NU1)        SMOOTH                            0
+1     restriction 0 to 1, FAS pass        RESTRICT        GATHER            0
+2     pre-smoothing, level 1 (NU1)                        SMOOTH            1
+3     restriction 1 to 2, FAS pass                        RESTRICT          1
+4     pre-smoothing, level 2 (NU1)                        SMOOTH            2
+5     restriction 2 to 3, FAS pass                        RESTRICT          2
+6     smoothing, level 3 (NU3)                            SMOOTH            3
+7     prolongation 3 to 2                                 PROLONG           2
+8     post-smoothing, level 2 (NU2)                       SMOOTH            2
+9     prolongation 2 to 1                                 PROLONG           1
+10    post-smoothing, level 1 (NU2)                       SMOOTH            1
+11    prolongation 1 to 0                 PROLONG         SCATTER           0
+12    post-smoothing, level 0 (NU2)       SMOOTH                            0
+====  ==================================  ==============  ================  =====
+
+Steps 1 and 11 start the tiles and the coarse levels in the same cycle, and the
+step ends when both have finished. The four tiles always receive one command
+in the same cycle. The command outputs are registers, and each done pulse is
+collected in a sticky flag that is cleared when the next command leaves.
+
+1.3 Normalizing factor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The factor is ``s = min(2^20 - 1, floor(2^39 / sum))``. A sum of at most 2^19
+gives the clamp value directly. For a larger sum the quotient is below 2^20,
+and the upper twenty bits of the dividend leave a partial remainder of exactly
+2^19. The divider therefore starts from that remainder and produces the twenty
+lower quotient bits by restoring division, one bit per cycle, with a 28-bit
+subtraction as its only carry chain. s is driven to the tiles on cf_scale and
+stays constant until the next plane's division ends.
+
+1.4 Cycle budget as built
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer adds 3 cycles from a done pulse to the next command of the same
+step and 4 at a change of step. With the default sweeps a V-cycle has 26
+commands in 13 steps, so the sequencer adds 91 cycles. The V-cycle as built is
+given below, with the command cycles taken from :doc:`tile`, section 7, and
+:doc:`coarse`, section 9. Steps 1 and 11 take the longer of their two
+commands.
+
+==================================  ==========  ======  ==========
+Work                                Cycles      Count   Total
+==================================  ==========  ======  ==========
+tile SMOOTH (2 lanes)               1,060       4       4,240
+tile RESTRICT with coarse GATHER    5,745       1       5,745
+tile PROLONG with coarse SCATTER    3,090       1       3,090
+coarse SMOOTH, level 1              2,134       4       8,536
+coarse SMOOTH, level 2              988         4       3,952
+coarse SMOOTH, level 3              310         8       2,480
+coarse RESTRICT 1 to 2              8,097       1       8,097
+coarse RESTRICT 2 to 3              2,364       1       2,364
+coarse PROLONG 3 to 2               2,813       1       2,813
+coarse PROLONG 2 to 1               9,534       1       9,534
+sequencer                                               91
+Total per V-cycle                                       50,942
+==================================  ==========  ======  ==========
+
+Each plane also needs the steps outside the V-cycles, listed below for a
+source and a receiver that never stall.
+
+=========================================  ======
+Work                                       Cycles
+=========================================  ======
+CLEAR and its sequencer cycles             7
+load, 4,096 beats and the loader pipeline  4,099
+COMMIT and its sequencer cycles            19
+division                                   22
+read-out, 4,096 beats                      4,107
+Total per plane                            about 8,260
+=========================================  ======
+
+A plane of 16 V-cycles then takes about 8,260 + 16 x 50,942 = 823,300 cycles,
+and a frame 2.47 ms at 1.0 GHz. This misses the 2 ms limit by about 24%. The
+coarse passes carry about 85% of the V-cycle, and :doc:`coarse`, section 9,
+lists where they can be shortened. The workload run of the testbench measures
+the frame time on the whole design.
+
+
+2 Loader
+--------
+
+The loader takes a beat whenever den_valid and den_ready are both 1 and counts
+the beats of the plane. Its pipeline is given below.
+
+=====  ===============================================================
+Stage  Work
+=====  ===============================================================
+0      input register: den_data, beat number, first and last flags
+1      tile, local row, local group and sample order; ld\_ registers;
+       sum of the beat's four samples (14 bits)
+2      plane sum (26 bits); done one cycle after the last beat's sum
+=====  ===============================================================
+
+A beat number ``b`` holds row ``R = b[11:5]`` and column group ``k = b[4:0]``.
+R[6] selects a south tile and k[4] an east tile, and the mirrored local
+coordinates are the bitwise complements of the low bits. The mapping is given
+below.
+
+=========  =======  ==============  ===============  ============
+Tile       tile_id  Local row       Local group      Sample order
+=========  =======  ==============  ===============  ============
+u_tile_nw  0        R[5:0]          k[3:0]           kept
+u_tile_ne  1        R[5:0]          ~k[3:0]          reversed
+u_tile_sw  2        ~R[5:0]         k[3:0]           kept
+u_tile_se  3        ~R[5:0]         ~k[3:0]          reversed
+=========  =======  ==============  ===============  ============
+
+Each beat goes to exactly one tile, with ld_valid raised for that tile alone,
+and ld_row, ld_group and ld_data shared by the four. den_ready is a register
+that rises with the loader's start and falls with the last beat of the plane,
+masked by the synchronized reset.
+
+
+3 Phase unit
+------------
+
+The phase unit reads the potentials with the same raster order and mapping as
+the loader, one po\_ request per cycle, and sends them on the ph\_ stream. Its
+pipeline is given below.
+
+======  ====================================================================
+Stage   Work
+======  ====================================================================
+0       request register: po_req of one tile, po_row, po_group
+1 to 3  tile read (po_valid exactly 3 cycles after po_req)
+4       select the responding tile, reverse the samples of u_tile_ne and
+        u_tile_se
+5       partial products ``v * scale[7:0]`` (22 bits) and
+        ``v[13:0] * scale[15:8]`` (14 bits) for each of the four samples
+6       sum of the partial products, bits [21:12] as the phase, FIFO write
+7       FIFO to the ph\_ output register
+======  ====================================================================
+
+Only bits [21:12] of ``v * scale`` survive the wrap to 10 bits, so the product
+is formed modulo 2^22 and split at bit 8 of the scale. Neither stage holds
+more than a 22-bit adder.
+
+A request is issued only against a credit, and the 8 credits stand for the 8
+entries of the output FIFO. A credit returns when an entry moves to the output
+register. Every response therefore finds room, even while ph_ready is low,
+and the unit stops issuing reads instead. The loop from a request to its
+credit's return is 8 cycles, so 8 entries keep one beat per cycle. A concurrent
+assertion checks that the FIFO is never written while full.
+
+
+4 Ring unit
+-----------
+
+4.1 Chain and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+cps_ring_chain holds REG0 to REG5 and a ring-side copy of the configuration
+fields, both reset by the ring reset alone. An update copies the fields of REG0
+to REG2 into that copy and sets a flag that asks for a transfer. The flag is
+also set by either reset, so the whole configuration is sent after every reset.
+
+4.2 Crossing
+~~~~~~~~~~~~
+
+Configuration and status each cross in one four-phase handshake with held data,
+configuration from ring_clk to clk (33 bits) and status from clk to ring_clk
+(26 bits). Each direction has a source end (cps_cdc_send) and a destination end
+(cps_cdc_receive), and only req and ack pass through cps_sync. The sequence is:
+
+1. The source loads its hold register, but only while its req and its
+   synchronized ack are both low.
+2. One cycle later it raises req.
+3. The destination sees the synchronized req, copies the hold register and
+   raises ack.
+4. The source sees ack and lowers req, and the destination then lowers ack.
+
+The hold register is stable from one cycle before req rises until the source
+sees ack low again. It has no reset, because a reset of either domain must not
+change the data while the other end may still see req high. A ring reset in the
+middle of a transfer then leaves the core with the complete earlier set or with
+nothing. Either reset resets both ends of both crossings, each end through the
+reset synchronized into its own clock. A destination end only copies after a
+rising req, so a req that falls because of a reset is never taken as new data.
+
+The core end holds the received set and a pending flag. The flag is cleared
+when the sequencer applies the set or when either reset reaches the core end.
+The status source sends continuously, starting a new transfer as soon as the
+previous one has returned to idle. Its word holds busy, the core's pending flag,
+the frame count and the clamp count. The configuration pending bit of REG4 is
+the OR of the ring-side request flag, a transfer in flight and the core's
+pending flag.
+
+
+5 Resets and clock gating
+-------------------------
+
+The reset synchronizers are placed at the top, as listed below.
+
+====================  ========  ==========  =====================================
+Instance              Clock     Input       Resets
+====================  ========  ==========  =====================================
+u_core_reset_sync     clk       rst_n       core units, core ends of crossings
+u_ring_reset_sync     ring_clk  ring_rst_n  chain, ring ends of crossings
+u_core_reset_in_ring  ring_clk  rst_n       ring ends of crossings
+u_ring_reset_in_core  clk       ring_rst_n  core ends of crossings
+====================  ========  ==========  =====================================
+
+A register per tile (tile_rst_n) drives each tile's rst_n from a flop beside
+its pins, so the tiles leave reset one cycle after the top's core units. The
+sequencer sends nothing to the tiles for far longer than that after a reset.
+
+cps_clock_gate instantiates the kit cell ICGx1_ASAP7_75t_R and opens it while
+its enable or scan_en is 1 or its domain's reset is asserted. The cell is
+instantiated rather than written as a latch, because synthesis then keeps a
+real clock gate, and the gate-level simulation of sign-off reads the cell from
+Liberty, where a latch written in RTL would behave differently from the cell at
+the clock edge. For simulation of the RTL, models/ICGx1_ASAP7_75t_R.v is a
+behavioural model of the cell, a latch transparent while CLK is low. It belongs
+in simulation file lists only and never in the synthesis list.
+
+
+6 Memory wrappers and models
+----------------------------
+
+Each wrapper has the ports clk, ce, we, addr, wdata and rdata and instantiates
+one macro. Read data appear one cycle after a cycle with ce at 1. The models
+in models/ are listed below.
+
+==================  ==========  ====================================================
+Model               Words       Behaviour
+==================  ==========  ====================================================
+fakeram7_256x256.v  256 x 256   write replaces the word, read registered
+fakeram_256x128.v   256 x 128   as above
+fakeram7_128x64.v   128 x 64    as above, and the macro model named in sign-off,
+                                because the kit ships none
+==================  ==========  ====================================================
+
+A cycle with ce at 0 makes rd_out unknown in every model, as it does in the kit
+model, so that no user can depend on the read data holding.

@@ -1,0 +1,84 @@
+# ============================================================================
+# tools.mk : command lines of the synthesis, layout and proof tools
+# ============================================================================
+
+SYNTHESIS   ?= gatesyn
+ROUTER      ?= laypnr
+SIMULATOR   ?= poppy
+EQUIVALENCE ?= eqcheck
+THREADS     ?= 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,TOP,FILES,SDC,OUT_DIR,MACROS)
+define synthesize
+mkdir -p $(4)
+SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_MACROS="$(5)" \
+SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+$(SYNTHESIS) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
+grep -E "FLOW-040|SLVT share" $(4)/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The stock flow runs every stage on the router.
+export OPENROAD_EXE := $(shell command -v $(ROUTER))
+
+# $(call route_script,SCRIPT,LOG): an OpenROAD-command script in the router
+define route_script
+$(ROUTER) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# $(call sdc_clean,LOG): no constraint in the log named an object that is missing
+define sdc_clean
+! grep -E "WARNING STA-.*(not found|does nothing)" $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call simulate,FILE_LIST,TOP,SEED,LOG)
+define simulate
+$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || (tail -30 $(4); exit 1)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call equivalence,TOP,FILES,NETLIST,STAGES,WORK_DIR,LIBS)
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the resolved folder with its inputs one level down. Scan outputs leave both
+# sides, and scan_en is held low.
+define equivalence
+rm -rf $(5) && mkdir -p $(5)/golden $(5)/candidate
+$(SYNTHESIS) ref --top $(1) $(foreach lib,$(6),--lib $(lib)) --remove-port scan_out \
+    --findings $(5)/golden/findings.txt -o $(5)/golden/$(1)_ref.v $(2) > $(5)/ref.log 2>&1 \
+    || (tail -20 $(5)/ref.log; exit 1)
+sed -e 's/^\(\s*\)output \(\[[0-9]*:[0-9]*\] \)\?scan_out;/\1wire \2scan_out;/' \
+    -e '/^module $(1)/,/);/s/\bscan_out,\s*//; /^module $(1)/,/);/s/,\s*scan_out)/)/' \
+    $(3) > $(5)/candidate/$(1).v
+cp -r $(4) $(5)/golden/stages
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['golden/$(1)_ref.v', 'golden/$(1)_ref.v.boxes']" \
+    "  - ['candidate/$(1).v', 'golden/$(1)_ref.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(6),'$(lib)'))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['clk']" \
+    "constants: {scan_en: 0}" \
+    "hints: ['golden/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: 1500" \
+    "report_json: report.json" \
+    > $(5)/job.yaml
+cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+    status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+comma := ,

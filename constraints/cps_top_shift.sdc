@@ -1,0 +1,98 @@
+# ============================================================================
+# cps_top_shift.sdc : top constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Shift clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk      -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Every SRAM Liberty is a single typical view, so its arcs and setup checks
+# carry 10%. An early derate on its checks would ease hold, so it has none.
+set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_256x256 */fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_delay $typical_only
+set_timing_derate -late  1.10 -cell_check $typical_only
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan enable is held high for the whole shift. Every flop takes its chain
+# predecessor, and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Core clock ports
+# ----------------------------------------------------------------------------
+# The tester side gets 40% of the shift period each way.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# Scan chains of the core and the tiles (chain 4 is the ring's)
+set core_chains   {0 1 2 3 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20}
+set core_scan_in  [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+set_input_delay  {*}$core -max 4000 [get_ports scan_en]
+set_input_delay  {*}$core -min 0    [get_ports scan_en]
+set_input_delay  {*}$core -max 4000 $core_scan_in
+set_input_delay  {*}$core -min 0    $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0    $core_scan_out
+
+# Density and phase streams
+set_input_delay  {*}$core -max 4000 [get_ports {den_valid den_data* ph_ready}]
+set_input_delay  {*}$core -min 0    [get_ports {den_valid den_data* ph_ready}]
+set_output_delay {*}$core -max 4000 [get_ports {den_ready ph_valid ph_data*}]
+set_output_delay {*}$core -min 0    [get_ports {den_ready ph_valid ph_data*}]
+
+# ----------------------------------------------------------------------------
+# Ring clock ports
+# ----------------------------------------------------------------------------
+set ring [at_mean_arrival ring_clk]
+
+# Ring scan chain
+set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[4]}]
+set_input_delay  {*}$ring -min 0    [get_ports {scan_in[4]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0    [get_ports {scan_out[4]}]
+
+# Configuration ring
+set_input_delay  {*}$ring -max 4000 [get_ports {ring_en ring_upd ring_din*}]
+set_input_delay  {*}$ring -min 0    [get_ports {ring_en ring_upd ring_din*}]
+set_output_delay {*}$ring -max 4000 [get_ports ring_dout*]
+set_output_delay {*}$ring -min 0    [get_ports ring_dout*]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+# Both resets enter through cps_sync in each domain, so only their wire to the
+# first stage is bounded, to one core period. Hold is meaningless there.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Ring and core crossings
+# ----------------------------------------------------------------------------
+# The two shift clocks come from separate tester channels, so the functional
+# crossings keep the same one-period bound as in functional mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : tile layout settings, by stage of the flow
+# ============================================================================
+
+export DESIGN_NAME      = cps_tile
+export DESIGN_NICKNAME  = cps_tile
+export PLATFORM         = asap7
+
+# Four threads a stage, so that two layout runs share the host
+export NUM_CORES        = 4
+
+# ----------------------------------------------------------------------------
+# Libraries and corner
+# ----------------------------------------------------------------------------
+export CORNER           = WC
+export ASAP7_USE_VT     = RVT LVT SLVT
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# DFFHQx4 has no scan twin of its polarity. The platform sets this list after
+# the design, so override keeps it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export VERILOG_FILES       = $(dir $(DESIGN_CONFIG))../../build/cps_tile/synth/cps_tile.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE            = $(dir $(DESIGN_CONFIG))../../constraints/cps_tile.sdc
+export PRE_SYNTH_TCL       = $(dir $(DESIGN_CONFIG))scan_mode.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL   = $(dir $(DESIGN_CONFIG))floorplan.tcl
+export FOOTPRINT_TCL       = $(dir $(DESIGN_CONFIG))pins.tcl
+export POST_FLOORPLAN_TCL  = $(dir $(DESIGN_CONFIG))scan_swap.tcl
+# Synthesis buffer trees are timed, so they stay
+export REMOVE_ABC_BUFFERS  = 0
+
+# Banks and taps: the row halo cuts every row out of the pin channels
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macros.tcl
+export MACRO_ROWS_HALO_X   = 5
+export MACRO_ROWS_HALO_Y   = 2
+
+# Power grid
+export PDN_TCL             = $(dir $(DESIGN_CONFIG))pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+export POST_RESIZE_TCL               = $(dir $(DESIGN_CONFIG))repair_place.tcl
+export PLACE_DENSITY                 = 0.60
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1

@@ -2,12 +2,13 @@ Coarse levels (cps_coarse)
 ==========================
 
 cps_coarse holds levels 1 to 3 of the multigrid hierarchy in four SRAM macros
-and runs every step at those levels with one smoother lane, one operator
-datapath and one prolongation datapath. It also turns the four tiles'
-restriction streams into level-1 words (gather) and sends the level-1
-potentials back to them (scatter). The sequencer drives it with one command at
-a time and waits for the done pulse. Every result is bit-exact to the
-definitions in :doc:`numerics`.
+and runs every step at those levels. It has one smoother lane, two operator
+datapaths, a prolongation datapath for two fine points and a correction unit
+that works on the macros directly. It also turns the four tiles' restriction
+streams into level-1 words (gather) and sends the level-1 potentials back to
+them (scatter). The sequencer drives it with one command at a time and waits
+for the done pulse. Every result is bit-exact to the definitions in
+:doc:`numerics`.
 
 The unit contains the modules listed below.
 
@@ -19,7 +20,9 @@ cps_coarse_ctrl        command sequence, stream reads, groups, point selection
 cps_coarse_window      stream staging and line buffer of column pairs
 cps_lane               smoother lane, the same module as in the tiles
 cps_coarse_operator    operator ``N`` for the FAS right-hand side and residual
-cps_coarse_prolong     coarse correction and bilinear interpolation
+                       (two instances)
+cps_coarse_prolong     bilinear interpolation of two fine points
+cps_coarse_correct     corrections ``e`` of a coarse level from the fine words
 cps_coarse_merge       word assembly of write-backs, clamp counter
 cps_coarse_restrict    cell sums of the residual, next-level word pairs
 cps_coarse_gather      rs\_ beats of the four tiles into level-1 words
@@ -59,8 +62,8 @@ Two fields carry other values between commands. From a GATHER or RESTRICT until
 its operator pass, the rho field of the new level holds the restricted residual
 ``r_c``, already clamped to 12-bit signed. During a PROLONG, the word of the
 coarser level holds the correction ``e`` (21 bits, signed) in bits ``[31:11]``
-of each point. That level is not read again before the next RESTRICT overwrites
-it.
+of each point, with bits ``[10:0]`` zero. That level is not read again before
+the next RESTRICT overwrites it.
 
 
 2 Commands
@@ -79,9 +82,9 @@ op  Command   Passes
               at level 1, red then black
 2   RESTRICT  residual and cell means of level ``l = cmd_level`` into level
               ``l + 1``, then operator passes at ``l + 1``, red then black
-3   PROLONG   corrections ``e`` at level ``l + 1`` (red, black), then four
-              interpolation passes into level ``l`` (row parity 0 and 1, red
-              and black)
+3   PROLONG   corrections ``e`` of level ``l + 1`` in one run of the
+              correction unit, then four interpolation passes into level
+              ``l`` (row parity 0 and 1, red and black)
 4   SCATTER   level-1 potentials to the four tiles, 512 pr\_ beats each
 ==  ========  =================================================================
 
@@ -104,10 +107,21 @@ Tap row 2 holds the row being processed. At the first and last pair of a row,
 the outer column is replaced by its neighbour, which is the reflection of
 column -1 and column N.
 
-Two staging slots sit in front of the line buffer, each holding the red and
-black words of one word position. The stream reader fills a slot with one read
-of each colour (one cycle at level 1, two at levels 2 and 3) and takes the
-lowest priority on the macro port.
+Two staging slots of eight entries sit in front of the line buffer. The stream
+reader fills them with one read of each colour at a word position (one cycle
+at level 1, two at levels 2 and 3) and takes the lowest priority on the macro
+port. The use of the slots depends on the level, as listed below.
+
+=====  ===============================  ===================
+Level  Word pair                        Staged word pairs
+=====  ===============================  ===================
+1      one slot, 8 pairs                2
+2      one half of a slot, 4 pairs      4
+3      one slot, 2 pairs                2
+=====  ===============================  ===================
+
+A level-2 half slot is freed as soon as its four pairs have entered the line
+buffer, so the reader runs up to 16 pairs ahead at level 2 as at level 1.
 
 3.2 Half-sweep rule
 -------------------
@@ -129,10 +143,10 @@ group reads its own word (the own-read). The own-read supplies rho and the
 fields that the write-back keeps, and the group's result tags carry them
 through the lane or datapath. The last result of the group triggers the
 write-back in the next cycle, which always wins the macro port. A level-1 word
-of eight points is written twice, after each group of four points. The first
-write carries the untouched half in the tags, and the second carries the first
-group's new values, so each write holds data read at most one group earlier.
-The group sizes are listed below.
+of eight points is written twice in a half-sweep or operator pass, after each
+group of four points. The first write carries the untouched half in the tags,
+and the second carries the first group's new values, so each write holds data
+read at most one group earlier. The group sizes are listed below.
 
 =============  ===========  ===========================  =====================
 Pass           Level        Group                        Read to write-back
@@ -141,15 +155,17 @@ SMOOTH         1, 2         4 points (half a level-1     18 cycles
                             word, a whole level-2 word)
 SMOOTH         3            2 points (one word)          16 cycles
 operator       1, 2, 3      as SMOOTH                    12 or 10 cycles
-correction     2, 3 target  one coarse word              at most 12 cycles
-interpolation  1, 2 target  4 fine points                8 cycles
+interpolation  1, 2 target  one fine word, 2 points a    8 or 6 cycles
+                            step
 =============  ===========  ===========================  =====================
 
-The figures assume the lane latency of 12 cycles and the operator latency of 6
-cycles. A concurrent assertion in cps_coarse checks that every write-back to
-any macro follows a read of the same word by at most 20 cycles. Writes of new
-words (gather, restriction) are not write-backs and are excluded. The worst
-interval measured over all commands is 18 cycles.
+The figures assume the lane latency of 12 cycles, the operator latency of 6
+cycles and the interpolation latency of 2 cycles. cps_coarse_correct writes
+each coarse word 2 cycles after reading it (section 7.1). A concurrent
+assertion in cps_coarse checks that every write-back to any macro, from a
+group or from cps_coarse_correct, follows a read of the same word by at most
+20 cycles. Writes of new words (gather, restriction) are not write-backs and
+are excluded. The worst interval measured over all commands is 18 cycles.
 
 
 4 Smoothing
@@ -165,16 +181,15 @@ Level  Stream reads          Own-reads            Write-backs           Limit
 =====  ====================  ===================  ====================  =========
 1      1 per colour macro    2 per word           2 per word            lane
        per 8 pairs
-2      2 per 4 pairs         1 per word           1 per word            staging
+2      2 per 4 pairs         1 per word           1 per word            port
 3      2 per 2 pairs         1 per word           1 per word            port
 =====  ====================  ===================  ====================  =========
 
 Level 1 runs at one point per cycle, since the red and black macros carry the
-five accesses of eight points on separate ports. Level 3 needs four accesses
-on one port for every two points and runs at two cycles a point. Level 2 needs
-four accesses for four points but reaches only about 1.8 cycles a point,
-because a group starts only when the staging holds every pair that its steps
-will insert, and a level-2 slot holds only four pairs.
+five accesses of eight points on separate ports. Level 2 needs four accesses
+on one port for four points and takes about 1.1 cycles a point (568 cycles for
+512 points). Level 3 needs four accesses on one port for every two points and
+runs at two cycles a point.
 
 
 5 Operator pass
@@ -198,15 +213,31 @@ Stage  Work
 6      ``N = D >>> (11 + 4l)``
 =====  ==================================================================
 
+The operator pass uses the first instance, u_operator, only. The second,
+u_right_operator, serves the residual pass (section 6).
+
 
 6 Restriction between coarse levels
 ===================================
 
 RESTRICT ``l`` streams level ``l`` and handles one cell at each column pair of
-the odd rows ``J``. The four points of the cell, rows ``J - 1`` and ``J``, go
-through the operator datapath in four cycles. Before the eight cells of a word
-position are issued, four reads fetch the rho fields of both rows and colours.
-cps_coarse_restrict sums ``v`` and ``rho - N`` over the four points and forms
+the odd rows ``J``. A step takes both points of one row of the cell, row
+``J - 1`` first, so a cell takes two cycles. u_operator takes the even column
+and u_right_operator the odd one. The second instance runs in step with the
+first and shares its tags.
+
+The cells of one word position (eight at level 1, four at level 2) form a span.
+The rho fields of both rows and colours of a span are fetched into a register
+of four words, with two reads at level 1, where both colour macros are read at
+once, and four reads at level 2. The fetch starts one cycle before the last
+step of the preceding span in the same row, or anywhere in the even row before
+the first span of a row. The words of row ``J - 1`` are overwritten only after
+the last step has used them, and those of row ``J`` one cycle later. Level-1
+spans therefore follow each other without a gap, and level-2 spans leave a gap
+of two cycles.
+
+cps_coarse_restrict adds ``v`` and ``rho - N`` of the two points of a row in
+one cycle and those of the two rows in the next. It forms
 ``v_c = (sum_v + 2) >>> 2`` and ``r_c = clamp12((sum_r + 2) >>> 2)``. When a
 word pair of level ``l + 1`` is complete, its red word and then its black word
 are written.
@@ -215,16 +246,55 @@ are written.
 7 Prolongation between coarse levels
 ====================================
 
-PROLONG ``l`` first streams level ``l`` and forms
-``e = v_c - ((v00 + v01 + v10 + v11 + 2) >>> 2)`` for each cell, one pass per
-colour of the coarse word. Each coarse word is read, its points are replaced by
-their corrections, and it is written back. Four passes then stream the
-corrections of level ``l + 1`` and add
+7.1 Corrections
+---------------
+
+PROLONG ``l`` first forms ``e = v_c - ((v00 + v01 + v10 + v11 + 2) >>> 2)`` for
+every point of level ``l + 1`` in cps_coarse_correct, which reads and writes the
+macros itself and uses neither the window nor a point datapath. A unit is the
+red and the black word of level ``l + 1`` at word position ``w`` of row ``I``.
+Its cells lie in the fine words of rows ``2I`` and ``2I + 1`` at the same word
+position, since column pair ``p`` of a fine row is point ``p mod P`` of both
+colour words (section 1.1). Cell ``n`` of the unit belongs to point
+``n >> 1`` of the coarse word of colour ``(n + I) mod 2``.
+
+A unit takes a period of four cycles, and the periods of successive units
+overlap. The accesses of unit ``u`` are listed below, counted from the start
+of the command.
+
+=========  ======================  ======================  ==================
+Cycle      Fine reads, level 1     Fine reads, level 2     Coarse macro
+           (both macros)
+=========  ======================  ======================  ==================
+4u                                 row ``2I``, red
+4u + 1                             row ``2I``, black
+4u + 2     row ``2I``              row ``2I + 1``, red
+4u + 3     row ``2I + 1``          row ``2I + 1``, black
+4u + 4                                                     read red word
+4u + 5                                                     read black word
+4u + 6                                                     write red word
+4u + 7                                                     write black word
+=========  ======================  ======================  ==================
+
+The fine values of a cell are summed as they arrive. When a coarse word
+arrives, its four corrections are formed as ``(4 v_c - sum + 1) >>> 2``, which
+equals the definition above and needs a single adder. From level 2, two units
+are summed at the same time, so the eight cell sums are used as two banks of
+four. A PROLONG from level 2 to 1 runs 128 units and one from level 3 to 2
+runs 64.
+
+7.2 Interpolation
+-----------------
+
+Four passes then stream the corrections of level ``l + 1`` and add
 ``(9 e + 3 e_row + 3 e_column + e_diagonal + 8) >>> 4`` to every fine point,
 saturated to 20 bits. Each pass handles one fine row parity and one colour,
-two fine points per coarse column pair, so its groups are the words of that
-row and colour. The reflection of ``e`` at the grid edge is the reflection of
-the stream (section 3.1).
+and its groups are the words of that row and colour. A step takes one coarse
+column pair, whose two coarse points each lie over one fine point of the pass.
+The two halves of cps_coarse_prolong form both in the same cycle, and the
+merge writes them to slots ``2k`` and ``2k + 1`` of the fine word, so a pass
+advances one coarse pair a cycle. The reflection of ``e`` at the grid edge is
+the reflection of the stream (section 3.1).
 
 
 8 Gather and scatter
@@ -257,34 +327,45 @@ drains its own buffer, so a tile that holds pr\_ready low delays only itself.
 ==============
 
 The cycles of each command as built are listed below, from the command strobe
-to the done pulse. GATHER and SCATTER depend on the tiles' stream rates. Their
-figures were measured with streams valid or ready about half the time.
+to the done pulse. They were measured in the second V-cycle of the system
+testbench's workload run, with the default sweep counts. GATHER and SCATTER
+depend on the tiles' stream rates.
 
 =====================  ==========  =========  ======================
 Command                Cycles      Count per  Cycles per V-cycle
                                    V-cycle
 =====================  ==========  =========  ======================
-SMOOTH, level 1        2,134       4          8,536
-SMOOTH, level 2        988         4          3,952
-SMOOTH, level 3        310         8          2,480
-GATHER                 5,745       1          5,745
-RESTRICT 1 to 2        8,097       1          8,097
-RESTRICT 2 to 3        2,364       1          2,364
-PROLONG 3 to 2         2,813       1          2,813
-PROLONG 2 to 1         9,534       1          9,534
-SCATTER                1,210       1          1,210
-Total                                         44,731
+SMOOTH, level 1        2,135       4          8,540
+SMOOTH, level 2        568         4          2,272
+SMOOTH, level 3        311         8          2,488
+GATHER                 7,005       1          7,005
+RESTRICT 1 to 2        4,387       1          4,387
+RESTRICT 2 to 3        1,568       1          1,568
+PROLONG 3 to 2         1,280       1          1,280
+PROLONG 2 to 1         2,996       1          2,996
+SCATTER                2,909       1          2,909
+Total                                         33,445
 =====================  ==========  =========  ======================
 
-This is about 11,000 cycles above the estimate in :doc:`index`, section 3, so
-with the level-0 steps a V-cycle takes about 53,000 cycles and a frame of 16
-V-cycles misses the 2 ms limit (about 2.6 ms). The passes are issue-limited at
-one point per cycle except where noted in section 4. The largest costs that
-remain to be recovered are the two correction passes at level 1 (about 4,200
-cycles, one pass for both colours would halve them), the four interpolation
-passes at level 1 (about 5,200 cycles, a second prolongation datapath would
-halve them), the operator passes (which the plan folds into the first
-pre-smoothing half-sweep) and the level-2 staging limit (about 1,700 cycles).
+The passes of the longer commands split as listed below.
+
+=================  ======================  ===================  ===============
+Command            First part              Operator passes      Interpolation
+                                                                passes
+=================  ======================  ===================  ===============
+GATHER             2,409 (tile streams)    2,297 and 2,298
+RESTRICT 1 to 2    3,180 (residual)        603 and 603
+RESTRICT 2 to 3    929 (residual)          319 and 319
+PROLONG 3 to 2     262 (corrections)                            4 x 254
+PROLONG 2 to 1     518 (corrections)                            4 x 619
+=================  ======================  ===================  ===============
+
+With the level-0 steps and the sequencer's own cycles, the workload run
+reports vcycle_cycles = 37,901 and color_cycles = 46,144. A frame then takes
+3 x (46,144 + 15 x 37,901) = 1,843,977 cycles, 7.8% below the limit of
+2,000,000. The level-1 half-sweeps and operator passes run at one point per
+cycle on the single lane and the single operator and take 13,135 cycles. The
+tiles' streams set another 5,318 cycles in GATHER and SCATTER.
 
 
 10 Verification status
@@ -292,10 +373,46 @@ pre-smoothing half-sweep) and the level-2 staging limit (about 1,700 cycles).
 
 A unit-level testbench drove every command and compared the macro contents and
 the pr\_ beats with the reference model's functions (half_sweep, fas_rhs,
-restrict, residual, prolong, pack_prolongation_beats) on two random fields.
+restrict, residual, prolong, pack_prolongation_beats) on three random fields.
 Every level-1, level-2 and level-3 word and every beat matched, and
 clamp_count matched the model's count. The runs used the simulator in four
-states and Verilator 5, with no assertion failure. They used a lane that forms
-the coarse term as ``rho << (5 + 4l)``, which :doc:`numerics` requires. The
-system testbench has not yet run the unit, and no synthesis of it has been
-done, so timing at 1.0 GHz and the cell count are unchecked.
+states and Verilator 5, with no assertion failure. The write-back assertion
+fired in both when its limit was lowered to 15 cycles.
+
+All ten runs of the system testbench pass in both simulators. They also pass
+with cps_coarse replaced by the netlist that Yosys (read_slang) writes from the
+RTL, as the mutation check of the sign-off reads it. The RTL writes no vector
+through a part-select with a variable base, because Yosys turns such a write
+into a shift of negative offset that Verilator reads as zero.
+
+A synthesis of cps_coarse alone at the slow corner, without placement and with
+wires estimated from the area, met the 1.0 ns clock with 123 ps of slack. Its
+flip-flop count is given in section 11.
+
+
+11 Registers
+============
+
+The flip-flops of each instance as written in the RTL are listed below. The
+assertion history in cps_coarse has no other load and is removed by synthesis.
+
+================  ===================  ==========
+Instance          Module               Flip-flops
+================  ===================  ==========
+u_window          cps_coarse_window    4,841
+u_gather          cps_coarse_gather    2,643
+u_lane            cps_lane             1,813
+u_scatter         cps_coarse_scatter   1,336
+u_operator        cps_coarse_operator  972
+u_ctrl            cps_coarse_ctrl      759
+u_right_operator  cps_coarse_operator  516
+u_restrict        cps_coarse_restrict  405
+u_prolong         cps_coarse_prolong   288
+u_merge           cps_coarse_merge     281
+u_correct         cps_coarse_correct   279
+Total                                  14,133
+================  ===================  ==========
+
+u_right_operator has no tag pipeline, since it shares the tags of u_operator.
+Synthesis maps the total to 13,112 flip-flops, because it merges or drops
+registers that hold constant or equal values.

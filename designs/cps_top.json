@@ -23,6 +23,7 @@
     "rtl/cps_coarse_merge.sv",
     "rtl/cps_coarse_restrict.sv",
     "rtl/cps_coarse_prolong.sv",
+    "rtl/cps_coarse_correct.sv",
     "rtl/cps_coarse_gather.sv",
     "rtl/cps_coarse_scatter.sv",
     "rtl/cps_coarse_ctrl.sv",

@@ -20,7 +20,9 @@ set_timing_derate -late  1.05 -net_delay
 
 # Every SRAM Liberty is a single typical view, so its arcs and setup checks
 # carry 10%. An early derate on its checks would ease hold, so it has none.
-set typical_only [get_lib_cells {*/fakeram_256x64 */fakeram7_256x256 */fakeram_256x128 */fakeram7_128x64}]
+# The tile's banks lie inside the hardened tile, whose views carry their own
+# derate, so only the coarse-level macros are named here.
+set typical_only [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late  1.10 -cell_delay $typical_only
 set_timing_derate -late  1.10 -cell_check $typical_only
@@ -82,9 +84,15 @@ set_output_delay {*}$ring -min 0    [get_ports ring_dout*]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# Both resets enter through cps_sync in each domain, so only their wire to the
-# first stage is bounded, to one core period. Hold is meaningless there.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Both resets enter through cps_sync in each domain. Each gets the shift
+# budget against its own clock, so that the synchronizer's first stage is a
+# clocked endpoint, and its wire to that stage is bounded to one core period
+# beyond the budget. Hold is meaningless there.
+set_input_delay  {*}$core -max 4000 [get_ports rst_n]
+set_input_delay  {*}$core -min 0    [get_ports rst_n]
+set_input_delay  {*}$ring -max 4000 [get_ports ring_rst_n]
+set_input_delay  {*}$ring -min 0    [get_ports ring_rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -16,11 +16,12 @@ export CORNER           = WC
 export ASAP7_USE_VT     = RVT LVT SLVT
 
 # The four tiles share one abstract. The SRAM views are the kit's.
-export ADDITIONAL_LEFS  = $(dir $(DESIGN_CONFIG))../../build/cps_tile/views/cps_tile.lef \
+export TILE_VIEWS      ?= $(abspath $(dir $(DESIGN_CONFIG))../../build/cps_tile/views)
+export ADDITIONAL_LEFS  = $(TILE_VIEWS)/cps_tile.lef \
                           $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                           $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export ADDITIONAL_LIBS  = $(dir $(DESIGN_CONFIG))../../build/cps_tile/views/cps_tile_slow.lib \
+export ADDITIONAL_LIBS  = $(TILE_VIEWS)/cps_tile_slow.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
@@ -68,6 +69,8 @@ export PLACE_PINS_ARGS       = -min_distance 1 -min_distance_in_tracks
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))global_place.tcl
+export POST_RESIZE_TCL               = $(dir $(DESIGN_CONFIG))repair_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))repair_detail.tcl
 export PLACE_DENSITY                 = 0.65
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1

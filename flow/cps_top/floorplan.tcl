@@ -53,3 +53,8 @@ if {$row_count > 0} {
 # ----------------------------------------------------------------------------
 # The top swaps its flops exactly as the tile does.
 source [file join [file dirname [info script]] .. cps_tile scan_swap.tcl]
+
+# ----------------------------------------------------------------------------
+# Unit groups
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] groups.tcl]

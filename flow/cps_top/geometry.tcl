@@ -8,8 +8,11 @@
 # ----------------------------------------------------------------------------
 # Fixed margins
 # ----------------------------------------------------------------------------
+# The channels take the full 12 um that the specification allows, because at
+# 10 um the junction of the NW-SW and SW-SE channels overflowed in global
+# routing.
 set ::top_margin      1.08
-set ::top_channel     10.0
+set ::top_channel     12.0
 set ::top_strip       20.0
 set ::top_pin_channel 12.0
 set ::top_site_x      0.054

@@ -51,6 +51,43 @@ report_regions $regions $report
 close $report
 
 # ----------------------------------------------------------------------------
+# Register positions by unit
+# ----------------------------------------------------------------------------
+# Gates carry generated names, so units are told by their registers. The
+# centre and the box that holds 90% of a unit's registers show where the
+# placer put it.
+set positions [dict create]
+set unit_dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string first . $name] <= 0 || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set parts [split $name .]
+  set unit [lindex $parts 0]
+  if {$unit eq "u_coarse" && [llength $parts] > 2} {
+    set unit [join [lrange $parts 0 1] .]
+  }
+  set box [$inst getBBox]
+  dict lappend positions $unit [list [expr {double([$box xCenter]) / $unit_dbu}] \
+                                    [expr {double([$box yCenter]) / $unit_dbu}]]
+}
+set report [open $out/units.txt w]
+puts $report [format "%-26s %6s %7s %7s %15s %15s" unit flops x y x_5_95 y_5_95]
+foreach unit [lsort [dict keys $positions]] {
+  set points [dict get $positions $unit]
+  set count  [llength $points]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set low  [expr {int(0.05 * $count)}]
+  set high [expr {min($count - 1, int(0.95 * $count))}]
+  puts $report [format "%-26s %6d %7.1f %7.1f %7.1f-%-7.1f %7.1f-%-7.1f" $unit $count \
+    [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] \
+    [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
 # Flow checks
 # ----------------------------------------------------------------------------
 set faults {}

@@ -77,7 +77,9 @@ proc chain_order {flops band} {
 }
 
 # Threads one chain from its scan input to its scan output. The output was
-# tied low in the netlist, so its tie cell goes.
+# tied low in the netlist. Synthesis merges every constant-0 load (tile_id
+# bits, unused pr_data bits) onto that net, so the tie cell goes only when
+# the port was its last load.
 proc stitch {chain members} {
   set block [ord::get_db_block]
   set previous [port_net "scan_in\[$chain\]"]
@@ -88,14 +90,20 @@ proc stitch {chain members} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tied [$bterm getNet]
   if {$tied ne "NULL"} {
+    $bterm disconnect
+    set loads 0
     foreach iterm [$tied getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$iterm getInst]
+      if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
       }
     }
-    $bterm disconnect
-    if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+    if {$loads == 0 && ![llength [$tied getBTerms]]} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
       odb::dbNet_destroy $tied
+    } elseif {[$tied getName] eq [$bterm getName]} {
+      $tied rename "scan_tie_low_$chain"
     }
   }
   $bterm connect $previous

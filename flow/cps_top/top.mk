@@ -2,37 +2,45 @@
 # top.mk : cps_top synthesis, floorplan and placement
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top report-top image-top clean-top
+.PHONY: synth-top floorplan-top place-top report-top image-top groute-top early-top clean-top
+
+# The root Makefile includes this file ahead of its own targets, which keep
+# the default goal.
+top_default_goal := $(.DEFAULT_GOAL)
 
 # ----------------------------------------------------------------------------
 # Sources and folders
 # ----------------------------------------------------------------------------
-# The tile is a macro at this level, so its RTL stays out and its abstract
-# stands in for it.
-TOP_RTL      ?= $(filter-out rtl/cps_tile.sv,$(wildcard rtl/*.sv))
+# The tile is a macro at this level, so its RTL stays out and its views
+# stand in for it.
+TOP_RTL      ?= $(filter-out rtl/cps_tile.sv, \
+                  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cps_top.json"))["files"]))'))
 TILE_VIEWS   ?= build/cps_tile/views
-TOP_BUILD    := build/cps_top
+TOP_BUILD    ?= build/cps_top
 TOP_SYNTH    := $(TOP_BUILD)/synth
 TOP_PLACE    := $(TOP_BUILD)/place
-TOP_WORK     := $(CURDIR)/$(TOP_BUILD)/flow
+TOP_WORK     := $(abspath $(TOP_BUILD))/flow
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/cps_top/base
 TOP_CONFIG   := flow/cps_top/config.mk
-TOP_HOOKS    := $(wildcard flow/cps_top/*.tcl) $(TOP_CONFIG)
+TOP_HOOKS    := $(filter-out %/report_place.tcl %/regions.tcl %/route_check.tcl,$(wildcard flow/cps_top/*.tcl)) \
+                $(TOP_CONFIG)
 TOP_MACROS   := fakeram7_256x256 fakeram_256x128 fakeram7_128x64
 TOP_LIBRARY  := $(TOP_BUILD)/library
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 # Synthesis reads every Liberty file from one library folder, so the kit's
-# files and the tile's slow view are linked into a folder of the build.
+# files and the tile's slow view are linked into a folder of the build. The
+# folder is private to this target, because the tile's own synthesis and
+# views, which come first, must keep the kit's folder.
 synth-top: $(TOP_SYNTH)/cps_top.v
 
-$(TOP_SYNTH)/cps_top.v: PLATFORM_DIR := $(CURDIR)/$(TOP_LIBRARY)
+$(TOP_SYNTH)/cps_top.v: private PLATFORM_DIR := $(abspath $(TOP_LIBRARY))
 $(TOP_SYNTH)/cps_top.v: $(TOP_RTL) constraints/cps_top.sdc tools/synth.tcl $(TILE_VIEWS)/cps_tile_slow.lib
 	rm -rf $(TOP_LIBRARY)
 	mkdir -p $(TOP_LIBRARY)/lib/NLDM
@@ -63,9 +71,9 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/floorplan.done
 # ----------------------------------------------------------------------------
 # Placed reports and picture
 # ----------------------------------------------------------------------------
-report-top: $(TOP_PLACE)/timing.txt
+report-top: $(TOP_PLACE)/checks.txt
 
-$(TOP_PLACE)/timing.txt: $(TOP_BUILD)/place.done flow/cps_top/report_place.tcl flow/cps_top/regions.tcl
+$(TOP_PLACE)/checks.txt: $(TOP_BUILD)/place.done flow/cps_top/report_place.tcl flow/cps_top/regions.tcl
 	mkdir -p $(TOP_PLACE)
 	TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(TOP_PLACE) TILE_VIEWS=$(TILE_VIEWS) \
 	    $(call route_script,flow/cps_top/report_place.tcl,$(TOP_PLACE)/report.log)
@@ -74,14 +82,31 @@ $(TOP_PLACE)/timing.txt: $(TOP_BUILD)/place.done flow/cps_top/report_place.tcl f
 
 image-top: runs/img/cps_top_place.png
 
-runs/img/cps_top_place.png: $(TOP_PLACE)/timing.txt flow/cps_top/image.tcl
+runs/img/cps_top_place.png: $(TOP_PLACE)/checks.txt flow/cps_top/picture.py
 	mkdir -p runs/img
-	IMAGE_DEF=$(TOP_PLACE)/cps_top_place.def IMAGE_PNG=$(TOP_PLACE)/picture.png \
-	    IMAGE_LEFS="$(TILE_VIEWS)/cps_tile.lef $(foreach macro,$(TOP_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)" \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/cps_top/image.tcl \
-	    > $(TOP_PLACE)/picture.log 2>&1
-	python3 -c 'import sys; from PIL import Image; Image.open(sys.argv[1]).convert("P", palette=Image.ADAPTIVE, colors=64).save(sys.argv[2], optimize=True)' \
-	    $(TOP_PLACE)/picture.png $@ 2>/dev/null || cp $(TOP_PLACE)/picture.png $@
+	python3 flow/cps_top/picture.py --def $(TOP_PLACE)/cps_top_place.def --out $@ \
+	    --lef $(TILE_VIEWS)/cps_tile.lef --block cps_tile \
+	    $(foreach macro,$(TOP_MACROS),--lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef --block $(macro)) \
+	    $(foreach flavor,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+# ----------------------------------------------------------------------------
+# Global route of the placed top
+# ----------------------------------------------------------------------------
+groute-top: $(TOP_BUILD)/groute/congestion.txt
+
+$(TOP_BUILD)/groute/congestion.txt: $(TOP_BUILD)/place.done flow/cps_top/route_check.tcl flow/cps_top/geometry.tcl
+	mkdir -p $(@D)
+	TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(@D) \
+	    $(call route_script,flow/cps_top/route_check.tcl,$(@D)/route.log)
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Sign-off before routing
+# ----------------------------------------------------------------------------
+early-top: $(TOP_PLACE)/checks.txt
+	signoff run signoff/cps_top.toml --early $(TOP_PLACE)/cps_top_place.def --out build/signoff/early-top
 
 clean-top:
-	rm -rf $(TOP_SYNTH) $(TOP_LIBRARY) $(TOP_BUILD)/flow $(TOP_PLACE) $(TOP_BUILD)/*.done
+	rm -rf $(TOP_SYNTH) $(TOP_LIBRARY) $(TOP_BUILD)/flow $(TOP_PLACE) $(TOP_BUILD)/groute $(TOP_BUILD)/*.done
+
+.DEFAULT_GOAL := $(top_default_goal)

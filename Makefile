@@ -7,12 +7,28 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME PLATFORM_DIR
 
 include tools/tools.mk
+include flow/cps_top/top.mk
 
 # A recipe that fails leaves no target behind, so a failed check is run again.
 .DELETE_ON_ERROR:
 
 .PHONY: ci-flow synth-tile floorplan-tile place-tile report-tile image-tile \
         early-tile eqcheck-tile check-floorplan check-floorplan-bad clean-tile
+
+# ----------------------------------------------------------------------------
+# Tests: the README's test command, run by continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: test test-model test-function
+
+test: test-model test-function ci-flow early-tile
+
+test-model:
+	python3 -m pytest model -q
+
+# The sign-off command judges the bench, its mutants and the design files.
+test-function:
+	signoff run signoff/cps_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-top-function
+	signoff run signoff/cps_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function
 
 # ----------------------------------------------------------------------------
 # Continuous integration, layout part
@@ -32,7 +48,8 @@ TILE_PLACE   := $(TILE_BUILD)/place
 TILE_WORK    := $(CURDIR)/$(TILE_BUILD)/flow
 TILE_RESULTS := $(TILE_WORK)/results/asap7/cps_tile/base
 TILE_CONFIG  := flow/cps_tile/config.mk
-TILE_HOOKS   := $(filter-out %/report_place.tcl %/picture.tcl,$(wildcard flow/cps_tile/*.tcl)) $(TILE_CONFIG)
+TILE_HOOKS   := $(addprefix flow/cps_tile/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl \
+                    scan_mode.tcl scan_stitch.tcl global_place.tcl repair_place.tcl set_rc.tcl) $(TILE_CONFIG)
 TILE_LIBS    := $(foreach vt,RVT LVT SLVT, \
                     $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
                 $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -111,11 +128,131 @@ check-floorplan-bad: $(TILE_PLACE)/checks.txt scripts/check_floorplan.py
 # Tile: sign-off before routing, equivalence
 # ----------------------------------------------------------------------------
 early-tile: $(TILE_PLACE)/checks.txt
-	signoff run signoff/cps_tile.toml --early $(TILE_PLACE)/cps_tile_place.def
+	signoff run signoff/cps_tile.toml --early $(TILE_PLACE)/cps_tile_place.def --out build/signoff/early-tile
 
 eqcheck-tile: $(TILE_PLACE)/checks.txt
 	$(call equivalence,cps_tile,$(TILE_RTL),$(TILE_PLACE)/cps_tile_place.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/equivalence,$(TILE_LIBS))
 
+# ----------------------------------------------------------------------------
+# Tile: clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# Each stage keeps its database in the flow's results, and a later stage
+# starts from it. The global route stage lists the gcell edges that are still
+# over capacity after its repairs in grt/overflow.txt, which should be read
+# with the congestion report before detailed routing.
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/cps_tile/base
+TILE_LOGS    := $(TILE_WORK)/logs/asap7/cps_tile/base
+TILE_FINAL   := $(TILE_BUILD)/final
+
+.PHONY: cts-tile grt-tile route-tile final-tile gds-tile image-route-tile
+
+cts-tile: $(TILE_BUILD)/cts.done
+grt-tile: $(TILE_BUILD)/grt.done
+route-tile: $(TILE_BUILD)/route.done
+final-tile: $(TILE_BUILD)/final.done
+gds-tile: $(TILE_FINAL)/cps_tile.gds
+
+# $(call tile_report,STAGE,DATABASE,PARASITICS)
+define tile_report
+STAGE_DB=$(TILE_RESULTS)/$(2) STAGE_OUT=$(TILE_BUILD)/$(1) STAGE_PARASITICS=$(3) \
+STAGE_SPEF=$(TILE_RESULTS)/6_final.spef \
+    $(call route_script,flow/cps_tile/report_stage.tcl,$(TILE_BUILD)/$(1)/report.log)
+$(call sdc_clean,$(TILE_BUILD)/$(1)/report.log)
+cat $(TILE_BUILD)/$(1)/timing_summary.txt
+endef
+
+$(TILE_BUILD)/cts.done: $(TILE_BUILD)/place.done flow/cps_tile/cts_repair.tcl flow/cps_tile/report_stage.tcl
+	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(TILE_FLOW) cts
+	mkdir -p $(TILE_BUILD)/cts
+	$(call tile_report,cts,4_cts.odb,placement)
+	touch $@
+
+$(TILE_BUILD)/grt.done: $(TILE_BUILD)/cts.done
+	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	$(TILE_FLOW) grt
+	mkdir -p $(TILE_BUILD)/grt
+	$(call tile_report,grt,5_1_grt.odb,global)
+	grep -h bbox $(TILE_REPORTS)/congestion_post_recover_power.rpt > $(TILE_BUILD)/grt/overflow.txt || true
+	@echo "gcell edges over capacity after repair: $$(wc -l < $(TILE_BUILD)/grt/overflow.txt)"
+	touch $@
+
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/grt.done flow/cps_tile/route_repair.tcl
+	rm -f $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.* $(TILE_RESULTS)/6_*
+	$(TILE_FLOW) route
+	touch $@
+
+$(TILE_BUILD)/final.done: $(TILE_BUILD)/route.done
+	rm -f $(TILE_RESULTS)/6_*
+	$(TILE_FLOW) $(TILE_LOGS)/6_report.log
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/cps_tile.def
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/cps_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/cps_tile.spef
+	$(call tile_report,final,6_final.odb,spef)
+	touch $@
+
+$(TILE_FINAL)/cps_tile.gds: $(TILE_BUILD)/final.done
+	$(TILE_FLOW) gds
+	cp $(TILE_RESULTS)/6_final.gds $@
+
+image-route-tile: runs/img/cps_tile_route.png
+
+runs/img/cps_tile_route.png: $(TILE_BUILD)/final.done flow/cps_tile/picture.tcl
+	mkdir -p runs/img
+	TILE_DEF=$(TILE_FINAL)/cps_tile.def TILE_IMAGE=$(CURDIR)/$(TILE_FINAL)/picture.png \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/cps_tile/picture.tcl \
+	    > $(TILE_FINAL)/picture.log 2>&1
+	convert $(TILE_FINAL)/picture.png -resize 900x -colors 32 PNG8:$@
+
+# ----------------------------------------------------------------------------
+# Tile: sign-off of the routed tile
+# ----------------------------------------------------------------------------
+.PHONY: signoff-tile
+
+signoff-tile: $(TILE_FINAL)/cps_tile.gds
+	signoff run signoff/cps_tile.toml --out build/signoff/cps_tile_full -j 8
+
+# ----------------------------------------------------------------------------
+# Tile: hand-off views for the top
+# ----------------------------------------------------------------------------
+# The views follow the latest stage that the tile has reached. Each corner's
+# Liberty comes from a session of its own, from the functional SDC less its
+# set_driving_cell lines.
+TILE_VIEWS      := $(TILE_BUILD)/views
+TILE_VIEW_STAGE ?= final
+TILE_VIEW_DB     = $(TILE_RESULTS)/$(TILE_DB_$(TILE_VIEW_STAGE))
+TILE_DB_place   := 3_place.odb
+TILE_DB_cts     := 4_cts.odb
+TILE_DB_final   := 6_final.odb
+TILE_CLOCKS_place := ideal
+TILE_CLOCKS_cts   := propagated
+TILE_CLOCKS_final := propagated
+TILE_SPEF_final   := $(TILE_FINAL)/cps_tile.spef
+
+.PHONY: views-tile
+views-tile: $(TILE_VIEWS)/cps_tile.lef \
+            $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib)
+
+$(TILE_VIEWS)/cps_tile_views.sdc: constraints/cps_tile.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+# $(call tile_view,CORNER)
+define tile_view
+VIEW_CORNER=$(1) VIEW_OUT=$(TILE_VIEWS) VIEW_DB=$(TILE_VIEW_DB) VIEW_SDC=$(TILE_VIEWS)/cps_tile_views.sdc \
+VIEW_CLOCKS=$(TILE_CLOCKS_$(TILE_VIEW_STAGE)) VIEW_SPEF=$(TILE_SPEF_$(TILE_VIEW_STAGE)) \
+    $(call route_script,flow/cps_tile/views.tcl,$(TILE_VIEWS)/views_$(1).log)
+endef
+
+$(TILE_VIEWS)/cps_tile.lef $(TILE_VIEWS)/cps_tile_slow.lib &: $(TILE_BUILD)/$(TILE_VIEW_STAGE).done \
+        $(TILE_VIEWS)/cps_tile_views.sdc flow/cps_tile/views.tcl
+	$(call tile_view,slow)
+
+$(TILE_VIEWS)/cps_tile_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).done $(TILE_VIEWS)/cps_tile_views.sdc \
+        flow/cps_tile/views.tcl
+	$(call tile_view,$*)
+
 clean-tile:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/flow $(TILE_BUILD)/place $(TILE_BUILD)/equivalence \
-	    $(TILE_BUILD)/*.done
+	    $(TILE_BUILD)/cts $(TILE_BUILD)/grt $(TILE_FINAL) $(TILE_VIEWS) $(TILE_BUILD)/*.done

@@ -215,8 +215,8 @@ the secure media block takes. The die and the core are drawn as that polygon,
 and the notch is also covered by a placement blockage and by routing
 obstructions on every layer. Every size below is computed by
 ``flow/cps_top/geometry.tcl`` from the LEF outlines of the tile and the SRAMs,
-so the floorplan follows the tile abstract. The figures come from run 102
-(``runs/100-top-strip-keepout.rst``) on the abstract of the tile's run 003.
+so the floorplan follows the tile abstract. The figures come from run 105 of
+the run records, which read the views of the routed tile.
 
 8.1 Tiles and the L
 -------------------
@@ -230,52 +230,65 @@ is then about 2s - c high. The inputs are listed below.
 =====================  ===================  ============================
 Quantity               Value                Source
 =====================  ===================  ============================
-Tile outline Tw x Th   280.26 x 112.86 um   tile abstract
-Channel c              10 um                requirement of at most 12 um
+Tile outline Tw x Th   258.61 x 104.22 um   abstract of the routed tile
+Channel c              12 um                requirement of at most 12 um
 Strip s                20 um                design review R9
 Core margin m          1.08 um              four rows
 =====================  ===================  ============================
 
-Positions are rounded up to the 0.054 um site and the 0.27 um row, and the
-macro placer then puts each tile's pins on tracks. The results are listed
-below.
+The channels take the full 12 um because the junction of the two channels
+overflowed in global routing at 10 um (run 104). Positions are rounded up to
+the 0.054 um site and the 0.27 um row, and the macro placer then puts each
+tile's pins on tracks. The results are listed below.
 
 =====================  ====================  ===========
 Item                   Value (um)            Orientation
 =====================  ====================  ===========
-Bounding box           863.136 x 268.380
-Notch corner           431.568, 134.190
+Bounding box           802.116 x 251.100
+Notch corner           401.058, 125.550
 u_tile_sw              1.104, 1.104          R0
-u_tile_se              291.396, 1.104        MY
-u_tile_ne              581.700, 1.104        MY
-u_tile_nw              1.104, 124.236        MX
-Band above NW          30.2 high
+u_tile_se              271.770, 1.104        MY
+u_tile_ne              542.394, 1.104        MY
+u_tile_nw              1.104, 117.468        MX
+Band above NW          28.4 high
 =====================  ====================  ===========
 
 Each orientation turns the tile's interior corner toward the grid centre or
-the top area, as section 3 requires. The SW-NW and SW-SE links cross a 10 um
+the top area, as section 3 requires. The SW-NW and SW-SE links cross a 12 um
 channel. The SE-NE link and the NW-NE link, which rounds the inside corner,
 run along the strip under the notch.
 
 8.2 Top area
 ------------
 
-The top area lies between NW's east edge and the notch, 150.2 x 153.4 um. It
-holds the coarse storage because the coarse logic, the top lane and the
-restriction and prolongation buses of all four tiles meet there. The two
-fakeram7_256x256 macros (33.25 x 84.00 um) form a facing pair across a 12 um
-pin channel: the west one is mirrored (MY) so that its pins face east. The
-fakeram_256x128 macro (16.72 x 84.00 um) stands back to back with the pair and
-turns its pins west, to the free column beside NW. The row is 95.2 um wide,
-flush with the north edge and the notch, and no macro is rotated. The
-fakeram7_128x64 macro (16.72 x 21.60 um) stands at the east end of the band
-above NW, with its pins facing the band's logic. The channel below the macro
-row (69 um) and the column beside NW (55 um) hold the coarse logic.
+The top area lies between NW's east edge and the notch, 141.4 x 144.7 um. Its
+width is Tw/2 + c, so it shrinks with the tile. It holds the coarse storage
+because the coarse logic, the top lane and the restriction and prolongation
+buses of all four tiles meet there. The two fakeram7_256x256 macros (33.25 x
+84.00 um) form a facing pair across a 12 um pin channel: the west one is
+mirrored (MY) so that its pins face east. The fakeram_256x128 macro (16.72 x
+84.00 um) stands back to back with the pair and turns its pins west, to the
+free column beside NW. The row is 95.2 um wide, flush with the north edge and
+the notch, and no macro is rotated. The fakeram7_128x64 macro (16.72 x 21.60
+um) stands at the east end of the band above NW, with its pins facing the
+band's logic. The macro sites are listed below.
+
+==============================  ===================  ===========
+Macro                           Origin (um)          Orientation
+==============================  ===================  ===========
+u_coarse.u_level2 (256x128)     305.838, 165.984     R0
+u_coarse.u_level1_black         322.558, 165.984     MY
+u_coarse.u_level1_red           367.808, 165.984     R0
+u_coarse.u_level3 (128x64)      242.966, 228.384     R0
+==============================  ===================  ===========
+
+The column beside NW (46.2 um) and the area below the macro row (60.7 um)
+hold the coarse logic.
 
 8.3 Strip under the notch
 -------------------------
 
-The strip is 20.25 um high and 430.5 um long. Only relay registers and
+The strip is 20.25 um high and 400.0 um long. Only relay registers and
 repeaters belong there, so a blockage with a 15% density limit covers it
 during global placement, and is removed before legalization because the taps
 in the strip lie under it. The horizontal tracks across the strip, after the
@@ -304,28 +317,60 @@ SE: ld\_ and corner to NW             103
 Total                                 567
 ====================================  =====
 
-The 567 wires take 64% of the 890 tracks before repeaters. The global-route
-overflow of the strip has not been measured yet (design review R9).
+The 567 wires take 64% of the 890 tracks before repeaters. The global route of
+run 105 left no congested gcell in the strip, so the 20 um strip of design
+review R9 holds. The congestion lies in the channels and the band instead
+(section 8.7).
 
-8.4 Utilization
+8.4 Unit regions
+----------------
+
+Global placement keeps two units in regions, because without them it spread
+the coarse row buffers and the top lane along the whole band, 150 um and more
+from the level-1 pins (run 103). Registers are assigned by their hierarchical
+names, and every gate takes the unit that most of its neighbours belong to.
+The regions are listed below.
+
+==========  ===================================================================
+Unit        Region
+==========  ===================================================================
+u_coarse    top area above the strip, its rows beside the strip east of the
+            phase box, and the east 100 um of the band above NW
+u_phase     60 x 20 um where the two channels meet, and the upper half of the
+            SW-SE channel, next to the phase pins
+==========  ===================================================================
+
+The regions are removed after global placement. Repair then adds buffers that
+belong to no group, and the legalizer, which keeps such cells out of every
+region and pulls members into theirs, moved cells by up to 240 um across the
+region edges when the regions stayed (run 104). The loader, the ring, the
+sequencer and the halo relays are placed freely. The loader and the ring go
+to the west half of the NW-SW channel, near their pins, and the relays of the
+links to and from NE go to the strip and the SE-NE channel.
+
+8.5 Utilization
 ---------------
 
-The top's synthesized netlist has 51,052 cells (13,998 flops), three times
-the plan's 17,600, and above the specification's ceiling of 35,200. Cells,
-taps and repair buffers after placement fill the regions as listed below.
+The top's synthesized netlist has 58,881 cells (14,846 flops), more than three
+times the plan's 17,600, and above the specification's ceiling of 35,200.
+Cells, taps and repair buffers after placement fill the regions as listed
+below.
 
 =============  =========  =========  ==========  =====
 Region         Area um²   Macro um²  Cells um²   Util
 =============  =========  =========  ==========  =====
-Top area       23,039     6,997      6,787       42.3%
-Band           8,475      371        2,657       32.8%
-Strip          8,717      10         139         1.6%
-NW-SW channel  2,875      7          80          2.8%
+Top area       20,459     6,996      8,555       63.5%
+Band           7,331      366        1,780       25.5%
+Strip          8,100      9          202         2.5%
+NW-SW channel  3,142      6          601         19.2%
+SW-SE channel  1,255      3          246         19.6%
+SE-NE channel  1,251      0          72          5.8%
 =============  =========  =========  ==========  =====
 
-The top area stays below the 55% planned in design review R8.
+The top area is above the 55% planned in design review R8, because the coarse
+unit alone takes 9,640 um² of cells (85% of the top's logic).
 
-8.5 Pins
+8.6 Pins
 --------
 
 Density, ring, clock, reset and scan pins (131) lie on the west edge within
@@ -333,7 +378,32 @@ the mouth of the NW-SW channel, on M4 and M6. Phase pins (42) lie on the south
 edge within the mouth of the SW-SE channel, on M5 and M7. The notch edges
 carry no pins, and the flow stops if a port belongs to neither group.
 
-8.6 Power grid
+8.7 Placement and global route
+------------------------------
+
+The placed top is repaired for setup on placement parasitics, legalized, and
+repaired once more on legal places. Timing is at SS with ideal clocks. The
+results of run 105 are listed below.
+
+=========================================  ==================
+Figure                                     Run 105
+=========================================  ==================
+Worst setup slack, functional mode         +34.0 ps
+Total negative slack                       0
+Worst hold slack                           +34.3 ps
+Worst setup slack, shift mode              +559 ps
+SLVT share of standard cells               9.0%
+Global route overflow (gcell edges)        16,540
+Share of the die over capacity             0.8%
+Congested gcells in the strip              0
+=========================================  ==================
+
+The overflow lies in the east end of the NW-SW channel, where the pins of NW
+and SW meet the top area (141% of capacity at the junction), and around the
+level-3 macro at the east end of the band. Both carry horizontal wires, which
+cannot cross the tiles because the tiles block M1 to M6.
+
+8.8 Power grid
 --------------
 
 The top's grid runs M1 and M2 rails, M5 and M6 straps at 10.8 um, M7 straps at

@@ -16,4 +16,7 @@ Run   Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (
 100   top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
 101   top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
 102   top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
+103   top    placement  -358.9    -42,757   +33.9      not run   not run  176,119
+104   top    placement  +28.7     0         +33.1      27,498    not run  159,590
+105   top    placement  +34.0     0         +34.3      16,540    not run  151,058
 ====  =====  =========  ========  ========  =========  ========  =======  ==========

@@ -24,6 +24,26 @@ name = "shift"
 sdc  = ["constraints/cps_tile_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budget, version 1: one set for all four instances
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -17,6 +17,16 @@ export ASAP7_USE_VT     = RVT LVT SLVT
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
+# Setup is repaired at SS and hold at FF in one session. The banks have one
+# typical view, which serves both corners.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock wires are estimated as M5, where the tree is routed, in place of the
+# platform's averaged 51 ohm/um.
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))set_rc.tcl
+
 # DFFHQx4 has no scan twin of its polarity. The platform sets this list after
 # the design, so override keeps it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
@@ -60,7 +70,33 @@ export IO_PLACER_V           = M5
 # Placement
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))global_place.tcl
 export POST_RESIZE_TCL               = $(dir $(DESIGN_CONFIG))repair_place.tcl
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The skew bound keeps the port registers near the mean arrival that the port
+# budget counts from. Repair waits for POST_CTS_TCL, which reads the SDC
+# again once the tree exists, so that port delays follow the tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+                                -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))cts_repair.tcl
+export TILE_SDC_FILE          = $(dir $(DESIGN_CONFIG))../../constraints/cps_tile.sdc
+
+# Flat timing at the top read hold inside a block about 6 ps worse than the
+# block alone, so hold is repaired with 10 ps in hand.
+export HOLD_SLACK_MARGIN      = 10
+export TILE_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export POST_DETAIL_ROUTE_TCL  = $(dir $(DESIGN_CONFIG))route_repair.tcl
+export SKIP_REPORT_METRICS    = 1

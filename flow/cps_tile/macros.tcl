@@ -43,6 +43,23 @@ foreach {left right} $banks pair {0 1 2 3} {
     place_macro -macro_name $right -location [list $x $core_bottom] -orientation R0
 }
 
+# ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+# Each pair's 278 bank wires leave its channel northward and turn along the
+# rows just above the bank tops, where global routing overflowed at 60% cell
+# density (run 006). A partial blockage holds the mouth to 40% during global
+# placement and is removed afterwards, because the legalizer refuses the taps
+# beneath it.
+set bank_height [expr {double([$master getHeight]) / $dbu}]
+set mouth_y     [expr {$core_bottom + $bank_height}]
+foreach pair {0 1 2 3} {
+    set channel_x [expr {$core_left + $pair * $pair_pitch + $bank_width}]
+    create_blockage -region [list [expr {$channel_x - 5.0}] $mouth_y \
+                                 [expr {$channel_x + $channel + 5.0}] [expr {$mouth_y + 12.0}]] \
+        -max_density 40
+}
+
 foreach name $banks {
     set inst [$block findInst $name]
     set box  [$inst getBBox]

@@ -118,6 +118,9 @@ SW, SE of row 63             hy line, columns ``c - 1`` and ``c + 1``
 SE of ``(63, 63)``           corner value
 ===========================  =================================================
 
+Only word 15 uses the hx line, so the four hx entries around a row pair are
+read into tap registers while words 11 to 14 are processed.
+
 2.3 Write-back and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -127,37 +130,47 @@ processed one word later), the lane takes 12 cycles and the write is presented
 to the bank in cycle ``T + 17``. With one lane the write follows in cycle
 ``T + 19``. Both are inside the 20-cycle limit of the specification, and a
 concurrent assertion in cps_tile checks the distance and the word address of
-every write. A SMOOTH command takes 1,060 cycles with two lanes and 2,084 with
-one, from the command register to sq_done. This includes the 32-cycle tail
-before the commit (section 5.3).
+every write. Only rho travels with a point through the lane. Words leave the
+lanes in the order they were read, so the row and word of each write come from
+a counter of finished words. A SMOOTH command takes 1,060 cycles with two lanes
+and 2,084 with one, from the command register to sq_done. This includes the
+32-cycle tail before the commit (section 5.3).
 
 
 3 Lane pipeline
 ---------------
 
-cps_lane computes the update of contract form exactly, one point per cycle,
-with no stall input. The radicand is below ``4 (2^17)^2 + (2^17)^2 + 64 * 4095 *
-2^15 < 2^37``, so the root has 19 bits. The stages are listed below. Stage 1
-takes the lane inputs in the cycle in_valid is asserted, and out_valid follows
-12 cycles later.
+cps_lane computes the update of the specification exactly, one point per
+cycle, with no stall input. The radicand is below ``4 (2^17)^2 + (2^17)^2 +
+64 * 4095 * 2^17 < 2^37``, so the root has 19 bits. The stages are listed
+below. Stage 1 takes the lane inputs in the cycle in_valid is asserted, and
+out_valid follows 12 cycles later. Apart from the narrow first root stage, no
+stage has more than one carry chain in series, and none is longer than 38
+bits.
 
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
-1      ``|sEW - sNS|`` and ``|dd|`` limited to 2^17 - 1 (both signs formed
-       in parallel), ``sEW + sNS``, the two 6 x 20 halves of ``f s``
-2      squarer partial products (8 x 8, 8 x 9, 9 x 9 bits) of both
-       differences, term ``t`` by level, numerator base
+1      ``sEW - sNS`` and ``vNE + vSW - vNW - vSE`` with their signs,
+       ``sEW + sNS``, the three 4 x 20 partial products of ``f s``
+2      squares of both differences as ``xh^2``, ``xh xl`` and ``xl^2``
+       with ``x = 512 xh + xl``, the limit to 2^17 - 1 applied to these
+       terms, term ``t`` by level, numerator base
        ``2 (sEW + sNS) + 8 c_l + 4``
-3      radicand ``4 dx^2 + dd^2 + 64 t`` from the seven partial terms
-4      root bits 18 to 15
-5      root bits 14 to 12
-6-11   root bits 11 to 0, two per stage
+3      radicand ``4 dx^2 + dd^2 + 64 t`` from the seven terms
+4      root bits 18 to 14
+5-11   root bits 13 to 0, two per stage
 12     ``base - q``, arithmetic shift by 3, saturation to 20 bits
 =====  ==================================================================
 
-The root is formed digit by digit with a restoring remainder one bit wider than
-the partial root, so no stage has more than two 20-bit subtractions in series.
+A difference outside ``+-(2^17 - 1)`` takes the square terms of 2^17 - 1
+(``xh = 255``, ``xl = 511``), which equals the limit of the specification.
+Stage 4 forms five root bits one after another on the top ten radicand bits.
+Each of stages 5 to 11 takes two root bits at once. With root ``q``,
+remainder ``r`` and the next four radicand bits ``b``, ``x = 16 r + b`` is
+compared with ``8 q + 1``, ``16 q + 4`` and ``24 q + 9`` in parallel. The
+number of these values that ``x`` reaches gives the two new bits, and the
+matching difference is the new remainder.
 
 
 4 Residual and restriction
@@ -173,18 +186,26 @@ centre word: ``(2R', colour 0)``, ``(2R', 1)``, ``(2R' + 1, 0)`` and
 The residual uses the committed halo lines at the inner edge and reflection at
 the outer edge, as the smoother does.
 
-cps_restrict forms ``N`` in five stages (magnitudes and signs, 11 x 11 partial
-products, 44-bit products, ``D`` with the sign folded in, residual). The cell
-word is ``{v_c[19:0], r_c[11:0]}`` with ``v_c = (sum v + 2) >>> 2`` and
-``r_c = (sum r + 8) >>> 4`` limited to -2,048 .. 2,047. The division by 16
-follows the reference model: it turns the level-0 residual (1/2,048 units) into
-level-1 units (1/512), and the level-0 right-hand side is ``(f s + 2^13) >> 14``.
+cps_restrict forms the residual of each point in three stages. The first
+forms ``A = H + Sxx``, ``B = H + Syy`` and the cross difference ``d`` with their
+signs, and the two 6 x 20 halves of ``f s``. The second forms the partial
+products of ``A B`` and ``d^2``, each operand split into a signed high part
+and an unsigned low part of 11 or 12 bits, and the density term. The third
+adds all of them in one sum,
+``r = (512 density + 511 + d^2 - 16 A B) >>> 9``, which equals
+``density - (D >>> 9)``. The cell word is ``{v_c[19:0], r_c[11:0]}`` with
+``v_c = (sum v + 2) >>> 2`` and ``r_c = (sum r + 8) >>> 4`` limited to
+-2,048 .. 2,047. The division by 16 follows the reference model: it turns the
+level-0 residual (1/2,048 units) into level-1 units (1/512), and the level-0
+right-hand side is ``(f s + 2^13) >> 14``. The potentials of a beat are summed
+as its steps arrive, and their mean is held until the residuals of the same
+beat are summed.
 
 The rs_ port is a four-entry queue whose first entry is the port register. A
 beat is read from the banks only when the queue entries plus the beats still in
 the pipeline leave room for it, so rs_ready can be held low for any time without
 loss. With rs_ready high the pass takes four cycles per beat, 2,048 cycles plus
-the pipeline. With rs_ready high three cycles in four it took 2,505 cycles.
+the pipeline.
 
 
 5 Halo exchange
@@ -196,10 +217,37 @@ the pipeline. With rs_ready high three cycles in four it took 2,505 cycles.
 The tile keeps three neighbour values for its inner edges: the hx line (local
 column 64, rows 0 to 63), the hy line (local row 64, columns 0 to 63) and the
 corner ``(64, 64)``. The neighbour's local index equals the tile's own, because
-the mirroring maps its row or column 63 onto the same index. Each value has a
-pending copy, written by arriving messages, and a committed copy, which is the
-only one that the stencil reads. The pending lines always hold the neighbour's
-latest values, so a commit copies all of them.
+the mirroring maps its row or column 63 onto the same index. The stencil reads
+only the committed lines. Entry ``r`` of either line has the colour
+``(r + p) mod 2``.
+
+A half-sweep of colour ``k`` changes only the neighbour's points of colour
+``k``, 32 entries in each line, while the stencil still reads their old values
+as diagonals. Arriving half-sweep potentials are therefore kept in a pending
+line of 32 entries, entry ``i`` standing for line entries ``2i`` and
+``2i + 1``, and the commit at the end of the pass copies them into the
+committed entries of colour ``k``. Potentials written by prolongation or the
+loader go straight into the committed lines, because no pass reads the lines
+while they arrive. During prolongation the pending entries hold the
+neighbours' seam-cell corrections. The stores are listed below.
+
+=================  ===============  =========================================
+Store              Size             Written by
+=================  ===============  =========================================
+hx, hy committed   64 x 20 bits     commit of a half-sweep, prolongation and
+                                    load potentials, CLEAR
+hx, hy pending     32 x 21 bits     half-sweep potentials, ``e(I, 32)`` in hx
+                                    entry ``I``, ``e(32, j)`` in hy entry
+                                    ``j``
+corner pending     20 bits          corner potentials
+corner committed   20 bits + sign   commit of every pass, ``e(32, 32)``
+=================  ===============  =========================================
+
+The pending lines are not reset, because every entry of a colour is written
+before the commit that reads it. The corner potential always goes to its
+pending copy, which every pass commits. ``e(32, 32)`` is kept in the committed
+corner, which prolongation leaves unread, and the commit at the end of the
+pass restores the potential.
 
 Every write of a local row 63 or column 63 point (by a lane, the loader or
 prolongation) sends a message in the cycle after the write data are formed.
@@ -210,41 +258,45 @@ for every beat that touches row 63 or group 15.
 ~~~~~~~~~~~~~~~~~~
 
 The hx and hy messages have 48 bits. Bits [47:46] give the kind, and the
-remaining fields depend on it as follows.
+remaining fields depend on it as follows. An hx potential message carries one
+value and an hy potential message a pair.
 
 =====  ================  ====================================================
 Kind   Name              Fields
 =====  ================  ====================================================
-0      one potential     [45:40] index, [19:0] value
-1      potential pair    [45:40] index of value 0 at [19:0], value 1 at
-                         [39:20] belongs to index + 2
+0      half-sweep        hx: [45:40] row, [19:0] value. hy: [45:40] column
+                         ``c``, [19:0] value of ``c``, [39:20] value of
+                         ``c + 2``. Kept pending until the commit
+1      direct            fields as kind 0, written into the committed line
 2      seam correction   hx: [44:40] cell row ``I``, [20:0] ``e(I, 31)``.
                          hy: [45:42] pair ``w``, [20:0] ``e(31, 2w)``,
                          [41:21] ``e(31, 2w + 1)``
-3      load              [45:40] index, entries index to index + 3 become 0
+3      load              hy only: [45:40] column, committed entries column
+                         to column + 3 become 0
 =====  ================  ====================================================
 
-The index is the row for hx and the column for hy. The corner message has 21
-bits. With [20] clear, [19:0] is the potential of ``(63, 63)``. With [20] set
-it carries ``e(31, 31)`` in two beats on consecutive cycles: [19:0] of ``e``
-first and then its sign bit in [0].
+The corner message has 21 bits. With [20] clear, [19:0] is the potential of
+``(63, 63)``. With [20] set it carries ``e(31, 31)`` in two beats on
+consecutive cycles: [19:0] of ``e`` first and then its sign bit in [0].
 
 5.3 Link timing and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every link has four register stages from the lane result register to the
-neighbour's pending line: the tile output port register, one relay register in
-cps_halo_xchg, the tile input port register and the pending line. Assertions
-in cps_tile check the output stage and the pending update, and cps_halo_xchg
-checks its own stage.
+neighbour's line: the tile output port register, one relay register in
+cps_halo_xchg, the tile input port register and the pending or committed line.
+Assertions in cps_tile check the output stage and the line updates, and
+cps_halo_xchg checks its own stage.
 
-Pending values are committed inside each pass, just before sq_done, and not by
-a separate command. The commit waits long enough for the neighbours' last
-messages: 32 cycles after the last window step of SMOOTH, 12 cycles after the
-last write of PROLONG. The sequencer must send each pass command to the four
-tiles in the same cycle, and up to 8 cycles of skew between tiles are covered.
-The loader has no pass of its own, so the sequencer sends COMMIT after the last
-load beat. COMMIT waits 12 cycles and then commits.
+The commit happens inside each pass, just before sq_done, and not by a
+separate command. A half-sweep commits its pending line entries and the
+corner, every other pass the corner alone. The commit waits long enough for
+the neighbours' last messages: 32 cycles after the last window step of
+SMOOTH, 12 cycles after the last write of PROLONG. The sequencer must send
+each pass command to the four tiles in the same cycle, and up to 8 cycles of
+skew between tiles are covered. The loader has no pass of its own, so the
+sequencer sends COMMIT after the last load beat. COMMIT waits 12 cycles and
+then commits the corner.
 
 
 6 Halo relay (cps_halo_xchg)
@@ -269,51 +321,61 @@ hy_corner  NW and SE, NE and SW
 
 Commands arrive on sq_cmd_valid, sq_cmd_op and sq_cmd_color. The tile accepts a
 command only while it is idle, and sq_done is a one-cycle pulse at the end. The
-cycle counts below were measured from the command register to sq_done.
+cycle counts below were measured in the top-level workload run, from the
+command register to sq_done.
 
 =======  ========  ========================================  =================
 Op       Name      Pass                                      Cycles
 =======  ========  ========================================  =================
 0        SMOOTH    one half-sweep of sq_cmd_color, commit    1,060 (2 lanes),
                                                              2,084 (1 lane)
-1        RESTRICT  residual, 512 rs_ beats, commit           about 2,070
-2        PROLONG   mean and correction, seam exchange,       3,040 to 3,090
-                   fine corrections, commit                  with pr_ gaps
+1        RESTRICT  residual, 512 rs_ beats, commit           2,064
+2        PROLONG   mean and correction, seam exchange,       3,031
+                   fine corrections, commit
 3        COMMIT    wait 12 cycles, commit                    15
-4        CLEAR     zero both copies of every halo line       3
+4        CLEAR     zero the committed halo lines and corner  3
 =======  ========  ========================================  =================
 
-CLEAR returns the halo buffers to the state after reset. The ld_ and po_ ports
-must be quiet while a command runs, and a command must not start while ld_ or
-po_ traffic is in flight.
+CLEAR returns the committed lines and the corner to the state after reset. The
+ld_ and po_ ports must be quiet while a command runs, and a command must not
+start while ld_ or po_ traffic is in flight.
 
 
 8 Prolongation
 --------------
 
 The top sends the tile's own 32x32 ``v_c`` over pr_ in local raster order, two
-cells per beat. The tile keeps three rows of cell corrections ``e`` in
-registers and works one cell row at a time in this order: mean(0), mean(1),
-correct(0), mean(2), correct(1), and so on to correct(31).
+cells per beat. The tile keeps two rows of cell corrections ``e`` in registers,
+``e(I)`` in slot ``I mod 2``. Fine row ``2I`` uses ``e(I - 1)`` and ``e(I)``,
+and fine row ``2I + 1`` uses ``e(I)`` and ``e(I + 1)``, so the tile works in
+this order: mean(0), fine row 0, mean(1), fine rows 1 and 2, mean(2), fine rows
+3 and 4, and so on to mean(31), fine rows 61 and 62, and fine row 63. Each mean
+step fills the slot that the fine rows before it no longer need. Before fine
+row 63 the hy neighbour's ``e(32, *)`` is copied into slot 0.
 
 A mean step of cell row ``I`` reads word ``w`` of both colours of fine rows
-``2I`` and ``2I + 1`` (four banks) for each pr_ beat and forms
+``2I`` and ``2I + 1`` (four banks) for each pr_ beat. The four words are
+registered, and in the next cycle the tile forms
 ``e = v_c - ((v00 + v01 + v10 + v11 + 2) >>> 2)`` for cells ``2w`` and
 ``2w + 1``. These fine rows are not yet corrected. The ``e`` of column 31 goes
 to the hx neighbour, all of row 31 to the hy neighbour, and ``e(31, 31)`` to the
 diagonal tile.
 
-A correct step of cell row ``I`` visits word ``w`` of ``(2I, colour 0)``,
-``(2I, 1)``, ``(2I + 1, 0)`` and ``(2I + 1, 1)`` for ``w`` from 0 to 15. Each
-bank is read every fourth cycle and written three cycles after its read. The
-correction uses the cell rows ``I - 1``, ``I`` and ``I + 1``, reflected at the
-outer edge, and the neighbours' ``e`` of column 32, row 32 and the corner.
-A correct step waits until the hx neighbour's ``e(I + 1, 31)`` has arrived (all
-hy and corner values for the last row), which lockstep tiles never notice.
+A fine row visits word ``w`` of colour 0 and colour 1 for ``w`` from 0 to 15.
+Each bank is read every second cycle and written three cycles after its read,
+between two of its reads. Both slots rotate by two cells per word, so that
+entry 0 holds cell ``2w``. The operands of the weighted sum are chosen in the
+read cycle and added in two halves, the correction is formed in the next cycle
+and added and limited in the one after, and the write follows. The correction
+uses the cell rows ``I - 1``, ``I`` and ``I + 1``, reflected at the outer edge,
+and the neighbours' ``e`` of column 32, row 32 and the corner, which the halo
+buffer holds (section 5.1). A fine row waits until the hx neighbour's
+``e(I + 1, 31)`` has arrived (all hy and corner values for row 63), which
+lockstep tiles never notice.
 
 The pr_ input is a four-entry queue with a registered pr_ready, which falls
-when two entries are taken. A PROLONG pass takes 32 x 64 correction cycles plus
-the mean steps, about 3,050 cycles.
+when two entries are taken. A PROLONG pass takes 64 x 32 correction cycles
+plus the mean steps and their tails.
 
 
 9 Load and read-out
@@ -339,7 +401,7 @@ Path                                Cycles
 ==================================  ===========================================
 cps_lane, in_valid to out_valid     12
 SMOOTH, bank read to write          17 (2 lanes), 19 (1 lane)
-halo link, result to pending line   4
+halo link, result to halo line      4
 po_req to po_valid                  3
 sq_cmd_valid to first bank read     2
 ==================================  ===========================================
@@ -348,32 +410,38 @@ sq_cmd_valid to first bank read     2
 11 Registers and size
 ---------------------
 
-The register count of the tile, with two lanes, is listed below as counted
-from the RTL.
+The register count of the tile, with two lanes, is listed below as
+synthesized, without the bits that nothing reads.
 
-==================================  ========
-Group                               Flops
-==================================  ========
-halo lines, pending and committed   5,160
-prolongation (e rows, seam e)       3,800
-window (4 rows, 2 colours, 3 words) 1,536
-two lanes                           2,170
-restriction and rs_ queue           1,620
-row buffer                          1,024
-port registers                      420
-stencil and write-back              470
-total                               about 16,200
-==================================  ========
+=====================================  ========
+Group                                  Flops
+=====================================  ========
+halo committed lines                   2,560
+halo pending lines (one colour)        1,344
+halo corner and hx taps                122
+prolongation e rows                    1,344
+prolongation queue and pipeline        895
+two lanes                              1,966
+restriction and rs_ queue              1,059
+window (4 rows, 2 colours, 3 words)    992
+row buffer                             680
+stencil                                329
+port registers                         382
+write-back and control                 153
+total                                  11,826
+=====================================  ========
 
 A trial synthesis of the tile with two lanes, against the slow-corner RVT
-library only and with no constraints on the ports, gave 60,059 cells, of which
-15,087 are registers, and met the 1,000 ps clock by an estimate of 8 ps. The
-worst path runs from the stencil register into the density product of the
-residual pipeline. The result is 2.4 times the plan's estimate of 25,000 cells
-per tile and must be carried into the floorplan. The largest savings available
-are to keep the received seam corrections in the committed halo lines, which
-prolongation does not read (1,365 flops), to give slot 3 of the window to
-restriction only, and to share one residual pipeline between the two points.
+library only and with no constraints on the ports, gave 47,026 cells, of which
+11,826 are registers. That synthesis spends any spare time on area, so its
+estimate at 1,000 ps always ends a few picoseconds above zero (17 ps). Asked to
+close at 850 ps instead, it closed with 154 ps to spare at 1,000 ps, which is
+the margin kept for placement. The worst paths are then the partial products
+of the residual multiplier and the first lane stages, at 19 to 20 cells each.
+The full synthesis of the flow, with all three threshold flavours and the port
+constraints, gave 47,090 cells, 11,845 registers and 5.5% SLVT. This is below
+the specification's ceiling of 50,000 cells and 1.9 times the plan's estimate
+of 25,000.
 
 
 12 Lane count
@@ -391,7 +459,12 @@ The specification departs from the plan in these points:
 
 - Pending halo values are committed at the end of each pass by the tile, not
   by the sequencer. COMMIT remains for the load, which has no pass.
-- CLEAR zeroes the halo lines only. The load already sets ``v = 0``.
+- The pending copy holds only the colour of the half-sweep in progress, and
+  potentials of prolongation and loading go straight to the committed lines.
+  During prolongation the pending entries hold the neighbours' seam-cell
+  corrections.
+- CLEAR zeroes the committed halo lines and the corner only. The load already
+  sets ``v = 0``.
 - The halo message carries a kind field in place of the two presence bits, so
   that loads, seam corrections and potentials share the links.
 - The root has 19 bits, not 20, from the radicand bound of section 3.

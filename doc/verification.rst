@@ -25,14 +25,15 @@ Part            Function
 Clocks          clk from ``+period_ns`` (default 1.0 ns), ring_clk at 5 ns,
                 started 1.7 ns later and asynchronous to clk
 Density source  sends the planned frames on den\_ in raster order, holds an
-                offered beat until den_ready, and inserts random gaps where a
-                run asks for them
-Phase receiver  accepts ph\_ beats, applies random back-pressure where a run
-                asks for it, and compares every beat with the expected one
+                offered beat until den_ready, and inserts random gaps or a gap
+                in every third cycle where a run asks for them
+Phase receiver  accepts ph\_ beats, applies random back-pressure or toggles
+                ph_ready in every cycle where a run asks for it, and compares
+                every beat with the expected one
 Ring driver     shifts words on the ring, pulses ring_upd, reads ring_dout
 Reset driver    pulses rst_n, ring_rst_n or both at the minimum length
 Watchdog        ends a run that exceeds its cycle limit or takes no beat for
-                400,000 cycles
+                400,000 cycles (700,000 in the nvc16 run)
 ==============  ===============================================================
 
 Each run builds a plan of frames. For every colour plane the plan names the
@@ -128,10 +129,24 @@ reset_both  random ring inputs, then both         the black frame after each res
             black frame and the seam plane
 sweeps      dark plane of sweeps_nvc1, 0, 0       every beat                            NU1, NU2, NU3 and scale taken
             with NU 2/0/1 and scale 46,341                                              from the ring
+extremes    night_nvc1 (letterbox, stars, hot)    every beat; clamp count 6,507, frame  clamped coarse right-hand sides   R5
+            at NVC = 1, NU 15/0/15, scale         count 1, not busy; REG0 to REG3 read  at both limits, saturated
+            65,535, reserved bits written as 1;   back as written                       residuals, s at its limit,
+            rst_n pulsed 0 to 9 ring_clk cycles                                         sweep counts and scale at their
+            after an update; a gap in every                                             ends, core reset during a
+            third cycle, ph_ready toggling                                              transfer
+nvc16       stars_nvc16 (stars, 0, stars),        every beat; clamp count 65,535        NVC 0 runs 16 V-cycles, NU2 = 0
+            NVC field 0, NU 0/0/15                (saturated), frame count 1, not       with more than one V-cycle,
+                                                  busy                                  potentials saturated at every
+                                                                                        level, CLAMP_COUNT saturates
 ==========  ====================================  ====================================  ================================  ==============
 
 The workload run places one real plane and two black planes in its NVC = 2
-frame to keep the run short. The black planes skip the solve, and the figure is
+frame to keep the run short. The extremes and nvc16 runs compare the clamp
+count of the whole scenario, because each of them runs its scenario as one
+frame after the last core reset. In the extremes run every core reset comes
+before the frame has finished loading, so the frame restarts and the count
+starts from 0. The black planes skip the solve, and the figure is
 taken from plane 0 alone.
 
 The ring and reset runs rely on the following behaviour of the ring
@@ -213,49 +228,178 @@ The same file list runs in the four-state simulator, whose command is given in
 Verilator. The build takes about 17 seconds on four threads.
 
 
-6 What is not checked
+6 Four-state reset check
+========================
+
+``tb/reset_x_tb.sv`` is a bench of its own that checks design review item R6
+in the four-state simulator, where every register starts unknown. It drives
+clk at 1.0 ns and ring_clk at 5 ns, holds every input at a known value
+(den_valid 0, ph_ready 1, ring_en and ring_upd 0, scan_en 0), and holds both
+resets low from time 0 for their minimum lengths, counted in clock edges as
+in section 3. From the first edge of each clock after both resets have risen,
+and for 100 cycles of each clock, den_ready, ph_valid, ring_dout and all 21
+bits of scan_out must not be unknown. The check fails if ring_dout is already
+known before the first clock edge, because the registers would then not have
+started unknown.
+
+``make check-reset-x`` runs it with ``tb/reset_x.f``. ``make
+check-reset-x-bad`` copies the RTL, applies
+``tests/cases/reset_x_bad_loader.patch``, which removes the reset of the
+loader's ready register, and expects the check to fail. It fails from the
+third clk cycle after the release, with den_ready unknown.
+
+The check sees only the ports. A gated register that is not cleared but never
+reaches a control output is left to the gate-level runs from random start
+states.
+
+
+7 Coverage
+==========
+
+The coverage check of the sign-off command counts the lines and branches of
+the RTL reached by all runs together, with every instance of a module counted
+once. The bar is 90% of each. The figures without and with the extremes and
+nvc16 runs, on the same RTL, are given below.
+
+========  ======================  ==================
+Runs      Lines                   Branches
+========  ======================  ==================
+10 runs   2,241 of 2,268 (98.8%)  859 of 873 (98.4%)
+12 runs   2,260 of 2,268 (99.6%)  869 of 873 (99.5%)
+========  ======================  ==================
+
+The new runs reach the clamp counter, the limits of the restricted residual,
+the saturated normalizing factor of a dim plane, the NVC field of 0, the last
+step of a V-cycle with NU2 = 0 followed by another V-cycle, the saturation of
+CLAMP_COUNT, and the positive saturation of the potentials in the lanes and in
+both prolongation units. The
+branches that are still not reached are listed below.
+
+==================================  ==========================================
+Branch                              Reason
+==================================  ==========================================
+cps_coarse_ctrl, default of the     The sequencer issues only the defined
+command case                        coarse commands, so no input reaches it.
+cps_prolong, default of the state   The state register holds one of seven
+case                                codes, and no input leads to the eighth.
+cps_lane, potential below           Not reached. A bright plane is normalized
+-524,288                            by s, which keeps the potentials from
+                                    running away downwards, and no case tried
+                                    comes near the limit.
+cps_coarse_prolong, corrected       Not reached, for the same reason.
+potential below -524,288
+==================================  ==========================================
+
+The first two can be excluded, because no input reaches them. The other two
+stay counted as uncovered.
+
+
+8 Mutants
+=========
+
+The mutant check of the sign-off command draws 30 mutants over all modules and
+20 more in control logic. Survivors of the ten original runs were answered as
+follows. The mutant that sets the lower clamp value of the coarse right-hand
+side to 16 (cps_coarse_merge, ``fas_rho = 12'd0``) survived because no case had
+a coarse right-hand side below 0. The letterbox and stars cases have thousands,
+and the extremes and nvc16 runs now catch it. The other survivors cannot change
+any output, for the reasons in the table below, and stay listed.
+
+===================  ==========================================  ==========================================
+Module               Change                                      Reason it cannot change an output
+===================  ==========================================  ==========================================
+cps_restrict         bit 1 of r2_dd_hh held at 0 (u_tile_sw)     r2_dd_hh is the square of d_high, and bit
+                                                                 1 of a square is always 0. The proof does
+                                                                 not finish through the multiplier.
+cps_halo_buffer      clear of hx_committed at reset and by       Every load writes all 64 entries of
+                     CLEAR removed (u_tile_nw)                   hx_committed with 0, by the direct message
+                                                                 of each row's group-15 beat, and no pass
+                                                                 reads the lines before the load ends.
+cps_halo_buffer      clear of hx_committed by CLEAR removed      As above.
+                     (u_tile_se)
+cps_prolong          ``seam_corner_count == 2`` held at 1 in     In u_tile_sw the second corner beat from
+                     the row-63 condition (u_tile_sw)            u_tile_ne arrives one or two cycles before
+                                                                 the last hx and hy corrections, in every
+                                                                 pass of every run. The tiles prolong in
+                                                                 lockstep and the scatter serves them in a
+                                                                 fixed order, whatever the data, so no input
+                                                                 reverses this order.
+cps_coarse_correct   ``coarse_unit < units`` held at 1           While the unit is busy and tick[9:2] is not
+                                                                 0, coarse_unit runs from 0 to units - 1.
+cps_window           bit 12 of same_prev held at 1 (u_tile_nw)   A word of the previous column group is
+                                                                 read only for its upper point (bits 63:44),
+                                                                 so bit 12 is never used.
+cps_row_buffer       bit 34 of read_data held at 1 (u_tile_nw)   The buffer feeds only window slot 0, the
+                                                                 row above, whose potentials alone are used.
+                                                                 Bit 34 is a density bit.
+cps_clock_gate       SE held at 0 (u_tile_ne)                    It shows only while scan_en is 1, and
+                                                                 functional mode holds scan_en at 0.
+cps_clock_gate       ``~rst_n`` inverted in the hx_pending gate  The pending lines are written only under
+                     (u_tile_ne)                                 the gate's own enable and have no reset, so
+                                                                 extra or missing gated edges change nothing.
+===================  ==========================================  ==========================================
+
+The scores of the check are given below. The first row is the last run before
+the extremes and nvc16 runs were added, and the second is the run with them.
+
+========================  ==================  ==================  ==========================
+Runs                      All modules         Control logic       Proved equivalent
+========================  ==================  ==================  ==========================
+10 runs                   28 of 30 (93.3%)    16 of 20 (80%)      4, replaced by new draws
+12 runs                   26 of 30 (86.7%)    15 of 20 (75%)      none, the prover did not run
+========================  ==================  ==================  ==========================
+
+Both pass the bars of 85% and 70%. The second figure is lower because the
+prover of the check could not model the design. The e_slot arrays of
+cps_prolong, which have a clock gate for each slot, stay memory cells after
+mapping, so no survivor was tried for equivalence. The cps_window and
+cps_clock_gate mutants in the table were proved equivalent in the first run and
+count as survivors in the second. The cps_row_buffer and SE mutants are new
+draws, because the tile RTL changed between the runs.
+
+
+9 What is not checked
 =====================
 
 The following are not checked by the bench. The clamp count is compared only
-where the whole scenario counts zero clamps, because the vectors give one
-figure per frame and not per plane. The latency bounds of the lanes and the
-halo links are left to the assertions in the RTL. Scan is not driven, and
+where a run sends a whole scenario as one frame after a core reset, because
+the vectors give one figure per frame and not per plane. The latency bounds of
+the lanes and the halo links are left to the assertions in the RTL. Scan is not driven, and
 scan_en is held at 0. The phases of a flat plane at a level that is not a power
 of two are not zero (:doc:`numerics`), so the flat run uses levels at which
 they are.
 
 
-7 Results
-=========
+10 Results
+==========
 
-The runs were made on the RTL as first integrated, in Verilator 5.046 with
-seed 1 and in the four-state simulator with seeds 1 and 2. Every run fails at
-the first phase beat of a plane with a nonzero density. The flat plane of 2,048
-returns phases of 158 to 223 instead of 0, and the seam plane returns nearly
-the same pattern, so the solve does not yet follow the density. Planes of zero
-density return zero phases as expected.
+The twelve runs were made under the sign-off command in Verilator 5.046 on the
+RTL of this revision, and every run passed bit-exactly. The times were taken
+on a shared host while other jobs ran, so they are an upper figure. The results
+are given below.
 
-A copy of the bench with the phase comparison turned off was run to measure the
-run times and to exercise the other checks. All of those checks passed in both
-simulators, which covers the stream protocol, reset behaviour, ring read-back,
-status words and the absence of hangs. The results are given below.
+==========  ============  ================  ======
+Run         Cycles        Verilator time    Result
+==========  ============  ================  ======
+workload    238,960       1.8 s             pass
+flat        138,846       1.7 s             pass
+seams       176,354       1.6 s             pass
+zero_color  100,961       0.9 s             pass
+stalls      174,115       1.4 s             pass
+ring        201,411       1.6 s             pass
+reset_core  117,431       1.1 s             pass
+reset_ring  125,344       1.7 s             pass
+reset_both  118,607       1.0 s             pass
+sweeps      60,843        0.6 s             pass
+extremes    472,748       5.9 s             pass
+nvc16       975,216       8.9 s             pass
+==========  ============  ================  ======
 
-==========  ============  ================  ======================================
-Run         Cycles        Verilator time    Result with the phase comparison
-==========  ============  ================  ======================================
-workload    196,078       1.3 s             fails at frame 0, plane 0, beat 0
-flat        113,121       0.7 s             fails at frame 0, plane 0, beat 0
-seams       142,048       1.3 s             fails at frame 0, plane 0, beat 0
-zero_color  83,806        1.1 s             fails at frame 0, plane 0, beat 0
-stalls      154,231       1.0 s             fails at frame 0, plane 0, beat 0
-ring        167,106       1.3 s             fails at frame 0, plane 0, beat 0
-reset_core  101,321       0.7 s             fails at frame 0, plane 0, beat 0
-reset_ring  108,194       0.9 s             fails at frame 0, plane 0, beat 0
-reset_both  115,491       1.0 s             fails at frame 3, plane 0, beat 0
-                                            (the black frames 0 and 2 pass)
-sweeps      52,267        0.7 s             fails at frame 0, plane 0, beat 0
-==========  ============  ================  ======================================
+The twelve runs take 2,900,836 cycles and about 28 seconds together on the
+loaded host. The workload run measured
+color_cycles = 46,111 and vcycle_cycles = 37,869, which gives a frame of
+1,842,438 cycles.
 
-The ten runs take about 10 seconds together. The workload run measured
-color_cycles = 37,535 and vcycle_cycles = 29,292, which gives a frame of
-1,430,745 cycles. These figures will change once the phases match.
+The same twelve runs also pass in the four-state simulator with seed 1. The
+four-state reset check passes, and its deliberately broken copy fails as
+expected (section 6). Gate-level runs were not made for this revision.

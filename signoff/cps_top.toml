@@ -65,3 +65,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan; functional mode holds scan_en low"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "cps_coarse_ctrl"
+text   = ["default: begin"]
+reason = "the sequencer issues only the defined coarse commands"
+
+[[coverage.exclude]]
+module = "cps_prolong"
+text   = ["default: begin"]
+reason = "the state register holds one of seven codes and no input leads to the eighth"

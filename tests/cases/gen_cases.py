@@ -91,6 +91,23 @@ def zero(row, column):
     return 0
 
 
+def letterbox(row, column):
+    # black bars of unequal height over the asymmetric picture
+    if row < 20 or row >= 116:
+        return 0
+    return asymmetric(row, column)
+
+
+STARS = ((40, 90, 4095), (10, 20, 2000), (100, 30, 3000), (70, 100, 1500), (63, 64, 4095), (64, 63, 800))
+
+
+def stars(row, column):
+    for star_row, star_column, level in STARS:
+        if (row, column) == (star_row, star_column):
+            return level
+    return 0
+
+
 def random_field():
     numbers = splitmix64(0x5EED_0C95)
     return [[next(numbers) % 4096 for _ in range(SIZE)] for _ in range(SIZE)]
@@ -105,6 +122,8 @@ CASES = {
     "seam": "features on rows 63/64, columns 63/64 and the centre",
     "asymmetric": "no mirror symmetry",
     "zero": "black colour",
+    "letterbox": "asymmetric picture between black bars",
+    "stars": "six single points on black, two on the seams",
     "random": "uniform random samples, seed 0x5EED0C95",
 }
 

@@ -20,7 +20,8 @@ include flow/cps_top/top.mk
 # ----------------------------------------------------------------------------
 .PHONY: test test-model test-function
 
-test: test-model test-function ci-flow early-tile
+test: test-model test-function check-reset-x check-reset-x-bad ci-flow early-tile
+	$(MAKE) --no-print-directory early-top TILE_VIEW_STAGE=place
 
 test-model:
 	python3 -m pytest model -q
@@ -28,7 +29,7 @@ test-model:
 # The sign-off command judges the bench, its mutants and the design files.
 test-function:
 	signoff run signoff/cps_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-top-function
-	signoff run signoff/cps_tile.toml --only lock,design,bench --out build/signoff/ci-tile-function
+	signoff run signoff/cps_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-tile-function
 
 # ----------------------------------------------------------------------------
 # Continuous integration, layout part
@@ -216,9 +217,9 @@ signoff-tile: $(TILE_FINAL)/cps_tile.gds
 # ----------------------------------------------------------------------------
 # Tile: hand-off views for the top
 # ----------------------------------------------------------------------------
-# The views follow the latest stage that the tile has reached. Each corner's
-# Liberty comes from a session of its own, from the functional SDC less its
-# set_driving_cell lines.
+# The views come from the routed tile. TILE_VIEW_STAGE = place or cts hands
+# off an earlier stage instead. Each corner's Liberty comes from a session of
+# its own, from the functional SDC less its set_driving_cell lines.
 TILE_VIEWS      := $(TILE_BUILD)/views
 TILE_VIEW_STAGE ?= final
 TILE_VIEW_DB     = $(TILE_RESULTS)/$(TILE_DB_$(TILE_VIEW_STAGE))
@@ -256,3 +257,23 @@ $(TILE_VIEWS)/cps_tile_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).done $(TILE_VIEWS
 clean-tile:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/flow $(TILE_BUILD)/place $(TILE_BUILD)/equivalence \
 	    $(TILE_BUILD)/cts $(TILE_BUILD)/grt $(TILE_FINAL) $(TILE_VIEWS) $(TILE_BUILD)/*.done
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+.PHONY: check-reset-x check-reset-x-bad
+
+check-reset-x:
+	mkdir -p build/reset_x
+	$(call simulate,tb/reset_x.f,reset_x_tb,1,build/reset_x/reset_x.log)
+	grep "RESET-X PASS" build/reset_x/reset_x.log
+
+# A copy with one register's reset removed must fail the check.
+check-reset-x-bad:
+	rm -rf build/reset_x/bad
+	mkdir -p build/reset_x/bad/tb
+	cp -r rtl models build/reset_x/bad/
+	cp tb/reset_x.f tb/reset_x_tb.sv build/reset_x/bad/tb/
+	patch -s -d build/reset_x/bad -p1 < tests/cases/reset_x_bad_loader.patch
+	cd build/reset_x/bad && ! ( $(call simulate,tb/reset_x.f,reset_x_tb,1,reset_x.log) )
+	grep "RESET-X FAIL" build/reset_x/bad/reset_x.log

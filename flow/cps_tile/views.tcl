@@ -52,6 +52,3 @@ write_timing_model -library_name cps_tile_$corner -cell_name cps_tile $out/cps_t
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/cps_tile.lef
 }
-
-report_worst_slack -max -digits 1 > $out/slack_$corner.txt
-report_worst_slack -min -digits 1 >> $out/slack_$corner.txt

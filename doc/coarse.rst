@@ -15,7 +15,8 @@ The unit contains the modules listed below.
 =====================  =========================================================
 Module                 Function
 =====================  =========================================================
-cps_coarse             macro port arbitration, storage, write-back assertion
+cps_coarse             macro port arbitration, storage, tag line, write-back
+                       assertion
 cps_coarse_ctrl        command sequence, stream reads, groups, point selection
 cps_coarse_window      stream staging and line buffer of column pairs
 cps_lane               smoother lane, the same module as in the tiles
@@ -99,11 +100,15 @@ to 2, level 2 to 1). Other operation codes finish at once with a done pulse.
 ---------------
 
 A pass reads its level row by row, both colours, and feeds the column pairs
-into a line buffer of 99 entries (42 bits, two 21-bit values). Rows -1 and N
-are reflections, so the stream order is row 0, rows 0 to N - 1, row N - 1. With
-``Q = N/2`` pairs a row, new pairs enter ``3Q + 2`` entries from the head, so
+into a line buffer of 99 entries. Rows -1 and N are reflections, so the stream
+order is row 0, rows 0 to N - 1, row N - 1. Tap row ``r`` is entries ``32r``
+to ``32r + 2`` at every level, with new pairs entering at entry 98. With
+``Q = N/2`` pairs a row, a pair that leaves a tap row skips 16 entries at
+level 2 and 24 at level 3, so the rows at the taps are ``Q`` pairs apart and
 the taps see four consecutive rows at pairs ``m - 1``, ``m`` and ``m + 1``.
-Tap row 2 holds the row being processed. At the first and last pair of a row,
+Tap row 2 holds the row being processed. The 51 entries used at every level
+hold 42 bits (two 21-bit values). The 48 skipped entries serve level 1 only,
+whose potentials fit 20 bits, and hold 40 bits. At the first and last pair of a row,
 the outer column is replaced by its neighbour, which is the reflection of
 column -1 and column N.
 
@@ -141,7 +146,11 @@ structure then serves every pass.
 The points of a pass are issued in groups. Two cycles before its first point, a
 group reads its own word (the own-read). The own-read supplies rho and the
 fields that the write-back keeps, and the group's result tags carry them
-through the lane or datapath. The last result of the group triggers the
+alongside the lane or datapath. The tags travel in one shift register in
+cps_coarse (the tag line), which is tapped at stage 2 for interpolation, stage
+6 for the operators and stage 12 for the lane. Its first six stages hold 77
+bits and the last six hold 57, because a half-sweep rewrites the potential
+and needs only the old rho of its own point. The last result of the group triggers the
 write-back in the next cycle, which always wins the macro port. A level-1 word
 of eight points is written twice in a half-sweep or operator pass, after each
 group of four points. The first write carries the untouched half in the tags,
@@ -205,16 +214,19 @@ operator pipeline is listed below.
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
-1      ``Sxx = vE + vW - 2vP``, ``Syy = vN + vS - 2vP``, ``draw``
-2      ``H + Sxx`` and ``H + Syy`` (25 bits)
-3      four partial products, each with the low 12 bits of one operand apart
+1      ``Sxx = vE + vW - 2vP``, ``Syy = vN + vS - 2vP``, ``draw`` (22 bits)
+2      ``H + Sxx`` and ``H + Syy`` (23 bits)
+3      two partial products of ``(H + Sxx)(H + Syy)``, split at bit 12 of
+       ``H + Syy``, and three of ``draw^2``, split at bit 11 of ``draw``
 4      ``(H + Sxx)(H + Syy)`` and ``draw^2`` from the partial products
-5      ``D = 16 (H + Sxx)(H + Syy) - draw^2`` (52 bits)
-6      ``N = D >>> (11 + 4l)``
+5      ``D = 16 (H + Sxx)(H + Syy) - draw^2`` (49 bits)
+6      ``N = D >>> (11 + 4l)`` (34 bits)
 =====  ==================================================================
 
-The operator pass uses the first instance, u_operator, only. The second,
-u_right_operator, serves the residual pass (section 6).
+The potentials have 20 bits, so ``|D|`` stays below 2^47 and the widths above
+are exact. Bit 1 of a square is always zero and is not stored. The operator
+pass uses the first instance, u_operator, only. The second, u_right_operator,
+serves the residual pass (section 6).
 
 
 6 Restriction between coarse levels
@@ -224,7 +236,7 @@ RESTRICT ``l`` streams level ``l`` and handles one cell at each column pair of
 the odd rows ``J``. A step takes both points of one row of the cell, row
 ``J - 1`` first, so a cell takes two cycles. u_operator takes the even column
 and u_right_operator the odd one. The second instance runs in step with the
-first and shares its tags.
+first and shares its tags in the tag line.
 
 The cells of one word position (eight at level 1, four at level 2) form a span.
 The rho fields of both rows and colours of a span are fetched into a register
@@ -301,11 +313,13 @@ the reflection of the stream (section 3.1).
 ====================
 
 During GATHER every tile sends its 32x32 cells in local raster order, two cells
-a beat. A buffer for each tile collects eight beats, which are one word of
-each colour, and then writes both level-1 macros in one cycle. The buffer's
-rs\_ready is low until that write. The flushes of the four tiles take turns in
-the order NW, NE, SW, SE. The mapping of beat ``b`` (local row ``R' = b >> 4``,
-column pair ``q = b & 15``) is given below.
+a beat. A buffer for each tile collects two beats, which are two points of the
+word of each colour, and then writes a quarter of both level-1 words. The
+first quarter of a word is written at once. Every later quarter reads both
+words in one cycle and writes them in the next, with the other points taken
+from the read. The buffer's rs\_ready is low until its write. The flushes of
+the four tiles take turns in the order NW, NE, SW, SE. The mapping of beat
+``b`` (local row ``R' = b >> 4``, column pair ``q = b & 15``) is given below.
 
 ======  ===================  ====================  ==========================
 Tile    Level-1 row ``I``    Word ``w``            Cell 0 and cell 1
@@ -318,9 +332,13 @@ SW      ``63 - R'``          ``q >> 3``            as NW
 SE      ``63 - R'``          ``3 - (q >> 3)``      as NE
 ======  ===================  ====================  ==========================
 
-SCATTER reads one word of each colour for a tile whose buffer is empty and
-sends the eight beats of that half row, with the same mapping. Each tile
-drains its own buffer, so a tile that holds pr\_ready low delays only itself.
+SCATTER reads one word of each colour for every two beats of a tile and holds
+those two beats, with the same mapping. A tile may read again in the cycle its
+second beat is accepted. The reads take turns round robin, so that the four
+tiles advance together. The tiles exchange seam values during their
+prolongation, and a fixed priority let one tile fall far enough behind its
+neighbours to corrupt the seam points. A tile that holds pr\_ready low delays
+only itself.
 
 
 9 Cycle counts
@@ -338,13 +356,13 @@ Command                Cycles      Count per  Cycles per V-cycle
 SMOOTH, level 1        2,135       4          8,540
 SMOOTH, level 2        568         4          2,272
 SMOOTH, level 3        311         8          2,488
-GATHER                 7,005       1          7,005
+GATHER                 6,666       1          6,666
 RESTRICT 1 to 2        4,387       1          4,387
 RESTRICT 2 to 3        1,568       1          1,568
 PROLONG 3 to 2         1,280       1          1,280
 PROLONG 2 to 1         2,996       1          2,996
-SCATTER                2,909       1          2,909
-Total                                         33,445
+SCATTER                3,215       1          3,215
+Total                                         33,412
 =====================  ==========  =========  ======================
 
 The passes of the longer commands split as listed below.
@@ -353,19 +371,21 @@ The passes of the longer commands split as listed below.
 Command            First part              Operator passes      Interpolation
                                                                 passes
 =================  ======================  ===================  ===============
-GATHER             2,409 (tile streams)    2,297 and 2,298
+GATHER             2,071 (tile streams)    2,297 and 2,298
 RESTRICT 1 to 2    3,180 (residual)        603 and 603
 RESTRICT 2 to 3    929 (residual)          319 and 319
-PROLONG 3 to 2     262 (corrections)                            4 x 254
-PROLONG 2 to 1     518 (corrections)                            4 x 619
+PROLONG 3 to 2     263 (corrections)                            4 x 254
+PROLONG 2 to 1     519 (corrections)                            4 x 619
 =================  ======================  ===================  ===============
 
 With the level-0 steps and the sequencer's own cycles, the workload run
-reports vcycle_cycles = 37,901 and color_cycles = 46,144. A frame then takes
-3 x (46,144 + 15 x 37,901) = 1,843,977 cycles, 7.8% below the limit of
+reports vcycle_cycles = 37,869 and color_cycles = 46,111. A frame then takes
+3 x (46,111 + 15 x 37,869) = 1,842,438 cycles, 7.9% below the limit of
 2,000,000. The level-1 half-sweeps and operator passes run at one point per
 cycle on the single lane and the single operator and take 13,135 cycles. The
-tiles' streams set another 5,318 cycles in GATHER and SCATTER.
+tiles' streams set another 5,286 cycles in GATHER and SCATTER. SCATTER reads
+the macros once for every two beats and takes about 300 cycles more than with
+a buffer of a whole half row for each tile.
 
 
 10 Verification status
@@ -377,42 +397,48 @@ restrict, residual, prolong, pack_prolongation_beats) on three random fields.
 Every level-1, level-2 and level-3 word and every beat matched, and
 clamp_count matched the model's count. The runs used the simulator in four
 states and Verilator 5, with no assertion failure. The write-back assertion
-fired in both when its limit was lowered to 15 cycles.
+fired in both when its limit was lowered to 15 cycles. That testbench was not
+run again after the tag line, the operator widths and the gather and scatter
+buffers changed.
 
-All ten runs of the system testbench pass in both simulators. They also pass
-with cps_coarse replaced by the netlist that Yosys (read_slang) writes from the
-RTL, as the mutation check of the sign-off reads it. The RTL writes no vector
-through a part-select with a variable base, because Yosys turns such a write
-into a shift of negative offset that Verilator reads as zero.
+Every run of the system testbench (workload, flat, seams, zero_color, stalls,
+ring, reset_core, reset_ring, reset_both, sweeps, extremes, nvc16) passes in
+Verilator 5 with the current RTL. The workload run also passes with cps_coarse
+replaced by the netlist that Yosys (read_slang) writes from the RTL, as the
+mutation check of the sign-off reads it. The RTL writes no vector through a
+part-select with a variable base, because Yosys turns such a write into a
+shift of negative offset that Verilator reads as zero.
 
-A synthesis of cps_coarse alone at the slow corner, without placement and with
-wires estimated from the area, met the 1.0 ns clock with 123 ps of slack. Its
-flip-flop count is given in section 11.
+A synthesis of the top at the slow corner, without placement and with wires
+estimated from the area, gives 47,508 cells, 11,644 of them registers, and
+meets the 1.0 ns clock with 20 ps of slack. The register counts of cps_coarse
+are given in section 11.
 
 
 11 Registers
 ============
 
-The flip-flops of each instance as written in the RTL are listed below. The
-assertion history in cps_coarse has no other load and is removed by synthesis.
+The flip-flops of each instance after synthesis of the top are listed below.
+The assertion history in cps_coarse has no other load and is removed by
+synthesis, as are registers that hold a constant.
 
 ================  ===================  ==========
 Instance          Module               Flip-flops
 ================  ===================  ==========
-u_window          cps_coarse_window    4,841
-u_gather          cps_coarse_gather    2,643
-u_lane            cps_lane             1,813
-u_scatter         cps_coarse_scatter   1,336
-u_operator        cps_coarse_operator  972
+u_window          cps_coarse_window    4,692
+cps_coarse        tag line             804
+u_lane            cps_lane             797
 u_ctrl            cps_coarse_ctrl      759
-u_right_operator  cps_coarse_operator  516
-u_restrict        cps_coarse_restrict  405
-u_prolong         cps_coarse_prolong   288
+u_gather          cps_coarse_gather    599
+u_right_operator  cps_coarse_operator  420
+u_operator        cps_coarse_operator  414
+u_restrict        cps_coarse_restrict  380
+u_scatter         cps_coarse_scatter   372
 u_merge           cps_coarse_merge     281
 u_correct         cps_coarse_correct   279
-Total                                  14,133
+u_prolong         cps_coarse_prolong   124
+Total                                  9,921
 ================  ===================  ==========
 
-u_right_operator has no tag pipeline, since it shares the tags of u_operator.
-Synthesis maps the total to 13,112 flip-flops, because it merges or drops
-registers that hold constant or equal values.
+The lane and the operators carry no tags of their own. Their results are
+matched with the tag line by their fixed latencies.

@@ -381,11 +381,11 @@ rs_data              out  64     cell n in [32n+31:32n] as {v_c[19:0], r_c}
                                  (r_c clamped to 12-bit signed)
 pr_valid             in   1      prolongation beat offered
 pr_ready             out  1      prolongation beat taken
-pr_data              in   64     v_c of cell n in [32n+19:32n], other bits 0
+pr_data              in   40     v_c of cell n in [20n+19:20n]
 hx_out_valid         out  1      halo message across local column 63
-hx_out_data          out  48     halo line message
+hx_out_data          out  29     halo line message
 hx_in_valid          in   1      halo message from the hx neighbour
-hx_in_data           in   48     halo line message
+hx_in_data           in   29     halo line message
 hy_out_valid         out  1      halo message across local row 63
 hy_out_data          out  48     halo line message
 hy_in_valid          in   1      halo message from the hy neighbour
@@ -407,6 +407,7 @@ The loader writes each local group as one ld\_ beat, and for a mirrored column
 (u_tile_ne and u_tile_se) it has already reversed the sample order, so that
 sample i is always local column 4g+i. The phase unit reverses po_data again for
 those tiles. The tile restricts its 32x32 cells in local raster order, two cells
-per beat (512 beats), and receives them back in the same order over pr\_. A
-tile accepts a command only while it is idle, and ld\_ and po\_ are quiet while
+per beat (512 beats), and receives them back in the same order over pr\_. The
+coarse unit sends these beats as 64-bit words with ``v_c`` in bits [19:0] and
+[51:32], and the top passes only those two fields to the tile. A tile accepts a command only while it is idle, and ld\_ and po\_ are quiet while
 a command runs.

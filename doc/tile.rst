@@ -128,10 +128,10 @@ Each read is issued in cycle ``T``. The bank data enter the window at the end
 of ``T + 1``, the stencil is registered at the end of ``T + 3`` (the word is
 processed one word later), the lane takes 12 cycles and the write is presented
 to the bank in cycle ``T + 17``. With one lane the write follows in cycle
-``T + 19``. Both are inside the 20-cycle limit of the specification, and a
-concurrent assertion in cps_tile checks the distance and the word address of
-every write. Only rho travels with a point through the lane. Words leave the
-lanes in the order they were read, so the row and word of each write come from
+``T + 19``. Both are inside the 20-cycle limit of the specification, and an
+assertion in cps_tile checks the distance and the word address of every write.
+Only rho travels with a point through the lane. Words leave the lanes in the
+order they were read, so the row and word of each write come from
 a counter of finished words. A SMOOTH command takes 1,060 cycles with two lanes
 and 2,084 with one, from the command register to sq_done. This includes the
 32-cycle tail before the commit (section 5.3).
@@ -257,18 +257,19 @@ for every beat that touches row 63 or group 15.
 5.2 Message format
 ~~~~~~~~~~~~~~~~~~
 
-The hx and hy messages have 48 bits. Bits [47:46] give the kind, and the
-remaining fields depend on it as follows. An hx potential message carries one
-value and an hy potential message a pair.
+An hx message has 29 bits and an hy message 48 bits. The two top bits give
+the kind ([28:27] of hx, [47:46] of hy), and the remaining fields depend on it
+as follows. An hx potential message carries one value and an hy potential
+message a pair. Bits that a kind leaves unused are sent as 0.
 
 =====  ================  ====================================================
 Kind   Name              Fields
 =====  ================  ====================================================
-0      half-sweep        hx: [45:40] row, [19:0] value. hy: [45:40] column
+0      half-sweep        hx: [26:21] row, [19:0] value. hy: [45:40] column
                          ``c``, [19:0] value of ``c``, [39:20] value of
                          ``c + 2``. Kept pending until the commit
 1      direct            fields as kind 0, written into the committed line
-2      seam correction   hx: [44:40] cell row ``I``, [20:0] ``e(I, 31)``.
+2      seam correction   hx: [25:21] cell row ``I``, [20:0] ``e(I, 31)``.
                          hy: [45:42] pair ``w``, [20:0] ``e(31, 2w)``,
                          [41:21] ``e(31, 2w + 1)``
 3      load              hy only: [45:40] column, committed entries column
@@ -345,7 +346,8 @@ start while ld_ or po_ traffic is in flight.
 --------------
 
 The top sends the tile's own 32x32 ``v_c`` over pr_ in local raster order, two
-cells per beat. The tile keeps two rows of cell corrections ``e`` in registers,
+cells per beat, cell ``2w`` in pr_data[19:0] and cell ``2w + 1`` in
+pr_data[39:20]. The tile keeps two rows of cell corrections ``e`` in registers,
 ``e(I)`` in slot ``I mod 2``. Fine row ``2I`` uses ``e(I - 1)`` and ``e(I)``,
 and fine row ``2I + 1`` uses ``e(I)`` and ``e(I + 1)``, so the tile works in
 this order: mean(0), fine row 0, mean(1), fine rows 1 and 2, mean(2), fine rows

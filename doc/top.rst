@@ -225,8 +225,8 @@ A request is issued only against a credit, and the 8 credits stand for the 8
 entries of the output FIFO. A credit returns when an entry moves to the output
 register. Every response therefore finds room, even while ph_ready is low,
 and the unit stops issuing reads instead. The loop from a request to its
-credit's return is 8 cycles, so 8 entries keep one beat per cycle. A concurrent
-assertion checks that the FIFO is never written while full.
+credit's return is 8 cycles, so 8 entries keep one beat per cycle. An assertion
+checks that the FIFO is never written while full.
 
 
 4 Ring unit

@@ -33,14 +33,12 @@ runs marked planned have not been made yet.
 No.  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
 ===  ==============================================  ========  ==============================================  ==========================================
 R1   With u itself stored and reflected evenly at    high      The banks hold v = u - u_ref, v is reflected    Model tests
-     the outer edge, a flat density started from               about the half cell and the lane adds c_l. The  test_flat_power_of_two_gives_zero,
-     u_ref pulls edge point (0, 64) down by 63 h²              loader sums each colour plane, and the          test_flat_other_level_stays_near_constant
+     the outer edge, a flat density started from               about the half cell and the lane adds c_l. The  test_flat_gives_zero,             
+     u_ref pulls edge point (0, 64) down by 63 h²              loader sums each colour plane, and the          test_flat_any_level_gives_zero           
      in one update. No convex solution has zero                sequencer scales the density by s before the    and test_residual_falls (the dark case
-     normal slope on every edge, so the residual               solve. A flat density then gives v = 0 exactly  included). Bench run flat.
-     cannot fall.                                              at the power-of-two levels from 64 to 2,048,
-                                                               and at other levels v settles near a constant
-                                                               because the level-0 right-hand side rounds one
-                                                               code low.
+     normal slope on every edge, so the residual               solve. The level-0 right-hand side is rounded,  included). Bench run flat.
+     cannot fall.                                              so a flat density gives v = 0 exactly at every
+                                                               level from 32 to 4,095.
 
 R2   Halo values go stale after load and             high      Every write to an edge line or the corner       Bench runs seams and workload, bit-exact
      prolongation. In plane 2, V-cycle 1, NW point             point, by a lane, the loader or the             over two planes and several V-cycles. RTL
@@ -71,12 +69,12 @@ R5   A core reset alone returns the core             medium    Each reset is syn
      a false toggle.                                           minimum reset lengths cover the synchronizers
                                                                of both domains.
 
-R6   A register behind a clock gate whose enable is  medium    cps_clock_gate passes the clock while its       Bench run reset_both from a random start,
-     0 during a synchronous reset is never cleared.            domain's reset is asserted, and the minimum     and the check in every bench run that
-     Write-queue valid bits, for example, keep                 reset length counts one gated edge.             den_ready and ph_valid are never unknown
-     their power-up state and write a random word                                                              after reset, in the four-state simulator.
-     after reset.                                                                                              Gate-level bench runs from random start
-                                                                                                               states, planned.
+R6   A register behind a clock gate whose enable is  medium    cps_clock_gate passes the clock while its       Four-state reset check ``make
+     0 during a synchronous reset is never cleared.            domain's reset is asserted, and the minimum     check-reset-x`` (with its failing case
+     Write-queue valid bits, for example, keep                 reset length counts one gated edge.             ``check-reset-x-bad``). Bench run
+     their power-up state and write a random word                                                              reset_both. Gate-level bench runs of the
+     after reset.                                                                                              tile from random and all-ones starts
+                                                                                                               (sign-off gatesim), run 011.
 
 R7   Level-0 restriction sends 4,096 coarse points   medium    Restriction writes whole 8-point level-1        Bench run workload (FIGURE color_cycles
      into two macros without bit masks.                        words, which the top gathers from the tiles'    and vcycle_cycles).
@@ -84,18 +82,19 @@ R7   Level-0 restriction sends 4,096 coarse points   medium    Restriction write
      read-modify-write, which doubles the step to              64 bits wide.
      4,096 cycles and a one-lane frame to 1.99 ms.
 
-R8   The 100 x 125 um top area holds 7,352 um² of    medium    The tile is narrowed to about 230 x 92 um, so   Top placement run, planned: macro
-     macros plus their pin channels. That leaves               the top area grows to about 110 x 125 um. The   legality, utilization of the top area,
-     4.8 um for the pins of the level-2 macro and              level-3 macro and part of the logic are placed  global-route overflow.
+R8   The 100 x 125 um top area holds 7,352 um² of    medium    The tile is narrowed to about 230 x 92 um, so   Top placement runs 104 and 105: macros
+     macros plus their pin channels. That leaves               the top area grows to about 110 x 125 um. The   legal, top area 63.5% full in run 105
+     4.8 um for the pins of the level-2 macro and              level-3 macro and part of the logic are placed  (over the planned 55%).
      about 90% density for 17,600 cells, before                in the band above NW and in the strip, the top
      about 3,700 hold buffers on the SRAM inputs.              is sized at about 55% utilization, and no
                                                                macro is rotated.
 
-R9   The 14 um strip under the notch carries at      medium    The strip is widened to about 20 um and kept    Top global route run, planned: overflow
-     least 528 wires (hx, hy, ``ld_``, ``po_``,                free of tile placement. ``rs_`` and ``pr_``     and congestion map of the strip.
-     ``rs_``, ``pr_`` and scan) against 674 tracks             stay 64 bits, and the halo links carry 48-bit
-     after the global-route reduction, before                  line messages and a 21-bit corner message.
-     relays and repeaters.
+R9   The 14 um strip under the notch carries at      medium    The strip is widened to about 20 um and kept    Top global route of run 105: no congested
+     least 528 wires (hx, hy, ``ld_``, ``po_``,                free of tile placement. ``rs_`` stays 64 bits   gcell in the strip. The overflow left sits
+     ``rs_``, ``pr_`` and scan) against 674 tracks             and ``pr_`` carries the 40 bits of two          at the NW-SW channel junction and the
+     after the global-route reduction, before                  potentials; the halo links carry 29-bit hx and  level-3 macro (open, runs 106 on).
+     relays and repeaters.                                     48-bit hy line messages and a 21-bit corner
+                                                               message.
 
 S1   A weak density ramp solved from v = 0 keeps     high      Open. Reducing the remainder to 1% needs about  Model test test_ramp_lowest_mode, which
      about a quarter of its lowest-frequency error             15 sweeps at level 3, which puts the frame      measures 0.263 of the mode left on the

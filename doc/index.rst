@@ -61,12 +61,27 @@ u_phase   cps_phase      potentials to the phase stream              :doc:`top`
 u_ring    cps_ring       configuration ring and its crossing to clk  :doc:`top`
 ========  =============  ==========================================  ===================
 
-The cell counts are estimates until synthesis replaces them. A tile with two
-lanes is estimated at 25,000 cells and the top's own logic at 17,600, about
-117,600 in all. The
-top figure leaves out the hold buffers on its 743 SRAM inputs, estimated at
-about 3,700 cells. The register count of the tile (:doc:`tile`) already points
-above its estimate. The measured counts are recorded in ``runs/index.rst``.
+The plan estimated 25,000 cells for a tile with two lanes and 17,600 for the
+top's own logic. Synthesis replaces those estimates with the counts below,
+which are the specification's figures from now on. The lane count was chosen
+from the first synthesis of the tile: one lane per tile saved only 2,129 of
+60,059 cells (3.5%), because registers, not lanes, set the tile's size, and it
+would add about 4,240 cycles to every V-cycle and put the frame over 2 ms
+(section 3). LANES therefore stays at 2.
+
+==========================  ===========  ==========  ======================
+Level                       Estimate     Synthesis   Registers
+==========================  ===========  ==========  ======================
+cps_tile, LANES = 2         25,000       47,090      11,845
+cps_top, own logic          17,600       47,508      11,644
+Whole design                117,600      235,868     59,024
+==========================  ===========  ==========  ======================
+
+Both levels stay under the sign-off size limits (75,000 and 52,800 cells,
+buffers and ties aside). The tile figure is that of run 011; the top figure
+comes from the synthesis of the reduced coarse unit. Most registers hold the
+halo lines, the lane and residual pipelines and the coarse unit's line buffer
+and tag line (:doc:`tile`, :doc:`coarse`).
 
 1.2 Memories
 ------------
@@ -129,57 +144,50 @@ the FAS right-hand side after restriction and before smoothing. The budget per
 V-cycle with the default sweep counts (one pre-sweep and one post-sweep at
 levels 0 to 2, four sweeps at level 3) is given by step in the following
 table. The estimate follows the architecture plan with the operator passes
-added. The counts as built are the cycles that each command took in the unit
-testbenches of the tile and of the coarse levels (:doc:`tile`, :doc:`coarse`).
-Where the tiles and the top work at the same time, the longer of the two is
-counted.
+added. The counts as built are the cycles that each command took in the
+second V-cycle of the workload run (:doc:`tile`, :doc:`coarse`). Where the
+tiles and the top work at the same time, the longer of the two is counted.
 
 =============================================  =========================  ==========  ========
 Step                                           Commands                   Estimate    As built
 =============================================  =========================  ==========  ========
 Level-0 smoothing                              4 x SMOOTH in the tiles    4,200       4,240
-Level-0 restriction, level-1 operator passes   RESTRICT in the tiles,     6,225       5,745
+Level-0 restriction, level-1 operator passes   RESTRICT in the tiles,     6,225       6,666
                                                GATHER
-Level-1 smoothing                              4 x SMOOTH                 8,300       8,536
-Level-1 restriction, level-2 operator passes   RESTRICT 1 to 2            5,925       8,097
-Level-2 smoothing                              4 x SMOOTH                 3,600       3,952
-Level-2 restriction, level-3 operator passes   RESTRICT 2 to 3            2,700       2,364
-Level-3 smoothing                              8 x SMOOTH                 3,600       2,480
-Prolongation from level 3 to level 2           PROLONG 3 to 2             1,050       2,813
-Prolongation from level 2 to level 1           PROLONG 2 to 1             4,125       9,534
-Prolongation from level 1 to level 0           SCATTER, PROLONG in the    2,075       3,050
+Level-1 smoothing                              4 x SMOOTH                 8,300       8,540
+Level-1 restriction, level-2 operator passes   RESTRICT 1 to 2            5,925       4,387
+Level-2 smoothing                              4 x SMOOTH                 3,600       2,272
+Level-2 restriction, level-3 operator passes   RESTRICT 2 to 3            2,700       1,568
+Level-3 smoothing                              8 x SMOOTH                 3,600       2,488
+Prolongation from level 3 to level 2           PROLONG 3 to 2             1,050       1,280
+Prolongation from level 2 to level 1           PROLONG 2 to 1             4,125       2,996
+Prolongation from level 1 to level 0           SCATTER, PROLONG in the    2,075       3,215
                                                tiles
-Total per V-cycle                                                         41,800      50,811
+Sequencer, COMMIT and barriers                                            not         about
+                                                                          counted     217
+Total per V-cycle                                                         41,800      37,869
 =============================================  =========================  ==========  ========
 
-The as-built total leaves out the COMMIT commands and the sequencer's own
-cycles, and the GATHER figure depends on the rate of the tiles' streams. Load,
-the normalizing factor and emit add about 8,200 cycles per plane, which is an
-estimate. The frame time of three planes of 16 V-cycles is derived below.
+Load, the normalizing factor and emit add 8,242 cycles per plane (46,111 less
+37,869). The bench run workload measures the throughput: it prints the cycles
+of one plane with one V-cycle (color_cycles) and the cycles added by a second
+V-cycle (vcycle_cycles). The frame time of three planes of 16 V-cycles is
+derived below from those figures.
 
 ==========  =================================  ==============  =========
 Basis       Cycles per frame                   Time (1.0 GHz)  Against
                                                                2 ms
 ==========  =================================  ==============  =========
 Estimate    3 x (8,200 + 16 x 41,800)          2.03 ms         +1.6%
-As built    3 x (8,200 + 16 x 50,811)          2.46 ms         +23%
+Measured    3 x (46,111 + 15 x 37,869)         1.84 ms         -7.9%
 ==========  =================================  ==============  =========
 
-Neither figure meets the 2 ms that a 240 Hz frame allows. The coarse levels
-take about 86% of a V-cycle as built, so the cycles must be recovered there,
-and :doc:`coarse` lists the largest savings. The single top lane also explains
-the difference from the 0.8 ms that was first estimated for two lanes per
-tile. With one lane per tile (LANES = 1), level-0 smoothing doubles and adds
-about 4,200 cycles per V-cycle.
-
-The bench run workload measures the throughput. It prints the cycles of one
-plane with one V-cycle (color_cycles) and the cycles added by a second V-cycle
-(vcycle_cycles), and the goal is
-
-   3 x (color_cycles + 15 x vcycle_cycles) <= 2,000,000 cycles.
-
-The first workload run was made while the phases did not yet match the model
-(:doc:`verification`), so its figures are not yet valid.
+The measured frame takes 1,842,438 cycles against the goal of 2,000,000. The
+coarse levels take about 88% of a V-cycle, because the single top lane and the
+single port of each coarse macro set their rate. This also explains the
+difference from the 0.8 ms that was first estimated for two lanes per tile.
+With one lane per tile (LANES = 1), level-0 smoothing doubles and adds about
+4,240 cycles per V-cycle, which would put the frame at about 2.05 ms.
 
 
 4 Clocks and modes

@@ -170,10 +170,13 @@ interpolation  1, 2 target  one fine word, 2 points a    8 or 6 cycles
 
 The figures assume the lane latency of 12 cycles, the operator latency of 6
 cycles and the interpolation latency of 2 cycles. cps_coarse_correct writes
-each coarse word 2 cycles after reading it (section 7.1). A concurrent
-assertion in cps_coarse checks that every write-back to any macro, from a
-group or from cps_coarse_correct, follows a read of the same word by at most
-20 cycles. Writes of new words (gather, restriction) are not write-backs and
+each coarse word 2 cycles after reading it (section 7.1). An assertion in
+cps_coarse checks that every write-back to any macro, from a group or from
+cps_coarse_correct, follows a read of the same word by at most 20 cycles.
+A second assertion checks that a gather write never meets a write-back or a
+restriction write. Both act only once a reset has been seen and while rst_n is
+high, because the reset synchronizer and the registers may start in any
+state. Writes of new words (gather, restriction) are not write-backs and
 are excluded. The worst interval measured over all commands is 18 cycles.
 
 
@@ -335,10 +338,10 @@ SE      ``63 - R'``          ``3 - (q >> 3)``      as NE
 SCATTER reads one word of each colour for every two beats of a tile and holds
 those two beats, with the same mapping. A tile may read again in the cycle its
 second beat is accepted. The reads take turns round robin, so that the four
-tiles advance together. The tiles exchange seam values during their
-prolongation, and a fixed priority let one tile fall far enough behind its
-neighbours to corrupt the seam points. A tile that holds pr\_ready low delays
-only itself.
+tiles advance together and none waits long for its neighbours' seam values.
+The tiles give the same result for any skew between their pr\_ streams
+(:doc:`tile`, section 8), so the order of service affects only the time. A
+tile that holds pr\_ready low delays only itself.
 
 
 9 Cycle counts
@@ -406,8 +409,15 @@ ring, reset_core, reset_ring, reset_both, sweeps, extremes, nvc16) passes in
 Verilator 5 with the current RTL. The workload run also passes with cps_coarse
 replaced by the netlist that Yosys (read_slang) writes from the RTL, as the
 mutation check of the sign-off reads it. The RTL writes no vector through a
-part-select with a variable base, because Yosys turns such a write into a
-shift of negative offset that Verilator reads as zero.
+part-select or an index with a variable base, because Yosys turns such a
+write into a shift of negative offset that Verilator reads as zero. Such
+writes are decoded in loops instead. Every register array and array port is
+a packed array, so that the sign-off's RTL reader maps the arrays to
+flip-flops and infers no memory. Because an element of a packed array is
+unsigned, the cell sums of cps_coarse_correct are sign-extended explicitly.
+
+The workload run also passes when Verilator starts every register at random
+(six seeds) or at all ones.
 
 A synthesis of the top at the slow corner, without placement and with wires
 estimated from the area, gives 47,508 cells, 11,644 of them registers, and

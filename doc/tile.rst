@@ -293,11 +293,12 @@ The commit happens inside each pass, just before sq_done, and not by a
 separate command. A half-sweep commits its pending line entries and the
 corner, every other pass the corner alone. The commit waits long enough for
 the neighbours' last messages: 32 cycles after the last window step of
-SMOOTH, 12 cycles after the last write of PROLONG. The sequencer must send
-each pass command to the four tiles in the same cycle, and up to 8 cycles of
-skew between tiles are covered. The loader has no pass of its own, so the
-sequencer sends COMMIT after the last load beat. COMMIT waits 12 cycles and
-then commits the corner.
+SMOOTH, and in PROLONG 12 cycles after the last write and until the diagonal
+tile's corner point has arrived. The sequencer must send each pass command to
+the four tiles in the same cycle. SMOOTH covers up to 8 cycles of skew between
+tiles, and PROLONG any skew (section 8). The loader has no pass of its own, so
+the sequencer sends COMMIT after the last load beat. COMMIT waits 12 cycles
+and then commits the corner.
 
 
 6 Halo relay (cps_halo_xchg)
@@ -372,12 +373,20 @@ and added and limited in the one after, and the write follows. The correction
 uses the cell rows ``I - 1``, ``I`` and ``I + 1``, reflected at the outer edge,
 and the neighbours' ``e`` of column 32, row 32 and the corner, which the halo
 buffer holds (section 5.1). A fine row waits until the hx neighbour's
-``e(I + 1, 31)`` has arrived (all hy and corner values for row 63), which
-lockstep tiles never notice.
+``e(I + 1, 31)`` has arrived (all hy and corner values for row 63).
 
 The pr_ input is a four-entry queue with a registered pr_ready, which falls
 when two entries are taken. A PROLONG pass takes 64 x 32 correction cycles
 plus the mean steps and their tails.
+
+The tiles' pr\_ streams may run at different rates, so one tile can finish its
+pass well after its neighbours. The corrected edge points of that tile go
+straight to its neighbours' committed lines, but its point ``(63, 63)`` goes
+to the diagonal tile's pending corner, which only that tile's commit copies.
+A PROLONG pass therefore ends only after the diagonal tile's corrected corner
+point has arrived. Without this wait, a tile that finishes first would commit
+the old corner, and its next half-sweep would use it. With lockstep tiles the
+point arrives within the 12-cycle drain, so the pass takes no longer.
 
 
 9 Load and read-out

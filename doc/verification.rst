@@ -61,13 +61,21 @@ The following checks are made in every run.
 * No phase beat arrives beyond the planned frames.
 * den_ready and ph_valid are low from six clk cycles after rst_n falls until it
   rises, and den_ready is low at the first clk edge after it rises.
-* den_ready and ph_valid are never unknown after the first reset, and
-  ph_data is never unknown on a valid beat.
+* den_ready and ph_valid are never unknown once the first core reset has
+  acted, and ph_data is never unknown on a valid beat.
 
 A run passes when all its frames have been received and no check has failed.
 It then prints ``BENCH PASS`` as its last line. Otherwise it prints the first
 error, ``BENCH FAIL`` and one ``$error``. The first 20 errors are printed in
 full, and a run stops after 21.
+
+Both resets are low from time zero in every run. In gate-level runs the
+design, its memories and the bench's own uninitialised variables start at
+random values or all ones, so the bench judges no output until the core reset
+has acted, which it takes to be the sixth clk edge with rst_n low (the grace of
+section 1.3). Before that the receiver holds ph_ready low and compares nothing.
+The variables that the checks depend on are given their values in their
+declarations.
 
 1.3 Integration rule in the bench
 ---------------------------------
@@ -83,10 +91,11 @@ rises. The six cycles allow for the reset synchronizer and the port register.
 2 Runs
 ======
 
-The runs are listed below. Each run ends with BENCH PASS or BENCH FAIL, and
-every run starts by releasing ring_rst_n, writing its configuration on the ring
-and then releasing rst_n. The scenario names refer to ``tb/vectors``, and a
-plane written 0 is black.
+The runs are listed below. Each run ends with BENCH PASS or BENCH FAIL. Every
+run except reset_both starts by releasing ring_rst_n, writing its
+configuration on the ring and then releasing rst_n. The reset_both run releases
+both resets at their minimum length, with the ring first. The scenario names
+refer to ``tb/vectors``, and a plane written 0 is black.
 
 ==========  ====================================  ====================================  ================================  ==============
 Run         Drives                                Checks                                Rule covered                      Review item
@@ -121,9 +130,11 @@ reset_ring  seam plane, 0, 0 twice; ring_rst_n    ring_dout reads 0 after the re
             and 14 times while solving, 0 to 13   next frame runs with the last
             ring_clk cycles after an update       complete set; REG0 to REG3 read back
             that carries another scale
-reset_both  random ring inputs, then both         the black frame after each reset,     both resets, both release         R5, R6
-            resets (ring released first); a       then the seam plane, are exact        orders, random start
-            black frame and the seam plane;
+reset_both  both resets from time zero, released  no phase beat while no density is     both resets, both release         R5, R6
+            at their minimum length (ring         sent; the black frame after each      orders, random start
+            first); random ring inputs; both      reset, then the seam plane, are
+            resets again (ring released first);   exact
+            a black frame and the seam plane;
             both resets again while solving
             (core released first); again a
             black frame and the seam plane
@@ -171,9 +182,10 @@ shows up in the phases if any of them is applied.
 3 Resets
 ========
 
-Resets are asserted at a random point within a clk cycle. The bench counts
-clock edges while a reset is low, so that ring_clk jitter can only make a pulse
-longer. The lengths used are given below.
+Both resets are asserted at time zero, and every later pulse is asserted at a
+random point within a clk cycle. The bench counts clock edges while a reset is
+low, so that ring_clk jitter can only make a pulse longer. The lengths used are
+given below, and the reset from time zero is counted in the same way.
 
 ===========  =========================================  ==============================
 Reset        Held low for                               Released
@@ -373,33 +385,95 @@ they are.
 10 Results
 ==========
 
-The twelve runs were made under the sign-off command in Verilator 5.046 on the
-RTL of this revision, and every run passed bit-exactly. The times were taken
-on a shared host while other jobs ran, so they are an upper figure. The results
-are given below.
+10.1 RTL runs
+-------------
+
+The twelve runs were made in Verilator 5.046 on the RTL of this revision from
+five start states of every register, memory and uninitialised bench variable:
+zeros, all ones, and random with ``+verilator+seed+`` 1, 2 and 3
+(``+verilator+rand+reset+`` 0, 1 and 2, with ``--x-initial unique``). All 60
+runs passed bit-exactly. The cycle counts do not depend on the start state.
+The times below are those of the all-ones runs, taken on a shared host while
+other jobs ran, so they are an upper figure.
 
 ==========  ============  ================  ======
 Run         Cycles        Verilator time    Result
 ==========  ============  ================  ======
-workload    238,960       1.8 s             pass
-flat        138,846       1.7 s             pass
+workload    238,960       2.4 s             pass
+flat        138,846       1.2 s             pass
 seams       176,354       1.6 s             pass
 zero_color  100,961       0.9 s             pass
-stalls      174,115       1.4 s             pass
-ring        201,411       1.6 s             pass
+stalls      174,115       1.8 s             pass
+ring        201,411       3.3 s             pass
 reset_core  117,431       1.1 s             pass
-reset_ring  125,344       1.7 s             pass
-reset_both  118,607       1.0 s             pass
-sweeps      60,843        0.6 s             pass
-extremes    472,748       5.9 s             pass
-nvc16       975,216       8.9 s             pass
+reset_ring  125,344       1.1 s             pass
+reset_both  118,253       1.4 s             pass
+sweeps      60,843        0.5 s             pass
+extremes    472,748       4.0 s             pass
+nvc16       975,216       13.9 s            pass
 ==========  ============  ================  ======
 
-The twelve runs take 2,900,836 cycles and about 28 seconds together on the
-loaded host. The workload run measured
+The twelve runs take 2,900,482 cycles and between 30 and 37 seconds together
+for one start state on the loaded host. The workload run measured
 color_cycles = 46,111 and vcycle_cycles = 37,869, which gives a frame of
-1,842,438 cycles.
+1,842,438 cycles. The same twelve runs also pass in the four-state simulator
+with seed 1.
 
-The same twelve runs also pass in the four-state simulator with seed 1. The
-four-state reset check passes, and its deliberately broken copy fails as
-expected (section 6). Gate-level runs were not made for this revision.
+10.2 Reset at time zero
+-----------------------
+
+The reset_both run used to drive both resets high at time zero and send random
+ring inputs before its first reset, while the receiver already took phase
+beats. From an all-ones start the core offered ph_valid with data at once, and
+the run failed on the first beat, before any reset had reached the design::
+
+   ERROR at cycle 1 (1500): phase mismatch frame 0 colour 0 beat 0 (row 0, columns 0..3): got ffffffffff expected 0000000000
+
+Both resets are now low from time zero in every run, and reset_both releases
+them at their minimum length before its random ring inputs. The receiver and
+the unknown-value checks wait until rst_n has been low for six clk edges. The
+results of reset_both before and after the change are given below. From all
+ones the other eleven runs passed before the change as well.
+
+====================  ===============================  ========
+Start state           Before                           After
+====================  ===============================  ========
+zeros                 pass                             pass
+all ones              fail at frame 0, beat 0          pass
+random, seeds 1 to 3  pass                             pass
+====================  ===============================  ========
+
+10.3 Assertions from a random start
+-----------------------------------
+
+The response_one_hot assertion of cps_phase can still fire at the second clk
+edge from a random start (sweeps with ``+verilator+seed+21`` or 34). Its guard
+takes one low cycle of core_rst_n as a reset, but a reset synchronizer that
+starts at 0 in its last stage and 1 in its first gives exactly such a cycle
+before the bench's reset has passed through. The tiles, one reset register
+further on, have not been reset by then, and their po_valid bits are still
+random. A guard that waits for core_rst_n to be low on two consecutive edges
+passes both seeds. The guards in cps_tile, cps_halo_xchg and cps_coarse follow
+the same pattern.
+
+10.4 Gate-level runs
+--------------------
+
+The gate-level check of the tile's sign-off runs the first ten runs with
+u_tile_nw replaced by the synthesized and by the final netlist, from all ones
+and from three random start states. It was made on the netlists rebuilt after
+the last change to cps_prolong, and every run passed. The items are listed
+below.
+
+===========  ========  ==========================================  ======
+Netlist      Runs      Start states                                Result
+===========  ========  ==========================================  ======
+synthesized  10        all ones, random seeds 1 to 3               pass
+final        10        all ones, random seeds 1 to 3               pass
+===========  ========  ==========================================  ======
+
+An earlier check on the netlists from before that change failed in every run
+from seed 2, and on the final netlist also from seed 1, each time by the
+response_one_hot assertion at the second clk edge (section 10.3). The all-ones
+and seed 3 runs passed on both netlists there as well. The assertion guard has
+not been changed, so another start state can still make it fire.

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Run 006: first clock tree and global route
-=========================================
+==========================================
 
 The tile went on from placement to its own clock tree and a global route
 for the first time, on the RTL after the pipeline cuts in cps_restrict,

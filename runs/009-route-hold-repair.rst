@@ -21,8 +21,9 @@ buffers. The incremental route ended with no violation.
 
 The views for the top were written from this routed tile, one session a
 corner, with the extracted parasitics of the final stage. The clock pin of
-the slow view has 2.6 fF, the input of the tree's root buffer, where the
-placed view of run 005 had the whole clock net (4,474 fF).
+the slow view now loads the top with the tree's root buffer alone (about
+2.7 fF), where the placed view of run 005 carried the whole clock net
+(4,474 fF).
 
 ===========================  ===========  ===========
 Figure                       Run 008      Run 009

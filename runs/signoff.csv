@@ -1,0 +1,18 @@
+name,figure,value
+cps_tile,bench_color_cycles,46111
+cps_tile,bench_cycles,238960
+cps_tile,bench_vcycle_cycles,37869
+cps_tile,bench_workload_end_ns,138486
+cps_tile,bench_workload_start_ns,132
+cps_tile,cell_area_um2,8751.19
+cps_tile,core_area_um2,26572.4
+cps_tile,die_area_um2,26963.2
+cps_tile,excepted_endpoints,0
+cps_tile,exceptions,2
+cps_tile,hold_slack_ns,0.00746
+cps_tile,period_ns,1
+cps_tile,power_mw,56.321
+cps_tile,setup_slack_ns,0.02179
+cps_tile,synth_cells,46786
+cps_tile,timed_endpoints,49064
+cps_tile,wire_length_um,424048

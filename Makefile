@@ -277,3 +277,76 @@ check-reset-x-bad:
 	patch -s -d build/reset_x/bad -p1 < tests/cases/reset_x_bad_loader.patch
 	cd build/reset_x/bad && ! ( $(call simulate,tb/reset_x.f,reset_x_tb,1,reset_x.log) )
 	grep "RESET-X FAIL" build/reset_x/bad/reset_x.log
+
+# ============================================================================
+# Flat timing and the targets outside sign-off
+# ============================================================================
+.PHONY: flat-timing check-targets check-targets-bad
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+# Both levels are read as netlists, the tile once and linked four times, with
+# each level's parasitics. FLAT_STAGE = place times the placed netlists
+# without parasitics or clock trees, before the routed layouts exist. Each
+# mode and corner runs in a session of its own. A new run clears only the
+# files of the last one in FLAT_OUT, because the scratch folders of other runs
+# may lie below it.
+FLAT_STAGE          ?= final
+FLAT_OUT            ?= build/flat$(if $(filter place,$(FLAT_STAGE)),/place)
+FLAT_TOP_NETLIST    ?= $(if $(filter place,$(FLAT_STAGE)),$(TOP_PLACE)/cps_top_place.v,$(TOP_FINAL)/cps_top.v)
+FLAT_TILE_NETLIST   ?= $(if $(filter place,$(FLAT_STAGE)),$(TILE_PLACE)/cps_tile_place.v,$(TILE_FINAL)/cps_tile.v)
+FLAT_TOP_SPEF       ?= $(if $(filter place,$(FLAT_STAGE)),,$(TOP_FINAL)/cps_top.spef)
+FLAT_TILE_SPEF      ?= $(if $(filter place,$(FLAT_STAGE)),,$(TILE_FINAL)/cps_tile.spef)
+FLAT_CLOCKS         ?= $(if $(filter place,$(FLAT_STAGE)),ideal,propagated)
+FLAT_TOP_SDC_func   := constraints/cps_top.sdc
+FLAT_TOP_SDC_shift  := constraints/cps_top_shift.sdc
+FLAT_TILE_SDC_func  := constraints/cps_tile.sdc
+FLAT_TILE_SDC_shift := constraints/cps_tile_shift.sdc
+
+# $(call flat_run,MODE,CORNER): a failed run is listed and the others go on
+define flat_run
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_OUT) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+FLAT_TOP_SDC=$(FLAT_TOP_SDC_$(1)) FLAT_TILE_SDC="$(FLAT_TILE_SDC_$(1))" \
+    $(call route_script,scripts/flat_timing.tcl,$(FLAT_OUT)/flat_$(1)_$(2).log) \
+    || echo "$(1) $(2)" >> $(FLAT_OUT)/failed.txt
+endef
+
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) \
+             scripts/flat_timing.tcl constraints/cps_top.sdc constraints/cps_top_shift.sdc \
+             $(wildcard constraints/cps_tile*.sdc)
+	mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_OUT)/*.txt $(FLAT_OUT)/*.log $(FLAT_OUT)/inputs.md5
+	md5sum $(filter-out %.tcl %.sdc,$^) > $(FLAT_OUT)/inputs.md5
+	$(call flat_run,func,slow)
+	$(call flat_run,func,fast)
+	$(call flat_run,shift,slow)
+	$(call flat_run,shift,fast)
+	grep -h "^FLAT" $(FLAT_OUT)/flat_*.log
+	test ! -s $(FLAT_OUT)/failed.txt
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+TARGET_LEFS = $(TILE_VIEWS)/cps_tile.lef \
+              $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+              $(foreach macro,fakeram_256x64 $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# $(call check_targets,TOP_DEF)
+define check_targets
+python3 scripts/check_targets.py --tile-def $(TILE_FINAL)/cps_tile.def --top-def $(1) \
+    $(foreach lef,$(TARGET_LEFS),--lef $(lef)) --rtl rtl --flat build/flat \
+    --tile-reports $(TILE_FINAL) --top-reports $(TOP_FINAL)
+endef
+
+check-targets: $(TILE_FINAL)/cps_tile.def $(TOP_FINAL)/cps_top.def scripts/check_targets.py
+	$(call check_targets,$(TOP_FINAL)/cps_top.def)
+
+# A top with wide channels and a pin on a notch edge must fail the check.
+check-targets-bad: $(TILE_FINAL)/cps_tile.def scripts/check_targets.py tests/cases/check_targets_bad_top.def
+	mkdir -p build/flat
+	! $(call check_targets,tests/cases/check_targets_bad_top.def) > build/flat/check_targets_bad.log
+	grep "FAIL  top: channel u_tile_se to u_tile_sw" build/flat/check_targets_bad.log
+	grep "FAIL  top: pin sides" build/flat/check_targets_bad.log

@@ -36,30 +36,37 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------
-# Port budget, version 1
+# Port budget, version 2
 # ----------------------------------------------------------------------------
-# Every port is registered in the tile. The top gets 600 ps for its relay
-# register and up to 250 um of strip wiring, the tile 400 ps for one buffer
-# and the wire to its port register.
+# Version 1 gave the top 600 ps outside every port (cps_tile_budget_v1.sdc).
+# The first flat run with extracted parasitics (run 200) found the top's side
+# over it on 41 port bits, with the tile's side short nowhere. Each changed
+# figure lies in the window of outside delays that both levels met in that
+# run, over all four instances, and moves at most 50 ps from the bound that
+# version 1 broke. Windows are quoted in ps.
 source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival clk]
 set input_max   600
 set output_max  600
 
-# Reset, sequencer and configuration
-set_input_delay  {*}$outside -max $input_max  [get_ports {rst_n tile_id* sq_cmd_* cf_*}]
-set_input_delay  {*}$outside -min 0           [get_ports {rst_n tile_id* sq_cmd_* cf_*}]
+# Reset and configuration
+set_input_delay  {*}$outside -max $input_max  [get_ports {rst_n tile_id* cf_*}]
+set_input_delay  {*}$outside -min 0           [get_ports {rst_n tile_id* cf_*}]
+
+# Sequencer commands: window 658 to 776, led by the sq_cmd_op relay to NE
+set_input_delay  {*}$outside -max 710         [get_ports sq_cmd_*]
+set_input_delay  {*}$outside -min 0           [get_ports sq_cmd_*]
 set_output_delay {*}$outside -max $output_max [get_ports sq_done]
 set_output_delay {*}$outside -min 0           [get_ports sq_done]
 
-# Density load
-set_input_delay  {*}$outside -max $input_max  [get_ports ld_*]
+# Density load: window 612 to 758, led by ld_data from the loader in the band
+set_input_delay  {*}$outside -max 660         [get_ports ld_*]
 set_input_delay  {*}$outside -min 0           [get_ports ld_*]
 
-# Potential read-out
+# Potential read-out: outputs window 637 to 690, led by po_data to the phase unit
 set_input_delay  {*}$outside -max $input_max  [get_ports {po_req po_row* po_group*}]
 set_input_delay  {*}$outside -min 0           [get_ports {po_req po_row* po_group*}]
-set_output_delay {*}$outside -max $output_max [get_ports {po_valid po_data*}]
+set_output_delay {*}$outside -max 660         [get_ports {po_valid po_data*}]
 set_output_delay {*}$outside -min 0           [get_ports {po_valid po_data*}]
 
 # Restriction to the top
@@ -68,23 +75,30 @@ set_input_delay  {*}$outside -min 0           [get_ports rs_ready]
 set_output_delay {*}$outside -max $output_max [get_ports {rs_valid rs_data*}]
 set_output_delay {*}$outside -min 0           [get_ports {rs_valid rs_data*}]
 
-# Prolongation from the top
-set_input_delay  {*}$outside -max $input_max  [get_ports {pr_valid pr_data*}]
+# Prolongation from the top: inputs window 639 to 702. No figure fits
+# pr_ready on all four instances, because NE's top path needs at least 728
+# and NW's port, under the top's load, allows at most 696. The middle, 710,
+# leaves both misses to be mended at the top.
+set_input_delay  {*}$outside -max 670         [get_ports {pr_valid pr_data*}]
 set_input_delay  {*}$outside -min 0           [get_ports {pr_valid pr_data*}]
-set_output_delay {*}$outside -max $output_max [get_ports pr_ready]
+set_output_delay {*}$outside -max 710         [get_ports pr_ready]
 set_output_delay {*}$outside -min 0           [get_ports pr_ready]
 
-# Halo across local column 63
-set_input_delay  {*}$outside -max $input_max  [get_ports hx_in_*]
+# Halo across local column 63: inputs window 623 to 695
+set_input_delay  {*}$outside -max 660         [get_ports hx_in_*]
 set_input_delay  {*}$outside -min 0           [get_ports hx_in_*]
 set_output_delay {*}$outside -max $output_max [get_ports hx_out_*]
 set_output_delay {*}$outside -min 0           [get_ports hx_out_*]
 
-# Halo across local row 63 and the corner point
+# Halo across local row 63 and the corner point. The corner outputs take the
+# window 638 to 732 of the relay under the notch. The relays stand close to
+# the hy outputs, so their least outside delay falls to -20, in the hold
+# window -29 to -13.
 set_input_delay  {*}$outside -max $input_max  [get_ports {hy_in_* hy_corner_in_*}]
 set_input_delay  {*}$outside -min 0           [get_ports {hy_in_* hy_corner_in_*}]
-set_output_delay {*}$outside -max $output_max [get_ports {hy_out_* hy_corner_out_*}]
-set_output_delay {*}$outside -min 0           [get_ports {hy_out_* hy_corner_out_*}]
+set_output_delay {*}$outside -max $output_max [get_ports hy_out_*]
+set_output_delay {*}$outside -max 680         [get_ports hy_corner_out_*]
+set_output_delay {*}$outside -min -20         [get_ports {hy_out_* hy_corner_out_*}]
 
 # Scan ports, timed here as functional ports of the chain ends
 set_input_delay  {*}$outside -max $input_max  [get_ports {scan_en scan_in*}]

@@ -4,9 +4,9 @@ Floorplan
 
 The tile partition cps_tile is one hardened rectangle that serves all four
 quadrants. Its outline, bank row, pin edges, power grid and port budget are
-derived below from the synthesized netlist. Every figure in this section comes
-from run 004 of the run records unless it says otherwise. The top's
-L-shaped outline is added to this document once the tile outline is frozen.
+derived below from the synthesized netlist. Every figure of the tile in
+sections 1 to 7 comes from run 013 of the run records unless it says
+otherwise.
 
 1 Tile outline
 ==============
@@ -23,13 +23,13 @@ areas are listed below.
 ==========================  ===========
 Item                        Value
 ==========================  ===========
-Cells (LANES = 2)           62,871
-Flops                       15,118
-Cell area, scan flops       10,455 um²
+Cells (LANES = 2)           47,040
+Flops                       11,845
+Cell area, scan flops       8,044 um²
 Bank area (8 banks)         5,618 um²
-Tap area                    157 um²
+Tap area                    133 um²
 Target utilization          52%
-Core area                   31,225 um²
+Core area                   26,567 um²
 ==========================  ===========
 
 1.2 Shape
@@ -44,15 +44,17 @@ tile heights. The width must also hold the bank row (section 2) with at least
 ===========================  ====================
 Item                         Value
 ===========================  ====================
-Core                         279.342 x 111.780 um
-Die                          280.422 x 112.860 um
+Core                         257.580 x 103.140 um
+Die                          258.660 x 104.220 um
 Bank row                     179.760 x 42.000 um
-Free width east of the row   99.6 um
-Utilization after placement  53.9%
+Free width east of the row   77.8 um
+Utilization after placement  53.4%
+Utilization after routing    54.6%
 ===========================  ====================
 
 The utilization after placement includes the port buffers and the repair
-buffers of the placement step. ``scripts/check_floorplan.py`` accepts 50% to
+buffers of the placement step, and after routing also the clock tree and the
+hold buffers. ``scripts/check_floorplan.py`` accepts 50% to
 60% on the placed tile.
 
 2 Bank row
@@ -83,6 +85,13 @@ the gaps between pairs hold wires only. The channels open north into the
 logic. Each bank has 139 signal pins on its pin edge, and a 10 um channel
 offers about 270 M3 and 200 M5 tracks for the 278 pins of a pair.
 
+The wires of a pair leave its channel northward and turn into the rows above
+the bank tops, where global routing overflowed at the logic's usual density
+(run 006). Over each channel mouth a partial placement blockage (the channel
+plus 5 um on each side, 12 um high) therefore holds the cells to 40% during
+global placement. The blockages are removed before legalization, because the
+legalizer refuses the taps beneath them.
+
 3 Pins
 ======
 
@@ -105,21 +114,21 @@ to its pin count. The groups are listed below.
 ============  =====  =====  ===================  ==============================
 Group         Edge   Pins   Span (um)            Reason
 ============  =====  =====  ===================  ==============================
-control       north  39     249.4 to 278.4       clk, reset, sequencer,
+control       north  39     228.1 to 256.7       clk, reset, sequencer,
                                                  configuration and scan face
                                                  the top area at the corner
-rs\_          north  66     200.4 to 249.4       restriction goes to the
+rs\_          north  66     179.8 to 228.1       restriction goes to the
                                                  level-1 macros in the top area
-pr\_          north  66     151.4 to 200.4       prolongation comes from the
+pr\_          north  42     149.1 to 179.8       prolongation comes from the
                                                  same macros
-hy\_          north  142    45.8 to 151.4        the hy neighbour lies across
+hy\_          north  142    45.2 to 149.1        the hy neighbour lies across
                                                  the north edge
-ld\_          north  59     2.0 to 45.8          runs toward the density pins
+ld\_          north  59     2.0 to 45.2          runs toward the density pins
                                                  at the west end of the NW-SW
                                                  channel
-hx\_          east   98     54.7 to 110.9        the hx neighbour lies across
+hx\_          east   60     62.7 to 102.2        the hx neighbour lies across
                                                  the east edge
-po\_          east   92     2.0 to 54.7          runs toward the phase pins at
+po\_          east   92     2.0 to 62.7          runs toward the phase pins at
                                                  the south end of the SW-SE
                                                  channel
 ============  =====  =====  ===================  ==============================
@@ -195,17 +204,87 @@ lengths are listed below.
 =====  ======  =============
 Chain  Flops   Ports
 =====  ======  =============
-0      3,780   scan_in[0], scan_out[0]
-1      3,780   scan_in[1], scan_out[1]
-2      3,780   scan_in[2], scan_out[2]
-3      3,778   scan_in[3], scan_out[3]
+0      2,962   scan_in[0], scan_out[0]
+1      2,962   scan_in[1], scan_out[1]
+2      2,962   scan_in[2], scan_out[2]
+3      2,959   scan_in[3], scan_out[3]
 =====  ======  =============
 
-7 Routing layers
-================
+7 Clock tree and routing
+========================
+
+7.1 Clock tree
+--------------
+
+The tile builds its own tree from the clk pin, of BUFx12f cells under one
+BUFx24 root, all LVT. The skew is bounded at 30 ps, so that the port
+registers stay near the mean clock arrival from which the port budget
+counts. Clock wires are estimated on M5 (19 ohm/um), where they are routed,
+in place of the platform's averaged 51 ohm/um. Setup repair waits until the
+SDC has been read again on the built tree, because the port delays then gain
+their reference pin. Hold is repaired at FF toward a 10 ps margin, once after
+the tree and once more on the extracted routed wires, because global routing
+overstated the short port nets and left 0.1 ps at one input port register
+(run 008). The insertion delays of the routed tile are listed below, with
+derates and without pessimism removal.
+
+=================  ===========  ===========
+Figure             SS           FF
+=================  ===========  ===========
+Insertion, least   207.2 ps     127.0 ps
+Insertion, most    275.2 ps     164.9 ps
+Skew               68.0 ps      37.9 ps
+Clock cells        305
+=================  ===========  ===========
+
+The timing views carry this insertion delay inside their arcs, so the top's
+tree drives the tile's clk pin alone (2.4 fF at SS).
+
+7.2 Routing layers
+------------------
 
 Tile signals route on M2 to M6, and clocks on M4 to M6. Nothing in the tile
 uses M7 or above, which the top keeps for its own wiring over the tiles.
+
+7.3 Routed tile
+---------------
+
+The routed tile's figures are listed below. Timing comes from the flow's own
+extraction with the functional SDC, setup at SS and hold at FF.
+
+===========================  ===========
+Figure                       Run 013
+===========================  ===========
+Setup WNS (SS)               +15.4 ps
+Setup TNS (SS)               0 ps
+Hold WNS (FF)                +7.8 ps
+Gcell edges over capacity    1
+Router violations            0
+Placed cells                 55,919
+SLVT share                   11.0%
+===========================  ===========
+
+The sign-off figures of the same layout are in the run record.
+
+7.4 Views for the top
+---------------------
+
+The top reads the tile through the views below, which ``make views-tile``
+writes from the routed tile. Each Liberty file comes from a session with that
+corner's libraries alone and the extracted parasitics, and from the
+functional SDC without its set_driving_cell lines, because the timing model
+would otherwise count the driver into every arc from the clock pin.
+
+================================================  ==============================
+File                                              Content
+================================================  ==============================
+build/cps_tile/views/cps_tile.lef                 outline, pins, M6 supply pins,
+                                                  obstructions on used layers
+build/cps_tile/views/cps_tile_slow.lib            SS, 0.63 V, 100 C
+build/cps_tile/views/cps_tile_typical.lib         TT
+build/cps_tile/views/cps_tile_fast.lib            FF
+build/cps_tile/final/cps_tile.gds                 routed tile with fill cells
+================================================  ==============================
 
 8 Top level
 ===========
@@ -215,7 +294,7 @@ the secure media block takes. The die and the core are drawn as that polygon,
 and the notch is also covered by a placement blockage and by routing
 obstructions on every layer. Every size below is computed by
 ``flow/cps_top/geometry.tcl`` from the LEF outlines of the tile and the SRAMs,
-so the floorplan follows the tile abstract. The figures come from run 105 of
+so the floorplan follows the tile abstract. The figures come from run 111 of
 the run records, which read the views of the routed tile.
 
 8.1 Tiles and the L
@@ -230,7 +309,7 @@ is then about 2s - c high. The inputs are listed below.
 =====================  ===================  ============================
 Quantity               Value                Source
 =====================  ===================  ============================
-Tile outline Tw x Th   258.61 x 104.22 um   abstract of the routed tile
+Tile outline Tw x Th   258.714 x 104.22 um  abstract of the routed tile
 Channel c              12 um                requirement of at most 12 um
 Strip s                20 um                design review R9
 Core margin m          1.08 um              four rows
@@ -244,11 +323,11 @@ tile's pins on tracks. The results are listed below.
 =====================  ====================  ===========
 Item                   Value (um)            Orientation
 =====================  ====================  ===========
-Bounding box           802.116 x 251.100
-Notch corner           401.058, 125.550
+Bounding box           802.440 x 251.100
+Notch corner           401.220, 125.550
 u_tile_sw              1.104, 1.104          R0
-u_tile_se              271.770, 1.104        MY
-u_tile_ne              542.394, 1.104        MY
+u_tile_se              271.854, 1.104        MY
+u_tile_ne              542.622, 1.104        MY
 u_tile_nw              1.104, 117.468        MX
 Band above NW          28.4 high
 =====================  ====================  ===========
@@ -270,20 +349,22 @@ mirrored (MY) so that its pins face east. The fakeram_256x128 macro (16.72 x
 84.00 um) stands back to back with the pair and turns its pins west, to the
 free column beside NW. The row is 95.2 um wide, flush with the north edge and
 the notch, and no macro is rotated. The fakeram7_128x64 macro (16.72 x 21.60
-um) stands at the east end of the band above NW, with its pins facing the
-band's logic. The macro sites are listed below.
+um) stands 1.08 um under the level-2 macro with its pins on the same side.
+At the east end of the band, where it stood until run 105, it left the band
+only 6.7 um under it to reach the top area, and the 403 wires of the coarse
+row buffer overflowed there (run 106). The macro sites are listed below.
 
 ==============================  ===================  ===========
 Macro                           Origin (um)          Orientation
 ==============================  ===================  ===========
-u_coarse.u_level2 (256x128)     305.838, 165.984     R0
-u_coarse.u_level1_black         322.558, 165.984     MY
-u_coarse.u_level1_red           367.808, 165.984     R0
-u_coarse.u_level3 (128x64)      242.966, 228.384     R0
+u_coarse.u_level2 (256x128)     306.000, 165.984     R0
+u_coarse.u_level3 (128x64)      306.000, 143.376     R0
+u_coarse.u_level1_black         322.720, 165.984     MY
+u_coarse.u_level1_red           367.970, 165.984     R0
 ==============================  ===================  ===========
 
-The column beside NW (46.2 um) and the area below the macro row (60.7 um)
-hold the coarse logic.
+The column beside NW (46.2 um), the area below the macro row and the east
+end of the band hold the coarse logic.
 
 8.3 Strip under the notch
 -------------------------
@@ -317,60 +398,90 @@ SE: ld\_ and corner to NW             103
 Total                                 567
 ====================================  =====
 
-The 567 wires take 64% of the 890 tracks before repeaters. The global route of
-run 105 left no congested gcell in the strip, so the 20 um strip of design
-review R9 holds. The congestion lies in the channels and the band instead
-(section 8.7).
+The 567 wires take 64% of the 890 tracks before repeaters. The global routes
+of runs 105 to 111 left at most 5 congested gcells in the strip, and none in
+run 111, so the 20 um strip of design review R9 holds.
 
-8.4 Unit regions
+8.4 NW-SW channel and junction
+------------------------------
+
+Every horizontal wire between the pins of NW and SW and the top area leaves
+the NW-SW channel through its east end, because the tiles block M1 to M6 and
+M7 runs north and south. In the global route of run 106 the line x = 250 um
+crossed 522 nets there after the fixes of that run. Of these, the rs\_ and
+pr\_ buses of NW and SW (213), the two corner links to SE and NE (86),
+configuration and commands (26) and scan must cross. The placement keeps
+everything else out:
+
+- A blockage with a 10% density limit covers the channel from the east end of
+  the hy pins through the square where it meets the SW-SE channel, during
+  global placement.
+- The halo relays stand in regions between their pin groups (section 8.5).
+  Pin groups face each other where one channel width separates their edges
+  and their spans lie within 50 um along them.
+- The loader stands at the west end of the band. Its density bus comes up
+  from the pins over NW on M7, and its load bus reaches NW and SW the same
+  way and SE and NE along the band and the top area. In the channel mouth it
+  took 57 nets (run 109).
+
+The tile pin plan decides the rest. With the rs\_ and pr\_ groups moved to
+the east edge next to the interior corner, the mouth would carry 321 nets
+rather than 522 (run 106, on a scratch copy of the abstract).
+
+8.5 Unit regions
 ----------------
 
-Global placement keeps two units in regions, because without them it spread
-the coarse row buffers and the top lane along the whole band, 150 um and more
-from the level-1 pins (run 103). Registers are assigned by their hierarchical
-names, and every gate takes the unit that most of its neighbours belong to.
-The regions are listed below.
+Global placement keeps the units below in regions, because without them it
+spread the coarse row buffers and the top lane along the whole band, 150 um
+and more from the level-1 pins (run 103), and the halo relays along the
+channels (run 106). Registers are assigned by their hierarchical names, and
+every gate takes the unit that most of its neighbours belong to. A halo relay
+takes the inverter behind it into its group, because a region keeps out
+every cell that is not a member. The regions are listed below.
 
-==========  ===================================================================
-Unit        Region
-==========  ===================================================================
-u_coarse    top area above the strip, its rows beside the strip east of the
-            phase box, and the east 100 um of the band above NW
-u_phase     60 x 20 um where the two channels meet, and the upper half of the
-            SW-SE channel, next to the phase pins
-==========  ===================================================================
+==============  ===============================================================
+Unit            Region
+==============  ===============================================================
+u_coarse        top area above the strip, its rows beside the strip east of the
+                phase box, and the east 100 um of the band above NW
+u_phase         60 x 20 um just east of the junction square, and the whole
+                SW-SE channel, next to the phase pins
+u_loader        west 80 um of the band above NW
+SW-SE relays    SW-SE channel beside the hx pins of SW and SE, shared with
+                u_phase
+NW-SW relays    NW-SW channel beside the hy pins of NW and SW
+other relays    strip east of the notch corner
+==============  ===============================================================
 
 The regions are removed after global placement. Repair then adds buffers that
 belong to no group, and the legalizer, which keeps such cells out of every
 region and pulls members into theirs, moved cells by up to 240 um across the
-region edges when the regions stayed (run 104). The loader, the ring, the
-sequencer and the halo relays are placed freely. The loader and the ring go
-to the west half of the NW-SW channel, near their pins, and the relays of the
-links to and from NE go to the strip and the SE-NE channel.
+region edges when the regions stayed (run 104). The ring, the sequencer and
+the synchronizers are placed freely.
 
-8.5 Utilization
+8.6 Utilization
 ---------------
 
-The top's synthesized netlist has 58,881 cells (14,846 flops), more than three
-times the plan's 17,600, and above the specification's ceiling of 35,200.
-Cells, taps and repair buffers after placement fill the regions as listed
-below.
+The top's synthesized netlist has 48,314 cells (11,568 registers), 2.7 times
+the plan's 17,600, and above the specification's ceiling of 35,200. Cells,
+taps and repair buffers after placement fill the regions as listed below
+(run 111).
 
 =============  =========  =========  ==========  =====
 Region         Area um²   Macro um²  Cells um²   Util
 =============  =========  =========  ==========  =====
-Top area       20,459     6,996      8,555       63.5%
-Band           7,331      366        1,780       25.5%
-Strip          8,100      9          202         2.5%
-NW-SW channel  3,142      6          601         19.2%
-SW-SE channel  1,255      3          246         19.6%
-SE-NE channel  1,251      0          72          5.8%
+Top area       20,467     7,357      6,269       47.8%
+Band           7,335      5          1,906       26.0%
+Strip          8,103      9          247         3.1%
+NW-SW channel  3,143      6          215         6.8%
+SW-SE channel  1,255      3          365         29.2%
+SE-NE channel  1,251      0          31          2.5%
 =============  =========  =========  ==========  =====
 
-The top area is above the 55% planned in design review R8, because the coarse
-unit alone takes 9,640 um² of cells (85% of the top's logic).
+The SW-SE channel holds part of the phase unit and the relays of the SW-SE
+halo link.
 
-8.6 Pins
+8.7 Pins
 --------
 
 Density, ring, clock, reset and scan pins (131) lie on the west edge within
@@ -378,36 +489,199 @@ the mouth of the NW-SW channel, on M4 and M6. Phase pins (42) lie on the south
 edge within the mouth of the SW-SE channel, on M5 and M7. The notch edges
 carry no pins, and the flow stops if a port belongs to neither group.
 
-8.7 Placement and global route
+8.8 Placement and global route
 ------------------------------
 
 The placed top is repaired for setup on placement parasitics, legalized, and
-repaired once more on legal places. Timing is at SS with ideal clocks. The
-results of run 105 are listed below.
+repaired once more on legal places. Timing is at SS with ideal clocks. Global
+routing holds back 25% of the tracks on M2 and M3, which serve the cell pins,
+and 15% on M4 to M7, which carry the channel wires. The results of run 111
+are listed below.
 
 =========================================  ==================
-Figure                                     Run 105
+Figure                                     Run 111
 =========================================  ==================
-Worst setup slack, functional mode         +34.0 ps
-Total negative slack                       0
-Worst hold slack                           +34.3 ps
-Worst setup slack, shift mode              +559 ps
-SLVT share of standard cells               9.0%
-Global route overflow (gcell edges)        16,540
-Share of the die over capacity             0.8%
+Worst setup slack, functional mode         +33.5 ps
+Worst hold slack                           +32.6 ps
+Global route overflow (gcell edges)        32
+Gcell edges short of tracks                0
 Congested gcells in the strip              0
 =========================================  ==================
 
-The overflow lies in the east end of the NW-SW channel, where the pins of NW
-and SW meet the top area (141% of capacity at the junction), and around the
-level-3 macro at the east end of the band. Both carry horizontal wires, which
-cannot cross the tiles because the tiles block M1 to M6.
+The overflow left lies mostly in the pin channel of the level-1 macros and
+the pin column of the level-2 and level-3 macros. One congested gcell is left
+in the channels.
 
-8.8 Power grid
+8.9 Clock tree
 --------------
+
+The clock tree drives the top's registers and the four tile clock pins, whose
+insertion delay (about 250 ps at SS) comes from the tile's timing views, so
+the tile pins are clocked that much earlier than the registers. The SRAM clock
+pins are held off the tree builder and hung afterwards on the register leaf
+whose driver lies nearest, because the builder puts SRAMs on one tree with the
+tiles and clocks them well before the registers that drive them. Clock wires
+are estimated as M5. The SDC is read again on the built tree, so that the
+port delays count from the mean clock arrival. Hold is repaired at FF with
+10 ps in hand, which covers the SRAM inputs' 50 ps hold. The results of run
+111 are listed below.
+
+=========================================  ==================
+Figure                                     Run 111
+=========================================  ==================
+Tree buffers, core clock                   441
+Latency at SS, registers and tile pins     456.0 to 561.6 ps
+Registers apart by the timer, SS           102.8 ps
+SRAM clock pins, leaf driver distance      7.8 to 13.8 um
+Hold buffers after the tree                938
+Worst setup slack after the tree           +19.1 ps
+Worst hold slack after the tree, FF        +10.0 ps
+=========================================  ==================
+
+8.10 Routing and GDS
+--------------------
+
+The global route stage repairs nothing, because its repair buffered 16,914
+nets into or over the tiles for edges that no limit asks for (run 107).
+After detailed routing the flow extracts, passes the parasitics through a
+SPEF file, reads the SDC again, repairs setup with 10 ps and hold with 10 ps
+in hand, and routes the changes. The port buffers are kept out of both
+repairs, because sign-off asks for a buffer at every port that switches. Fill cells follow, and the GDS merge places
+the one tile GDS four times. The results of run 111 are listed below, with
+slack from the flow's own extraction.
+
+=========================================  ==================
+Figure                                     Run 111
+=========================================  ==================
+Router violations                          0
+Worst setup slack, SS, extracted           +21.7 ps
+Worst hold slack, FF, extracted            +13.4 ps
+Standard cells                             59,011
+SLVT share of standard cells               12.3%
+=========================================  ==================
+
+8.11 Power grid
+---------------
 
 The top's grid runs M1 and M2 rails, M5 and M6 straps at 10.8 um, M7 straps at
 21.6 um and M8 and M9 straps 1.6 um wide at 21.6 um, over the L only. The M9
 straps are the top's supply pins. M7 straps cross the tiles and join their M6
 supply pins, and the M5 straps join the SRAMs' M4 rails. The static drop at
-the top is budgeted at 2.0%, and has not been analysed yet.
+the top is budgeted at 2.0%. Fed over all 37 M9 straps at the workload's
+61.4 mW, the sign-off command read 3.25% on VDD and 3.04% on VSS (run 110),
+with the peak at the level-3 macro and along the north edge of the top area,
+so the grid over the top area does not yet meet its budget.
+
+9 Port budget, version 2
+========================
+
+9.1 Flat timing
+---------------
+
+The two levels are timed together by ``make flat-timing``. The tile netlist
+is read once and linked under its four instances, each instance gets the
+tile's extracted parasitics and the top its own, and the top's SDC of each
+mode is read with its 5% derates. Each mode and corner runs in its own
+session, setup at SS and hold at FF. For every tile port of every instance
+the worst arrival and required time of the flat paths through it are read at
+the port and counted from the mean clock arrival at that instance's
+registers, as the tile SDC counts its budget. The crossing net's wire is
+charged to the receiving level. A port keeps its budget when every flat path
+through it meets the budget's split point on both sides: the top's side
+arrives by it, and the tile's side requires no earlier. The reports are
+written to ``build/flat/``.
+
+9.2 Slack behind the change
+---------------------------
+
+The first flat run with extracted parasitics (run 200) met timing in both
+modes, but found 41 port bits over version 1 on the top's side in setup and
+34 in hold, and none over on the tile's side. The groups that broke it are
+listed below, worst of the four instances, in ps after the mean clock
+arrival.
+
+===========  =====  =========  ========  ========  =========  =========
+Group        Check  Flat       Arrival   Required  Top side   Tile side
+                    slack                          margin     margin
+===========  =====  =========  ========  ========  =========  =========
+hx\_ in      setup  +115.9     622.7     695.2     -22.7      +95.2
+hy_corner\_  setup  +128.9     238.4     332.5     -37.5      +131.6
+out
+pr\_ in      setup  +139.0     639.4     702.1     -39.4      +102.1
+pr_ready     setup  +23.1      274.4     241.9     -128.1     +95.6
+ld\_ in      setup  +148.4     612.3     758.3     -12.3      +158.3
+po\_ out     setup  +123.9     280.0     333.5     -36.5      +90.0
+sq\_ in      setup  +160.2     658.1     776.7     -58.1      +176.7
+hy\_ out     hold   +27.1      37.1      21.4      -13.4      +29.1
+hy_corner\_  hold   +28.4      36.9      15.3      -7.3       +28.9
+out
+scan in      shift  +4,881.5   4,889.7   9,726.7   -889.7     +5,726.7
+scan out     shift  +4,893.5   309.2     5,155.3   -814.7     +5,660.8
+===========  =====  =========  ========  ========  =========  =========
+
+Every other group met version 1 with margin on both sides. Each flat run
+writes the full tables by group and by port (``port_groups_MODE_CORNER.txt``
+and ``ports_MODE_CORNER.txt``).
+
+9.3 Rule
+--------
+
+``scripts/rebudget.py`` reads the port tables and finds, for each bus over
+all four instances, the window of outside delays that both levels met. A
+budget inside its window is kept. A broken one moves into the window by up
+to 50 ps from the bound it broke, and no further than the middle, on a
+10 ps grid. One figure then covers a group where it lies in the window of
+every bus of the group.
+
+9.4 Budget
+----------
+
+Version 2 is the port section of ``constraints/cps_tile.sdc`` and
+``constraints/cps_tile_shift.sdc``, where each changed figure is given with
+its window. Version 1 stays beside them in ``cps_tile_budget_v1.sdc`` and
+``cps_tile_shift_budget_v1.sdc``. The changes are listed below, as outside
+delays.
+
+===========================  =====  =========  =========  =================
+Ports                        Check  Version 1  Version 2  Window
+===========================  =====  =========  =========  =================
+hx_in\_*                     setup  600 ps     660 ps     623 to 695 ps
+hy_corner_out\_*             setup  600 ps     680 ps     638 to 732 ps
+pr_valid, pr_data            setup  600 ps     670 ps     639 to 702 ps
+pr_ready                     setup  600 ps     710 ps     none
+ld\_*                        setup  600 ps     660 ps     612 to 758 ps
+po_valid, po_data            setup  600 ps     660 ps     637 to 690 ps
+sq_cmd\_*                    setup  600 ps     710 ps     658 to 776 ps
+hy_out\_*, hy_corner_out\_*  hold   0 ps       -20 ps     -29 to -13 ps
+scan_in (shift)              setup  4,000 ps   4,940 ps   4,890 to 9,727 ps
+scan_out (shift)             setup  4,000 ps   4,860 ps   4,815 to 9,661 ps
+===========================  =====  =========  =========  =================
+
+The scan ports of version 1 left out the top's wiring from its pins, which
+comes after the tester's 40% of the shift period. Every changed figure is an
+outside delay no smaller than version 1 or a least delay below 0, so the
+sign-off configuration's port limits still hold.
+
+No figure fits pr_ready on all four instances. At the top it feeds the
+address logic of the level-1 macros without a register. NE's path there
+needs at least 728 ps outside. NW's port buffer drives 22 fF of the top's
+wire, where the tile SDC assumes 10 fF and NE's pin sees 5 fF, so its output
+arrives 274 ps after the mean and leaves at most 696. Version 2 takes the
+middle, 710 ps, which NE misses by 18.1 ps on the top's side and NW by
+14.4 ps on the tile's side. Both are mended at the top: a buffer beside NW's
+pin, and a shorter path from NE to the coarse unit.
+
+9.5 Result
+----------
+
+With version 2 the flat run of the same layouts (run 201) keeps every port
+within its budget on both sides except the two pr_ready misses above, and
+the tile alone still meets version 2 (setup +15.4 ps at SS, its worst port
+path pr_ready at +17.2 ps, hold +6.2 ps at FF). The tile is timed again by
+sign-off on version 2 before its next hand-off.
+
+Version 2 is the budget that both levels now close to. The rebuilt pair of
+run 202 broke it on 4 port bits in setup and 81 in hold, all but one on the
+top's side, and those are mended in the layouts rather than in the budget.
+The top is timed through the tile's views, which carry no budget, so its own
+flow cannot see these limits and ``make flat-timing`` is the check.

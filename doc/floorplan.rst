@@ -546,9 +546,10 @@ nets into or over the tiles for edges that no limit asks for (run 107).
 After detailed routing the flow extracts, passes the parasitics through a
 SPEF file, reads the SDC again, repairs setup with 10 ps and hold with 10 ps
 in hand, and routes the changes. The port buffers are kept out of both
-repairs, because sign-off asks for a buffer at every port that switches. Fill cells follow, and the GDS merge places
-the one tile GDS four times. The results of run 111 are listed below, with
-slack from the flow's own extraction.
+repairs, because sign-off asks for a buffer at every port that switches.
+Fill cells follow, and the GDS merge places the one tile GDS four times.
+The results of run 111 are listed below, from the flow's own extraction and
+from the sign-off command's timing group.
 
 =========================================  ==================
 Figure                                     Run 111
@@ -556,6 +557,8 @@ Figure                                     Run 111
 Router violations                          0
 Worst setup slack, SS, extracted           +21.7 ps
 Worst hold slack, FF, extracted            +13.4 ps
+Worst setup slack, SS, sign-off            +27.3 ps
+Worst hold slack, FF, sign-off             +13.3 ps
 Standard cells                             59,011
 SLVT share of standard cells               12.3%
 =========================================  ==================
@@ -567,10 +570,12 @@ The top's grid runs M1 and M2 rails, M5 and M6 straps at 10.8 um, M7 straps at
 21.6 um and M8 and M9 straps 1.6 um wide at 21.6 um, over the L only. The M9
 straps are the top's supply pins. M7 straps cross the tiles and join their M6
 supply pins, and the M5 straps join the SRAMs' M4 rails. The static drop at
-the top is budgeted at 2.0%. Fed over all 37 M9 straps at the workload's
-61.4 mW, the sign-off command read 3.25% on VDD and 3.04% on VSS (run 110),
-with the peak at the level-3 macro and along the north edge of the top area,
-so the grid over the top area does not yet meet its budget.
+the top is budgeted at 2.0%. Fed over all 37 M9 straps, the sign-off
+command read 3.25% on VDD with the top's own 61.4 mW (run 110), and 9.57% on
+VDD and 8.79% on VSS once each tile counted with the 56.32 mW of its own run
+(run 111, 286.9 mW in all). The peak lies inside the tiles, which the top
+reaches only through M7 straps at 21.6 um, so the grid does not yet meet its
+budget.
 
 9 Port budget, version 2
 ========================

@@ -4,19 +4,42 @@ Run index
 
 Each run that decided something has a record in this folder. The table below
 lists the stage reached and the figures of each run. Area is that of the die.
+Tile runs from 006 on give setup at SS and hold at FF, on global-route
+estimates at the global stage, on extracted wires after routing, and from the
+sign-off command in runs 011 to 014. Overflow counts the gcell edges left over
+capacity after the global route's repairs. Runs from 200 on time both levels
+flat on routed layouts, with the area of the top's die.
 
-====  =====  =========  ========  ========  =========  ========  =======  ==========
-Run   Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
-====  =====  =========  ========  ========  =========  ========  =======  ==========
-001   tile   placement  -188.4    -21,788   +20.4      0         not run  31,922
-002   tile   placement  -160.6    -22,314   +16.5      not run   not run  31,630
-003   tile   placement  -57.5     -2,162    +16.5      13        not run  31,630
-004   tile   placement  -22.6     -307      +16.9      1         not run  31,648
-005   tile   placement  -113.3    -2,628    +15.5      not run   not run  32,109
-100   top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
-101   top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
-102   top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
-103   top    placement  -358.9    -42,757   +33.9      not run   not run  176,119
-104   top    placement  +28.7     0         +33.1      27,498    not run  159,590
-105   top    placement  +34.0     0         +34.3      16,540    not run  151,058
-====  =====  =========  ========  ========  =========  ========  =======  ==========
+===  =====  =========  ========  ========  =========  ========  =======  ==========
+Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
+===  =====  =========  ========  ========  =========  ========  =======  ==========
+001  tile   placement  -188.4    -21,788   +20.4      0         not run  31,922
+002  tile   placement  -160.6    -22,314   +16.5      not run   not run  31,630
+003  tile   placement  -57.5     -2,162    +16.5      13        not run  31,630
+004  tile   placement  -22.6     -307      +16.9      1         not run  31,648
+005  tile   placement  -113.3    -2,628    +15.5      not run   not run  32,109
+006  tile   global     -2.2      -2        +10.3      2         not run  28,802
+007  tile   global     +8.9      0         +9.2       1         not run  28,337
+008  tile   GDS        +11.2     0         +0.1       3         0        27,834
+009  tile   GDS        +17.2     0         +9.2       1         0        25,407
+010  tile   GDS        +23.0     0         +9.8       2         0        26,952
+011  tile   sign-off   +25.9     0         +10.3      0         0        26,963
+012  tile   sign-off   +25.9     0         +10.3      0         0        26,963
+013  tile   sign-off   +18.9     0         +7.3       1         0        26,958
+014  tile   sign-off   +21.8     0         +7.5       0         0        26,963
+100  top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
+101  top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
+102  top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
+103  top    placement  -358.9    -42,757   +33.9      not run   not run  176,119
+104  top    placement  +28.7     0         +33.1      27,498    not run  159,590
+105  top    placement  +34.0     0         +34.3      16,540    not run  151,058
+106  top    placement  +6.6      0         +23.1      1,431     not run  151,099
+107  top    GDS        +21.3     0         +3.6       1,372     0        151,099
+108  top    GDS        +11.2     0         +3.7       85        0        151,099
+109  top    GDS        +25.4     0         +12.6      105       0        151,120
+110  top    sign-off   +17.4     0         +11.5      80        0        151,099
+111  top    sign-off   +27.3     0         +13.3      32        0        151,120
+200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
+201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
+202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
+===  =====  =========  ========  ========  =========  ========  =======  ==========

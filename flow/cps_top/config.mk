@@ -26,6 +26,17 @@ export ADDITIONAL_LIBS  = $(TILE_VIEWS)/cps_tile_slow.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# Setup is repaired at SS and hold at FF in one session. The SRAMs have one
+# typical view, which serves both corners, and the tile has a view for each.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cps_tile_fast.lib \
+                          $(filter-out %/cps_tile_slow.lib,$(ADDITIONAL_LIBS))
+
+# Clock wires are estimated as M5, where the tree is routed, in place of the
+# platform's averaged 51 ohm/um.
+export LAYER_PARASITICS_FILE = $(dir $(DESIGN_CONFIG))set_rc.tcl
+
 # DFFHQx4 has no scan twin of its polarity. The platform sets this list after
 # the design, so override keeps it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
@@ -74,3 +85,48 @@ export POST_DETAIL_PLACE_TCL         = $(dir $(DESIGN_CONFIG))repair_detail.tcl
 export PLACE_DENSITY                 = 0.65
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree drives the top's registers and the four tile clock pins, whose
+# insertion delay comes from the tile views. The SRAM clock pins are held off
+# the build and hung on the register tree after it. Repair waits for
+# POST_CTS_TCL, which reads the SDC again once the tree exists, so that port
+# delays follow the tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+                                -max_skew 30
+export PRE_CTS_TCL            = $(dir $(DESIGN_CONFIG))cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(dir $(DESIGN_CONFIG))cts_repair.tcl
+export TOP_SDC_FILE           = $(dir $(DESIGN_CONFIG))../../constraints/cps_top.sdc
+
+# The SRAM inputs need about 50 ps of hold at every corner, which the repair
+# meets from the Liberty views. The margin covers the gap between estimated
+# and extracted wires.
+export HOLD_SLACK_MARGIN      = 10
+export TOP_HOLD_MARGIN        = $(HOLD_SLACK_MARGIN)
+export SETUP_SLACK_MARGIN     = 0
+
+# After routing, setup is repaired with 10 ps in hand for the differences
+# between the flow's extraction and sign-off's.
+export TOP_SETUP_MARGIN       = 10
+
+# ----------------------------------------------------------------------------
+# Routing and final views
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL    = $(dir $(DESIGN_CONFIG))grt_layers.tcl
+
+# The repair on global routes buffered 16,914 nets that run into or over the
+# tiles for sharper edges, which no limit asks for (19,346 buffers, run 107).
+# Timing is repaired after detailed routing instead, on extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL   = $(dir $(DESIGN_CONFIG))route_repair.tcl
+
+export SKIP_REPORT_METRICS     = 1
+export PRE_FINAL_REPORT_TCL    = $(dir $(DESIGN_CONFIG))final_rc.tcl
+
+# One tile GDS serves all four instances.
+export TILE_GDS               ?= $(abspath $(dir $(DESIGN_CONFIG))../../build/cps_tile/final/cps_tile.gds)
+export ADDITIONAL_GDS          = $(TILE_GDS)

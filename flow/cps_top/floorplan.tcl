@@ -36,6 +36,19 @@ create_blockage -region [list $::notch_x [expr {$::top_margin + $::tile_h}] \
                              [expr {$::die_w - $::top_margin}] $::notch_y] \
   -max_density 15
 
+# ----------------------------------------------------------------------------
+# East end of the NW-SW channel
+# ----------------------------------------------------------------------------
+# Every horizontal wire between the west tiles' pins and the top area leaves
+# this channel at its east end and turns in the square where it meets the
+# SW-SE channel. A partial blockage from the east end of the hy pins through
+# that square keeps logic out of both during global placement, so that their
+# tracks stay free for those wires. It goes with the strip's.
+set channel_west [lindex [tile_pin_box sw hy_*] 2]
+create_blockage -region [list $channel_west [expr {$::top_margin + $::tile_h}] \
+                             [expr {$::top_margin + $::tile_pitch_x}] [expr {$::top_margin + $::tile_pitch_y}]] \
+  -max_density 10
+
 # Rows that reach into the notch
 set row_count 0
 foreach row [$block getRows] {

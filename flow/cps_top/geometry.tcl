@@ -74,3 +74,45 @@ set ::band_area [list $::top_margin [expr {$::top_margin + $::tile_pitch_y + $::
                       [expr {$::top_margin + $::tile_w}] [expr {$::die_h - $::top_margin}]]
 set ::strip_area [list [expr {$::top_margin + $::tile_w}] [expr {$::top_margin + $::tile_h}] \
                        [expr {$::die_w - $::top_margin}] $::notch_y]
+
+# ----------------------------------------------------------------------------
+# Tile pins at their planned sites
+# ----------------------------------------------------------------------------
+# The box, in die coordinates, that holds the pins of one tile whose names
+# match a pattern. It reads the abstract and the planned site, so it serves
+# before the tiles are placed.
+proc tile_pin_box {tile pattern} {
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster cps_tile]
+  lassign $::tile_site(u_tile_$tile) x0 y0 orient
+  set box {}
+  foreach mterm [$master getMTerms] {
+    if {![string match $pattern [$mterm getName]]} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set xs [list [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape xMax]) / $dbu}]]
+        set ys [list [expr {double([$shape yMin]) / $dbu}] [expr {double([$shape yMax]) / $dbu}]]
+        if {$orient eq "MY"} {
+          set xs [lmap x $xs {expr {$::tile_w - $x}}]
+        }
+        if {$orient eq "MX"} {
+          set ys [lmap y $ys {expr {$::tile_h - $y}}]
+        }
+        set pin [list [expr {$x0 + [tcl::mathfunc::min {*}$xs]}] [expr {$y0 + [tcl::mathfunc::min {*}$ys]}] \
+                      [expr {$x0 + [tcl::mathfunc::max {*}$xs]}] [expr {$y0 + [tcl::mathfunc::max {*}$ys]}]]
+        if {$box eq {}} {
+          set box $pin
+        } else {
+          set box [list [expr {min([lindex $box 0], [lindex $pin 0])}] [expr {min([lindex $box 1], [lindex $pin 1])}] \
+                        [expr {max([lindex $box 2], [lindex $pin 2])}] [expr {max([lindex $box 3], [lindex $pin 3])}]]
+        }
+      }
+    }
+  }
+  if {$box eq {}} {
+    error "no pin of cps_tile matches $pattern"
+  }
+  return $box
+}

@@ -1,11 +1,11 @@
 # ============================================================================
-# global_place.tcl : release the strip keep-out and unit regions
+# global_place.tcl : release the keep-outs and unit regions
 # ============================================================================
 
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Strip keep-out
+# Strip and channel keep-outs
 # ----------------------------------------------------------------------------
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {

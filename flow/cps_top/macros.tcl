@@ -87,18 +87,25 @@ top_place [lindex $level1 1] $l1_east_x $macro_y R0
 top_place [lindex $level2 0] $l2_x [expr {$::die_h - $::top_margin - $l2_h}] R0
 
 # ----------------------------------------------------------------------------
-# Level-3 macro in the band above NW
+# Level-3 macro under the level-2 macro
 # ----------------------------------------------------------------------------
+# The level-3 macro stands under the level-2 macro with its pins on the same
+# side, facing the column beside NW. At the east end of the band it left the
+# band only 6.7 um under it to reach the top area, and the 400 wires of the
+# coarse row buffer overflowed there.
 set level3 [top_insts_of fakeram7_128x64]
 if {[llength $level3] != 1} {
   error "expected one level-3 macro"
 }
 lassign [top_master_size fakeram7_128x64] l3_w l3_h
-if {$l3_h > [lindex $::band_area 3] - [lindex $::band_area 1]} {
-  error "the level-3 macro is taller than the band above NW"
+# The gap takes up the track snapping of place_macro and lies inside the row
+# halos of both macros.
+set l3_gap 1.08
+set l3_y   [expr {$::die_h - $::top_margin - $l2_h - $l3_gap - $l3_h}]
+if {$l3_y < $::notch_y + $::top_channel} {
+  error "the level-3 macro does not fit under the level-2 macro"
 }
-top_place [lindex $level3 0] [expr {[lindex $::band_area 2] - $l3_w}] \
-  [expr {$::die_h - $::top_margin - $l3_h}] R0
+top_place [lindex $level3 0] $l2_x $l3_y R0
 
 # ----------------------------------------------------------------------------
 # Legality

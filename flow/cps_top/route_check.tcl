@@ -12,10 +12,9 @@ source [file join [file dirname [info script]] geometry.tcl]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Tracks are reduced by a quarter on every layer, as in the stock flow, and
-# the route is allowed to end with overflow so that the map can be read.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Layers and reserve are those of the flow's global routing. The route is
+# allowed to end with overflow so that the map can be read.
+source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
 # ----------------------------------------------------------------------------

@@ -1,8 +1,9 @@
 # ============================================================================
-# top.mk : cps_top synthesis, floorplan and placement
+# top.mk : cps_top synthesis, layout and views
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top report-top image-top groute-top early-top clean-top
+.PHONY: synth-top floorplan-top place-top report-top image-top groute-top early-top clean-top \
+        cts-top grt-top route-top final-top gds-top image-route-top
 
 # The root Makefile includes this file ahead of its own targets, which keep
 # the default goal.
@@ -16,19 +17,27 @@ top_default_goal := $(.DEFAULT_GOAL)
 TOP_RTL      ?= $(filter-out rtl/cps_tile.sv, \
                   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cps_top.json"))["files"]))'))
 TILE_VIEWS   ?= build/cps_tile/views
+TILE_GDS     ?= build/cps_tile/final/cps_tile.gds
 TOP_BUILD    ?= build/cps_top
 TOP_SYNTH    := $(TOP_BUILD)/synth
 TOP_PLACE    := $(TOP_BUILD)/place
 TOP_WORK     := $(abspath $(TOP_BUILD))/flow
 TOP_RESULTS  := $(TOP_WORK)/results/asap7/cps_top/base
 TOP_CONFIG   := flow/cps_top/config.mk
-TOP_HOOKS    := $(filter-out %/report_place.tcl %/regions.tcl %/route_check.tcl,$(wildcard flow/cps_top/*.tcl)) \
+TOP_HOOKS    := $(filter-out %/report_place.tcl %/regions.tcl %/route_check.tcl %/report_stage.tcl \
+                  %/cts_prepare.tcl %/cts_repair.tcl %/final_rc.tcl %/route_picture.tcl %/grt_layers.tcl \
+                  %/route_repair.tcl, \
+                  $(wildcard flow/cps_top/*.tcl)) \
                 $(TOP_CONFIG)
 TOP_MACROS   := fakeram7_256x256 fakeram_256x128 fakeram7_128x64
 TOP_LIBRARY  := $(TOP_BUILD)/library
+TOP_REPORTS  := $(TOP_WORK)/reports/asap7/cps_top/base
+TOP_LOGS     := $(TOP_WORK)/logs/asap7/cps_top/base
+TOP_FINAL    := $(TOP_BUILD)/final
 
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(abspath $(TILE_VIEWS)) \
+           TILE_GDS=$(abspath $(TILE_GDS)) \
            -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # ----------------------------------------------------------------------------
@@ -94,11 +103,80 @@ runs/img/cps_top_place.png: $(TOP_PLACE)/checks.txt flow/cps_top/picture.py
 # ----------------------------------------------------------------------------
 groute-top: $(TOP_BUILD)/groute/congestion.txt
 
-$(TOP_BUILD)/groute/congestion.txt: $(TOP_BUILD)/place.done flow/cps_top/route_check.tcl flow/cps_top/geometry.tcl
+$(TOP_BUILD)/groute/congestion.txt: $(TOP_BUILD)/place.done flow/cps_top/route_check.tcl flow/cps_top/geometry.tcl \
+                                     flow/cps_top/grt_layers.tcl
 	mkdir -p $(@D)
 	TOP_RESULTS=$(TOP_RESULTS) TOP_OUT=$(@D) \
 	    $(call route_script,flow/cps_top/route_check.tcl,$(@D)/route.log)
 	cat $@
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# Each stage keeps its database in the flow's results, and a later stage
+# starts from it. The global route stage stops only where a gcell edge is
+# short of tracks. Edges that use the held-back tracks are counted in
+# grt/overflow.txt, which should be read before detailed routing.
+
+# $(call top_report,STAGE,DATABASE,PARASITICS)
+define top_report
+mkdir -p $(TOP_BUILD)/$(1)
+STAGE_DB=$(TOP_RESULTS)/$(2) STAGE_OUT=$(TOP_BUILD)/$(1) STAGE_PARASITICS=$(3) \
+STAGE_SPEF=$(TOP_RESULTS)/6_final.spef TILE_VIEWS=$(TILE_VIEWS) \
+    $(call route_script,flow/cps_top/report_stage.tcl,$(TOP_BUILD)/$(1)/report.log)
+$(call sdc_clean,$(TOP_BUILD)/$(1)/report.log)
+cat $(TOP_BUILD)/$(1)/timing_summary.txt
+endef
+
+cts-top: $(TOP_BUILD)/cts.done
+grt-top: $(TOP_BUILD)/grt.done
+route-top: $(TOP_BUILD)/route.done
+final-top: $(TOP_BUILD)/final.done
+gds-top: $(TOP_FINAL)/cps_top.gds
+
+$(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done flow/cps_top/cts_prepare.tcl flow/cps_top/cts_repair.tcl \
+                       flow/cps_top/report_stage.tcl $(TILE_VIEWS)/cps_tile_fast.lib
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) cts
+	$(call top_report,cts,4_cts.odb,placement)
+	touch $@
+
+$(TOP_BUILD)/grt.done: $(TOP_BUILD)/cts.done flow/cps_top/grt_layers.tcl
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) grt
+	$(call top_report,grt,5_1_grt.odb,global)
+	(grep GRT-9010 $(TOP_LOGS)/5_1_grt.log | tail -1; grep GRT-9014 $(TOP_LOGS)/5_1_grt.log | tail -1) \
+	    > $(TOP_BUILD)/grt/overflow.txt || true
+	cat $(TOP_BUILD)/grt/overflow.txt
+	touch $@
+
+$(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/cps_top/route_repair.tcl
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) route
+	touch $@
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/cps_top/final_rc.tcl
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_FLOW) $(TOP_LOGS)/6_report.log
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/cps_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/cps_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/cps_top.spef
+	$(call top_report,final,6_final.odb,spef)
+	touch $@
+
+$(TOP_FINAL)/cps_top.gds: $(TOP_BUILD)/final.done $(TILE_GDS)
+	$(TOP_FLOW) gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+image-route-top: runs/img/cps_top_route.png
+
+runs/img/cps_top_route.png: $(TOP_BUILD)/final.done flow/cps_top/route_picture.tcl
+	mkdir -p runs/img
+	TOP_DEF=$(TOP_FINAL)/cps_top.def TOP_IMAGE=$(abspath $(TOP_FINAL))/picture.png TILE_VIEWS=$(TILE_VIEWS) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/cps_top/route_picture.tcl \
+	    > $(TOP_FINAL)/picture.log 2>&1
+	convert $(TOP_FINAL)/picture.png -resize 1000x -colors 32 PNG8:$@
 
 # ----------------------------------------------------------------------------
 # Sign-off before routing
@@ -107,6 +185,7 @@ early-top: $(TOP_PLACE)/checks.txt
 	signoff run signoff/cps_top.toml --early $(TOP_PLACE)/cps_top_place.def --out build/signoff/early-top
 
 clean-top:
-	rm -rf $(TOP_SYNTH) $(TOP_LIBRARY) $(TOP_BUILD)/flow $(TOP_PLACE) $(TOP_BUILD)/groute $(TOP_BUILD)/*.done
+	rm -rf $(TOP_SYNTH) $(TOP_LIBRARY) $(TOP_BUILD)/flow $(TOP_PLACE) $(TOP_BUILD)/groute \
+	    $(TOP_BUILD)/cts $(TOP_BUILD)/grt $(TOP_FINAL) $(TOP_BUILD)/*.done
 
 .DEFAULT_GOAL := $(top_default_goal)

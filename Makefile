@@ -350,3 +350,19 @@ check-targets-bad: $(TILE_FINAL)/cps_tile.def scripts/check_targets.py tests/cas
 	! $(call check_targets,tests/cases/check_targets_bad_top.def) > build/flat/check_targets_bad.log
 	grep "FAIL  top: channel u_tile_se to u_tile_sw" build/flat/check_targets_bad.log
 	grep "FAIL  top: pin sides" build/flat/check_targets_bad.log
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# One whole sign-off run at a time: the tile first, because the top's levels
+# check reads the tile's verdict on the same GDS.
+.PHONY: signoff signoff-top
+
+signoff:
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory flat-timing check-targets check-targets-bad
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad
+
+signoff-top: $(TOP_FINAL)/cps_top.gds
+	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j 4

@@ -300,6 +300,25 @@ Outline                      rectangle           L with notch
 The SLVT share is counted for each level on its own netlist. The top's figure
 of 55% applies to the top area beside the notch and is an estimate.
 
+8.1 RTL freeze
+--------------
+
+The RTL is frozen at the revision in which prolongation waits for the diagonal
+tile's corner point (commit a2842a3). At 52% utilization of cells, taps and
+banks the tile's die is 258.714 x 104.220 um, and the top's L, drawn from three
+tile widths, two tile heights and 12 um channels, has a bounding box of
+802.440 x 251.100 um with the notch corner at (401.220, 125.550)
+(:doc:`floorplan`, run 111). From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test. The changes made since are listed
+below.
+
+==========================================  ==========================================
+Change                                      Reason
+==========================================  ==========================================
+Assertions wait for four low reset cycles   gate-level runs from random start states
+                                            fired them before reset had acted
+==========================================  ==========================================
+
 
 9 Departures from the architecture plan
 =======================================

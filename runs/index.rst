@@ -13,6 +13,7 @@ flat on routed layouts, with the area of the top's die.
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
+000  tile   synthesis  not run   not run   not run    not run   not run  not run
 001  tile   placement  -188.4    -21,788   +20.4      0         not run  31,922
 002  tile   placement  -160.6    -22,314   +16.5      not run   not run  31,630
 003  tile   placement  -57.5     -2,162    +16.5      13        not run  31,630

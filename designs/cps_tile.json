@@ -68,7 +68,9 @@
       "+test=reset_core +seed=3",
       "+test=reset_ring +seed=4",
       "+test=reset_both +seed=5",
-      "+test=sweeps"
+      "+test=sweeps",
+      "+test=extremes +seed=6",
+      "+test=nvc16"
     ]
   },
   "spec": "doc/tile.rst",

@@ -102,9 +102,9 @@ Run         Drives                                Checks                        
 ==========  ====================================  ====================================  ================================  ==============
 workload    frame of seam_nvc1 (3 real planes,    every beat; status after the first    throughput goal; configuration    R2, R7
             NVC = 1), no gaps, no back-pressure;  frame (frame count 1, busy, nothing   applied at a frame boundary
-            NVC = 2 written on the ring while     pending); the NVC = 2 frame matches
-            plane 0 solves; then seam plane of
-            seam_nvc2, 0, 0
+            NVC = 2 written on the ring while     pending); the NVC = 2 frame matches;
+            plane 0 solves; then seam plane of    color_cycles and vcycle_cycles no
+            seam_nvc2, 0, 0                       higher than in section 4
 flat        flat planes of 2,048, 512 and 64,     every phase is zero; clamp count 0    flat density gives zero phase     R1
             NVC = 1
 seams       asym_nvc2 planes 0 and 2              every beat, bit-exact over two        halo commit and seam cells        R2, R3
@@ -220,7 +220,12 @@ cycles                 clk cycles of the whole run (every run prints it)
 =====================  =======================================================
 
 The frame goal is 3 x (color_cycles + 15 x vcycle_cycles) <= 2,000,000 cycles.
-The bench prints the sum but does not assert it. The window from
+The bench prints the sum but does not assert it. It does hold the two spans to
+the figures measured on this RTL, and the workload run fails if color_cycles
+exceeds 46,111 or vcycle_cycles exceeds 37,869. Every phase can still be exact
+when a stream inside the design is held back too often, and this limit shows
+such a loss of throughput. A change that makes the design faster passes, and
+the limits are then lowered to the new figures. The window from
 workload_start_ns to workload_end_ns is a full frame of real densities without
 stalls, and it gives the activity for power.
 
@@ -310,8 +315,14 @@ stay counted as uncovered.
 =========
 
 The mutant check of the sign-off command draws 30 mutants over all modules and
-20 more in control logic. Survivors of the ten original runs were answered as
-follows. The mutant that sets the lower clamp value of the coarse right-hand
+20 more in control logic. The top's configuration draws them over the whole
+design, and the tile's configuration draws them in u_tile_nw alone and checks
+them with the same bench.
+
+8.1 Top configuration
+---------------------
+
+Survivors of the ten original runs were answered as follows. The mutant that sets the lower clamp value of the coarse right-hand
 side to 16 (cps_coarse_merge, ``fas_rho = 12'd0``) survived because no case had
 a coarse right-hand side below 0. The letterbox and stars cases have thousands,
 and the extremes and nvc16 runs now catch it. The other survivors cannot change
@@ -368,6 +379,77 @@ mapping, so no survivor was tried for equivalence. The cps_window and
 cps_clock_gate mutants in the table were proved equivalent in the first run and
 count as survivors in the second. The cps_row_buffer and SE mutants are new
 draws, because the tile RTL changed between the runs.
+
+8.2 Tile configuration
+----------------------
+
+The tile's configuration (``designs/cps_tile.json``) ran the first ten runs.
+Its check caught 25 of 30 mutants over all modules and 17 of 20 in control
+logic, one short of the bar of 26. Two survivors were answered with better
+tests, as follows.
+
+* Bit 1 of ``x - (previous_root << 4)`` held at 0 in root stage 2 of lane 1
+  (cps_lane) changes the root only where that stage takes digit 3 with bit 1
+  of x set. No case of the first ten runs gets there, and the extremes run
+  fails from the first phase beat of plane 1. The configuration now has the
+  same twelve runs as the top's.
+* ``port_valid`` held at 1 in the pr_ready term (cps_prolong) drops pr_ready
+  once a single entry is queued instead of two. Every phase stays exact, but
+  the scatter waits more often, and the workload run measured color_cycles =
+  46,142 and vcycle_cycles = 37,900. The run now fails above the figures of
+  section 4.
+
+The other survivors cannot change an output of the top, for the reasons in the
+table below. All are in u_tile_nw.
+
+===================  ==========================================  ==========================================
+Module               Change                                      Reason it cannot change an output
+===================  ==========================================  ==========================================
+cps_prolong          write_data[46] inverted in corner_out_data  The bit reaches the corner message only in
+                     while no corner message is sent             cycles where its valid is low, and
+                                                                 u_tile_se takes corner data only with
+                                                                 valid.
+cps_tile             load_valid held at 0 in send_hx             The hx load messages write zeros into the
+                                                                 neighbour's committed lines, which the
+                                                                 CLEAR before every load has already
+                                                                 zeroed. The sequencer issues no load
+                                                                 without that CLEAR.
+cps_halo_buffer      ``hy_zero && hy_pair == 4'(index / 4)``     As above, for the hy load messages.
+                     held at 0
+cps_tile             bank write condition held at 1 in the ce    It adds reads of bank 1 of colour 0 only
+                     of bank 1 of colour 0                       in cycles whose read data nothing uses.
+                                                                 The macro model makes that data unknown,
+                                                                 so no user can depend on it.
+cps_tile_ctrl        ``cmd_op == OP_PROLONG`` inverted in        The prolongation unit then starts on
+                     prolong_start                               every other command and is already
+                                                                 waiting in MEAN for pr\_ beats when
+                                                                 PROLONG comes, so its pass is unchanged.
+                                                                 It also sets corner_potential_seen from
+                                                                 the diagonal tile's smoothing messages,
+                                                                 which removes the wait for the corrected
+                                                                 corner point. That wait matters only when
+                                                                 one tile's pr\_ stream runs behind its
+                                                                 neighbours. The bench runs the tiles in
+                                                                 lockstep and the scatter serves them in
+                                                                 turn, so no input at the top makes it
+                                                                 matter.
+cps_tile_ctrl        bit 0 of the reset value of row inverted    The controller is IDLE after reset, which
+                                                                 clears row in the next cycle, and row is
+                                                                 used only outside IDLE.
+===================  ==========================================  ==========================================
+
+The scores of the tile's check before and after the change are given below.
+
+==============================  ==================  ==================  ==========================
+Runs                            All modules         Control logic       Proved equivalent
+==============================  ==================  ==================  ==========================
+10 runs                         25 of 30 (83.3%)    17 of 20 (85%)      1, replaced by a new draw
+12 runs, throughput limit       27 of 30 (90%)      17 of 20 (85%)      1, replaced by a new draw
+==============================  ==================  ==================  ==========================
+
+Both checks drew the same mutants, and the second passes the bars of 85% and
+70%. The three survivors in control logic are the hy load zero, prolong_start
+and the reset value of row.
 
 
 9 What is not checked
@@ -459,7 +541,7 @@ the same pattern.
 10.4 Gate-level runs
 --------------------
 
-The gate-level check of the tile's sign-off runs the first ten runs with
+The gate-level check of the tile's sign-off ran the first ten runs with
 u_tile_nw replaced by the synthesized and by the final netlist, from all ones
 and from three random start states. It was made on the netlists rebuilt after
 the last change to cps_prolong, and every run passed. The items are listed
@@ -477,3 +559,7 @@ from seed 2, and on the final netlist also from seed 1, each time by the
 response_one_hot assertion at the second clk edge (section 10.3). The all-ones
 and seed 3 runs passed on both netlists there as well. The assertion guard has
 not been changed, so another start state can still make it fire.
+
+The tile's configuration now has all twelve runs (section 8.2). The gate-level
+check has not been repeated with the extremes and nvc16 runs.
+

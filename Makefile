@@ -278,6 +278,71 @@ check-reset-x-bad:
 	cd build/reset_x/bad && ! ( $(call simulate,tb/reset_x.f,reset_x_tb,1,reset_x.log) )
 	grep "RESET-X FAIL" build/reset_x/bad/reset_x.log
 
+# ----------------------------------------------------------------------------
+# Scan shift through the routed tile
+# ----------------------------------------------------------------------------
+.PHONY: check-scan-shift check-scan-shift-bad
+
+SCAN_SHIFT       := build/scan_shift
+SCAN_CHAIN_LIST  := $(TILE_WORK)/reports/asap7/cps_tile/base/scan_chains.txt
+SCAN_CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+
+# The platform models its RVT cells alone. LVT and SLVT cells have the same
+# functions, so their models are the RVT files with the cells renamed.
+$(SCAN_SHIFT)/cells/models.done:
+	mkdir -p $(@D)
+	for group in $(SCAN_CELL_GROUPS); do \
+	    for flavor in L SL; do \
+	        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/" \
+	            $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v \
+	            > $(@D)/asap7sc7p5t_$${group}_$${flavor}VT.v || exit 1; \
+	    done; \
+	done
+	touch $@
+
+# The lengths are those that the stitch step reported, one chain a line.
+$(SCAN_SHIFT)/chain_lengths.txt: $(SCAN_CHAIN_LIST)
+	mkdir -p $(@D)
+	awk '$$1 == "chain" { print $$3 }' $< > $@
+	test $$(wc -l < $@) -eq 4
+
+# The top's scan inputs 0 to 4 feed its own chains, and 5 to 20 the tiles'
+# chains, four a tile.
+$(SCAN_SHIFT)/top/chain_lengths.txt: $(TOP_REPORTS)/scan_chains.txt $(SCAN_SHIFT)/chain_lengths.txt
+	mkdir -p $(@D)
+	awk '$$1 == "chain" { print $$3 }' $< > $@
+	test $$(wc -l < $@) -eq 5
+	for tile in nw ne sw se; do cat $(SCAN_SHIFT)/chain_lengths.txt >> $@; done
+	test $$(wc -l < $@) -eq 21
+
+check-scan-shift: $(TILE_FINAL)/cps_tile.v $(TOP_FINAL)/cps_top.v $(SCAN_SHIFT)/cells/models.done \
+                  $(SCAN_SHIFT)/chain_lengths.txt $(SCAN_SHIFT)/top/chain_lengths.txt \
+                  tb/scan_shift.f tb/scan_shift_top.f tb/scan_shift_tb.sv tb/scan_shift_top_tb.sv \
+                  tb/scan_shift_check.svh
+	$(call simulate,tb/scan_shift.f,scan_shift_tb,1,$(SCAN_SHIFT)/scan_shift.log)
+	grep -E "^chain|SCAN-SHIFT" $(SCAN_SHIFT)/scan_shift.log
+	grep -q "SCAN-SHIFT PASS" $(SCAN_SHIFT)/scan_shift.log
+	$(call simulate,tb/scan_shift_top.f,scan_shift_top_tb,1,$(SCAN_SHIFT)/top/scan_shift.log)
+	grep -E "^chain|SCAN-SHIFT" $(SCAN_SHIFT)/top/scan_shift.log
+	grep -q "SCAN-SHIFT PASS" $(SCAN_SHIFT)/top/scan_shift.log
+
+# A copy of the netlist with scan_in[0] and scan_in[1] swapped must fail. The
+# two chains have the same length, so only their patterns tell them apart.
+check-scan-shift-bad: $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done \
+                      $(SCAN_SHIFT)/chain_lengths.txt tb/scan_shift.f tb/scan_shift_tb.sv \
+                      tb/scan_shift_check.svh
+	rm -rf $(SCAN_SHIFT)/bad
+	mkdir -p $(SCAN_SHIFT)/bad
+	sed -e 's/(scan_in\[0\])/(scan_in_swapped)/' -e 's/(scan_in\[1\])/(scan_in[0])/' \
+	    -e 's/(scan_in_swapped)/(scan_in[1])/' $(TILE_FINAL)/cps_tile.v > $(SCAN_SHIFT)/bad/cps_tile.v
+	! cmp -s $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/bad/cps_tile.v
+	sed 's|^$(TILE_FINAL)/cps_tile.v$$|$(SCAN_SHIFT)/bad/cps_tile.v|' tb/scan_shift.f \
+	    > $(SCAN_SHIFT)/bad/scan_shift.f
+	grep -q "^$(SCAN_SHIFT)/bad/cps_tile.v$$" $(SCAN_SHIFT)/bad/scan_shift.f
+	! ( $(call simulate,$(SCAN_SHIFT)/bad/scan_shift.f,scan_shift_tb,1,$(SCAN_SHIFT)/bad/scan_shift.log) )
+	grep -E "^ERROR|SCAN-SHIFT" $(SCAN_SHIFT)/bad/scan_shift.log
+	grep -q "SCAN-SHIFT FAIL" $(SCAN_SHIFT)/bad/scan_shift.log
+
 # ============================================================================
 # Flat timing and the targets outside sign-off
 # ============================================================================
@@ -362,7 +427,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory flat-timing check-targets check-targets-bad
-	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad
+	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
 
 signoff-top: $(TOP_FINAL)/cps_top.gds
 	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j 4

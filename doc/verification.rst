@@ -563,3 +563,41 @@ not been changed, so another start state can still make it fire.
 The tile's configuration now has all twelve runs (section 8.2). The gate-level
 check has not been repeated with the extremes and nvc16 runs.
 
+
+11 Scan shift check
+===================
+
+``tb/scan_shift_tb.sv`` and ``tb/scan_shift_top_tb.sv`` shift patterns
+through every scan chain of the routed netlists in the four-state simulator,
+with the platform's cell models and no timing. The first takes the routed
+tile alone, with its 4 chains. The second takes the routed top with the
+routed tile netlist in its four instances, 21 chains in all (scan inputs 0 to
+3 for the top's core chains, 4 for its ring chain, and 5 to 20 for the tiles,
+four a tile). Both clocks run at 100 MHz on the same edges, as in shift mode,
+and scan_en is held at 1 after a functional reset. The platform models only
+its RVT cells, so the LVT and SLVT models are the RVT files with the cells
+renamed.
+
+Each chain is first flushed with zeros, and then gets a walking one, a run of
+zeros whose length depends on the chain, and alternating bits. The check
+fails on any unknown or wrong bit at a scan output, and when the length that a
+chain shows differs from the length that the stitch step reported
+(``scan_chains.txt`` of each level). The shared part is
+``tb/scan_shift_check.svh``.
+
+``make check-scan-shift`` runs both. ``make check-scan-shift-bad`` runs the
+tile's check on a copy of the netlist with scan_in[0] and scan_in[1] swapped,
+which have chains of equal length, and expects it to fail. It fails at the
+ninth pattern bit of both chains. The results on the layouts of the runs named
+in ``runs/`` are given below.
+
+=========  ======  ============================================  ======
+Level      Chains  Lengths                                       Result
+=========  ======  ============================================  ======
+cps_tile   4       2,962, 2,962, 2,962, 2,960                    pass
+cps_top    21      4 x 2,842 and 200, then the tile's 4 per tile  pass
+=========  ======  ============================================  ======
+
+The check proves the connection of each chain and its inversion parity. It
+does not time the shift path (the shift mode's timing does that), and it does
+not test capture.

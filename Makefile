@@ -254,6 +254,18 @@ $(TILE_VIEWS)/cps_tile_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE).done $(TILE_VIEWS
         flow/cps_tile/views.tcl
 	$(call tile_view,$*)
 
+# The top's implementation times the tile from budget views, whose arcs the
+# port slacks of each view's session move to the budget. Sign-off and the
+# top's reports read the views themselves.
+.PHONY: budget-views-tile
+budget-views-tile: $(TILE_VIEWS)/cps_tile_slow_budget.lib $(TILE_VIEWS)/cps_tile_fast_budget.lib
+
+$(TILE_VIEWS)/cps_tile_slow_budget.lib: $(TILE_VIEWS)/cps_tile_slow.lib scripts/budget_view.py
+	python3 scripts/budget_view.py --lib $< --slack $(TILE_VIEWS)/cps_tile_slow_port_slack.txt --side max --out $@
+
+$(TILE_VIEWS)/cps_tile_fast_budget.lib: $(TILE_VIEWS)/cps_tile_fast.lib scripts/budget_view.py
+	python3 scripts/budget_view.py --lib $< --slack $(TILE_VIEWS)/cps_tile_fast_port_slack.txt --side min --out $@
+
 clean-tile:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/flow $(TILE_BUILD)/place $(TILE_BUILD)/equivalence \
 	    $(TILE_BUILD)/cts $(TILE_BUILD)/grt $(TILE_FINAL) $(TILE_VIEWS) $(TILE_BUILD)/*.done
@@ -429,5 +441,8 @@ signoff:
 	$(MAKE) --no-print-directory flat-timing check-targets check-targets-bad
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
 
-signoff-top: $(TOP_FINAL)/cps_top.gds
+# The bump feed points of the static drop follow the routed M9 straps, so
+# they are written again from the final DEF. A change shows in git status.
+signoff-top: $(TOP_FINAL)/cps_top.gds scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --toml signoff/cps_top.toml
 	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j 4

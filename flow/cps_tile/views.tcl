@@ -52,3 +52,23 @@ write_timing_model -library_name cps_tile_$corner -cell_name cps_tile $out/cps_t
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/cps_tile.lef
 }
+
+# ----------------------------------------------------------------------------
+# Port slack against the budget
+# ----------------------------------------------------------------------------
+# The top's repairs time each tile port at the edge of its budget, from a view
+# made of this view by scripts/budget_view.py: each output changes at its
+# required time, whatever its load, and each input settles or holds later by
+# its slack.
+set side [dict get {slow max typical max fast min} $corner]
+set channel [open $out/cps_tile_${corner}_port_slack.txt w]
+puts $channel "# port direction slack_${side}_rise slack_${side}_fall required_${side}_rise required_${side}_fall (ps)"
+puts $channel "# written by flow/cps_tile/views.tcl"
+foreach object [get_ports *] {
+    set figures {}
+    foreach property {slack_${side}_rise slack_${side}_fall required_${side}_rise required_${side}_fall} {
+        lappend figures [get_property $object [subst $property]]
+    }
+    puts $channel [format "%-28s %-6s %s" [get_full_name $object] [get_property $object direction] $figures]
+}
+close $channel

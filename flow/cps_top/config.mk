@@ -21,17 +21,19 @@ export ADDITIONAL_LEFS  = $(TILE_VIEWS)/cps_tile.lef \
                           $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                           $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-export ADDITIONAL_LIBS  = $(TILE_VIEWS)/cps_tile_slow.lib \
+export ADDITIONAL_LIBS  = $(TILE_VIEWS)/cps_tile_slow_budget.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # Setup is repaired at SS and hold at FF in one session. The SRAMs have one
-# typical view, which serves both corners, and the tile has a view for each.
+# typical view, which serves both corners. The tile has a budget view for
+# each, in which every port stands at the edge of its budget, so that the top
+# closes its own share of each port's path (port budget, version 2).
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cps_tile_fast.lib \
-                          $(filter-out %/cps_tile_slow.lib,$(ADDITIONAL_LIBS))
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/cps_tile_fast_budget.lib \
+                          $(filter-out %/cps_tile_slow_budget.lib,$(ADDITIONAL_LIBS))
 
 # Clock wires are estimated as M5, where the tree is routed, in place of the
 # platform's averaged 51 ohm/um.
@@ -112,6 +114,13 @@ export SETUP_SLACK_MARGIN     = 0
 # After routing, setup is repaired with 10 ps in hand for the differences
 # between the flow's extraction and sign-off's.
 export TOP_SETUP_MARGIN       = 10
+
+# The ECO stage on the routed database repairs ends under these margins,
+# and every slew or load violation. The setup margin covers the difference
+# between the tile's budget view and flat timing, which left one po_data bit
+# 1.2 ps over its budget at a margin of 5 ps (run 115).
+export ECO_SETUP_MARGIN       = 15
+export ECO_HOLD_MARGIN        = 5
 
 # ----------------------------------------------------------------------------
 # Routing and final views

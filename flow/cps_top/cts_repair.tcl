@@ -95,6 +95,10 @@ set_false_path -setup -from [get_ports scan_en]
 # that switches, and the repair took out three of them (run 110).
 set_dont_touch [get_cells -quiet {input* output*}]
 
+# Repair settings of the router in use, kept with the tools
+if {[info exists ::env(ROUTER_REPAIR_SETTINGS)]} {
+  source $::env(ROUTER_REPAIR_SETTINGS)
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -22,6 +22,10 @@ proc top_snap {value step} {
   return [expr {round(ceil($value / $step - 1e-6)) * $step}]
 }
 
+proc top_snap_down {value step} {
+  return [expr {round(floor($value / $step + 1e-6)) * $step}]
+}
+
 proc top_master_size {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master == "NULL"} {
@@ -37,13 +41,18 @@ proc top_master_size {name} {
 # ----------------------------------------------------------------------------
 lassign [top_master_size cps_tile] ::tile_w ::tile_h
 
-set ::tile_pitch_x [top_snap [expr {$::tile_w + $::top_channel}] $::top_site_x]
-set ::tile_pitch_y [top_snap [expr {$::tile_h + $::top_channel}] $::top_row_y]
+# The pitches round down to the grid, and keep back the fraction of a track
+# by which the macro placer may move a tile to put its pins on tracks, so that
+# no channel is wider than the specification allows (12.018 um in run 114).
+set ::top_track_allowance 0.08
+set ::tile_pitch_x [top_snap_down [expr {$::tile_w + $::top_channel - $::top_track_allowance}] $::top_site_x]
+set ::tile_pitch_y [top_snap_down [expr {$::tile_h + $::top_channel - $::top_track_allowance}] $::top_row_y]
 
 # The notch corner is the centre of the bounding box, so the box is twice
 # the distance from the origin to the strip's upper edge, and twice half the
 # south row with its margins.
-set ::notch_x [top_snap [expr {$::top_margin + 1.5 * $::tile_pitch_x - 0.5 * $::top_channel}] $::top_site_x]
+set ::notch_x [top_snap [expr {$::top_margin + $::tile_pitch_x + 0.5 * ($::tile_w + $::top_track_allowance)}] \
+                 $::top_site_x]
 set ::notch_y [top_snap [expr {$::top_margin + $::tile_h + $::top_strip}] $::top_row_y]
 set ::die_w   [expr {2.0 * $::notch_x}]
 set ::die_h   [expr {2.0 * $::notch_y}]

@@ -18,11 +18,19 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.7
+# M5 runs at half the M6 pitch, as in the tiles, because its thin straps
+# carry the rail current of the top's dense logic (run 113).
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32  -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 5.4
+
+# The chip feeds M9 from a bump array over the L, so M9 and M8 carry current
+# a bump pitch at most. M8 and M9 run at the widest that the kit allows, and
+# their spacing is the kit's wide-wire spacing with a margin. M7 runs at the
+# pitch of the tiles' M6 pins, so that every tile supply strap meets an M7
+# strap of its net every 10.8 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 2.7
 
 # Vias between M6 and M7, and between M8 and M9, need a cut pitch of their
 # own, because the default arrays break the kit's spacing rules.

@@ -16,7 +16,7 @@ set regions [dict create \
                    [expr {$::top_margin + $::tile_w}] [expr {$::top_margin + $::tile_pitch_y}]] \
   channel_we [list [expr {$::top_margin + $::tile_w}] $::top_margin \
                    [expr {$::top_margin + $::tile_pitch_x}] [expr {$::top_margin + $::tile_h}]] \
-  channel_ee [list [expr {$::top_margin + 2 * $::tile_pitch_x - $::top_channel}] $::top_margin \
+  channel_ee [list [expr {$::top_margin + $::tile_pitch_x + $::tile_w}] $::top_margin \
                    [expr {$::top_margin + 2 * $::tile_pitch_x}] [expr {$::top_margin + $::tile_h}]]]
 
 proc overlap {box llx lly urx ury} {

@@ -27,6 +27,10 @@ set_false_path -setup -from [get_ports scan_en]
 
 set_dont_touch [get_cells -quiet {input* output*}]
 
+# Repair settings of the router in use, kept with the tools
+if {[info exists ::env(ROUTER_REPAIR_SETTINGS)]} {
+  source $::env(ROUTER_REPAIR_SETTINGS)
+}
 global_route -start_incremental
 repair_timing -setup -hold -setup_margin $::env(TOP_SETUP_MARGIN) -hold_margin $::env(TOP_HOLD_MARGIN) \
   -verbose

@@ -3,7 +3,7 @@
 # ============================================================================
 
 .PHONY: synth-top floorplan-top place-top report-top image-top groute-top early-top clean-top \
-        cts-top grt-top route-top final-top gds-top image-route-top
+        cts-top grt-top route-top eco-top final-top gds-top image-route-top
 
 # The root Makefile includes this file ahead of its own targets, which keep
 # the default goal.
@@ -26,7 +26,7 @@ TOP_RESULTS  := $(TOP_WORK)/results/asap7/cps_top/base
 TOP_CONFIG   := flow/cps_top/config.mk
 TOP_HOOKS    := $(filter-out %/report_place.tcl %/regions.tcl %/route_check.tcl %/report_stage.tcl \
                   %/cts_prepare.tcl %/cts_repair.tcl %/final_rc.tcl %/route_picture.tcl %/grt_layers.tcl \
-                  %/route_repair.tcl, \
+                  %/route_repair.tcl %/eco.tcl, \
                   $(wildcard flow/cps_top/*.tcl)) \
                 $(TOP_CONFIG)
 TOP_MACROS   := fakeram7_256x256 fakeram_256x128 fakeram7_128x64
@@ -50,11 +50,11 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth-top: $(TOP_SYNTH)/cps_top.v
 
 $(TOP_SYNTH)/cps_top.v: private PLATFORM_DIR := $(abspath $(TOP_LIBRARY))
-$(TOP_SYNTH)/cps_top.v: $(TOP_RTL) constraints/cps_top.sdc tools/synth.tcl $(TILE_VIEWS)/cps_tile_slow.lib
+$(TOP_SYNTH)/cps_top.v: $(TOP_RTL) constraints/cps_top.sdc tools/synth.tcl $(TILE_VIEWS)/cps_tile_slow_budget.lib
 	rm -rf $(TOP_LIBRARY)
 	mkdir -p $(TOP_LIBRARY)/lib/NLDM
 	ln -s $(FLOW_HOME)/platforms/asap7/lib/NLDM/* $(TOP_LIBRARY)/lib/NLDM/
-	ln -s $(abspath $(TILE_VIEWS)/cps_tile_slow.lib) $(TOP_LIBRARY)/lib/NLDM/cps_tile.lib
+	ln -s $(abspath $(TILE_VIEWS)/cps_tile_slow_budget.lib) $(TOP_LIBRARY)/lib/NLDM/cps_tile.lib
 	$(call synthesize,cps_top,$(TOP_RTL),constraints/cps_top.sdc,$(TOP_SYNTH),$(TOP_MACROS) cps_tile)
 
 # ----------------------------------------------------------------------------
@@ -64,7 +64,7 @@ floorplan-top: $(TOP_BUILD)/floorplan.done
 place-top: $(TOP_BUILD)/place.done
 
 $(TOP_BUILD)/floorplan.done: $(TOP_SYNTH)/cps_top.v constraints/cps_top.sdc $(TOP_HOOKS) \
-                             $(TILE_VIEWS)/cps_tile.lef
+                             $(TILE_VIEWS)/cps_tile.lef $(TILE_VIEWS)/cps_tile_fast_budget.lib
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH)/cps_top.v $(TOP_RESULTS)/1_2_yosys.v
@@ -135,7 +135,8 @@ final-top: $(TOP_BUILD)/final.done
 gds-top: $(TOP_FINAL)/cps_top.gds
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/place.done flow/cps_top/cts_prepare.tcl flow/cps_top/cts_repair.tcl \
-                       flow/cps_top/report_stage.tcl $(TILE_VIEWS)/cps_tile_fast.lib
+                       flow/cps_top/report_stage.tcl $(TILE_VIEWS)/cps_tile_fast.lib \
+                       $(TILE_VIEWS)/cps_tile_fast_budget.lib
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) cts
 	$(call top_report,cts,4_cts.odb,placement)
@@ -155,7 +156,19 @@ $(TOP_BUILD)/route.done: $(TOP_BUILD)/grt.done flow/cps_top/route_repair.tcl
 	$(TOP_FLOW) route
 	touch $@
 
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/cps_top/final_rc.tcl
+# The ECO stage repairs what still fails on the routed database, and the
+# final stage starts from its result.
+eco-top: $(TOP_BUILD)/eco.done
+
+$(TOP_BUILD)/eco.done: $(TOP_BUILD)/route.done flow/cps_top/eco.tcl
+	rm -f $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_5_* $(TOP_RESULTS)/6_*
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_4_pre_eco.odb
+	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/cps_top/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cat $(TOP_REPORTS)/5_4_eco.txt
+	cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb
+	touch $@
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/eco.done flow/cps_top/final_rc.tcl
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_FLOW) $(TOP_LOGS)/6_report.log
 	mkdir -p $(TOP_FINAL)

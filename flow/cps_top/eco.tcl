@@ -1,0 +1,155 @@
+# ============================================================================
+# eco.tcl : last timing and slew repair on the routed top
+# ============================================================================
+
+# The stage reads the routed database, times it on its own extraction as
+# sign-off does, and repairs only what still fails. With nothing to repair
+# it writes the database unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_pre_eco.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_touch [get_cells -quiet {input* output*}]
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+
+# ----------------------------------------------------------------------------
+# Timing on extracted wires
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+
+proc extract_and_time {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+  return [dict create \
+    setup [sta::worst_slack -max -corner slow] \
+    hold  [sta::worst_slack -min -corner fast] \
+    slew  [sta::max_slew_violation_count] \
+    cap   [sta::max_capacitance_violation_count]]
+}
+
+proc report_figures {channel label figures} {
+  puts $channel [format "%-7s setup %7.1f ps (SS)  hold %7.1f ps (FF)  slew violations %d  capacitance violations %d" \
+    $label [dict get $figures setup] [dict get $figures hold] [dict get $figures slew] [dict get $figures cap]]
+}
+
+set before [extract_and_time 5_4_eco_before]
+report_figures $report before $before
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_electrical_before.txt
+
+set repair_setup [expr {[dict get $before setup] < $setup_margin}]
+set repair_hold  [expr {[dict get $before hold] < $hold_margin}]
+set repair_slew  [expr {[dict get $before slew] + [dict get $before cap] > 0}]
+
+if {!$repair_setup && !$repair_hold && !$repair_slew} {
+  puts $report "nothing to repair: the routed database is written unchanged"
+  close $report
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Repair settings of the router in use, kept with the tools
+if {[info exists ::env(ROUTER_REPAIR_SETTINGS)]} {
+  source $::env(ROUTER_REPAIR_SETTINGS)
+}
+
+# Slew is mended by sizing the drivers that miss, not by the design repair,
+# which would also buffer thousands of nets over the tiles (run 112).
+remove_fillers
+global_route -start_incremental
+
+# Each pin that misses its slew or load limit has its net's driver replaced
+# by the next larger cell of the same function and threshold voltage.
+proc larger_cell {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(.+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $name -> base suffix]} {
+    return ""
+  }
+  set area [get_property $lib_cell area]
+  set best ""
+  set best_area 1e9
+  foreach candidate [get_lib_cells -quiet */${base}x*${suffix}] {
+    set candidate_name [get_name $candidate]
+    if {![regexp "^${base}x\[0-9\]+f?${suffix}\$" $candidate_name]} {
+      continue
+    }
+    set candidate_area [get_property $candidate area]
+    if {$candidate_area > $area && $candidate_area < $best_area} {
+      set best $candidate_name
+      set best_area $candidate_area
+    }
+  }
+  return $best
+}
+
+proc violating_pins {file} {
+  set pins {}
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+if {$repair_slew} {
+  set resized {}
+  foreach pin_name [violating_pins $::env(REPORTS_DIR)/5_4_eco_electrical_before.txt] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_name $inst]
+      if {$inst_name in $resized || [[[ord::get_db_block] findInst $inst_name] isDoNotTouch]} {
+        continue
+      }
+      set cell [larger_cell [get_lib_cells -of_objects $inst]]
+      if {$cell ne ""} {
+        replace_cell $inst_name $cell
+        lappend resized $inst_name
+        puts $report "resized $inst_name to $cell for $pin_name"
+      }
+    }
+  }
+}
+
+if {$repair_setup || $repair_slew} {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+
+set after [extract_and_time 5_4_eco_after]
+report_figures $report after $after
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_electrical_after.txt
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb

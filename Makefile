@@ -429,6 +429,40 @@ check-targets-bad: $(TILE_FINAL)/cps_tile.def scripts/check_targets.py tests/cas
 	grep "FAIL  top: pin sides" build/flat/check_targets_bad.log
 
 # ----------------------------------------------------------------------------
+# Static drop under a tile, from the bumps
+# ----------------------------------------------------------------------------
+# The sign-off command's ir check draws each tile's power at one node, so the
+# top's share of the drop under a tile is checked here with the tile drawing
+# its power over its whole area (doc/floorplan.rst, section 8.11).
+.PHONY: check-tile-feed-ir check-tile-feed-ir-bad
+
+TILE_FEED_IR := build/tile_feed_ir
+TILE_MW       = $(shell awk -F, '$$1 == "cps_tile" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+
+# $(call tile_feed_ir,OUT,TILE_MW)
+define tile_feed_ir
+mkdir -p $(1)
+python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --instance u_tile_sw \
+    --instance-def $(TILE_FINAL)/cps_tile.def --vdd-out $(1)/vdd.vsrc --vss-out $(1)/vss.vsrc
+test -n "$(2)"
+IR_OUT=$(1) IR_TILE_DB=$(TILE_RESULTS)/6_final.odb IR_TILE_SPEF=$(TILE_FINAL)/cps_tile.spef IR_TILE_MW=$(2) \
+IR_VOLTS=0.7 IR_TOTAL_PCT=3 IR_TOP_PCT=2 IR_VSRC_VDD=$(1)/vdd.vsrc IR_VSRC_VSS=$(1)/vss.vsrc \
+    $(call route_script,scripts/tile_feed_ir.tcl,$(1)/run.log)
+cat $(1)/tile_feed_ir.txt
+endef
+
+check-tile-feed-ir: $(TILE_BUILD)/final.done $(TOP_FINAL)/cps_top.def scripts/tile_feed_ir.tcl scripts/bump_sources.py
+	rm -rf $(TILE_FEED_IR)/good
+	$(call tile_feed_ir,$(TILE_FEED_IR)/good,$(TILE_MW))
+	grep -q "TILE-FEED-IR PASS" $(TILE_FEED_IR)/good/tile_feed_ir.txt
+
+# Ten times the tile's power must fail the check.
+check-tile-feed-ir-bad: $(TILE_BUILD)/final.done $(TOP_FINAL)/cps_top.def scripts/tile_feed_ir.tcl scripts/bump_sources.py
+	rm -rf $(TILE_FEED_IR)/bad
+	$(call tile_feed_ir,$(TILE_FEED_IR)/bad,$(shell awk 'BEGIN { print 10 * $(TILE_MW) }'))
+	grep -q "TILE-FEED-IR FAIL" $(TILE_FEED_IR)/bad/tile_feed_ir.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # One whole sign-off run at a time: the tile first, because the top's levels
@@ -438,7 +472,7 @@ check-targets-bad: $(TILE_FINAL)/cps_tile.def scripts/check_targets.py tests/cas
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory flat-timing check-targets check-targets-bad
+	$(MAKE) --no-print-directory flat-timing check-targets check-targets-bad check-tile-feed-ir check-tile-feed-ir-bad
 	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
 
 # The bump feed points of the static drop follow the routed M9 straps, so

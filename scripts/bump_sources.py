@@ -96,13 +96,58 @@ def feed_points(straps, x, y):
     return points
 
 
+def instance_origin(path, name):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = re.search(r"-\s+%s\s+\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)" % re.escape(name), text)
+    if not found:
+        sys.exit(f"{path}: no placed instance {name}")
+    return int(found.group(1)) / units, int(found.group(2)) / units, found.group(3)
+
+
+def die_size(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    values = [int(value) / units for value in re.findall(r"-?\d+", re.search(r"DIEAREA([^;]*);", text).group(1))]
+    return max(values[0::2]), max(values[1::2])
+
+
+# The bumps whose centres lie over one instance, in its own coordinates, as
+# a source file of the power grid analysis (x, y, size, volts).
+def write_instance_sources(options, outline):
+    x0, y0, orient = instance_origin(options.def_file, options.instance)
+    if orient != "N":
+        sys.exit(f"{options.instance} is placed {orient}; the sources are written for an unmirrored instance")
+    width, height = die_size(options.instance_def)
+    for rail, path, volts in (("VDD", options.vdd_out, options.volts), ("VSS", options.vss_out, 0.0)):
+        lines = []
+        for x, y in bumps(outline, rail):
+            if x0 <= x <= x0 + width and y0 <= y <= y0 + height:
+                lines.append(f"{x - x0:.3f}, {y - y0:.3f}, {BUMP_PAD_UM:.1f}, {volts}")
+        if not lines:
+            sys.exit(f"no {rail} bump lies over {options.instance}")
+        open(path, "w").write("\n".join(lines) + "\n")
+        print(f"{rail}: {len(lines)} bumps over {options.instance}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--toml", required=True)
+    parser.add_argument("--toml")
+    parser.add_argument("--instance")
+    parser.add_argument("--instance-def")
+    parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--vdd-out")
+    parser.add_argument("--vss-out")
     options = parser.parse_args()
 
     outline, straps = read_def(options.def_file)
+    if options.instance:
+        write_instance_sources(options, outline)
+        return
+    if not options.toml:
+        sys.exit("give --toml, or --instance with its sources")
+
     lines = [BEGIN]
     for rail in RAILS:
         points, count = [], 0

@@ -194,7 +194,7 @@ runs/img/cps_top_route.png: $(TOP_BUILD)/final.done flow/cps_top/route_picture.t
 # ----------------------------------------------------------------------------
 # Sign-off before routing
 # ----------------------------------------------------------------------------
-early-top: $(TOP_PLACE)/checks.txt
+early-top: $(TOP_PLACE)/checks.txt $(TILE_VIEWS)/cps_tile_typical.lib
 	signoff run signoff/cps_top.toml --early $(TOP_PLACE)/cps_top_place.def --out build/signoff/early-top
 
 clean-top:

@@ -33,8 +33,8 @@ runs marked planned have not been made yet.
 No.  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
 ===  ==============================================  ========  ==============================================  ==========================================
 R1   With u itself stored and reflected evenly at    high      The banks hold v = u - u_ref, v is reflected    Model tests
-     the outer edge, a flat density started from               about the half cell and the lane adds c_l. The  test_flat_gives_zero,             
-     u_ref pulls edge point (0, 64) down by 63 h²              loader sums each colour plane, and the          test_flat_any_level_gives_zero           
+     the outer edge, a flat density started from               about the half cell and the lane adds c_l. The  test_flat_gives_zero,
+     u_ref pulls edge point (0, 64) down by 63 h²              loader sums each colour plane, and the          test_flat_any_level_gives_zero
      in one update. No convex solution has zero                sequencer scales the density by s before the    and test_residual_falls (the dark case
      normal slope on every edge, so the residual               solve. The level-0 right-hand side is rounded,  included). Bench run flat.
      cannot fall.                                              so a flat density gives v = 0 exactly at every
@@ -90,10 +90,10 @@ R8   The 100 x 125 um top area holds 7,352 um² of    medium    The tile is narr
                                                                macro is rotated.
 
 R9   The 14 um strip under the notch carries at      medium    The strip is widened to about 20 um and kept    Top global route of run 105: no congested
-     least 528 wires (hx, hy, ``ld_``, ``po_``,                free of tile placement. ``rs_`` stays 64 bits   gcell in the strip. The overflow left sits
-     ``rs_``, ``pr_`` and scan) against 674 tracks             and ``pr_`` carries the 40 bits of two          at the NW-SW channel junction and the
-     after the global-route reduction, before                  potentials; the halo links carry 29-bit hx and  level-3 macro (open, runs 106 on).
-     relays and repeaters.                                     48-bit hy line messages and a 21-bit corner
+     least 528 wires (hx, hy, ``ld_``, ``po_``,                free of tile placement. ``rs_`` stays 64 bits   gcell in the strip. Run 115 leaves 14
+     ``rs_``, ``pr_`` and scan) against 674 tracks             and ``pr_`` carries the 40 bits of two          gcell edges over the adjusted capacity,
+     after the global-route reduction, before                  potentials; the halo links carry 29-bit hx and  none short of tracks, and routes them
+     relays and repeaters.                                     48-bit hy line messages and a 21-bit corner     with no router violation.
                                                                message.
 
 S1   A weak density ramp solved from v = 0 keeps     high      Open. Reducing the remainder to 1% needs about  Model test test_ramp_lowest_mode, which

@@ -294,8 +294,8 @@ the secure media block takes. The die and the core are drawn as that polygon,
 and the notch is also covered by a placement blockage and by routing
 obstructions on every layer. Every size below is computed by
 ``flow/cps_top/geometry.tcl`` from the LEF outlines of the tile and the SRAMs,
-so the floorplan follows the tile abstract. The figures come from run 111 of
-the run records, which read the views of the routed tile.
+so the floorplan follows the tile abstract. The figures come from run 115 of
+the run records, which read the views of the routed tile of run 015.
 
 8.1 Tiles and the L
 -------------------
@@ -315,21 +315,25 @@ Strip s                20 um                design review R9
 Core margin m          1.08 um              four rows
 =====================  ===================  ============================
 
-The channels take the full 12 um because the junction of the two channels
-overflowed in global routing at 10 um (run 104). Positions are rounded up to
-the 0.054 um site and the 0.27 um row, and the macro placer then puts each
-tile's pins on tracks. The results are listed below.
+The channels take nearly the full 12 um because the junction of the two
+channels overflowed in global routing at 10 um (run 104). The tile pitch is
+Tw + c less 0.08 um, rounded down to the 0.054 um site and the 0.27 um row,
+because the macro placer then moves each tile by a fraction of a track to put
+its pins on tracks. Rounded up, as until run 113, the channels came out at
+up to 12.144 um. The bounding box follows from the pitch. The results are
+listed below.
 
 =====================  ====================  ===========
 Item                   Value (um)            Orientation
 =====================  ====================  ===========
-Bounding box           802.440 x 251.100
-Notch corner           401.220, 125.550
+Bounding box           801.900 x 251.100
+Notch corner           400.950, 125.550
 u_tile_sw              1.104, 1.104          R0
-u_tile_se              271.854, 1.104        MY
-u_tile_ne              542.622, 1.104        MY
-u_tile_nw              1.104, 117.468        MX
-Band above NW          28.4 high
+u_tile_se              271.578, 1.104        MY
+u_tile_ne              542.058, 1.104        MY
+u_tile_nw              1.104, 117.180        MX
+Channels               11.856 to 11.874
+Band above NW          28.6 high
 =====================  ====================  ===========
 
 Each orientation turns the tile's interior corner toward the grid centre or
@@ -340,7 +344,7 @@ run along the strip under the notch.
 8.2 Top area
 ------------
 
-The top area lies between NW's east edge and the notch, 141.4 x 144.7 um. Its
+The top area lies between NW's east edge and the notch, 141.2 x 144.7 um. Its
 width is Tw/2 + c, so it shrinks with the tile. It holds the coarse storage
 because the coarse logic, the top lane and the restriction and prolongation
 buses of all four tiles meet there. The two fakeram7_256x256 macros (33.25 x
@@ -357,10 +361,10 @@ row buffer overflowed there (run 106). The macro sites are listed below.
 ==============================  ===================  ===========
 Macro                           Origin (um)          Orientation
 ==============================  ===================  ===========
-u_coarse.u_level2 (256x128)     306.000, 165.984     R0
-u_coarse.u_level3 (128x64)      306.000, 143.376     R0
-u_coarse.u_level1_black         322.720, 165.984     MY
-u_coarse.u_level1_red           367.970, 165.984     R0
+u_coarse.u_level2 (256x128)     305.730, 165.984     R0
+u_coarse.u_level3 (128x64)      305.730, 143.376     R0
+u_coarse.u_level1_black         322.450, 165.984     MY
+u_coarse.u_level1_red           367.700, 165.984     R0
 ==============================  ===================  ===========
 
 The column beside NW (46.2 um), the area below the macro row and the east
@@ -538,44 +542,91 @@ Worst setup slack after the tree           +19.1 ps
 Worst hold slack after the tree, FF        +10.0 ps
 =========================================  ==================
 
-8.10 Routing and GDS
---------------------
+8.10 Routing, ECO stage and GDS
+-------------------------------
 
 The global route stage repairs nothing, because its repair buffered 16,914
 nets into or over the tiles for edges that no limit asks for (run 107).
 After detailed routing the flow extracts, passes the parasitics through a
 SPEF file, reads the SDC again, repairs setup with 10 ps and hold with 10 ps
-in hand, and routes the changes. The port buffers are kept out of both
-repairs, because sign-off asks for a buffer at every port that switches.
-Fill cells follow, and the GDS merge places the one tile GDS four times.
-The results of run 111 are listed below, from the flow's own extraction and
-from the sign-off command's timing group.
+in hand, and routes the changes. A design repair for slew ahead of it buffered
+3,510 nets over the tiles in run 112 and was removed.
+
+Every port buffer stands at its pin. After global placement the flow moves
+each port buffer there, replaces a weaker one by BUFx4f, adds one to any
+input that lost it, and sets the buffer and the net to its pin dont_touch,
+because sign-off asks for a buffer at every port that switches and because a
+weak buffer that placement had put behind the ph_valid port buffer cost
+20 ps (run 112).
+
+The ECO stage (``flow/cps_top/eco.tcl``, ``make eco-top``) then works on the
+routed database. It extracts and times it as sign-off does, repairs setup
+under 15 ps and hold under 5 ps in hand, sizes the driver of every pin that
+misses its slew or load limit to the next cell of its function, legalizes,
+routes the changed nets incrementally and puts the fill cells back. With
+nothing to repair it writes the database unchanged. Fill cells follow, and
+the GDS merge places the one tile GDS four times. The results of run 115 are
+listed below, from the flow's own extraction and the real tile views.
 
 =========================================  ==================
-Figure                                     Run 111
+Figure                                     Run 115
 =========================================  ==================
+Hold buffers after routing                 1,102
+Worst setup slack before the ECO stage     +9.1 ps
+ECO stage                                  22 cells resized
+Worst setup slack, SS, extracted           +14.2 ps
+Worst hold slack, FF, extracted            +12.9 ps
+Global route, gcell edges over capacity    14, none short of tracks
 Router violations                          0
-Worst setup slack, SS, extracted           +21.7 ps
-Worst hold slack, FF, extracted            +13.4 ps
-Worst setup slack, SS, sign-off            +27.3 ps
-Worst hold slack, FF, sign-off             +13.3 ps
-Standard cells                             59,011
-SLVT share of standard cells               12.3%
+Standard cells                             58,507
+SLVT share of standard cells               11.3%
 =========================================  ==================
 
 8.11 Power grid
 ---------------
 
-The top's grid runs M1 and M2 rails, M5 and M6 straps at 10.8 um, M7 straps at
-21.6 um and M8 and M9 straps 1.6 um wide at 21.6 um, over the L only. The M9
-straps are the top's supply pins. M7 straps cross the tiles and join their M6
-supply pins, and the M5 straps join the SRAMs' M4 rails. The static drop at
-the top is budgeted at 2.0%. Fed over all 37 M9 straps, the sign-off
-command read 3.25% on VDD with the top's own 61.4 mW (run 110), and 9.57% on
-VDD and 8.79% on VSS once each tile counted with the 56.32 mW of its own run
-(run 111, 286.9 mW in all). The peak lies inside the tiles, which the top
-reaches only through M7 straps at 21.6 um, so the grid does not yet meet its
-budget.
+The top's grid runs M1 and M2 rails, M5 straps at 5.4 um and M6 straps at
+10.8 um, M7 straps 0.544 um wide at 10.8 um, and M8 and M9 straps 2.0 um wide
+(the kit's widest) at 10.8 um, with 1.2 um between the two nets, over the L
+only. M7 straps cross the tiles and join their M6 supply pins at every
+crossing, and the M5 straps join the SRAMs' M4 rails. The chip feeds M9 from
+the micro-bump array of the integration notes (43.2 um pitch for each rail,
+centred on the L), and the sign-off configuration takes the strap pieces
+under each pad as the feed points (``scripts/bump_sources.py``, 84 VDD and
+63 VSS bumps).
+
+The static drop at the top is budgeted at 2.0%. Fed over all 37 M9 straps
+from the die's edge, with M7 at 21.6 um and no bumps, the sign-off command
+read 9.57% on VDD (run 111). Fed from the bumps, the top's own cells and SRAMs
+now see at most 1.67% on VDD and 1.54% on VSS, with the tiles drawing their
+power (run 116).
+
+The sign-off command's ir check draws each tile's power at one node at its
+centre, so the 80 mA of each tile and rail crowds into the M6-M7 vias next to
+that node: 4.0 mA on the worst, against 3 uA on the median via and 0.33 mA
+if the tile drew evenly over its 240. It reads 5.9% there (run 116), which is
+not the drop of a tile that draws its power over its area. The check stays
+open for that reason (``signoff/pending``), and ``make check-tile-feed-ir``
+stands in. It solves the routed tile's own grid with the top's M7, M8 and M9
+straps laid over it as over u_tile_sw, fed from the 18 VDD and 12 VSS bumps
+above it, once more fed at the tile's M6 pins as its own sign-off feeds it,
+and takes the difference as the top's share. The cell powers follow the
+timer at one activity for the whole tile, chosen so that the tile draws the
+56.32 mW of its own sign-off run. The results are listed below (run 117).
+
+=========================  ==========  ==========
+Figure                     VDD         VSS
+=========================  ==========  ==========
+Fed at the tile's pins     0.629%      0.634%
+Fed from the bumps         0.957%      1.084%
+Share of the top's grid    0.328%      0.451%
+=========================  ==========  ==========
+
+Fed at its pins the tile reads 0.63%, near its own sign-off's 0.57%, where
+the powers came from the workload. The check fails, as it must, when the
+tile draws ten times its power (4.69% in the top's grid). It covers one tile
+under its own bumps and leaves out the current that neighbouring tiles and
+top logic draw from the same bumps.
 
 9 Port budget, version 2
 ========================
@@ -688,5 +739,39 @@ sign-off on version 2 before its next hand-off.
 Version 2 is the budget that both levels now close to. The rebuilt pair of
 run 202 broke it on 4 port bits in setup and 81 in hold, all but one on the
 top's side, and those are mended in the layouts rather than in the budget.
-The top is timed through the tile's views, which carry no budget, so its own
-flow cannot see these limits and ``make flat-timing`` is the check.
+The top was then timed through the tile's views, which carry no budget, so
+its own flow could not see these limits.
+
+9.6 Closing the top to the budget
+---------------------------------
+
+The top is now synthesized, placed and repaired on budget views of the tile.
+Each views session also writes every port's slack and required time against
+version 2 (``cps_tile_CORNER_port_slack.txt``), and
+``scripts/budget_view.py`` makes the budget views from the slow and fast
+views: every output changes at its required time, at any load, and every
+input must settle (slow view) or hold (fast view) later by its slack. The
+top thus sees each port at the edge of its budget and closes its own share of
+every port path. Sign-off, the top's stage reports and flat timing read the
+views themselves. The tile was laid out against version 2 (run 015).
+
+A first build on views moved by the slack alone, which keeps the arcs' load
+dependence, left one po_data bit of NE 1.2 ps over its budget, because NE's
+pin sees less load than the tile SDC's 10 fF. With the outputs fixed at their
+required times and the ECO stage's 15 ps setup margin, the flat run of the
+routed pair keeps every port bit within version 2 in both modes and at both
+corners (run 203, table below).
+
+=================  ==========  ==========  =====================
+Mode and corner    Setup WNS   Hold WNS    Port bits over budget
+=================  ==========  ==========  =====================
+func, SS           +15.7 ps    +18.9 ps    0
+func, FF           +181.5 ps   +8.6 ps     0
+shift, SS          +285.6 ps   +18.9 ps    0
+shift, FF          +547.0 ps   +8.6 ps     0
+=================  ==========  ==========  =====================
+
+Before, the same tile with a top built on the plain views broke version 2 on
+11 setup bits (po\_ and pr\_ outputs, worst -43.3 ps on the top's side) and
+37 hold bits (hx\_ and rs\_ outputs, worst -13.1 ps), although every flat path
+met timing.

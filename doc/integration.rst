@@ -89,20 +89,20 @@ in the bumps themselves is outside this limit.
 The top's share assumes that the chip feeds the block through a flip-chip
 micro-bump array placed over the L. The array is listed below.
 
-=================================  ===============================
+=================================  ==========================================
 Item                               Requirement
-=================================  ===============================
+=================================  ==========================================
 Bump pitch, each rail              43.2 um in x and in y
 Offset of VSS from VDD bumps       21.6 um in x and in y
 Pad on M9                          16 x 16 um, square
 Array position                     centred on the L's bounding box
 Bumps                              only where the whole pad lies inside the L
-=================================  ===============================
+=================================  ==========================================
 
 The nearest bumps of opposite rails are 30.5 um apart, which is within the
 range of fine-pitch micro-bump processes. Each pad must connect to every M9
 strap of its own rail that runs under it. At the block's 287 mW (typical corner,
-0.70 V) the roughly 80 bumps of each rail carry about 5 mA each. A chip that
+0.70 V) the 84 VDD and 63 VSS bumps carry about 4.9 and 6.5 mA each. A chip that
 uses a coarser bump pitch, or C4 bumps, must add its own redistribution layer
 over M9, because the kit's M9 has the sheet resistance of M7, and must then
 repeat the block's drop analysis at its bump sites. The feed points used in

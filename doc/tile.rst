@@ -21,7 +21,7 @@ cps_window          three-word window of four rows, nine-point stencil
 cps_row_buffer      old words of the previous row of the colour being updated
 cps_halo_buffer     pending and committed neighbour lines
 cps_lane            smoother lane (one or two instances, ``LANES``)
-cps_restrict        residual of two points per cycle, cell means, rs_ queue
+cps_restrict        residual of two points per cycle, cell means, ``rs_`` queue
 cps_prolong         coarse corrections, seam exchange, fine corrections
 ==================  ==========================================================
 
@@ -201,7 +201,7 @@ right-hand side is ``(f s + 2^13) >> 14``. The potentials of a beat are summed
 as its steps arrive, and their mean is held until the residuals of the same
 beat are summed.
 
-The rs_ port is a four-entry queue whose first entry is the port register. A
+The rs\_ port is a four-entry queue whose first entry is the port register. A
 beat is read from the banks only when the queue entries plus the beats still in
 the pipeline leave room for it, so rs_ready can be held low for any time without
 loss. With rs_ready high the pass takes four cycles per beat, 2,048 cycles plus
@@ -331,7 +331,7 @@ Op       Name      Pass                                      Cycles
 =======  ========  ========================================  =================
 0        SMOOTH    one half-sweep of sq_cmd_color, commit    1,060 (2 lanes),
                                                              2,084 (1 lane)
-1        RESTRICT  residual, 512 rs_ beats, commit           2,064
+1        RESTRICT  residual, 512 rs\_ beats, commit           2,064
 2        PROLONG   mean and correction, seam exchange,       3,031
                    fine corrections, commit
 3        COMMIT    wait 12 cycles, commit                    15
@@ -339,14 +339,14 @@ Op       Name      Pass                                      Cycles
 =======  ========  ========================================  =================
 
 CLEAR returns the committed lines and the corner to the state after reset. The
-ld_ and po_ ports must be quiet while a command runs, and a command must not
-start while ld_ or po_ traffic is in flight.
+ld\_ and po\_ ports must be quiet while a command runs, and a command must not
+start while ld\_ or po\_ traffic is in flight.
 
 
 8 Prolongation
 --------------
 
-The top sends the tile's own 32x32 ``v_c`` over pr_ in local raster order, two
+The top sends the tile's own 32x32 ``v_c`` over pr\_ in local raster order, two
 cells per beat, cell ``2w`` in pr_data[19:0] and cell ``2w + 1`` in
 pr_data[39:20]. The tile keeps two rows of cell corrections ``e`` in registers,
 ``e(I)`` in slot ``I mod 2``. Fine row ``2I`` uses ``e(I - 1)`` and ``e(I)``,
@@ -357,7 +357,7 @@ step fills the slot that the fine rows before it no longer need. Before fine
 row 63 the hy neighbour's ``e(32, *)`` is copied into slot 0.
 
 A mean step of cell row ``I`` reads word ``w`` of both colours of fine rows
-``2I`` and ``2I + 1`` (four banks) for each pr_ beat. The four words are
+``2I`` and ``2I + 1`` (four banks) for each pr\_ beat. The four words are
 registered, and in the next cycle the tile forms
 ``e = v_c - ((v00 + v01 + v10 + v11 + 2) >>> 2)`` for cells ``2w`` and
 ``2w + 1``. These fine rows are not yet corrected. The ``e`` of column 31 goes
@@ -375,7 +375,7 @@ and the neighbours' ``e`` of column 32, row 32 and the corner, which the halo
 buffer holds (section 5.1). A fine row waits until the hx neighbour's
 ``e(I + 1, 31)`` has arrived (all hy and corner values for row 63).
 
-The pr_ input is a four-entry queue with a registered pr_ready, which falls
+The pr\_ input is a four-entry queue with a registered pr_ready, which falls
 when two entries are taken. A PROLONG pass takes 64 x 32 correction cycles
 plus the mean steps and their tails.
 
@@ -392,12 +392,12 @@ point arrives within the 12-cycle drain, so the pass takes no longer.
 9 Load and read-out
 -------------------
 
-A load beat on ld_ writes word ``ld_group`` of both colours of row ``ld_row``,
+A load beat on ld\_ writes word ``ld_group`` of both colours of row ``ld_row``,
 ``v = 0`` and ``rho`` = the sample, in the cycle after the port register. Samples
 0 and 2 go to the colour of column ``4g`` and samples 1 and 3 to the other.
-ld_ has no back-pressure and accepts a beat every cycle.
+ld\_ has no back-pressure and accepts a beat every cycle.
 
-A read-out request on po_ reads word ``po_group`` of both colours of row
+A read-out request on po\_ reads word ``po_group`` of both colours of row
 ``po_row``. po_valid and po_data follow exactly 3 cycles after po_req, and a
 request can be made every cycle.
 
@@ -433,7 +433,7 @@ halo corner and hx taps                122
 prolongation e rows                    1,344
 prolongation queue and pipeline        895
 two lanes                              1,966
-restriction and rs_ queue              1,059
+restriction and rs\_ queue              1,059
 window (4 rows, 2 colours, 3 words)    992
 row buffer                             680
 stencil                                329

@@ -32,13 +32,13 @@ placement, and is removed before legalization, which rejects the taps under
 it. The placement density rose from 0.55 to 0.65 so that the coarse logic
 packs around the macros. The results are compared below.
 
-=====  ==============  ========  ===========  ==========  =========  ==========
-Run    Tile outline    Keep-out  WNS (ps)     TNS (ps)    Hold (ps)  Strip util
-=====  ==============  ========  ===========  ==========  =========  ==========
-100    230 x 92        no        -604.8       -174,340    +30.2      32.8%
-101    230 x 92        yes       -161.3       -16,066     +29.6      8.5%
-102    280.26 x 112.86 yes       -445.9       -75,305     +31.4      1.6%
-=====  ==============  ========  ===========  ==========  =========  ==========
+=====  ===============  ========  ===========  ==========  =========  ==========
+Run    Tile outline     Keep-out  WNS (ps)     TNS (ps)    Hold (ps)  Strip util
+=====  ===============  ========  ===========  ==========  =========  ==========
+100    230 x 92         no        -604.8       -174,340    +30.2      32.8%
+101    230 x 92         yes       -161.3       -16,066     +29.6      8.5%
+102    280.26 x 112.86  yes       -445.9       -75,305     +31.4      1.6%
+=====  ===============  ========  ===========  ==========  =========  ==========
 
 In run 101 the worst paths start at den_valid, whose 48-bit enable fans out
 to ``u_loader.in_beat`` in the band above NW, about 100 um from the pins.

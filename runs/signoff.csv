@@ -16,3 +16,22 @@ cps_tile,setup_slack_ns,0.02179
 cps_tile,synth_cells,46786
 cps_tile,timed_endpoints,49064
 cps_tile,wire_length_um,424048
+cps_top,bench_color_cycles,46111
+cps_top,bench_cycles,238960
+cps_top,bench_vcycle_cycles,37869
+cps_top,bench_workload_end_ns,138486
+cps_top,bench_workload_start_ns,132
+cps_top,cell_area_um2,9174.51
+cps_top,core_area_um2,199087
+cps_top,die_area_um2,201357
+cps_top,excepted_endpoints,318
+cps_top,exceptions,17
+cps_top,frame_cycles,1.84244e+06
+cps_top,hold_slack_ns,0.012809
+cps_top,max_delays_ns,11
+cps_top,period_ns,1
+cps_top,power_mw,286.764
+cps_top,setup_slack_ns,0.022692
+cps_top,synth_cells,47339
+cps_top,timed_endpoints,49810
+cps_top,wire_length_um,826934

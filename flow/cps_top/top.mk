@@ -178,7 +178,12 @@ $(TOP_BUILD)/final.done: $(TOP_BUILD)/eco.done flow/cps_top/final_rc.tcl
 	$(call top_report,final,6_final.odb,spef)
 	touch $@
 
-$(TOP_FINAL)/cps_top.gds: $(TOP_BUILD)/final.done $(TILE_GDS)
+# The GDS merge places each tile by the size in the tile's LEF, which the
+# flow's KLayout technology file names. That file is written anew, because
+# the stock flow keeps an old one whose LEF path may be gone, and a tile
+# without its LEF is then mirrored about its origin (run 116).
+$(TOP_FINAL)/cps_top.gds: $(TOP_BUILD)/final.done $(TILE_GDS) $(TILE_VIEWS)/cps_tile.lef
+	rm -f $(TOP_WORK)/objects/asap7/cps_top/base/klayout.lyt $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
 	$(TOP_FLOW) gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 

@@ -477,6 +477,7 @@ signoff:
 
 # The bump feed points of the static drop follow the routed M9 straps, so
 # they are written again from the final DEF. A change shows in git status.
-signoff-top: $(TOP_FINAL)/cps_top.gds scripts/bump_sources.py
+signoff-top: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
+             scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --toml signoff/cps_top.toml
 	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j 4

@@ -565,7 +565,10 @@ under 15 ps and hold under 5 ps in hand, sizes the driver of every pin that
 misses its slew or load limit to the next cell of its function, legalizes,
 routes the changed nets incrementally and puts the fill cells back. With
 nothing to repair it writes the database unchanged. Fill cells follow, and
-the GDS merge places the one tile GDS four times. The results of run 115 are
+the GDS merge places the one tile GDS four times. The merge places each tile
+by the size in the tile's LEF, so the KLayout technology file that names the
+LEF is written anew for every merge: an old one that named a LEF path that
+had gone mirrored the three mirrored tiles about their origins (run 116). The results of run 115 are
 listed below, from the flow's own extraction and the real tile views.
 
 =========================================  ==================

@@ -6,7 +6,7 @@ Each run that decided something has a record in this folder. The table below
 lists the stage reached and the figures of each run. Area is that of the die.
 Tile runs from 006 on give setup at SS and hold at FF, on global-route
 estimates at the global stage, on extracted wires after routing, and from the
-sign-off command in runs 011 to 014. Overflow counts the gcell edges left over
+sign-off command in runs 011 to 015. Overflow counts the gcell edges left over
 capacity after the global route's repairs. Runs from 200 on time both levels
 flat on routed layouts, with the area of the top's die.
 
@@ -28,6 +28,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 012  tile   sign-off   +25.9     0         +10.3      0         0        26,963
 013  tile   sign-off   +18.9     0         +7.3       1         0        26,958
 014  tile   sign-off   +21.8     0         +7.5       0         0        26,963
+015  tile   sign-off   +23.3     0         +10.0      0         0        26,952
 100  top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
 101  top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
 102  top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
@@ -40,7 +41,14 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 109  top    GDS        +25.4     0         +12.6      105       0        151,120
 110  top    sign-off   +17.4     0         +11.5      80        0        151,099
 111  top    sign-off   +27.3     0         +13.3      32        0        151,120
+112  top    sign-off   +18.3     0         +12.5      1         not run  151,038
+113  top    GDS        +18.8     0         +9.5       1         not run  151,038
+114  top    GDS        +8.2      0         +13.3      1         not run  151,038
+115  top    GDS        +14.2     0         +12.9      14        not run  151,018
+116  top    sign-off   +22.7     0         +12.8      14        fail     151,018
+118  top    sign-off   +22.7     0         +12.8      14        0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
+203  flat   GDS        +15.7     0         +8.6       not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========

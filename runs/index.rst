@@ -47,6 +47,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 115  top    GDS        +14.2     0         +12.9      14        not run  151,018
 116  top    sign-off   +22.7     0         +12.8      14        fail     151,018
 118  top    sign-off   +22.7     0         +12.8      14        0        151,018
+119  top    sign-off   +22.7     0         +12.8      14        0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099

@@ -17,19 +17,20 @@ The table below compares the specification's targets with the latest measured
 figures. Layout figures come from builds of commit 54daf36 on the RTL of the
 freeze (commit a2842a3; later commits change only assertions, the testbench
 and the flow), which a clean checkout rebuilt to the same DEF files at both
-levels, with the top's GDS merged again at commit 1631516. The run column
-names the record in ``runs/`` that gave them. Bench figures come from the twelve runs of the
-testbench on the current commit.
+levels, with the top's GDS merged again at commit 1631516 and judged whole at
+commit e9fe3eb. The run column names the record in `runs/` that gave them.
+Bench figures come from the twelve runs of the testbench on the current
+commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +23.3 ps, top +22.7 ps, flat +15.7 ps | 015, 116, 203 |
-| Hold at FF | slack >= 0 | tile +10.0 ps, top +12.8 ps, flat +8.6 ps | 015, 116, 203 |
-| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,803 ps, top +258 ps | 015, 116 |
+| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +23.3 ps, top +22.7 ps, flat +15.7 ps | 015, 119, 203 |
+| Hold at FF | slack >= 0 | tile +10.0 ps, top +12.8 ps, flat +8.6 ps | 015, 119, 203 |
+| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,803 ps, top +258 ps | 015, 119 |
 | Scan shift through every chain | all chains shift | 4 tile and 21 top chains pass | 016 |
-| Density 450 ps, phase 550 ps, ring 2.5 ns each way | met in sign-off | met | 116 |
+| Density 450 ps, phase 550 ps, ring 2.5 ns each way | met in sign-off | met | 119 |
 | No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners | 203 |
-| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 118 |
+| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 118, 119 |
 | Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,842,438 cycles (1.84 ms) | bench workload |
 | Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion, flat trace) | bench, 203 |
 | Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | bench |
@@ -37,18 +38,19 @@ testbench on the current commit.
 | Plain channels between tiles | <= 12 um | 11.856, 11.868, 11.874 um | 115 |
 | SLVT share of cells | <= 32% | tile 9.8%, top 11.3% | 015, 115 |
 | Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 115 |
-| Static IR drop | 1.0% tile + 2.0% top | tile 0.57%; top cells 1.67%; under a tile 0.45% top share (own check), 5.9% by the sign-off check's point load | 015, 116, 117 (open) |
+| Static IR drop | 1.0% tile + 2.0% top | tile 0.57%; top cells 1.67%; under a tile 0.45% top share (own check), 5.9% by the sign-off check's point load | 015, 119, 117 (open) |
 | Cells per tile (LANES = 2) | estimate 25,000, ceiling 50,000 | 46,607 | 015 |
-| Cells of the top's own logic | estimate 17,600, ceiling 35,200 (sign-off allows 52,800) | 47,339 (233,259 at all levels) | 116 |
+| Cells of the top's own logic | estimate 17,600, ceiling 35,200 (sign-off allows 52,800) | 47,339 (233,259 at all levels) | 119 |
 | Testbench, coverage | 90% lines and branches | 12 runs pass; 99.6% lines, 99.5% branches | bench |
-| Mutants | 85% of all, 70% of control logic | tile 90% and 85%; top 96.7% and 85% | 015, 116 |
+| Mutants | 85% of all, 70% of control logic | tile 90% and 85%; top 96.7% and 85% | 015, 119 |
 
 ## Status
 
 The design is **not signed off**. The tile is signed off (SIGNOFF PASS, run
-015). The top's sign-off run (run 116) ended in SIGNOFF FAIL: drc and lvs
-failed on a fault of the GDS merge, which is mended (run 118), and ir is
-open. The RTL is frozen at commit a2842a3 with the tile outline that 52% utilization gives (258.6 x
+015). The top's whole sign-off run ends in SIGNOFF OPEN with 29 checks
+passed and ir open (run 119), after a first run had failed DRC and LVS on a
+fault of the GDS merge, since mended (runs 116 and 118). The RTL is frozen at
+commit a2842a3 with the tile outline that 52% utilization gives (258.6 x
 104.2 um) and the top's L derived from it (801.9 x 251.1 um bounding box);
 later RTL changes need a reason from a report, a review or a failing test.
 
@@ -59,10 +61,10 @@ Closed:
 - The tile: every sign-off check passes (run 015), laid out against port
   budget version 2.
 - The top: routed to GDS with one tile GDS placed four times, closed to the
-  tile's port budget through budget views; in run 116
-  every other check passed, the bench on both netlists, equivalence, rtl,
-  crossings, timing in both modes at three corners, electrical, routing,
-  power, coverage, mutants and levels included.
+  tile's port budget through budget views; in run 119
+  every check but ir passed, DRC, LVS, the bench on both netlists,
+  equivalence, rtl, crossings, timing in both modes at three corners,
+  electrical, routing, power, coverage, mutants and levels included.
 - Flat timing across both levels with extracted parasitics: no port bit
   breaks budget version 2 (run 203). Both budget versions are kept, with the
   slacks behind the change (`doc/floorplan.rst`, section 9).
@@ -85,8 +87,8 @@ Also open:
   the same figures but one run time); its top sign-off first stopped on the tile's
   typical view, which `signoff-top` now builds, and was then stopped for time
   after the top's DEF had come out identical to that of runs 115 and 116. The
-  top's figures therefore come from two runs on the same layout: run 116 in
-  full, and DRC and LVS again on the mended GDS (run 118).
+  top's whole run 119 was made in the working build instead, on the same
+  layout.
 
 ## Build and test
 

@@ -13,7 +13,7 @@ include flow/cps_top/top.mk
 .DELETE_ON_ERROR:
 
 .PHONY: ci-flow synth-tile floorplan-tile place-tile report-tile image-tile \
-        early-tile eqcheck-tile check-floorplan check-floorplan-bad clean-tile
+        early-tile equivalence-tile check-floorplan check-floorplan-bad clean-tile
 
 # ----------------------------------------------------------------------------
 # Tests: the README's test command, run by continuous integration
@@ -34,7 +34,7 @@ test-function:
 # ----------------------------------------------------------------------------
 # Continuous integration, layout part
 # ----------------------------------------------------------------------------
-ci-flow: report-tile check-floorplan check-floorplan-bad eqcheck-tile
+ci-flow: report-tile check-floorplan check-floorplan-bad equivalence-tile
 
 # ----------------------------------------------------------------------------
 # Tile: sources and folders
@@ -131,7 +131,7 @@ check-floorplan-bad: $(TILE_PLACE)/checks.txt scripts/check_floorplan.py
 early-tile: $(TILE_PLACE)/checks.txt
 	signoff run signoff/cps_tile.toml --early $(TILE_PLACE)/cps_tile_place.def --out build/signoff/early-tile
 
-eqcheck-tile: $(TILE_PLACE)/checks.txt
+equivalence-tile: $(TILE_PLACE)/checks.txt
 	$(call equivalence,cps_tile,$(TILE_RTL),$(TILE_PLACE)/cps_tile_place.v,$(TILE_SYNTH)/stages,$(TILE_BUILD)/equivalence,$(TILE_LIBS))
 
 # ----------------------------------------------------------------------------

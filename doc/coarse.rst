@@ -24,8 +24,10 @@ cps_coarse_operator    operator ``N`` for the FAS right-hand side and residual
                        (two instances)
 cps_coarse_prolong     bilinear interpolation of two fine points
 cps_coarse_correct     corrections ``e`` of a coarse level from the fine words
-cps_coarse_merge       word assembly of write-backs, clamp counter
-cps_coarse_restrict    cell sums of the residual, next-level word pairs
+cps_coarse_merge       word assembly of write-backs, over-relaxation at
+                       level 3, clamp counter
+cps_coarse_restrict    cell sums of the residual, next-level word pairs, sum
+                       of the level-3 residual
 cps_coarse_gather      rs\_ beats of the four tiles into level-1 words
 cps_coarse_scatter     level-1 potentials onto the four pr\_ streams
 =====================  =========================================================
@@ -148,9 +150,9 @@ group reads its own word (the own-read). The own-read supplies rho and the
 fields that the write-back keeps, and the group's result tags carry them
 alongside the lane or datapath. The tags travel in one shift register in
 cps_coarse (the tag line), which is tapped at stage 2 for interpolation, stage
-6 for the operators and stage 12 for the lane. Its first six stages hold 77
-bits and the last six hold 57, because a half-sweep rewrites the potential
-and needs only the old rho of its own point. The last result of the group triggers the
+6 for the operators and stage 12 for the lane. All twelve stages hold 77
+bits, because the over-relaxation at level 3 needs the old potential of the
+point. The last result of the group triggers the
 write-back in the next cycle, which always wins the macro port. A level-1 word
 of eight points is written twice in a half-sweep or operator pass, after each
 group of four points. The first write carries the untouched half in the tags,
@@ -186,7 +188,10 @@ are excluded. The worst interval measured over all commands is 18 cycles.
 A half-sweep issues one point per cycle to the lane, the point of colour
 ``cmd_color`` in each column pair of rows 0 to N - 1. The lane receives rho and
 the level and computes the update of :doc:`numerics`, and its scale input is
-tied to zero. The macro accesses per group are listed below.
+tied to zero. At level 3 cps_coarse_merge over-relaxes the lane's result in
+the cycle it arrives, with the old potential from the tag line, as
+``sat20(vP + ((27 (u - vP)) >>> 4))``. The write-back keeps its cycle, so the
+read-to-write interval is unchanged. The macro accesses per group are listed below.
 
 =====  ====================  ===================  ====================  =========
 Level  Stream reads          Own-reads            Write-backs           Limit
@@ -209,8 +214,14 @@ runs at two cycles a point.
 
 After a GATHER or RESTRICT, each point of the new level gets
 ``rho = clamp(r_c + N(v_c), 0, 4095)``, where ``r_c`` is the clamped residual
-held in the rho field. The pass runs once for red and once for black with the
-same groups as SMOOTH. Every result that is changed by the clamp increments
+held in the rho field. At level 3 the rounded mean ``m`` of the level's 256
+``r_c`` values is subtracted as well, ``rho = clamp(r_c - m + N(v_c), 0,
+4095)``. cps_coarse_restrict sums the ``r_c`` values as it writes them during
+RESTRICT 2 (section 6) and holds ``m = (sum + 128) >>> 8`` until the next
+RESTRICT 2. The sum is cleared when the restriction pass of a RESTRICT 2
+starts, and by reset. An assertion in cps_coarse checks that all 256 cells
+have been summed whenever a level-3 operator result is merged. The pass runs
+once for red and once for black with the same groups as SMOOTH. Every result that is changed by the clamp increments
 clamp_count, which saturates at 65,535 and is cleared only by reset. The
 operator pipeline is listed below.
 
@@ -255,7 +266,8 @@ cps_coarse_restrict adds ``v`` and ``rho - N`` of the two points of a row in
 one cycle and those of the two rows in the next. It forms
 ``v_c = (sum_v + 2) >>> 2`` and ``r_c = clamp12((sum_r + 2) >>> 2)``. When a
 word pair of level ``l + 1`` is complete, its red word and then its black word
-are written.
+are written. During RESTRICT 2 every clamped ``r_c`` is also added to a 20-bit
+sum, from which the operator passes at level 3 take the mean (section 5).
 
 
 7 Prolongation between coarse levels
@@ -349,8 +361,8 @@ tile that holds pr\_ready low delays only itself.
 
 The cycles of each command as built are listed below, from the command strobe
 to the done pulse. They were measured in the second V-cycle of the system
-testbench's workload run, with the default sweep counts. GATHER and SCATTER
-depend on the tiles' stream rates.
+testbench's workload run, with the default sweep counts (NU3 = 5). GATHER
+and SCATTER depend on the tiles' stream rates.
 
 =====================  ==========  =========  ======================
 Command                Cycles      Count per  Cycles per V-cycle
@@ -358,14 +370,14 @@ Command                Cycles      Count per  Cycles per V-cycle
 =====================  ==========  =========  ======================
 SMOOTH, level 1        2,135       4          8,540
 SMOOTH, level 2        568         4          2,272
-SMOOTH, level 3        311         8          2,488
+SMOOTH, level 3        311         10         3,110
 GATHER                 6,666       1          6,666
 RESTRICT 1 to 2        4,387       1          4,387
 RESTRICT 2 to 3        1,568       1          1,568
 PROLONG 3 to 2         1,280       1          1,280
 PROLONG 2 to 1         2,996       1          2,996
 SCATTER                3,215       1          3,215
-Total                                         33,412
+Total                                         34,034
 =====================  ==========  =========  ======================
 
 The passes of the longer commands split as listed below.
@@ -382,9 +394,10 @@ PROLONG 2 to 1     519 (corrections)                            4 x 619
 =================  ======================  ===================  ===============
 
 With the level-0 steps and the sequencer's own cycles, the workload run
-reports vcycle_cycles = 37,869 and color_cycles = 46,111. A frame then takes
-3 x (46,111 + 15 x 37,869) = 1,842,438 cycles, 7.9% below the limit of
-2,000,000. The level-1 half-sweeps and operator passes run at one point per
+reports vcycle_cycles = 38,497 and color_cycles = 46,739. A frame then takes
+3 x (46,739 + 15 x 38,497) = 1,872,582 cycles, 6.4% below the limit of
+2,000,000. Each further level-3 sweep adds 628 cycles to a V-cycle, so NU3 =
+15 gives about 2,030,000 and exceeds the limit. The level-1 half-sweeps and operator passes run at one point per
 cycle on the single lane and the single operator and take 13,135 cycles. The
 tiles' streams set another 5,286 cycles in GATHER and SCATTER. SCATTER reads
 the macros once for every two beats and takes about 300 cycles more than with

@@ -18,7 +18,9 @@ outline with its pin edges. The split of the IR-drop limit could not be judged
 without the chip's bump pitch.
 
 A second review of the refined design showed five more faults (S1 to S5).
-One of them, the slow decay of the lowest mode (S1), is still open.
+The last of them to be fixed, the slow decay of the lowest mode (S1), was
+fixed after the RTL freeze by over-relaxing level 3 and removing the mean of
+its restricted residual (run 300).
 
 
 2 Faults and fixes
@@ -96,12 +98,12 @@ R9   The 14 um strip under the notch carries at      medium    The strip is wide
      relays and repeaters.                                     48-bit hy line messages and a 21-bit corner     with no router violation.
                                                                message.
 
-S1   A weak density ramp solved from v = 0 keeps     high      Open. Reducing the remainder to 1% needs about  Model test test_ramp_lowest_mode, which
-     about a quarter of its lowest-frequency error             15 sweeps at level 3, which puts the frame      measures 0.263 of the mode left on the
-     after 16 V-cycles. On the 16x16 grid one sweep            over 2 ms. The default sweep counts are kept,   ramp case.
-     shrinks that mode only by ((1 + cos(π/16))/2)²            and the remainder is listed as open in
-     = 0.981. Four sweeps leave 0.926, a whole                 signoff/pending.
-     V-cycle with the finer levels leaves 0.914,
+S1   A weak density ramp solved from v = 0 keeps     high      Level 3 is over-relaxed by 27/16, the mean of   Model test test_ramp_lowest_mode, which
+     about a quarter of its lowest-frequency error             its restricted residual is removed, and NU3 is  asserts at most 1% of the mode left on
+     after 16 V-cycles. On the 16x16 grid one sweep            5 by default. 0.6% of the mode is left, and     the ramp case (0.6%). Bench run workload
+     shrinks that mode only by ((1 + cos(π/16))/2)²            the frame takes 1,872,582 cycles. Two other     (frame cycles). Run 300 compares the
+     = 0.981. Four sweeps leave 0.926, a whole                 remedies (a fifth level in registers, levels    remedies.
+     V-cycle with the finer levels leaves 0.914,               down to 2 x 2) drifted on rough densities.
      and 0.914^16 = 0.24.
 
 S2   An all-black colour plane sums to zero, so      medium    A plane whose samples sum to zero is not        Model test test_zero_colour. Bench run

@@ -142,7 +142,7 @@ lanes each, one 64-bit word per cycle, while the top has a single lane for
 levels 1 to 3. Every coarse level gets an operator pass of its own, which forms
 the FAS right-hand side after restriction and before smoothing. The budget per
 V-cycle with the default sweep counts (one pre-sweep and one post-sweep at
-levels 0 to 2, four sweeps at level 3) is given by step in the following
+levels 0 to 2, five over-relaxed sweeps at level 3) is given by step in the following
 table. The estimate follows the architecture plan with the operator passes
 added. The counts as built are the cycles that each command took in the
 second V-cycle of the workload run (:doc:`tile`, :doc:`coarse`). Where the
@@ -158,18 +158,18 @@ Level-1 smoothing                              4 x SMOOTH                 8,300 
 Level-1 restriction, level-2 operator passes   RESTRICT 1 to 2            5,925       4,387
 Level-2 smoothing                              4 x SMOOTH                 3,600       2,272
 Level-2 restriction, level-3 operator passes   RESTRICT 2 to 3            2,700       1,568
-Level-3 smoothing                              8 x SMOOTH                 3,600       2,488
+Level-3 smoothing                              10 x SMOOTH                4,500       3,110
 Prolongation from level 3 to level 2           PROLONG 3 to 2             1,050       1,280
 Prolongation from level 2 to level 1           PROLONG 2 to 1             4,125       2,996
 Prolongation from level 1 to level 0           SCATTER, PROLONG in the    2,075       3,215
                                                tiles
 Sequencer, COMMIT and barriers                                            not         about
-                                                                          counted     217
-Total per V-cycle                                                         41,800      37,869
+                                                                          counted     223
+Total per V-cycle                                                         42,700      38,497
 =============================================  =========================  ==========  ========
 
-Load, the normalizing factor and emit add 8,242 cycles per plane (46,111 less
-37,869). The bench run workload measures the throughput: it prints the cycles
+Load, the normalizing factor and emit add 8,242 cycles per plane (46,739 less
+38,497). The bench run workload measures the throughput: it prints the cycles
 of one plane with one V-cycle (color_cycles) and the cycles added by a second
 V-cycle (vcycle_cycles). The frame time of three planes of 16 V-cycles is
 derived below from those figures.
@@ -178,16 +178,16 @@ derived below from those figures.
 Basis       Cycles per frame                   Time (1.0 GHz)  Against
                                                                2 ms
 ==========  =================================  ==============  =========
-Estimate    3 x (8,200 + 16 x 41,800)          2.03 ms         +1.6%
-Measured    3 x (46,111 + 15 x 37,869)         1.84 ms         -7.9%
+Estimate    3 x (8,200 + 16 x 42,700)          2.07 ms         +3.7%
+Measured    3 x (46,739 + 15 x 38,497)         1.87 ms         -6.4%
 ==========  =================================  ==============  =========
 
-The measured frame takes 1,842,438 cycles against the goal of 2,000,000. The
+The measured frame takes 1,872,582 cycles against the goal of 2,000,000. The
 coarse levels take about 88% of a V-cycle, because the single top lane and the
 single port of each coarse macro set their rate. This also explains the
 difference from the 0.8 ms that was first estimated for two lanes per tile.
 With one lane per tile (LANES = 1), level-0 smoothing doubles and adds about
-4,240 cycles per V-cycle, which would put the frame at about 2.05 ms.
+4,240 cycles per V-cycle, which would put the frame at about 2.08 ms.
 
 
 4 Clocks and modes

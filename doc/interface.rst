@@ -136,7 +136,7 @@ REG0        CTRL         [4:0]    NVC, V-cycles per plane (0 runs 16)    16     
 REG0        CTRL         [15:5]   reserved, write 0                      0            RW
 REG1        SWEEPS       [3:0]    NU1, pre-smoothing sweeps, 0 to 15     1            RW
 REG1        SWEEPS       [7:4]    NU2, post-smoothing sweeps, 0 to 15    1            RW
-REG1        SWEEPS       [11:8]   NU3, sweeps at level 3, 0 to 15        4            RW
+REG1        SWEEPS       [11:8]   NU3, sweeps at level 3, 0 to 15        5            RW
 REG1        SWEEPS       [15:12]  reserved, write 0                      0            RW
 REG2        SCALE        [15:0]   phase scale, unsigned                  1024         RW
 REG3        reserved     [15:0]   reserved, write 0                      0            RW
@@ -149,7 +149,10 @@ REG5        CLAMP_COUNT  [15:0]   clamped coarse right-hand sides        0      
 
 NVC values 1 to 31 run that many V-cycles. Only values up to 16 are covered by
 the frame time of :doc:`index`, section 3. NU1 and NU2 apply at levels 0 to 2,
-and a count of 0 skips that smoothing step. Reserved bits are stored and shifted
+and a count of 0 skips that smoothing step. NU3 sweeps are over-relaxed. Each
+level-3 sweep adds 628 cycles to a V-cycle, so with NVC = 16 and NU1 = NU2 =
+1 the frame stays within 2 ms for NU3 up to 9 (1,993,158 cycles) and exceeds
+it from 10. Reserved bits are stored and shifted
 like the others but have no effect.
 
 The status fields have the following meaning. busy is 1 from the first density

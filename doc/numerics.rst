@@ -67,8 +67,8 @@ The unit of ``v`` is ``h0^2 / 256``, so the reference curvature ``h_l^2`` is
 ``H_l = 256 * 4^l`` codes and the constant that the update adds back,
 ``h_l^2 / 2``, is ``c_l = 128 * 4^l``. The 20-bit range of +-2,048 ``h0^2``
 holds a potential whose gradient moves light by a quarter of the grid width over
-half of it (``32 h0 * 64 h0``). The largest ``|v|`` seen is 208,558 codes in the
-converged ramp, 40% of the range.
+half of it (``32 h0 * 64 h0``). The largest ``|v|`` of the committed cases is
+223,156 codes (letterbox, 16 V-cycles), 43% of the range.
 
 In grid units the equation at a point is
 ``(H + Sxx)(H + Syy) - (draw / 4)^2 = fn H^2``, with ``fn`` the normalized
@@ -87,10 +87,10 @@ hold the peaks of a real image in 12 bits. With the level-0 step of 1/2048 the
 coarse ``rho`` ended at a density of 2.0. The spot case (peak 6.2 times its
 mean) then clamped 5,151 coarse points in 16 V-cycles and its residual fell
 only 1.4 times. With 1/512 the range reaches 8.0, the spot case peaks at a
-coarse ``rho`` of 3,181 and no point clamps. The coarser step is below the
-level-0 rounding floor of about 9 codes of 1/2048 (see below). The residual
-factors of the smooth cases (dark 23.96, seam 9.02) are within 1% of those
-measured with the 1/2048 step.
+coarse ``rho`` of 3,183 and no point clamps. The coarser step is below the
+level-0 rounding floor of about 9 codes of 1/2048 (see below). With the
+plan's smoothing at level 3, the residual factors of the smooth cases were
+within 1% of those measured with the 1/2048 step.
 
 One code of ``v`` at a point changes ``N`` at level 0 by about 32 codes. Because
 the update rounds ``v`` to whole codes, a converged field keeps a residual RMS
@@ -150,6 +150,19 @@ of the other colour do not change. A half-sweep is therefore one Jacobi step on
 one colour, and its result does not depend on lane count, pipeline depth, stalls
 or partition skew. A sweep is a red half-sweep followed by a black one.
 
+Level 3, the coarsest level, is over-relaxed. With ``w`` the value that the
+update above gives and ``vP`` the point's own value before the half-sweep,
+the point takes 27/16 of the step from ``vP`` to ``w``:
+
+::
+
+   v3' = sat20(vP + ((27 (w - vP)) >>> 4))           level 3 only
+
+Because ``16 vP`` is a multiple of 16, this equals
+``sat20((27 w - 11 vP) >>> 4)``. On the lowest mode of the 16 x 16 level a
+plain sweep leaves 0.9825 of the error and an over-relaxed sweep 0.930, so the
+mode decays about four times faster. Levels 0 to 2 write ``w`` unchanged.
+
 6 Operator and residual
 -----------------------
 
@@ -189,7 +202,16 @@ restricted values, before any smoothing there:
 
 ::
 
-   rho_c = clamp(r_c + N_(l+1)(v_c), 0, 4095)
+   rho_c = clamp(r_c + N_(l+1)(v_c), 0, 4095)            levels 1 and 2
+   rho_c = clamp(r_c - m + N_3(v_c), 0, 4095)            level 3
+   m     = (sum of the 256 r_c of level 3 + 128) >>> 8
+
+At level 3 the rounded mean ``m`` of the restricted residual is removed. The
+reflected problem has a solution only for a right-hand side whose mean
+matches that of the operator, and with over-relaxation the remainder would
+move the constant part of ``v`` by about four times as much per V-cycle
+(section 12). The mean is taken from the clamped ``r_c``. It is formed once
+per restriction into level 3 and used by the two operator passes that follow.
 
 Each point whose ``rho_c`` the clamp changes increments CLAMP_COUNT, a 16-bit
 counter that saturates and is cleared only by reset. A saturation of ``r_c``
@@ -233,7 +255,7 @@ Setting   Default  Range         Meaning
 NVC       16       1 to 16       V-cycles per colour, 0 reads as 16
 NU1       1        0 to 15       pre-smoothing sweeps, levels 0-2
 NU2       1        0 to 15       post-smoothing sweeps, levels 0-2
-NU3       4        0 to 15       sweeps at level 3
+NU3       5        0 to 15       sweeps at level 3, over-relaxed
 scale     1,024    0 to 65,535   phase gain
 ========  =======  ============  ==================================
 
@@ -263,47 +285,45 @@ at the ports. The factor is the start RMS over the RMS after 16 V-cycles, and
 Case           Mean   Peak   Start   After 1  After 16  Factor  Clamps  ``v`` after 16
 =============  =====  =====  ======  =======  ========  ======  ======  ======================
 flat           3000   3000   0.0     0.0      0.0       n/a     0       0
-dark           304    476    426.6   162.0    17.8      23.96   0       -18,893 to 16,382
-ramp           2048   3072   595.8   773.4    223.6     2.67    0       -106,566 to 154,384
-spot           577    3600   1781.1  1602.1   220.6     8.07    0       -160,739 to 160,213
-hot            213    4000   1511.7  1140.7   658.7     2.29    190     -47,717 to 27,699
-seam           2042   3488   145.2   66.6     16.1      9.02    0       -9,607 to 11,277
-asymmetric     2050   3413   329.8   352.3    103.8     3.18    0       -68,076 to 88,788
-random         2045   4095   1181.4  192.0    161.4     7.32    0       21,969 to 37,838
+dark           304    476    426.6   116.1    10.3      41.61   0       -22,444 to 18,642
+ramp           2048   3072   595.8   667.6    11.8      50.34   0       -160,064 to 190,289
+spot           577    3600   1781.1  1307.0   11.8      150.39  0       -214,773 to 196,736
+hot            213    4000   1511.7  1117.1   657.3     2.30    192     -59,421 to 27,904
+seam           2042   3488   145.2   47.4     9.7       14.95   0       -11,084 to 13,688
+asymmetric     2050   3413   329.8   303.9    10.6      31.02   0       -98,753 to 118,970
+random         2045   4095   1181.4  188.6    160.7     7.35    0       -3,501 to 16,314
 zero           0      0      n/a     n/a      n/a       n/a     0       0
 =============  =====  =====  ======  =======  ========  ======  ======  ======================
 
-No case diverges. The smooth cases (dark, seam) come close to the rounding
-floor, while the cases with a large low-frequency part (ramp, asymmetric) are
-limited by the four sweeps at level 3. Only the hot case reaches a clamp. Its
-peak of 18.8 times the mean exceeds the coarse range (section 12). The largest
-restricted residual of the other cases is 1,578 (spot), inside the 12-bit
-range.
+No case diverges. Every smooth case (dark, ramp, spot, seam, asymmetric) ends
+near the rounding floor. Only the hot case reaches a clamp. Its peak of 18.8
+times the mean exceeds the coarse range (section 12). The largest restricted
+residual of the other cases is 1,537 (spot), inside the 12-bit range.
 
 The lowest-mode remainder is measured on the ramp against a reference of 48
-V-cycles with NU3 = 15, which agrees with 40 V-cycles to within 92 codes once
-the mean is removed. The reference field has an RMS of 122,783 codes. The table
-below gives the part of the lowest mode ``cos(pi (C + 0.5) / 128)`` that is
-still missing after NVC V-cycles, and the RMS of the whole error with the mean
-removed. Each row is the run
-``python3 model/cps_model.py --case ramp --nvc NVC --nu3 NU3 --mode``. The frame
-time is an estimate, ``3 (NVC (34,800 + 896 (NU3 - 4)) + 8,200)`` cycles at
-1.0 GHz, from the per-V-cycle counts of the architecture plan with 896 cycles
-per level-3 sweep.
+V-cycles with NU3 = 15, which agrees with 40 V-cycles to within 141 codes once
+the mean is removed. The reference field has an RMS of 122,771 codes. The
+table below gives the part of the lowest mode ``cos(pi (C + 0.5) / 128)`` that
+is still missing after NVC V-cycles, and the RMS of the whole error with the
+mean removed. Each row is the run
+``python3 model/cps_model.py --case ramp --nvc NVC --nu3 NU3 --mode``. Each
+level-3 sweep adds two SMOOTH commands of 311 cycles to a V-cycle
+(:doc:`coarse`, section 9).
 
-===  ===  ==============  ===============  ====================
-NVC  NU3  Lowest mode     Error RMS        Frame, estimate
-===  ===  ==============  ===============  ====================
-16   4    0.263           32,358 codes     1.70 ms
-16   8    0.082           10,066 codes     1.87 ms
-16   10   0.046           5,621 codes      1.95 ms
-16   15   0.011           1,309 codes      2.17 ms
-14   15   0.019           2,318 codes      1.90 ms
-12   15   0.033           4,021 codes      1.63 ms
-===  ===  ==============  ===============  ====================
+===  ===  ==============  ===============
+NVC  NU3  Lowest mode     Error RMS
+===  ===  ==============  ===============
+16   4    0.019           2,357 codes
+16   5    0.006           694 codes
+16   6    0.002           240 codes
+16   8    0.000           56 codes
+14   5    0.011           1,340 codes
+12   5    0.020           2,520 codes
+===  ===  ==============  ===============
 
-With NU3 = 15 the residual factor over 16 V-cycles rises to 43.3 on the ramp
-and 29.7 on the asymmetric case.
+Without over-relaxation and mean removal, 16 V-cycles with NU3 = 4 left 0.263
+of the mode, and NU3 = 15 left 0.011 with a frame of about 2.17 ms. The
+remedies that were compared are recorded in the run index (run 300).
 
 12 Limits
 ---------
@@ -311,38 +331,52 @@ and 29.7 on the asymmetric case.
 The following behaviour follows from the arithmetic above and is held by the
 model's tests.
 
-The defaults leave 26.3% of the lowest mode of the ramp unsolved after 16
-V-cycles, an error RMS of 32,358 codes (26% of the field). More level-3 sweeps
-remove it (section 11), but NU3 = 15 with NVC = 16 exceeds the 2 ms frame. This
-is an open item. The defaults stay at NVC = 16 and NU3 = 4 until it is
-settled.
+The defaults leave 0.6% of the lowest mode of the committed ramp unsolved
+after 16 V-cycles, an error RMS of 694 codes (0.6% of the field). Fewer
+V-cycles leave more (section 11). The fraction depends on the strength of the
+ramp. Steeper ramps leave 0.4% to 0.5%. A weaker ramp from 1,792 to 2,304
+leaves 1.0% and one from 1,984 to 2,112 leaves 2.0%, but their error RMS of
+312 and 162 codes is close to the floor of 60 to 100 codes at which a solve
+moves from one V-cycle to the next.
 
 The discrete operator does not conserve the mass of high-frequency content. A
 checkerboard in ``v`` adds ``16 a^2`` to ``(H + Sxx)(H + Syy)`` at every point
 and nothing to ``draw``. A rough density therefore has no exact discrete
 solution, and ``v`` climbs as a whole while its shape converges. The random case
-stalls at a residual RMS of 161 with a mean of -107 and rises by about 1,856
-codes per V-cycle. A checkerboard density of 0 and 4,095 ends 16 V-cycles with
-``v`` from 104,374 to 110,044 and a residual RMS of 501. The floor in ``N``
-has a milder form of the same effect. The ramp, converged with NU3 = 15, keeps a
-residual mean of +0.45 codes and moves by 32 to 40 codes per V-cycle. The constant part of
-``v`` does not change the light field, but it does set the phase codes.
+stalls at a residual RMS of 161 with a mean of -107 and rises by about 440
+codes per V-cycle once its shape has settled. A checkerboard density of 0 and
+4,095 ends 16 V-cycles with ``v`` from 17,946 to 19,105 and a residual RMS of
+498, and rises by about 1,160 codes per V-cycle. Without the mean removal at
+level 3 (section 7) the random case rises by about 7,640 codes per V-cycle and
+the checkerboard by about 28,200, and the checkerboard ends at 433,997 and
+more, near the end of the 20-bit range. The floor in
+``N`` has a milder form of the same effect. The ramp, converged with NU3 = 15,
+keeps a residual mean of +0.44 codes. The constant part of ``v`` does not
+change the light field, but it does set the phase codes.
 
 A dark colour with a mean below 32 saturates ``s`` and is not normalized. A flat
 density of 31 gets a right-hand side of 1,984 instead of 2,048, and ``v`` rises
-to about 17,000 while the residual RMS grows from 64 to 94. A flat density of 16
-drives ``v`` to full scale and counts 3,730 clamps.
+to about 4,900 while the residual RMS grows from 64 to 94. A flat density of 16
+drives ``v`` up to 142,922, counts 2,608 clamps and ends with a residual RMS
+of 2,534 against 1,024 at the start. The stars case (mean below 32) ends with
+a residual RMS of 4,565 against 4,038 at the start, saturates CLAMP_COUNT and
+ends with ``v`` from 115,886 to 147,901. Neither result is meaningful, because
+neither colour is normalized.
 
 A coarse cell brighter than 8 times the mean clamps ``rho_c``, and a restricted
 residual beyond +-4 clamps ``r_c``. The hot case (peak 18.8 times its mean)
-counts 190 clamps of ``rho_c`` in 16 V-cycles and its residual falls only 2.29
+counts 192 clamps of ``rho_c`` in 16 V-cycles and its residual falls only 2.30
 times.
 
 A mirror of the density in ``C`` or in ``R`` alone swaps red and black, so red
-goes second and the result differs by the part that has not converged. After
-four V-cycles the asymmetric case differs by up to 704 codes and the seam case
-by up to 66. Only the 180-degree rotation (both mirrors) keeps every point's
-colour and gives the rotated phase exactly.
+goes second and the result differs by the part that has not converged and by
+the constant part, whose drift depends on the order. After four V-cycles the
+asymmetric case differs by up to 1,148 codes and the seam case by up to 283.
+After 16 V-cycles the difference with its mean removed is at most 105 codes
+(asymmetric) and 104 (seam), and the means are 34 and 236 codes. The seam's
+constant offset is a uniform phase offset of about 59 codes at the default
+scale. Only the 180-degree rotation (both mirrors) keeps every point's colour
+and gives the rotated phase exactly.
 
 13 Departures from the plan
 ---------------------------
@@ -371,3 +405,8 @@ mean of 32 or more. The second holds exactly only for the 180-degree rotation
 At level 0 the ``rho`` field holds the raw sample ``f``, and the normalization
 ``s`` is applied in the lane and in the residual. Only the coarse levels hold a
 normalized right-hand side.
+
+The plan smooths level 3 with plain red-black sweeps, four by default. Here
+level 3 is over-relaxed by 27/16, the mean of its restricted residual is
+removed, and NU3 is 5 by default (sections 5, 7 and 9). With the plan's
+smoothing, 26.3% of the lowest mode of the ramp was left after 16 V-cycles.

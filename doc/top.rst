@@ -118,8 +118,8 @@ stays constant until the next plane's division ends.
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer adds 3 cycles from a done pulse to the next command of the same
-step and 4 at a change of step. With the default sweeps a V-cycle has 26
-commands in 13 steps, so the sequencer adds 91 cycles. The V-cycle as built is
+step and 4 at a change of step. With the default sweeps a V-cycle has 28
+commands in 13 steps, so the sequencer adds 97 cycles. The V-cycle as built is
 given below, with the command cycles taken from :doc:`tile`, section 7, and
 :doc:`coarse`, section 9. Steps 1 and 11 take the longer of their two
 commands.
@@ -128,17 +128,17 @@ commands.
 Work                                Cycles      Count   Total
 ==================================  ==========  ======  ==========
 tile SMOOTH (2 lanes)               1,060       4       4,240
-tile RESTRICT with coarse GATHER    5,745       1       5,745
-tile PROLONG with coarse SCATTER    3,090       1       3,090
-coarse SMOOTH, level 1              2,134       4       8,536
-coarse SMOOTH, level 2              988         4       3,952
-coarse SMOOTH, level 3              310         8       2,480
-coarse RESTRICT 1 to 2              8,097       1       8,097
-coarse RESTRICT 2 to 3              2,364       1       2,364
-coarse PROLONG 3 to 2               2,813       1       2,813
-coarse PROLONG 2 to 1               9,534       1       9,534
-sequencer                                               91
-Total per V-cycle                                       50,942
+tile RESTRICT with coarse GATHER    6,666       1       6,666
+tile PROLONG with coarse SCATTER    3,215       1       3,215
+coarse SMOOTH, level 1              2,135       4       8,540
+coarse SMOOTH, level 2              568         4       2,272
+coarse SMOOTH, level 3              311         10      3,110
+coarse RESTRICT 1 to 2              4,387       1       4,387
+coarse RESTRICT 2 to 3              1,568       1       1,568
+coarse PROLONG 3 to 2               1,280       1       1,280
+coarse PROLONG 2 to 1               2,996       1       2,996
+sequencer                                               97
+Total per V-cycle                                       38,371
 ==================================  ==========  ======  ==========
 
 Each plane also needs the steps outside the V-cycles, listed below for a
@@ -155,11 +155,12 @@ read-out, 4,096 beats                      4,107
 Total per plane                            about 8,260
 =========================================  ======
 
-A plane of 16 V-cycles then takes about 8,260 + 16 x 50,942 = 823,300 cycles,
-and a frame 2.47 ms at 1.0 GHz. This misses the 2 ms limit by about 24%. The
-coarse passes carry about 85% of the V-cycle, and :doc:`coarse`, section 9,
-lists where they can be shortened. The workload run of the testbench measures
-the frame time on the whole design.
+The workload run of the testbench measures 38,497 cycles for a V-cycle, 126
+more than the table, which are the barriers between tile and coarse commands.
+It measures 8,242 cycles for the rest of a plane. A frame of three planes of
+16 V-cycles then takes 3 x (46,739 + 15 x 38,497) = 1,872,582 cycles, 1.87 ms
+at 1.0 GHz and 6.4% inside the 2 ms limit. The coarse commands, GATHER and
+SCATTER included, carry about 88% of the V-cycle.
 
 
 2 Loader

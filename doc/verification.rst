@@ -140,14 +140,14 @@ reset_both  both resets from time zero, released  no phase beat while no density
             black frame and the seam plane
 sweeps      dark plane of sweeps_nvc1, 0, 0       every beat                            NU1, NU2, NU3 and scale taken
             with NU 2/0/1 and scale 46,341                                              from the ring
-extremes    night_nvc1 (letterbox, stars, hot)    every beat; clamp count 6,507, frame  clamped coarse right-hand sides   R5
+extremes    night_nvc1 (letterbox, stars, hot)    every beat; clamp count 6,241, frame  clamped coarse right-hand sides   R5
             at NVC = 1, NU 15/0/15, scale         count 1, not busy; REG0 to REG3 read  at both limits, saturated
             65,535, reserved bits written as 1;   back as written                       residuals, s at its limit,
             rst_n pulsed 0 to 9 ring_clk cycles                                         sweep counts and scale at their
             after an update; a gap in every                                             ends, core reset during a
             third cycle, ph_ready toggling                                              transfer
-nvc16       stars_nvc16 (stars, 0, stars),        every beat; clamp count 65,535        NVC 0 runs 16 V-cycles, NU2 = 0
-            NVC field 0, NU 0/0/15                (saturated), frame count 1, not       with more than one V-cycle,
+nvc16       stars_nvc16 (stars, letterbox,        every beat; clamp count 65,535        NVC 0 runs 16 V-cycles, NU2 = 0
+            stars), NVC field 0, NU 0/0/15        (saturated), frame count 1, not       with more than one V-cycle,
                                                   busy                                  potentials saturated at every
                                                                                         level, CLAMP_COUNT saturates
 ==========  ====================================  ====================================  ================================  ==============

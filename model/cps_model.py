@@ -29,6 +29,9 @@ S_NUMERATOR = 1 << 39
 CLAMP_COUNT_MAX = 0xFFFF
 R_COARSE_MIN = -2048
 R_COARSE_MAX = 2047
+COARSEST = LEVELS - 1
+OMEGA_NUM = 27
+OMEGA_SHIFT = 4
 
 REPO = pathlib.Path(__file__).resolve().parent.parent
 CASES_DIR = REPO / "tests" / "cases"
@@ -56,7 +59,7 @@ class Config:
     nvc: int = 16
     nu1: int = 1
     nu2: int = 1
-    nu3: int = 4
+    nu3: int = 5
     scale: int = 1024
 
     def cycles(self):
@@ -152,10 +155,18 @@ def update(v, t, level):
     return sat20((numerator + 4) >> 3)
 
 
+def over_relax(v, new):
+    """The coarsest level's step, 27/16 of the way from v to the update."""
+    return sat20(v + ((OMEGA_NUM * (as_grid(new) - v)) >> OMEGA_SHIFT))
+
+
 def half_sweep(v, t, level, color):
     """One colour of one level, Jacobi within the colour."""
     v = as_grid(v)
-    return np.where(color_mask(v.shape[0], color), update(v, t, level), v)
+    new = update(v, t, level)
+    if level == COARSEST:
+        new = over_relax(v, new)
+    return np.where(color_mask(v.shape[0], color), new, v)
 
 
 def sweep(v, t, level, count=1, trace=None, label=""):
@@ -210,9 +221,17 @@ def restrict(v, r, level):
     return cell_mean(v), np.clip(r_coarse, R_COARSE_MIN, R_COARSE_MAX)
 
 
+def residual_mean(r_coarse):
+    """Rounded mean of the restricted residual of the coarsest level."""
+    return (int(as_grid(r_coarse).sum()) + (as_grid(r_coarse).size >> 1)) // as_grid(r_coarse).size
+
+
 def fas_rhs(v_coarse, r_coarse, level):
     """rho of coarse level `level` and the number of clamped points."""
-    raw = as_grid(r_coarse) + operator(v_coarse, level)
+    r_coarse = as_grid(r_coarse)
+    if level == COARSEST:
+        r_coarse = r_coarse - residual_mean(r_coarse)
+    raw = r_coarse + operator(v_coarse, level)
     rho = np.clip(raw, 0, RHO_MAX)
     return rho, int(np.count_nonzero(rho != raw))
 
@@ -276,7 +295,7 @@ def phase_of(v, scale):
     return ((as_grid(v) * int(scale)) >> 12) & 1023
 
 
-def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=4, scale=1024, trace=None):
+def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=5, scale=1024, trace=None):
     """Solve one colour.
 
     Returns (phase, v, rms, clamps). rms[0] is the level-0 residual RMS before
@@ -454,7 +473,7 @@ def main(argv=None):
     parser.add_argument("--nvc", type=int, default=16)
     parser.add_argument("--nu1", type=int, default=1)
     parser.add_argument("--nu2", type=int, default=1)
-    parser.add_argument("--nu3", type=int, default=4)
+    parser.add_argument("--nu3", type=int, default=5)
     parser.add_argument("--scale", type=int, default=1024)
     parser.add_argument("--dump", type=pathlib.Path, help="write stream vectors to this folder")
     parser.add_argument("--trace", type=pathlib.Path,

@@ -20,7 +20,7 @@ SCENARIOS = {
     "zero_mid_nvc1": (("seam", "zero", "asymmetric"), model.Config(nvc=1)),
     "sweeps_nvc1": (("dark", "seam", "ramp"), model.Config(nvc=1, nu1=2, nu2=0, nu3=1, scale=46341)),
     "night_nvc1": (("letterbox", "stars", "hot"), model.Config(nvc=1, nu1=15, nu2=0, nu3=15, scale=65535)),
-    "stars_nvc16": (("stars", "zero", "stars"), model.Config(nvc=0, nu1=0, nu2=0, nu3=15)),
+    "stars_nvc16": (("stars", "letterbox", "stars"), model.Config(nvc=0, nu1=0, nu2=0, nu3=15)),
 }
 
 

@@ -57,7 +57,11 @@ def scalar_half_sweep(v, t, level, color):
     for row in range(size):
         for column in range(size):
             if (row + column) % 2 == color:
-                out[row][column] = scalar_update(v, t, level, row, column)
+                new = scalar_update(v, t, level, row, column)
+                if level == 3:
+                    old = int(v[row][column])
+                    new = clamp(old + ((27 * (new - old)) >> 4), -2 ** 19, 2 ** 19 - 1)
+                out[row][column] = new
     return np.array(out, dtype=np.int64)
 
 
@@ -189,17 +193,37 @@ def test_restriction_rounding():
 
 def test_fas_clamps_both_ends():
     r_coarse = np.array([[-600] * 4, [-512] * 4, [100] * 4, [2047] * 4])
-    rho, count = model.fas_rhs(np.zeros((4, 4), dtype=np.int64), r_coarse, 3)
+    rho, count = model.fas_rhs(np.zeros((4, 4), dtype=np.int64), r_coarse, 2)
     assert [int(x) for x in rho[:, 0]] == [0, 0, 612, 2559]
     assert count == 4
 
     v_coarse = random_field(16, 40000, 9)
     r_coarse = random_field(16, 2048, 10).clip(-2048, 2047)
-    raw = r_coarse + scalar_operator(v_coarse, 3)
-    rho, count = model.fas_rhs(v_coarse, r_coarse, 3)
+    raw = r_coarse + scalar_operator(v_coarse, 2)
+    rho, count = model.fas_rhs(v_coarse, r_coarse, 2)
     assert (rho == raw.clip(0, 4095)).all()
     assert count == np.count_nonzero(raw < 0) + np.count_nonzero(raw > 4095)
     assert (raw < 0).any() and (raw > 4095).any()
+
+
+def test_fas_removes_mean_at_level3():
+    # the mean of 4,140 / 16 = 258.75 rounds to 259
+    r_coarse = np.array([[-600] * 4, [-512] * 4, [100] * 4, [2047] * 4])
+    rho, count = model.fas_rhs(np.zeros((4, 4), dtype=np.int64), r_coarse, 3)
+    assert [int(x) for x in rho[:, 0]] == [0, 0, 353, 2300]
+    assert count == 8
+
+    v_coarse = random_field(16, 40000, 9)
+    r_coarse = random_field(16, 2048, 10).clip(-2048, 2047)
+    total = int(r_coarse.sum())
+    raw = r_coarse - ((total + 128) >> 8) + scalar_operator(v_coarse, 3)
+    rho, count = model.fas_rhs(v_coarse, r_coarse, 3)
+    assert (rho == raw.clip(0, 4095)).all()
+    assert count == np.count_nonzero(raw < 0) + np.count_nonzero(raw > 4095)
+
+    # a negative sum rounds towards minus infinity: -129 / 256 reads -1
+    assert model.residual_mean(np.array([[-129] + [0] * 255]).reshape(16, 16)) == -1
+    assert model.residual_mean(np.array([[-128] + [0] * 255]).reshape(16, 16)) == 0
 
 
 def test_color_scale():
@@ -325,10 +349,10 @@ def test_dark_colour_is_not_normalized():
     density = np.full((128, 128), 31)
     assert model.level0_terms(density[:1, :1], model.color_scale(density))[1][0, 0] == 1984
     _, v, rms, _ = model.solve_color(density)
-    assert v.min() > 16000 and rms[16] > rms[0]
+    assert 4000 < v.min() and v.max() < 5500 and rms[16] > rms[0]
 
     _, v, _, clamps = model.solve_color(np.full((128, 128), 16))
-    assert (v == model.V_MAX).all() and clamps == 3730
+    assert 140000 < v.max() < model.V_MAX and clamps == 2608
 
 
 def test_zero_colour(cases):
@@ -341,11 +365,11 @@ def test_zero_colour(cases):
 
 
 # Lower bounds on rms[0] / rms[16] with the default settings, set just under
-# the measured factors: dark 23.96, seam 9.02, spot 8.07, random 7.32,
-# asymmetric 3.18, ramp 2.67 and hot 2.29.
+# the measured factors: spot 150.39, ramp 50.34, dark 41.61, asymmetric 31.02,
+# seam 14.95, random 7.35 and hot 2.30.
 RESIDUAL_FACTORS = {
-    "dark": 23.5, "seam": 8.8, "spot": 7.9, "random": 7.2, "asymmetric": 3.1, "ramp": 2.6,
-    "hot": 2.2,
+    "spot": 148.0, "ramp": 49.5, "dark": 41.0, "asymmetric": 30.5, "seam": 14.7, "random": 7.2,
+    "hot": 2.25,
 }
 
 
@@ -360,7 +384,7 @@ def test_residual_falls(name, solved, record_property):
 
 
 def test_only_hot_clamps_coarse_rhs(solved):
-    assert solved["hot"][3] == 190
+    assert solved["hot"][3] == 192
     assert all(solved[name][3] == 0 for name in SOLVED_CASES if name != "hot")
 
 
@@ -371,12 +395,12 @@ def test_random_drifts_by_a_constant(cases):
     v = np.zeros((128, 128), dtype=np.int64)
     config = model.Config()
     steps = []
-    for _ in range(6):
+    for _ in range(12):
         new, _ = model.vcycle(v, t0, rhs0, config)
         steps.append(new - v)
         v = new
     last = steps[-1]
-    assert 1700 < last.mean() < 2000
+    assert 400 < last.mean() < 480
     assert np.abs(last - last.mean()).max() < 0.5 * last.mean()
     assert residual_mean(v, rhs0) < -100
 
@@ -384,7 +408,7 @@ def test_random_drifts_by_a_constant(cases):
 def test_checkerboard_climbs():
     rows, columns = np.indices((128, 128))
     _, v, rms, _ = model.solve_color(np.where((rows + columns) & 1, 4095, 0))
-    assert 104000 < v.min() and v.max() < 111000
+    assert 17000 < v.min() and v.max() < 20000
     assert 495 < rms[16] < 505
 
 
@@ -402,8 +426,8 @@ def test_mirror_both_is_exact(name, cases):
 
 
 # A single mirror swaps red and black, so the sweep order changes and the
-# result differs by the part that is not yet converged. Measured 704 and 66.
-MIRROR_LIMITS = {"asymmetric": 710, "seam": 70}
+# result differs by the part that is not yet converged. Measured 1,148 and 283.
+MIRROR_LIMITS = {"asymmetric": 1150, "seam": 290}
 
 
 @pytest.mark.parametrize("name", sorted(MIRROR_LIMITS))
@@ -421,17 +445,39 @@ def test_mirror_single_is_close(name, axis, cases, record_property):
     assert 0 < difference <= MIRROR_LIMITS[name]
 
 
+# After 16 V-cycles the order of the colours still sets the constant part of
+# v. Measured: centred difference 105 (asymmetric) and 104 (seam), means 34
+# and 236.
+@pytest.mark.parametrize("name", sorted(MIRROR_LIMITS))
+def test_mirror_single_after_16(name, cases, record_property):
+    density = cases[name]
+    v = model.solve_color(density)[1]
+    v2 = model.solve_color(density[:, ::-1])[1]
+    difference = v2[:, ::-1] - v
+    centred = float(np.abs(difference - difference.mean()).max())
+    record_property("mirror_centred", round(centred, 1))
+    record_property("mirror_mean", round(float(difference.mean()), 1))
+    assert centred < 110
+
+
+def test_stars_is_not_normalized():
+    # the stars case has a mean below 32, so the residual does not fall
+    _, v, rms, clamps = model.solve_color(model.read_case("stars"))
+    assert 115000 < v.min() and v.max() < 148000
+    assert rms[16] > rms[0] and clamps == model.CLAMP_COUNT_MAX
+
+
 def test_ramp_lowest_mode(cases, record_property):
-    """Fraction of the lowest mode left after 16 V-cycles, measured 0.263.
+    """At most 1% of the lowest mode is left after 16 V-cycles, measured 0.6%.
 
     The reference is 48 V-cycles with NU3 = 15. It agrees with 40 V-cycles to
-    92 codes once the mean is removed, against a field RMS of 122,783 codes.
+    141 codes once the mean is removed, against a field RMS of 122,771 codes.
     """
     density = cases["ramp"]
     reference = model.solve_color(density, model.REFERENCE_NVC, nu3=model.REFERENCE_NU3)[1]
     check = model.solve_color(density, model.REFERENCE_NVC - 8, nu3=model.REFERENCE_NU3)[1]
     difference = check - reference
-    assert np.abs(difference - difference.mean()).max() < 100
+    assert np.abs(difference - difference.mean()).max() < 150
 
     # the floor in N leaves a small positive mean, so v keeps rising
     _, rhs0 = model.level0_terms(density, model.color_scale(density))
@@ -441,4 +487,4 @@ def test_ramp_lowest_mode(cases, record_property):
     left = model.lowest_mode_left(v, reference)
     record_property("lowest_mode_left", round(left, 3))
     print(f"ramp: lowest mode left after 16 V-cycles {left:.3f}")
-    assert 0.25 < left < 0.28
+    assert abs(left) <= 0.01

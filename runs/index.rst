@@ -8,7 +8,8 @@ Tile runs from 006 on give setup at SS and hold at FF, on global-route
 estimates at the global stage, on extracted wires after routing, and from the
 sign-off command in runs 011 to 015. Overflow counts the gcell edges left over
 capacity after the global route's repairs. Runs from 200 on time both levels
-flat on routed layouts, with the area of the top's die.
+flat on routed layouts, with the area of the top's die. Runs from 300 on are
+runs of the reference model and the testbench, listed in the second table.
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -53,3 +54,12 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
 203  flat   GDS        +15.7     0         +8.6       not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
+
+The model and testbench runs are listed below.
+
+===  ======================================  ==============================================
+Run  Subject                                 Result
+===  ======================================  ==============================================
+300  remedies for the lowest-mode remainder  level 3 over-relaxed with its mean removed,
+                                             0.6% of the mode left, frame 1,872,582 cycles
+===  ======================================  ==============================================

@@ -29,6 +29,9 @@ export OPENROAD_EXE := $(shell command -v $(ROUTER))
 # Settings of the router's own that the top's repair steps source
 export ROUTER_REPAIR_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
 
+# Grid options of the router's own that the drop checks source
+export ROUTER_GRID_SETTINGS := $(CURDIR)/tools/grid_settings.tcl
+
 # $(call route_script,SCRIPT,LOG): an OpenROAD-command script in the router
 define route_script
 $(ROUTER) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)

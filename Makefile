@@ -432,32 +432,62 @@ check-targets-bad: $(TILE_FINAL)/cps_tile.def scripts/check_targets.py tests/cas
 # Static drop under a tile, from the bumps
 # ----------------------------------------------------------------------------
 # The sign-off command's ir check draws each tile's power at one node, so the
-# top's share of the drop under a tile is checked here with the tile drawing
-# its power over its whole area (doc/floorplan.rst, section 8.11).
+# drop under each tile placement is checked here with the tile drawing its
+# power over its whole area, and with the top's own load added
+# (doc/floorplan.rst, section 8.11).
 .PHONY: check-tile-feed-ir check-tile-feed-ir-bad
 
-TILE_FEED_IR := build/tile_feed_ir
-TILE_MW       = $(shell awk -F, '$$1 == "cps_tile" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+TILE_FEED_IR   := build/tile_feed_ir
+TILE_MW         = $(shell awk -F, '$$1 == "cps_tile" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+TOP_MW          = $(shell awk -F, '$$1 == "cps_top" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
+TOP_MACRO_MW    = $(shell python3 -c 'import tomllib; added = {}; \
+                    [added.update(tomllib.load(open(name, "rb")).get("power", {}).get("macro_mw", {})) \
+                     for name in ("signoff/cps_top.limits.toml", "signoff/cps_top.toml")]; \
+                    print(" ".join(f"{macro} {mw}" for macro, mw in added.items()))')
+TILE_PLACEMENTS = $(shell awk '$$1 == "-" && $$3 == "cps_tile" { print $$2 }' $(TOP_FINAL)/cps_top.def)
+FEED_IR_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                  $(foreach macro,fakeram_256x64 $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+FEED_IR_INPUTS  = $(TILE_BUILD)/final.done $(TOP_FINAL)/cps_top.def flow/cps_top/pdn.tcl flow/cps_tile/pdn.tcl \
+                  $(addprefix scripts/,tile_feed_ir.tcl bump_sources.py grid_resistance.tcl top_cell_power.tcl \
+                    flat_grid_def.py flat_grid_ir.tcl tile_feed_ir_report.py)
 
-# $(call tile_feed_ir,OUT,TILE_MW)
+# $(call tile_feed_ir,OUT,TILE_MW): the tile alone under each placement, the
+# top's cells and SRAMs, then the whole chip with every tile in place
 define tile_feed_ir
 mkdir -p $(1)
-python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --instance u_tile_sw \
-    --instance-def $(TILE_FINAL)/cps_tile.def --vdd-out $(1)/vdd.vsrc --vss-out $(1)/vss.vsrc
-test -n "$(2)"
-IR_OUT=$(1) IR_TILE_DB=$(TILE_RESULTS)/6_final.odb IR_TILE_SPEF=$(TILE_FINAL)/cps_tile.spef IR_TILE_MW=$(2) \
-IR_VOLTS=0.7 IR_TOTAL_PCT=3 IR_TOP_PCT=2 IR_VSRC_VDD=$(1)/vdd.vsrc IR_VSRC_VSS=$(1)/vss.vsrc \
-    $(call route_script,scripts/tile_feed_ir.tcl,$(1)/run.log)
+test -n "$(2)" && test -n "$(TOP_MW)" && test -n "$(TOP_MACRO_MW)" && test -n "$(TILE_PLACEMENTS)"
+for placement in $(TILE_PLACEMENTS); do \
+    mkdir -p $(1)/$$placement && \
+    python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --instance $$placement \
+        --instance-def $(TILE_FINAL)/cps_tile.def --frame-out $(1)/$$placement/frame.txt \
+        --vdd-out $(1)/$$placement/vdd.vsrc --vss-out $(1)/$$placement/vss.vsrc || exit 1; \
+done
+python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --vdd-out $(1)/vdd.vsrc --vss-out $(1)/vss.vsrc
+IR_OUT=$(1) IR_LEFS="$(FEED_IR_LEFS)" IR_TILE_DEF=$(TILE_FINAL)/cps_tile.def IR_TILE_SPEF=$(TILE_FINAL)/cps_tile.spef \
+IR_TILE_MW=$(2) IR_VOLTS=0.7 IR_PLACEMENTS="$(TILE_PLACEMENTS)" IR_TOP_PDN=flow/cps_top/pdn.tcl \
+IR_TILE_PDN=flow/cps_tile/pdn.tcl \
+    $(call route_script,scripts/tile_feed_ir.tcl,$(1)/tile.log)
+IR_OUT=$(1) IR_LEFS="$(FEED_IR_LEFS) $(TILE_VIEWS)/cps_tile.lef" IR_TOP_DEF=$(TOP_FINAL)/cps_top.def \
+IR_TOP_SPEF=$(TOP_FINAL)/cps_top.spef IR_TILE_LIB=$(TILE_VIEWS)/cps_tile_typical.lib IR_TOP_MW=$(TOP_MW) \
+IR_TILE_MW=$(TILE_MW) IR_MACRO_MW="$(TOP_MACRO_MW)" \
+    $(call route_script,scripts/top_cell_power.tcl,$(1)/top.log)
+python3 scripts/flat_grid_def.py --top-def $(TOP_FINAL)/cps_top.def --tile-def $(TILE_FINAL)/cps_tile.def \
+    $(foreach lef,$(FEED_IR_LEFS),--lef $(lef)) --out $(1)/flat.def
+IR_OUT=$(1) IR_LEFS="$(FEED_IR_LEFS)" IR_FLAT_DEF=$(1)/flat.def IR_TILE_POWER=$(1)/tile_power.txt \
+IR_TOP_POWER=$(1)/top_power.txt IR_VOLTS=0.7 IR_VSRC_VDD=$(1)/vdd.vsrc IR_VSRC_VSS=$(1)/vss.vsrc \
+    $(call route_script,scripts/flat_grid_ir.tcl,$(1)/flat.log)
+python3 scripts/tile_feed_ir_report.py --dir $(1) --volts 0.7 --total-pct 3 --top-pct 2
 cat $(1)/tile_feed_ir.txt
 endef
 
-check-tile-feed-ir: $(TILE_BUILD)/final.done $(TOP_FINAL)/cps_top.def scripts/tile_feed_ir.tcl scripts/bump_sources.py
+check-tile-feed-ir: $(FEED_IR_INPUTS)
 	rm -rf $(TILE_FEED_IR)/good
 	$(call tile_feed_ir,$(TILE_FEED_IR)/good,$(TILE_MW))
 	grep -q "TILE-FEED-IR PASS" $(TILE_FEED_IR)/good/tile_feed_ir.txt
 
 # Ten times the tile's power must fail the check.
-check-tile-feed-ir-bad: $(TILE_BUILD)/final.done $(TOP_FINAL)/cps_top.def scripts/tile_feed_ir.tcl scripts/bump_sources.py
+check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 	rm -rf $(TILE_FEED_IR)/bad
 	$(call tile_feed_ir,$(TILE_FEED_IR)/bad,$(shell awk 'BEGIN { print 10 * $(TILE_MW) }'))
 	grep -q "TILE-FEED-IR FAIL" $(TILE_FEED_IR)/bad/tile_feed_ir.txt

@@ -1,14 +1,15 @@
 # ============================================================================
-# tile_feed_ir.tcl : static drop from the bumps to one tile's cells
+# tile_feed_ir.tcl : static drop from the bumps to each tile placement
 # ============================================================================
 
-# The tile is read with its own grid, and its static drop is solved twice:
-# fed at its M6 supply pins, as its own sign-off feeds it, and fed from the
-# bumps over it through the top's M7, M8 and M9 straps, laid as the top lays
-# them over u_tile_sw. The difference is the top's share of the drop under a
-# tile that draws its power over its whole area. Cell powers follow the
-# timer's power at one switching activity for the whole tile, chosen so that
-# the tile draws the power of its own sign-off run.
+# The tile is read with its own grid, and its static drop is solved fed at
+# its M6 supply pins, as its own sign-off feeds it, and then for each
+# placement fed from the bumps over it through the top's M7, M8 and M9
+# straps, laid as the top lays them over that placement. The difference is
+# the top's share of the drop under a tile that draws its power over its
+# whole area. Cell powers follow the timer's power at one switching activity
+# for the whole tile, chosen so that the tile draws the power of its own
+# sign-off run; they are also written out for the solve of the whole chip.
 set platform $::env(PLATFORM_DIR)
 set out      $::env(IR_OUT)
 file mkdir $out
@@ -21,7 +22,10 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram_256x64.lib
-read_db $::env(IR_TILE_DB)
+foreach lef $::env(IR_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IR_TILE_DEF)
 
 set ::clock_tree_built 1
 read_sdc constraints/cps_tile.sdc
@@ -31,31 +35,9 @@ read_spef $::env(IR_TILE_SPEF)
 # ----------------------------------------------------------------------------
 # Layer resistances
 # ----------------------------------------------------------------------------
-# The technology LEF gives none. Sheet resistances follow from the platform's
-# resistance per micron at each layer's least width, vias take theirs per
-# cut, and M8 and M9 have the sheet resistance of M7, as in the kit.
-set tech [ord::get_db_tech]
-set dbu  [$tech getDbUnitsPerMicron]
-set channel [open $platform/setRC.tcl]
-set text [read $channel]
-close $channel
-set sheet {}
-foreach {- layer ohms} [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+)} $text] {
-  set width [expr {double([[$tech findLayer $layer] getWidth]) / $dbu}]
-  dict set sheet $layer [expr {$ohms * 1e3 * $width}]
-}
-foreach {- layer ohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} $text] {
-  dict set sheet $layer [expr {$ohms * 1e3}]
-}
-foreach layer {M8 M9} {
-  dict set sheet $layer [dict get $sheet M7]
-}
-foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
-  if {![dict exists $sheet $layer]} {
-    error "no resistance for $layer in $platform/setRC.tcl"
-  }
-  [$tech findLayer $layer] setResistance [dict get $sheet $layer]
-}
+source scripts/grid_resistance.tcl
+source $::env(ROUTER_GRID_SETTINGS)
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 # Switching activity for the tile's power
@@ -69,8 +51,14 @@ set high [tile_mw 0.2]
 set activity [expr {0.1 + 0.1 * ($::env(IR_TILE_MW) - $low) / ($high - $low)}]
 set drawn [tile_mw $activity]
 
+set channel [open $out/tile_power.txt w]
+foreach inst [get_cells *] {
+  puts $channel "[[sta::sta_to_db_inst $inst] getName] [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]"
+}
+close $channel
+
 # ----------------------------------------------------------------------------
-# Drop of each rail, fed at the tile's pins and from the bumps
+# Drop of each rail, fed at the tile's pins
 # ----------------------------------------------------------------------------
 proc worst_drop {file volts} {
   set channel [open $file]
@@ -93,63 +81,205 @@ proc worst_drop {file volts} {
 }
 
 set volts $::env(IR_VOLTS)
-set report [open $out/tile_feed_ir.txt w]
+set report [open $out/tile.txt w]
 puts $report "sheet and via resistances (ohm): $sheet"
 puts $report [format "tile power %.2f mW at activity %.3f (target %.2f mW)" $drawn $activity $::env(IR_TILE_MW)]
+close $report
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $volts : 0.0}]
 }
 
 set pins_drop {}
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -fed_at_ports -voltage_file $out/${net}_pins.voltage.csv
-  lassign [worst_drop $out/${net}_pins.voltage.csv [expr {$net eq "VDD" ? $volts : 0.0}]] drop pins
-  dict set pins_drop $net $drop
-  puts $report [format "%s fed at the tile's pins:  %6.2f mV (%.3f%%) over %d pins" $net [expr {$drop * 1e3}] \
-    [expr {100.0 * $drop / $volts}] $pins]
+  solve_fed_at_pins $net $out/${net}_pins.voltage.csv
+  dict set pins_drop $net [lindex [worst_drop $out/${net}_pins.voltage.csv [expr {$net eq "VDD" ? $volts : 0.0}]] 0]
 }
 
 # ----------------------------------------------------------------------------
-# The top's straps over the tile
+# Grid definitions of both levels
 # ----------------------------------------------------------------------------
-# The tile's own grid stays as routed. A grid of its own repeats the tile's
-# M6 straps, so that the vias to the top's M7 straps can be placed, and adds
-# the top's M7, M8 and M9 straps. Their offsets are the top's, moved from the
-# top's core corner (1.08 um) to the tile's (0.54 um inside a tile placed at
-# 1.104 um).
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name over -voltage_domains CORE
+# The straps and vias over a placement take the options of the top's own
+# grid (and the tile's M6 straps those of the tile's grid), so that a change
+# there reaches this check.
+proc grid_options {file command grid layers} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set flag [expr {$command eq "add_pdn_stripe" ? "-layer" : "-layers"}]
+  set pattern [format {^%s -grid %s %s \{?%s\}?(.*)$} $command $grid $flag $layers]
+  if {![regexp -line $pattern $text - options]} {
+    error "no $command -grid $grid $flag {$layers} in $file"
+  }
+  return [string trim $options]
+}
 
-set shift [expr {1.104 - 1.08 + 0.54}]
-proc top_offset {offset pitch} {
-  set value [expr {fmod($offset - $::shift, $pitch)}]
+set top_pdn  $::env(IR_TOP_PDN)
+set tile_pdn $::env(IR_TILE_PDN)
+set tile_m6  [grid_options $tile_pdn add_pdn_stripe core M6]
+set joins [dict create \
+  {M6 M7} [grid_options $top_pdn add_pdn_connect tiles {M6 M7}] \
+  {M7 M8} [grid_options $top_pdn add_pdn_connect top {M7 M8}] \
+  {M8 M9} [grid_options $top_pdn add_pdn_connect top {M8 M9}]]
+set channel [open $top_pdn]
+set starts_with GROUND
+regexp -line {^define_pdn_grid -name top .*-starts_with (\S+)} [read $channel] - starts_with
+close $channel
+set top_layers {M7 M8 M9}
+set straps {}
+foreach layer $top_layers {
+  dict set straps $layer [dict merge [list -starts_with $starts_with] [grid_options $top_pdn add_pdn_stripe top $layer]]
+}
+
+set core [$block getCoreArea]
+set tile_core [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}]]
+set tile_size [list [expr {double([[$block getDieArea] dx]) / $dbu}] [expr {double([[$block getDieArea] dy]) / $dbu}]]
+
+proc phase {value pitch} {
+  set value [expr {fmod($value, $pitch)}]
   return [expr {$value < 0 ? $value + $pitch : $value}]
 }
-add_pdn_stripe -grid over -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid over -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset [top_offset 5.4 10.8]
-add_pdn_stripe -grid over -layer M8 -width 2.0   -spacing 1.2   -pitch 10.8 -offset [top_offset 2.7 10.8]
-add_pdn_stripe -grid over -layer M9 -width 2.0   -spacing 1.2   -pitch 10.8 -offset [top_offset 2.7 10.8]
-add_pdn_connect -grid over -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid over -layers {M7 M8}
-add_pdn_connect -grid over -layers {M8 M9} -cut_pitch 0.114
-pdngen -dont_add_pins
 
-set worst_total 0.0
-set worst_share 0.0
-foreach net {VDD VSS} source [list $::env(IR_VSRC_VDD) $::env(IR_VSRC_VSS)] {
-  analyze_power_grid -net $net -vsrc $source -voltage_file $out/${net}_bumps.voltage.csv
-  lassign [worst_drop $out/${net}_bumps.voltage.csv [expr {$net eq "VDD" ? $volts : 0.0}]] drop pins
-  set total [expr {100.0 * $drop / $volts}]
-  set share [expr {100.0 * ($drop - [dict get $pins_drop $net]) / $volts}]
-  set worst_total [expr {max($worst_total, $total)}]
-  set worst_share [expr {max($worst_share, $share)}]
-  set channel [open $source]
-  set bumps [llength [split [string trim [read $channel]] \n]]
-  close $channel
-  puts $report [format "%s fed from %2d bumps:  %6.2f mV (%.3f%%), of which the top's grid %.3f%%" $net $bumps \
-    [expr {$drop * 1e3}] $total $share]
+# Centre lines of the M7, M8 and M9 straps that the grid laid, in the tile's
+# frame: {layer net axis centre}
+proc laid_straps {} {
+  global block dbu top_layers
+  set found {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [set layer [[$box getTechLayer] getName]] ni $top_layers} {
+          continue
+        }
+        if {[[$box getTechLayer] getDirection] eq "VERTICAL"} {
+          lappend found [list $layer $net x [format %.3f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]]
+        } else {
+          lappend found [list $layer $net y [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+        }
+      }
+    }
+  }
+  return $found
 }
-set verdict [expr {$worst_total <= $::env(IR_TOTAL_PCT) && $worst_share <= $::env(IR_TOP_PCT) ? "PASS" : "FAIL"}]
-puts $report [format "TILE-FEED-IR %s: %.3f%% in all (at most %s%%), %.3f%% in the top's grid (at most %s%%)" \
-  $verdict $worst_total $::env(IR_TOTAL_PCT) $worst_share $::env(IR_TOP_PCT)]
-close $report
+
+proc grid_shapes {} {
+  global block
+  set count 0
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      incr count [llength [$swire getWires]]
+    }
+  }
+  return $count
+}
+
+proc same_strap {strap others} {
+  lassign $strap layer net axis centre
+  foreach other $others {
+    lassign $other other_layer other_net other_axis other_centre
+    if {$layer eq $other_layer && $net eq $other_net && $axis eq $other_axis && abs($centre - $other_centre) < 0.002} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------------------
+# Drop of each placement, fed from the bumps over it
+# ----------------------------------------------------------------------------
+# A placement that mirrors an axis mirrors the straps across it, so that in
+# the tile's frame each pair starts with the other net. The offset is taken a
+# pitch back, because the grid lays no strap below its first pair, and a
+# pair that starts below the core can still have its second strap inside.
+# The router's grid builder drops a second set of straps on the same layer,
+# so each layer is laid as one set of pairs. The laid straps must match the
+# routed top's straps over the placement, mapped into the tile's frame, one
+# for one.
+set tile_swires {}
+foreach net {VDD VSS} {
+  dict set tile_swires $net [[$block findNet $net] getSWires]
+}
+set tile_shapes [grid_shapes]
+
+set results [open $out/tile.csv w]
+puts $results "placement,orient,net,bumps,straps,pins_v,bumps_v"
+foreach placement $::env(IR_PLACEMENTS) {
+  set frame {}
+  set expected {}
+  set channel [open $out/$placement/frame.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {[lindex $line 0] eq "strap"} {
+      lappend expected [lrange $line 1 end]
+    } else {
+      dict set frame [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $channel
+  set orient [dict get $frame orient]
+  set flips [dict get {N {0 0} FN {1 0} FS {0 1} S {1 1}} $orient]
+
+  set_voltage_domain -name CORE -power VDD -ground VSS
+  define_pdn_grid -name over -voltage_domains CORE
+  add_pdn_stripe -grid over -layer M6 {*}$tile_m6
+  foreach layer $top_layers {
+    set options [dict get $straps $layer]
+    dict with options {
+      set axis [expr {[[$tech findLayer $layer] getDirection] eq "VERTICAL" ? 0 : 1}]
+      set origin [lindex [dict get $frame origin] $axis]
+      set first [expr {[lindex [dict get $frame parent_core] $axis] + ${-offset}}]
+      set second [expr {$first + ${-width} + ${-spacing}}]
+      set starts ${-starts_with}
+      if {[lindex $flips $axis]} {
+        set lead [expr {$origin + [lindex $tile_size $axis] - $second}]
+        set starts [expr {$starts eq "POWER" ? "GROUND" : "POWER"}]
+      } else {
+        set lead [expr {$first - $origin}]
+      }
+      add_pdn_stripe -grid over -layer $layer -width ${-width} -spacing ${-spacing} -pitch ${-pitch} \
+        -offset [expr {[phase [expr {$lead - [lindex $tile_core $axis]}] ${-pitch}] - ${-pitch}}] -starts_with $starts
+    }
+  }
+  dict for {layers options} $joins {
+    add_pdn_connect -grid over -layers $layers {*}$options
+  }
+  pdngen -dont_add_pins
+
+  set laid [lsort -unique [laid_straps]]
+  foreach strap $laid {
+    if {![same_strap $strap $expected]} {
+      error "$placement: strap $strap is not a strap of the top"
+    }
+  }
+  foreach strap $expected {
+    lassign $strap layer net axis centre
+    set half [expr {[dict get $straps $layer -width] / 2.0}]
+    set index [expr {$axis eq "x" ? 0 : 1}]
+    if {$centre - $half >= [lindex $tile_core $index] && $centre + $half <= [lindex $tile_size $index] - [lindex $tile_core $index]
+        && ![same_strap $strap $laid]} {
+      error "$placement: the top's strap $strap was not laid"
+    }
+  }
+
+  foreach net {VDD VSS} {
+    set source $out/$placement/[string tolower $net].vsrc
+    analyze_power_grid -net $net -vsrc $source -voltage_file $out/$placement/${net}_bumps.voltage.csv
+    set drop [lindex [worst_drop $out/$placement/${net}_bumps.voltage.csv [expr {$net eq "VDD" ? $volts : 0.0}]] 0]
+    set channel [open $source]
+    set bumps [llength [split [string trim [read $channel]] \n]]
+    close $channel
+    puts $results [join [list $placement $orient $net $bumps [llength $laid] [dict get $pins_drop $net] $drop] ,]
+  }
+
+  # Next placement on the tile's own grid alone
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      if {$swire ni [dict get $tile_swires $net]} {
+        odb::dbSWire_destroy $swire
+      }
+    }
+  }
+  pdngen -reset
+  if {[grid_shapes] != $tile_shapes} {
+    error "$placement: the grid laid over the tile was not fully removed"
+  }
+}
+close $results

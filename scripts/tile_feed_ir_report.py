@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# ============================================================================
+# tile_feed_ir_report.py : drop from the bumps to each tile, and verdict
+# ============================================================================
+
+import argparse
+import csv
+import sys
+
+
+def read_rows(path):
+    try:
+        with open(path) as handle:
+            return list(csv.DictReader(handle))
+    except OSError as error:
+        sys.exit(f"cannot read {path}: {error}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--dir", required=True)
+    parser.add_argument("--volts", type=float, required=True)
+    parser.add_argument("--total-pct", type=float, required=True)
+    parser.add_argument("--top-pct", type=float, required=True)
+    options = parser.parse_args()
+
+    tile = read_rows(f"{options.dir}/tile.csv")
+    flat = {(row["case"], row["group"], row["net"]): float(row["drop_v"]) for row in read_rows(f"{options.dir}/flat.csv")}
+    if not tile:
+        sys.exit("no placement in tile.csv")
+    missing = {group for _, group, _ in flat if group != "top"} - {row["placement"] for row in tile}
+    if missing:
+        sys.exit(f"no figures from the bumps for {' '.join(sorted(missing))}")
+
+    def pct(volts):
+        return 100.0 * volts / options.volts
+
+    lines = []
+    for name in ("tile.txt", "top.txt"):
+        lines += open(f"{options.dir}/{name}").read().splitlines()
+    lines += [
+        "",
+        f"Drop in % of {options.volts} V. Straps = the top's M7, M8 and M9 straps laid over the tile, each",
+        "matched to the routed top. Top grid = from bumps - at pins, total = from bumps + top load, and the",
+        "top's grid carries top grid + top load. Whole chip = every tile and the top drawing at once, and the",
+        "verdict takes the larger of it and the sum.",
+        "",
+        f"{'placement':<10} {'orient':<6} {'rail':<4} {'bumps':>5} {'straps':>6} {'at pins':>8} {'from bumps':>10}"
+        f" {'top grid':>8} {'top load':>8} {'total':>8} {'whole chip':>10}",
+    ]
+
+    # The verdict takes the larger of the sum and the solve of the whole chip
+    worst_total, worst_share, worst_at = 0.0, 0.0, ""
+    for row in tile:
+        placement, net = row["placement"], row["net"]
+        for case in ("idle", "all"):
+            if (case, placement, net) not in flat:
+                sys.exit(f"no whole-chip figure for {placement} {net} ({case})")
+        pins, bumps = float(row["pins_v"]), float(row["bumps_v"])
+        load, chip = flat[("idle", placement, net)], flat[("all", placement, net)]
+        total = max(bumps + load, chip)
+        share = max(bumps - pins + load, chip - pins)
+        if pct(total) > worst_total:
+            worst_at = f"{placement} {net}"
+        worst_total = max(worst_total, pct(total))
+        worst_share = max(worst_share, pct(share))
+        lines.append(f"{placement:<10} {row['orient']:<6} {net:<4} {int(row['bumps']):>5} {int(row['straps']):>6}"
+                     f" {pct(pins):7.3f}% {pct(bumps):9.3f}% {pct(bumps - pins):7.3f}% {pct(load):7.3f}%"
+                     f" {pct(bumps + load):7.3f}% {pct(chip):9.3f}%")
+
+    lines.append("")
+    for case, label in (("idle", "tiles idle"), ("all", "all drawing")):
+        figures = [f"{net} {pct(flat[(case, 'top', net)]):.3f}%" for net in ("VDD", "VSS") if (case, "top", net) in flat]
+        if len(figures) != 2:
+            sys.exit(f"no whole-chip figure for the top's own cells ({case})")
+        lines.append(f"top's own cells, {label}: {', '.join(figures)}")
+
+    verdict = "PASS" if worst_total <= options.total_pct and worst_share <= options.top_pct else "FAIL"
+    lines.append(f"TILE-FEED-IR {verdict}: {worst_total:.3f}% in all (at most {options.total_pct:g}%), "
+                 f"{worst_share:.3f}% in the top's grid (at most {options.top_pct:g}%), worst at {worst_at}")
+    open(f"{options.dir}/tile_feed_ir.txt", "w").write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

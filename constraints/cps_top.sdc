@@ -70,9 +70,13 @@ set_output_delay {*}$core -min 0   $core_scan_out
 
 # With scan_en held low, a scan input reaches only deselected scan inputs of
 # flops, in the top and inside the tile views, which cannot see the case
-# analysis, and a scan output has no functional receiver. Their setup is
+# analysis. A scan output has no functional receiver, because it only repeats
+# the last flop of its chain and is read in shift mode alone. Their setup is
 # waived in this mode so that the chains to NE, 600 um from the pins, are not
 # timed at 1 GHz. Hold stays checked, and shift mode times them in full.
+# make check-scan-functional proves the waiver on the routed netlists. The
+# testbench's sweeps run gives the model's phases there with new random bits
+# on every scan_in bit in every cycle, and every scan_out follows its last flop.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to   [get_ports scan_out*]
 

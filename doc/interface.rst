@@ -150,10 +150,10 @@ REG5        CLAMP_COUNT  [15:0]   clamped coarse right-hand sides        0      
 NVC values 1 to 31 run that many V-cycles. Only values up to 16 are covered by
 the frame time of :doc:`index`, section 3. NU1 and NU2 apply at levels 0 to 2,
 and a count of 0 skips that smoothing step. NU3 sweeps are over-relaxed. Each
-level-3 sweep adds 628 cycles to a V-cycle, so with NVC = 16 and NU1 = NU2 =
-1 the frame stays within 2 ms for NU3 up to 9 (1,993,158 cycles) and exceeds
-it from 10. Reserved bits are stored and shifted
-like the others but have no effect.
+level-3 sweep adds 628 cycles to a V-cycle, so with NVC = 16 and with NU1 and
+NU2 at 1 the frame stays within 2 ms for NU3 up to 9 (1,993,158 cycles) and
+exceeds it from 10. Reserved bits are stored and shifted like the others but
+have no effect.
 
 The status fields have the following meaning. busy is 1 from the first density
 beat of plane 0 until the last phase beat of plane 2. Configuration pending is 1
@@ -332,7 +332,10 @@ traffic                              starts a command only after the last load
 
 scan_in and scan_out carry 21 chains, each on its own pin pair. In the RTL the
 top's five scan outputs are 0, and the tile outputs pass straight through. The
-chains are stitched in the layout. The bit assignment is given below.
+chains are stitched in the layout. scan_out is valid only in shift mode
+(scan_en = 1). In functional operation each bit repeats the last flop of its
+chain, carries no function and must not be used. The bit assignment is given
+below.
 
 =========  ==========================  ===========
 Bits       Chains                      Shift clock

@@ -8,8 +8,9 @@ Tile runs from 006 on give setup at SS and hold at FF, on global-route
 estimates at the global stage, on extracted wires after routing, and from the
 sign-off command in runs 011 to 015. Overflow counts the gcell edges left over
 capacity after the global route's repairs. Runs from 200 on time both levels
-flat on routed layouts, with the area of the top's die. Runs from 300 on are
-runs of the reference model and the testbench, listed in the second table.
+flat on routed layouts, with the area of the top's die. Runs 016 and 017 and
+runs from 300 on check the function rather than the layout, and are listed
+in the second table.
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -55,11 +56,14 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 203  flat   GDS        +15.7     0         +8.6       not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 
-The model and testbench runs are listed below.
+The runs that check the function are listed below.
 
 ===  ======================================  ==============================================
 Run  Subject                                 Result
 ===  ======================================  ==============================================
+016  scan shift through the routed levels    all 4 tile and 21 top chains shift
+017  functional mode with scan_in moving     the sweeps run matches the model on the routed
+                                             netlists; scan_en high for 4 cycles fails it
 300  remedies for the lowest-mode remainder  level 3 over-relaxed with its mean removed,
                                              0.6% of the mode left, frame 1,872,582 cycles
 ===  ======================================  ==============================================

@@ -47,7 +47,7 @@ endef
 # ----------------------------------------------------------------------------
 # $(call simulate,FILE_LIST,TOP,SEED,LOG)
 define simulate
-$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || (tail -30 $(4); exit 1)
+$(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) > $(4) 2>&1 || (tail -30 $(4); exit 1)
 endef
 
 # ----------------------------------------------------------------------------

@@ -212,7 +212,7 @@ runs/img/cps_tile_route.png: $(TILE_BUILD)/final.done flow/cps_tile/picture.tcl
 .PHONY: signoff-tile
 
 signoff-tile: $(TILE_FINAL)/cps_tile.gds
-	signoff run signoff/cps_tile.toml --out build/signoff/cps_tile_full -j 8
+	signoff run signoff/cps_tile.toml --out build/signoff/cps_tile_full -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
 # Tile: hand-off views for the top
@@ -289,6 +289,32 @@ check-reset-x-bad:
 	patch -s -d build/reset_x/bad -p1 < tests/cases/reset_x_bad_loader.patch
 	cd build/reset_x/bad && ! ( $(call simulate,tb/reset_x.f,reset_x_tb,1,reset_x.log) )
 	grep "RESET-X FAIL" build/reset_x/bad/reset_x.log
+
+# ----------------------------------------------------------------------------
+# Level-3 mean and over-relaxation check
+# ----------------------------------------------------------------------------
+.PHONY: check-coarse-mean check-coarse-mean-bad
+
+COARSE_MEAN        := build/coarse_mean
+COARSE_MEAN_FAULTS := rounding width
+
+check-coarse-mean:
+	mkdir -p $(COARSE_MEAN)
+	$(call simulate,tb/coarse_mean.f,coarse_mean_tb,1,$(COARSE_MEAN)/coarse_mean.log)
+	grep "COARSE-MEAN PASS" $(COARSE_MEAN)/coarse_mean.log
+
+# Each copy, with the rounding constant at 127 or with the sum one bit
+# narrower, must fail the check.
+check-coarse-mean-bad:
+	rm -rf $(COARSE_MEAN)/bad
+	for fault in $(COARSE_MEAN_FAULTS); do \
+	    mkdir -p $(COARSE_MEAN)/bad/$$fault/tb && \
+	    cp -r rtl $(COARSE_MEAN)/bad/$$fault/ && \
+	    cp tb/coarse_mean.f tb/coarse_mean_tb.sv $(COARSE_MEAN)/bad/$$fault/tb/ && \
+	    patch -s -d $(COARSE_MEAN)/bad/$$fault -p1 < tests/cases/coarse_mean_bad_$$fault.patch && \
+	    ( cd $(COARSE_MEAN)/bad/$$fault && ! ( $(call simulate,tb/coarse_mean.f,coarse_mean_tb,1,coarse_mean.log) ) ) && \
+	    grep "COARSE-MEAN FAIL" $(COARSE_MEAN)/bad/$$fault/coarse_mean.log || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Scan shift through the routed tile
@@ -552,18 +578,30 @@ check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # One whole sign-off run at a time: the tile first, because the top's levels
-# check reads the tile's verdict on the same GDS.
-.PHONY: signoff signoff-top
+# check reads the tile's verdict on the same GDS. The project's own checks
+# then run one after another beside the top's sign-off, on inputs that are
+# all built before, so that no two makes build the same file.
+.PHONY: signoff signoff-top signoff-inputs signoff-checks
+
+SIGNOFF_JOBS ?= 10
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory flat-timing check-targets check-targets-bad check-tile-feed-ir check-tile-feed-ir-bad
-	$(MAKE) --no-print-directory check-reset-x check-reset-x-bad check-scan-shift check-scan-shift-bad
+	$(MAKE) --no-print-directory signoff-inputs
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
+
+signoff-inputs: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
+                $(SCAN_SHIFT)/cells/models.done
+
+signoff-checks:
+	$(MAKE) --no-print-directory -j 1 flat-timing check-targets check-targets-bad \
+	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
+	    check-coarse-mean check-coarse-mean-bad check-scan-shift check-scan-shift-bad \
+	    check-scan-functional check-scan-functional-bad
 
 # The bump feed points of the static drop follow the routed M9 straps, so
 # they are written again from the final DEF. A change shows in git status.
 signoff-top: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
              scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --toml signoff/cps_top.toml
-	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j 4
+	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j $(SIGNOFF_JOBS)

@@ -22,6 +22,18 @@ The last of them to be fixed, the slow decay of the lowest mode (S1), was
 fixed after the RTL freeze by over-relaxing level 3 and removing the mean of
 its restricted residual (run 300).
 
+The change that fixes S1 was reviewed before its RTL was written, against the
+requirements and the changed specification, by a reviewer with no part in the
+change. It was asked to break the storage and indexing of level 3 under the
+half-sweep rule, restriction and prolongation there, stalls at a change of
+colour, the frame cycles and a reset in mid-V-cycle. It found no fault in the
+arithmetic and twelve points in its verification, timing and text (T1 to
+T12), listed in section 3. It checked and found sound the old potential in
+the tag line for both points of a level-3 word, the widths of the sum and of
+the over-relaxed value, the order of the sum and the operator passes, the
+corrections of PROLONG 3 to 2, stability for NU3 from 0 to 15, and the
+state left after each reset.
+
 
 2 Faults and fixes
 ==================
@@ -128,4 +140,48 @@ S5   If the top lane passes all eight points of a    medium    The top lane spli
      level-1 word through its one lane before the              groups of points. It reads the word again for   cps_coarse (the top lane) and cps_tile
      write, read to write-back takes at least 25               each group and merges that group's results      (every tile lane).
      cycles, over the 20-cycle limit.                          into the write.
+===  ==============================================  ========  ==============================================  ==========================================
+
+
+3 Review of the level-3 change
+==============================
+
+The points of the review of the S1 fix are listed below with the action
+taken and the test or run that covers each.
+
+===  ==============================================  ========  ==============================================  ==========================================
+No.  Finding                                         Severity  Action                                          Covering test or run
+===  ==============================================  ========  ==============================================  ==========================================
+T1   With the change no scenario saturates a         defect    The nvc16 run solves a new corner case (a 32 x  Bench run nvc16: every line and branch
+     potential any more: not the lanes, not the                32 block at 4,095 on black) with NU 1/0/15,     covered (950 of 950 branches).
+     over-relaxed value and not the prolongations,             which reaches both rails in the lanes of every
+     so the bench lost that coverage.                          level, in the over-relaxation and in all three
+                                                               prolongations.
+T2   No level-3 sum falls on the rounding tie        defect    A unit-level check drives the restriction and   make check-coarse-mean. Copies with the
+     (128 mod 256) and none needs the full 20 bits,            merge units with crafted residuals, whose sums  rounding constant at 127 or a 19-bit sum
+     so a rounding or width fault would pass.                  include +128, -128, -129, -384 and -524,288.    fail it.
+T3   No run checks the new REG1 default 0x0511.      defect    After a last ring reset the bench updates and   Bench run reset_ring. An RTL that kept
+                                                               reads REG0 to REG3 and expects the defaults.    0x0411 fails it.
+T4   The over-relaxation lies in the write-back      risk      Kept in one cycle, so the read to write-back    Top layout of run 121 and its sign-off:
+     cycle, between the lane's output register and             stays at 16 cycles at level 3. The top closes   setup met at SS.
+     the merge's word register.                                with it.
+T5   The frame limit bounds NU3, which the           text      The interface states that NU3 up to 9 keeps     Bench run workload (1,872,582 cycles at
+     interface allowed from 0 to 15.                           the frame within 2 ms at NVC = 16.              NU3 = 5).
+T6   The stars case and a flat density of 16 end     risk      Both colours are below the normalizing limit;   Model tests test_stars_is_not_normalized
+     with a higher residual than before.                       their figures are stated and pinned.            and test_dark_colour_is_not_normalized.
+T7   After 16 V-cycles a single mirror still         text      The constant offset set by the colour order is  Model test test_mirror_single_after_16.
+     differs by a constant offset, not only by the             stated, with the centred difference.
+     unconverged part.
+T8   Figures of the scaling section (largest         text      Updated to the new runs.                        Measured convergence table of the
+     potential, spot's coarse peak, factors) were                                                              numerics, from the model.
+     stale.
+T9   The speed-up of the lowest mode was given as    text      Stated as measured: 0.9825 to 0.930 per         Model test test_ramp_lowest_mode.
+     about eight times.                                        sweep, about four times.
+T10  When the sum is cleared was ambiguous between   text      Cleared when the restriction pass of a          RTL assertion a_level3_mean in cps_coarse:
+     a command and a pass.                                     RESTRICT 2 starts.                              all 256 cells summed before a level-3
+                                                                                                               operator result is merged.
+T11  Records (the pending list, this review, the     text      Brought to the change.                          This document and the run index.
+     run index, the register table) were stale.
+T12  The 1% bar holds for ramps about as strong as   risk      Stated: weaker ramps leave up to 2%, at an      Model test test_ramp_lowest_mode on the
+     the committed one.                                        error near the V-cycle jitter floor.            committed ramp.
 ===  ==============================================  ========  ==============================================  ==========================================

@@ -126,10 +126,12 @@ reset_core  seam plane, 0, 0 at NVC = 1; rst_n    no transfer in reset; den_read
             pulsed while loading, solving and     in the first cycle after; the         first cycle after
             emitting, at random points            restarted frame is exact
 reset_ring  seam plane, 0, 0 twice; ring_rst_n    ring_dout reads 0 after the reset;    ring reset alone; reset in every  R5
-            pulsed while loading and emitting,    the frame in progress is exact; the   cycle of a transfer
-            and 14 times while solving, 0 to 13   next frame runs with the last
-            ring_clk cycles after an update       complete set; REG0 to REG3 read back
-            that carries another scale
+            pulsed while loading and emitting,    the frame in progress is exact; the   cycle of a transfer; register
+            and 14 times while solving, 0 to 13   next frame runs with the last         defaults
+            ring_clk cycles after an update       complete set; REG0 to REG3 read
+            that carries another scale; a last    back, and after the last reset read
+            ring reset after the second frame     as their defaults 0x0010, 0x0511,
+                                                  0x0400 and 0x0000
 reset_both  both resets from time zero, released  no phase beat while no density is     both resets, both release         R5, R6
             at their minimum length (ring         sent; the black frame after each      orders, random start
             first); random ring inputs; both      reset, then the seam plane, are
@@ -139,17 +141,20 @@ reset_both  both resets from time zero, released  no phase beat while no density
             (core released first); again a
             black frame and the seam plane
 sweeps      dark plane of sweeps_nvc1, 0, 0       every beat                            NU1, NU2, NU3 and scale taken
-            with NU 2/0/1 and scale 46,341                                              from the ring
+            with NU 0/2/1 and scale 46,341                                              from the ring, NU1 = 0
 extremes    night_nvc1 (letterbox, stars, hot)    every beat; clamp count 6,241, frame  clamped coarse right-hand sides   R5
             at NVC = 1, NU 15/0/15, scale         count 1, not busy; REG0 to REG3 read  at both limits, saturated
             65,535, reserved bits written as 1;   back as written                       residuals, s at its limit,
             rst_n pulsed 0 to 9 ring_clk cycles                                         sweep counts and scale at their
             after an update; a gap in every                                             ends, core reset during a
             third cycle, ph_ready toggling                                              transfer
-nvc16       stars_nvc16 (stars, letterbox,        every beat; clamp count 65,535        NVC 0 runs 16 V-cycles, NU2 = 0
-            stars), NVC field 0, NU 0/0/15        (saturated), frame count 1, not       with more than one V-cycle,
-                                                  busy                                  potentials saturated at every
-                                                                                        level, CLAMP_COUNT saturates
+nvc16       corner_nvc16 (corner, 0, 0), NVC      every beat; clamp count 65,535        NVC 0 runs 16 V-cycles, NU2 = 0
+            field 0, NU 1/0/15                    (saturated), frame count 1, not       with more than one V-cycle,
+                                                  busy                                  potentials saturated at both
+                                                                                        rails in the lanes of every
+                                                                                        level, the over-relaxation and
+                                                                                        the three prolongations,
+                                                                                        CLAMP_COUNT saturates
 ==========  ====================================  ====================================  ================================  ==============
 
 The workload run places one real plane and two black planes in its NVC = 2
@@ -157,8 +162,8 @@ frame to keep the run short. The extremes and nvc16 runs compare the clamp
 count of the whole scenario, because each of them runs its scenario as one
 frame after the last core reset. In the extremes run every core reset comes
 before the frame has finished loading, so the frame restarts and the count
-starts from 0. The black planes skip the solve, and the figure is
-taken from plane 0 alone.
+starts from 0. In the nvc16 run the black planes skip the solve, so the
+figure comes from plane 0 alone.
 
 The ring and reset runs rely on the following behaviour of the ring
 (:doc:`interface`). The chain is a plain shift register of six 16-bit words,
@@ -176,7 +181,11 @@ black frame, which needs no V-cycle, and writes NVC = 1 for the frame after it.
 The reset_ring run writes NVC = 1 again in the first ring_clk cycle after each
 ring reset, with three leading pad words so that shifts dropped while the ring
 leaves reset change nothing. A scale of 1,536 in the interrupted transfers
-shows up in the phases if any of them is applied.
+shows up in the phases if any of them is applied. After its second frame the
+run gives a last ring reset, waits 4 ring_clk cycles and reads the chain with
+an update first. REG0 to REG3 must then hold the defaults of :doc:`interface`,
+section 4.2. The update also sends the defaults to the core, but no frame
+follows.
 
 
 3 Resets
@@ -222,7 +231,7 @@ cycles                 clk cycles of the whole run (every run prints it)
 The frame goal is 3 x (color_cycles + 15 x vcycle_cycles) <= 2,000,000 cycles.
 The bench prints the sum but does not assert it. It does hold the two spans to
 the figures measured on this RTL, and the workload run fails if color_cycles
-exceeds 46,111 or vcycle_cycles exceeds 37,869. Every phase can still be exact
+exceeds 46,739 or vcycle_cycles exceeds 38,497. Every phase can still be exact
 when a stream inside the design is held back too often, and this limit shows
 such a loss of throughput. A change that makes the design faster passes, and
 the limits are then lowered to the new figures. The window from
@@ -289,8 +298,25 @@ The new runs reach the clamp counter, the limits of the restricted residual,
 the saturated normalizing factor of a dim plane, the NVC field of 0, the last
 step of a V-cycle with NU2 = 0 followed by another V-cycle, the saturation of
 CLAMP_COUNT, and the positive saturation of the potentials in the lanes and in
-both prolongation units. The
-branches that are still not reached are listed below.
+both prolongation units.
+
+With the over-relaxation at level 3 no scenario saturated a potential any
+more, and the nvc16 run now solves the corner scenario instead of the stars
+and letterbox planes. The figures of the RTL of this revision with each nvc16
+scenario are given below.
+
+==============  ======================  ==================
+nvc16 scenario  Lines                   Branches
+==============  ======================  ==================
+stars_nvc16     2,354 of 2,366 (99.5%)  944 of 950 (99.4%)
+corner_nvc16    2,366 of 2,366 (100%)   950 of 950 (100%)
+==============  ======================  ==================
+
+The six branches that the stars scenario did not reach are the saturation at
+both rails in cps_lane, in cps_coarse_prolong and in the over-relaxation of
+cps_coarse_merge. The corner scenario reaches all six. The two branches that
+no run reaches are listed below. Both are excluded in the sign-off
+configuration, because no input reaches them.
 
 ==================================  ==========================================
 Branch                              Reason
@@ -299,16 +325,7 @@ cps_coarse_ctrl, default of the     The sequencer issues only the defined
 command case                        coarse commands, so no input reaches it.
 cps_prolong, default of the state   The state register holds one of seven
 case                                codes, and no input leads to the eighth.
-cps_lane, potential below           Not reached. A bright plane is normalized
--524,288                            by s, which keeps the potentials from
-                                    running away downwards, and no case tried
-                                    comes near the limit.
-cps_coarse_prolong, corrected       Not reached, for the same reason.
-potential below -524,288
 ==================================  ==========================================
-
-The first two can be excluded, because no input reaches them. The other two
-stay counted as uncovered.
 
 
 8 Mutants
@@ -475,31 +492,32 @@ five start states of every register, memory and uninitialised bench variable:
 zeros, all ones, and random with ``+verilator+seed+`` 1, 2 and 3
 (``+verilator+rand+reset+`` 0, 1 and 2, with ``--x-initial unique``). All 60
 runs passed bit-exactly. The cycle counts do not depend on the start state.
-The times below are those of the all-ones runs, taken on a shared host while
-other jobs ran, so they are an upper figure.
+The times below are the CPU times of the all-ones runs, taken on a shared
+host while other jobs ran.
 
 ==========  ============  ================  ======
 Run         Cycles        Verilator time    Result
 ==========  ============  ================  ======
-workload    238,960       2.4 s             pass
-flat        138,846       1.2 s             pass
-seams       176,354       1.6 s             pass
-zero_color  100,961       0.9 s             pass
-stalls      174,115       1.8 s             pass
-ring        201,411       3.3 s             pass
-reset_core  117,431       1.1 s             pass
-reset_ring  125,344       1.1 s             pass
-reset_both  118,253       1.4 s             pass
+workload    242,100       2.1 s             pass
+flat        140,731       1.2 s             pass
+seams       178,866       1.5 s             pass
+zero_color  102,216       0.9 s             pass
+stalls      174,894       1.5 s             pass
+ring        203,926       1.9 s             pass
+reset_core  118,687       1.0 s             pass
+reset_ring  126,685       1.1 s             pass
+reset_both  118,881       1.0 s             pass
 sweeps      60,843        0.5 s             pass
 extremes    472,748       4.0 s             pass
-nvc16       975,216       13.9 s            pass
+nvc16       620,921       5.3 s             pass
 ==========  ============  ================  ======
 
-The twelve runs take 2,900,482 cycles and between 30 and 37 seconds together
-for one start state on the loaded host. The workload run measured
-color_cycles = 46,111 and vcycle_cycles = 37,869, which gives a frame of
-1,842,438 cycles. The same twelve runs also pass in the four-state simulator
-with seed 1.
+The twelve runs take 2,561,498 cycles and 22.1 seconds together for one start
+state, and the bench check of the sign-off command measured 22.0 seconds. The
+workload run measured color_cycles = 46,739 and vcycle_cycles = 38,497, which
+gives a frame of 1,872,582 cycles. The same twelve runs also pass in the
+four-state simulator with seed 1. The stalls run takes 174,771 cycles there,
+because its random draws differ between the two simulators.
 
 10.2 Reset at time zero
 -----------------------
@@ -591,13 +609,74 @@ which have chains of equal length, and expects it to fail. It fails at the
 ninth pattern bit of both chains. The results on the layouts of the runs named
 in ``runs/`` are given below.
 
-=========  ======  ============================================  ======
-Level      Chains  Lengths                                       Result
-=========  ======  ============================================  ======
-cps_tile   4       2,962, 2,962, 2,962, 2,960                    pass
+=========  ======  =============================================  ======
+Level      Chains  Lengths                                        Result
+=========  ======  =============================================  ======
+cps_tile   4       2,962, 2,962, 2,962, 2,960                     pass
 cps_top    21      4 x 2,842 and 200, then the tile's 4 per tile  pass
-=========  ======  ============================================  ======
+=========  ======  =============================================  ======
 
 The check proves the connection of each chain and its inversion parity. It
 does not time the shift path (the shift mode's timing does that), and it does
 not test capture.
+
+
+12 Level-3 mean check
+=====================
+
+``tb/coarse_mean_tb.sv`` is a bench of its own for cps_coarse_restrict and
+cps_coarse_merge, connected through level3_mean as in cps_coarse. No run of
+the top-level bench gives a level-3 sum of 128 modulo 256 or comes near the
+limits of the 20-bit sum, so the rounding of the mean and the width of the sum
+are checked here against :doc:`numerics`, sections 5 and 7.
+
+Each case restricts 256 cells into level 3, one cell in two steps as in the
+residual pass, with each cell's residual given through the operator inputs.
+level3_mean must equal floor((sum + 128) / 256) of the clamped ``r_c``, and
+the written words must hold the same ``r_c``. The cases are listed below. In
+the first four, pairs of opposite codes up to 2,047 move the running sum and
+the target sum sits in one cell. In the two limit cases every cell's residual
+lies beyond the 12-bit range.
+
+==========  ==========  =====
+Case        Sum         m
+==========  ==========  =====
+sum +128    128         1
+sum -128    -128        0
+sum -384    -384        -1
+sum -129    -129        -1
+all -2,048  -524,288    -2,048
+all +2,047  524,032     2,047
+random      37,741      147
+==========  ==========  =====
+
+After each case, 30 FAS results are merged and compared with
+clamp(r_c - m + N, 0, 4095) at level 3 and clamp(r_c + N, 0, 4095) above it.
+They include sums of -1, 0, 1, 4,094, 4,095 and 4,096 before the clamp at
+level 3 and above it, and N at both ends of its 34 bits. A restriction into
+level 2 must leave m unchanged. The over-relaxed SMOOTH result must equal
+sat20(vP + ((27 (u - vP)) >>> 4)) for ten extreme pairs, for the last step
+inside each rail and the first beyond it, for 1,000 random pairs and for
+1,000 steps of up to 40 codes either way. At levels 1 and 2, 100 results must
+be written as the lane gave them. clamp_count must equal the number of clamped
+FAS results. The check prints COARSE-MEAN PASS or COARSE-MEAN FAIL.
+
+``make check-coarse-mean`` runs it in the four-state simulator with
+``tb/coarse_mean.f``. ``make check-coarse-mean-bad`` runs it on two patched
+copies of the RTL and expects both to fail.
+``tests/cases/coarse_mean_bad_rounding.patch`` rounds the mean with 127, and
+``tests/cases/coarse_mean_bad_width.patch`` makes the sum one bit narrower.
+The results are given below.
+
+===============  ======  ==================================================
+RTL              Result  First error
+===============  ======  ==================================================
+as built         pass    none (206 over-relaxed results saturate up and 210
+                         down, and 108 FAS results clamp)
+rounding 127     fail    sum +128 gives m = 0, and sums -128 and -384 fail
+                         too
+sum of 19 bits   fail    all -2,048 gives m = 0, and all +2,047 gives -1
+===============  ======  ==================================================
+
+The check drives the two modules alone, so the timing of start and of the
+level-3 flag in cps_coarse is left to the top-level runs.

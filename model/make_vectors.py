@@ -18,9 +18,9 @@ SCENARIOS = {
     "seam_nvc2": (("seam", "hot", "dark"), model.Config(nvc=2)),
     "asym_nvc2": (("asymmetric", "ramp", "seam"), model.Config(nvc=2)),
     "zero_mid_nvc1": (("seam", "zero", "asymmetric"), model.Config(nvc=1)),
-    "sweeps_nvc1": (("dark", "seam", "ramp"), model.Config(nvc=1, nu1=2, nu2=0, nu3=1, scale=46341)),
+    "sweeps_nvc1": (("dark", "seam", "ramp"), model.Config(nvc=1, nu1=0, nu2=2, nu3=1, scale=46341)),
     "night_nvc1": (("letterbox", "stars", "hot"), model.Config(nvc=1, nu1=15, nu2=0, nu3=15, scale=65535)),
-    "stars_nvc16": (("stars", "letterbox", "stars"), model.Config(nvc=0, nu1=0, nu2=0, nu3=15)),
+    "corner_nvc16": (("corner", "zero", "zero"), model.Config(nvc=0, nu1=1, nu2=0, nu3=15)),
 }
 
 

@@ -108,6 +108,13 @@ def stars(row, column):
     return 0
 
 
+def corner(row, column):
+    # far beyond the coarse range, so that v saturates at both rails
+    if row < 32 and column < 32:
+        return 4095
+    return 0
+
+
 def random_field():
     numbers = splitmix64(0x5EED_0C95)
     return [[next(numbers) % 4096 for _ in range(SIZE)] for _ in range(SIZE)]
@@ -124,6 +131,7 @@ CASES = {
     "zero": "black colour",
     "letterbox": "asymmetric picture between black bars",
     "stars": "six single points on black, two on the seams",
+    "corner": "32x32 block at 4095 in the north-west corner on black",
     "random": "uniform random samples, seed 0x5EED0C95",
 }
 

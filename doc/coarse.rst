@@ -433,8 +433,8 @@ The workload run also passes when Verilator starts every register at random
 (six seeds) or at all ones.
 
 A synthesis of the top at the slow corner, without placement and with wires
-estimated from the area, gives 47,508 cells, 11,644 of them registers, and
-meets the 1.0 ns clock with 20 ps of slack. The register counts of cps_coarse
+estimated from the area, gives 47,943 cells, 11,708 of them registers, and
+meets the 1.0 ns clock with 20 ps of slack (run 121). The register counts of cps_coarse
 are given in section 11.
 
 
@@ -449,18 +449,18 @@ synthesis, as are registers that hold a constant.
 Instance          Module               Flip-flops
 ================  ===================  ==========
 u_window          cps_coarse_window    4,692
-cps_coarse        tag line             804
+cps_coarse        tag line             924
 u_lane            cps_lane             797
 u_ctrl            cps_coarse_ctrl      759
 u_gather          cps_coarse_gather    599
 u_right_operator  cps_coarse_operator  420
 u_operator        cps_coarse_operator  414
-u_restrict        cps_coarse_restrict  380
+u_restrict        cps_coarse_restrict  400
 u_scatter         cps_coarse_scatter   372
 u_merge           cps_coarse_merge     281
 u_correct         cps_coarse_correct   279
 u_prolong         cps_coarse_prolong   124
-Total                                  9,921
+Total                                  10,061
 ================  ===================  ==========
 
 The lane and the operators carry no tags of their own. Their results are

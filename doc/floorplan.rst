@@ -44,8 +44,8 @@ tile heights. The width must also hold the bank row (section 2) with at least
 ===========================  ====================
 Item                         Value
 ===========================  ====================
-Core                         257.580 x 103.140 um
-Die                          258.660 x 104.220 um
+Core                         257.526 x 103.140 um
+Die                          258.606 x 104.220 um
 Bank row                     179.760 x 42.000 um
 Free width east of the row   77.8 um
 Utilization after placement  53.4%
@@ -309,7 +309,7 @@ is then about 2s - c high. The inputs are listed below.
 =====================  ===================  ============================
 Quantity               Value                Source
 =====================  ===================  ============================
-Tile outline Tw x Th   258.714 x 104.22 um  abstract of the routed tile
+Tile outline Tw x Th   258.606 x 104.22 um  abstract of the routed tile
 Channel c              12 um                requirement of at most 12 um
 Strip s                20 um                design review R9
 Core margin m          1.08 um              four rows
@@ -466,20 +466,21 @@ the synchronizers are placed freely.
 8.6 Utilization
 ---------------
 
-The top's synthesized netlist has 48,314 cells (11,568 registers), 2.7 times
-the plan's 17,600, and above the specification's ceiling of 35,200. Cells,
-taps and repair buffers after placement fill the regions as listed below
-(run 111).
+The top's synthesized netlist has 47,943 cells (11,708 registers), 2.7 times
+the plan's 17,600 and within the ceiling of 95,000. The over-relaxation and
+the residual sum at level 3 added 435 cells and 140 flip-flops to cps_coarse,
+which are placed in its own region next to the coarse macros. Cells, taps and
+repair buffers after placement fill the regions as listed below (run 121).
 
 =============  =========  =========  ==========  =====
 Region         Area um²   Macro um²  Cells um²   Util
 =============  =========  =========  ==========  =====
-Top area       20,467     7,357      6,269       47.8%
-Band           7,335      5          1,906       26.0%
-Strip          8,103      9          247         3.1%
-NW-SW channel  3,143      6          215         6.8%
-SW-SE channel  1,255      3          365         29.2%
-SE-NE channel  1,251      0          31          2.5%
+Top area       20,444     7,357      6,270       47.9%
+Band           7,401      0          1,899       25.7%
+Strip          8,097      9          256         3.2%
+NW-SW channel  3,072      6          277         9.0%
+SW-SE channel  1,238      3          356         28.8%
+SE-NE channel  1,238      1          32          2.6%
 =============  =========  =========  ==========  =====
 
 The SW-SE channel holds part of the phase unit and the relays of the SW-SE

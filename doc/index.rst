@@ -73,13 +73,13 @@ would add about 4,240 cycles to every V-cycle and put the frame over 2 ms
 Level                       Estimate     Synthesis   Registers
 ==========================  ===========  ==========  ======================
 cps_tile, LANES = 2         25,000       47,090      11,845
-cps_top, own logic          17,600       47,508      11,644
-Whole design                117,600      235,868     59,024
+cps_top, own logic          17,600       47,943      11,708
+Whole design                117,600      236,303     59,088
 ==========================  ===========  ==========  ======================
 
-Both levels stay under the sign-off size limits (75,000 and 52,800 cells,
+Both levels stay under the sign-off size limits (75,000 and 95,000 cells,
 buffers and ties aside). The tile figure is that of run 011; the top figure
-comes from the synthesis of the reduced coarse unit. Most registers hold the
+comes from the synthesis of run 121, with the over-relaxation at level 3. Most registers hold the
 halo lines, the lane and residual pipelines and the coarse unit's line buffer
 and tag line (:doc:`tile`, :doc:`coarse`).
 
@@ -308,7 +308,9 @@ tile's corner point (commit a2842a3). At 52% utilization of cells, taps and
 banks the tile's die is 258.714 x 104.220 um, and the top's L, drawn from three
 tile widths, two tile heights and 12 um channels, has a bounding box of
 802.440 x 251.100 um with the notch corner at (401.220, 125.550)
-(:doc:`floorplan`, run 111). From the freeze on, an RTL change needs a reason
+(:doc:`floorplan`, run 111). The tile routed against port budget version 2
+has a die of 258.606 x 104.220 um (run 015), and the top's bounding box is
+801.900 x 251.100 um (run 115). From the freeze on, an RTL change needs a reason
 from a report, a review or a failing test. The changes made since are listed
 below.
 
@@ -317,6 +319,10 @@ Change                                      Reason
 ==========================================  ==========================================
 Assertions wait for four low reset cycles   gate-level runs from random start states
                                             fired them before reset had acted
+Level 3 over-relaxed by 27/16, its          design review S1: 26.3% of the lowest mode
+restricted residual's mean removed, NU3 5   of the ramp was left after 16 V-cycles
+by default (cps_coarse, the ring's          (model test test_ramp_lowest_mode, run 300)
+defaults)
 ==========================================  ==========================================
 
 
@@ -352,6 +358,10 @@ after reset                                             sets discarded, complete
 Core reset in       not specified                       frame discarded, the source         The streams carry no frame marker.
 mid-frame                                               restarts at beat 0 of plane 0
 Zero-sum plane      not specified                       no solve, every phase zero          The normalizing factor is undefined.
+Level-3 smoothing   four red-black sweeps               five sweeps over-relaxed by 27/16,  Plain sweeps at the coarsest level
+                                                        the mean of the restricted          left a quarter of the lowest mode
+                                                        residual removed                    after 16 V-cycles, and the mean keeps
+                                                                                            the constant from drifting.
 ==================  ==================================  ==================================  ======================================
 
 The faults behind these changes are listed in :doc:`design_review`.

@@ -50,6 +50,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 116  top    sign-off   +22.7     0         +12.8      14        fail     151,018
 118  top    sign-off   +22.7     0         +12.8      14        0        151,018
 119  top    sign-off   +22.7     0         +12.8      14        0        151,018
+121  top    GDS        +15.9     0         +12.7      145       0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099

@@ -602,35 +602,39 @@ under each pad as the feed points (``scripts/bump_sources.py``, 84 VDD and
 The static drop at the top is budgeted at 2.0%. Fed over all 37 M9 straps
 from the die's edge, with M7 at 21.6 um and no bumps, the sign-off command
 read 9.57% on VDD (run 111). Fed from the bumps, the top's own cells and SRAMs
-now see at most 1.67% on VDD and 1.54% on VSS, with the tiles drawing their
-power (run 116).
+see at most 1.67% on VDD. The sign-off command solves the top's grid with the
+tiles idle, because each tile's own drop is its own sign-off's (0.57%, run
+015). Until its version 1.6d it drew each tile's power at one node at the
+tile's centre instead and read 5.9% at that node (run 116), which is not the
+drop of a tile that draws its power over its area.
 
-The sign-off command's ir check draws each tile's power at one node at its
-centre, so the 80 mA of each tile and rail crowds into the M6-M7 vias next to
-that node: 4.0 mA on the worst, against 3 uA on the median via and 0.33 mA
-if the tile drew evenly over its 240. It reads 5.9% there (run 116), which is
-not the drop of a tile that draws its power over its area. The check stays
-open for that reason (``signoff/pending``), and ``make check-tile-feed-ir``
-stands in. It solves the routed tile's own grid with the top's M7, M8 and M9
-straps laid over it as over u_tile_sw, fed from the 18 VDD and 12 VSS bumps
-above it, once more fed at the tile's M6 pins as its own sign-off feeds it,
-and takes the difference as the top's share. The cell powers follow the
-timer at one activity for the whole tile, chosen so that the tile draws the
-56.32 mW of its own sign-off run. The results are listed below (run 117).
+The drop from the bumps to a tile's cells, through the top's grid, is
+checked by ``make check-tile-feed-ir`` for every placement. The routed tile
+is solved with its own grid under the top's M7, M8 and M9 straps, laid at the
+phase and mirror that the top's grid definition gives over that placement,
+fed from the bumps over it, and once more fed at the tile's M6 pins as its
+own sign-off feeds it. The difference is the top's share. The drop that the
+top's own cells and SRAMs cause at the tile's cells is added, from a solve of
+the whole chip with every tile in place, and that solve with everything
+drawing at once is also taken. The cell powers follow the timer at one
+activity for each level, chosen so that the tile draws the 56.32 mW of its
+own sign-off run and the top's cells the rest of the top's power. The worst
+rail of each placement is listed below (run 120), in % of 0.7 V, against
+3% in all and 2% in the top's grid.
 
-=========================  ==========  ==========
-Figure                     VDD         VSS
-=========================  ==========  ==========
-Fed at the tile's pins     0.629%      0.634%
-Fed from the bumps         0.957%      1.084%
-Share of the top's grid    0.328%      0.451%
-=========================  ==========  ==========
+=========  ======  ====  ==========  ==========  ==========  ==========
+Placement  Orient  Rail  From bumps  Top's grid  Top load    Total
+=========  ======  ====  ==========  ==========  ==========  ==========
+u_tile_sw  R0      VSS   1.084%      0.451%      0.023%      1.107%
+u_tile_se  MY      VDD   1.341%      0.712%      0.026%      1.367%
+u_tile_ne  MY      VSS   1.127%      0.494%      0.015%      1.142%
+u_tile_nw  MX      VDD   0.980%      0.352%      0.044%      1.024%
+=========  ======  ====  ==========  ==========  ==========  ==========
 
 Fed at its pins the tile reads 0.63%, near its own sign-off's 0.57%, where
 the powers came from the workload. The check fails, as it must, when the
-tile draws ten times its power (4.69% in the top's grid). It covers one tile
-under its own bumps and leaves out the current that neighbouring tiles and
-top logic draw from the same bumps.
+tile draws ten times its power. Package and bump resistance, dynamic drop
+and current density are not covered.
 
 9 Port budget, version 2
 ========================

@@ -213,7 +213,7 @@ runs/img/cps_tile_route.png: $(TILE_BUILD)/final.done flow/cps_tile/picture.tcl
 .PHONY: signoff-tile
 
 signoff-tile: $(TILE_FINAL)/cps_tile.gds
-	signoff run signoff/cps_tile.toml --out build/signoff/cps_tile_full -j $(SIGNOFF_JOBS)
+	signoff run signoff/cps_tile.toml --out build/signoff/cps_tile_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
 # Tile: hand-off views for the top
@@ -585,6 +585,7 @@ check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 .PHONY: signoff signoff-top signoff-inputs signoff-checks
 
 SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
@@ -605,4 +606,4 @@ signoff-checks:
 signoff-top: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
              scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --toml signoff/cps_top.toml
-	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j $(SIGNOFF_JOBS)
+	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

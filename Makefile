@@ -19,18 +19,78 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 # Tests: the README's test command, run by continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: test test-model test-function
+# The parts are independent until the tile is placed, so that `make -j 8
+# test` runs them side by side. The cores of the two function runs and of a
+# layout part add up to the host's 15. Each part writes its own log in
+# build/test, whose tail is printed when the part fails.
+.PHONY: test test-model test-function test-function-top test-function-tile test-reset-x \
+        test-tile-place test-tile-checks test-tile-early test-top-early
 
-test: test-model test-function check-reset-x check-reset-x-bad ci-flow early-tile
-	$(MAKE) --no-print-directory early-top TILE_VIEW_STAGE=place
+TEST_LOGS       := build/test
+TEST_CORES_TOP  ?= 7
+TEST_CORES_TILE ?= 4
+TEST_THREADS    ?= 4
+
+# Lines of each part's log that are printed when it passes
+MODEL_LINES     := passed|failed|error
+SIGNOFF_LINES   := ^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|note:
+RESET_LINES     := ^RESET-X|^COARSE-MEAN
+PLACE_LINES     := ^worst slack|^tns
+CHECK_LINES     := ^check_floorplan:|^FAIL
+
+# $(call test_part,NAME,COMMAND,LINES)
+define test_part
+@mkdir -p $(TEST_LOGS)
+@echo "$(1): started, log in $(TEST_LOGS)/$(1).log"
+@start=$$(date +%s); \
+if ( $(2) ) > $(TEST_LOGS)/$(1).log 2>&1; then \
+    grep -E "$(3)" $(TEST_LOGS)/$(1).log | sed "s|^|$(1): |"; \
+    echo "$(1): passed in $$(( $$(date +%s) - start )) s"; \
+else \
+    tail -40 $(TEST_LOGS)/$(1).log | sed "s|^|$(1): |"; \
+    echo "$(1): FAILED after $$(( $$(date +%s) - start )) s, see $(TEST_LOGS)/$(1).log"; \
+    exit 1; \
+fi
+endef
+
+# $(call function_run,LEVEL,CORES): the sign-off command's design, bench and mutant checks
+function_run = signoff run signoff/cps_$(1).toml --only lock,design,bench,mutants -j $(2) \
+               --out build/signoff/ci-$(1)-function
+
+test: test-model test-function test-reset-x test-tile-checks test-tile-early test-top-early
 
 test-model:
-	python3 -m pytest model -q
+	$(call test_part,model,python3 -m pytest model -q,$(MODEL_LINES))
 
-# The sign-off command judges the bench, its mutants and the design files.
-test-function:
-	signoff run signoff/cps_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-top-function
-	signoff run signoff/cps_tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-tile-function
+test-function: test-function-top test-function-tile
+
+test-function-top:
+	$(call test_part,function-top,$(call function_run,top,$(TEST_CORES_TOP)),$(SIGNOFF_LINES))
+
+test-function-tile:
+	$(call test_part,function-tile,$(call function_run,tile,$(TEST_CORES_TILE)),$(SIGNOFF_LINES))
+
+test-reset-x:
+	$(call test_part,reset-x,$(MAKE) --no-print-directory check-reset-x check-reset-x-bad \
+	    check-coarse-mean check-coarse-mean-bad,$(RESET_LINES))
+
+# The three layout parts below only read the placed tile. The top is placed
+# against the views of the placed tile. Each layout part runs its own steps
+# one at a time, because the stock flow's floorplan stage fails under a
+# parallel make (no rule for 2_1_floorplan.sdc). The early sign-off runs take
+# no core count and time each mode and corner in a session of its own.
+test-tile-place:
+	$(call test_part,tile-place,$(MAKE) -j1 --no-print-directory report-tile THREADS=$(TEST_THREADS),$(PLACE_LINES))
+
+test-tile-checks: test-tile-place
+	$(call test_part,tile-checks,$(MAKE) -j1 --no-print-directory ci-flow THREADS=$(TEST_THREADS),$(CHECK_LINES))
+
+test-tile-early: test-tile-place
+	$(call test_part,tile-early,$(MAKE) -j1 --no-print-directory early-tile,$(SIGNOFF_LINES))
+
+test-top-early: test-tile-place
+	$(call test_part,top-early,$(MAKE) -j1 --no-print-directory early-top TILE_VIEW_STAGE=place \
+	    THREADS=$(TEST_THREADS),$(SIGNOFF_LINES))
 
 # ----------------------------------------------------------------------------
 # Continuous integration, layout part

@@ -199,7 +199,7 @@ first placement the flops are split by x into four slabs of equal count, and
 each slab is stitched into one chain that runs in 5.4 um bands from north to
 south, turning at each band edge. A synchronizer's first stage never ends a
 chain. The chains invert at every stage, because SDFH has only QN. The chain
-lengths are listed below.
+lengths of the routed tile are listed below (run 015).
 
 =====  ======  =============
 Chain  Flops   Ports
@@ -207,7 +207,7 @@ Chain  Flops   Ports
 0      2,962   scan_in[0], scan_out[0]
 1      2,962   scan_in[1], scan_out[1]
 2      2,962   scan_in[2], scan_out[2]
-3      2,959   scan_in[3], scan_out[3]
+3      2,960   scan_in[3], scan_out[3]
 =====  ======  =============
 
 7 Clock tree and routing

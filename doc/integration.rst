@@ -3,91 +3,165 @@ Integration notes
 =================
 
 Androsace-CPS is delivered as one hard block, cps_top, with the four cps_tile
-instances merged into it. It has an L-shaped outline, one supply (VDD and VSS),
-two clocks and four interfaces: the density stream, the phase stream, the
-configuration ring and scan. These notes give what the chip must provide and
-keep. The function is described in :doc:`index`, and every port and register is
-specified in :doc:`interface`.
+instances merged into its layout. The block has an L-shaped outline, one supply
+(VDD and VSS) fed from micro-bumps on M9, two clocks and four interfaces: the
+density stream, the phase stream, the configuration ring and scan. These notes
+give what the chip must provide and keep around the block. The function is
+described in :doc:`index`, and every port and register is specified in
+:doc:`interface`. Layout figures come from the routed top of run 121 unless a
+run is named.
 
 
-1 Ports and budgets
+1 Outline and notch
 ===================
 
-The ports are grouped by interface below. The budget is the part of the clock
-period that the chip may use outside the block, in both directions. An input
-may arrive up to the budget after the clock edge at the block's clock pin, and
-an output must be captured by chip logic that needs no more than the budget
-before the next edge. The minimum outside delay is 0 in both directions, so
-hold is met for a chip path of zero delay.
+1.1 Outline
+-----------
 
-==========  =================================  =========  =============  ======  ====
-Interface   Ports                              Direction  Clock          Budget  Pins
-==========  =================================  =========  =============  ======  ====
-Core clock  clk                                in                                1
-Core reset  rst_n                              in         async          500 ps  1
-Density     den_valid, den_data[47:0]          in         clk            450 ps  49
-Density     den_ready                          out        clk            450 ps  1
-Phase       ph_valid, ph_data[39:0]            out        clk            550 ps  41
-Phase       ph_ready                           in         clk            550 ps  1
-Ring        ring_clk                           in                                1
-Ring        ring_rst_n                         in         async          2.5 ns  1
-Ring        ring_en, ring_upd, ring_din[15:0]  in         ring_clk       2.5 ns  18
-Ring        ring_dout[15:0]                    out        ring_clk       2.5 ns  16
-Scan        scan_en, scan_in[20:0]             in         clk, ring_clk  500 ps  22
-Scan        scan_out[20:0]                     out        clk, ring_clk  500 ps  21
-==========  =================================  =========  =============  ======  ====
+The block is its bounding box less the north-east quarter, which is the notch
+left to the secure media block. The outline in the routed DEF of run 121 is
+the polygon (0, 0), (0, 251.100), (400.950, 251.100), (400.950, 125.550),
+(801.900, 125.550), (801.900, 0) in um. Its main sizes are listed below, and
+their derivation from the tile outline is given in :doc:`floorplan`, section
+8.1.
 
-The budgets above hold in the functional mode (func). In the scan shift mode
-every port has a budget of 4.0 ns of the 10 ns shift period. Every input is
-timed as driven by a BUFx4_ASAP7_75t_R cell, and every output drives a load of
-10 fF. The reset inputs are asynchronous and synchronized inside the block, so
-their budget only bounds the path to the first synchronizer stage. The ring
-chain of scan is clocked by ring_clk and the other chains by clk.
+==========================  =====================================
+Item                        Value
+==========================  =====================================
+Bounding box                801.900 x 251.100 um
+Area of the L               151,018 um²
+Notch                       400.950 x 125.550 um
+Notch corner                400.950, 125.550 um
+Core margin                 1.08 um on every edge
+Tile outline                258.606 x 104.220 um
+==========================  =====================================
 
-Both streams use valid/ready handshakes, and a beat is transferred in every
-cycle in which valid and ready are both 1. The block never drops or reorders a
-phase beat while ph_ready is low. Stream formats and order are given in
-:doc:`interface`.
+1.2 Notch
+---------
+
+The block puts nothing in the notch on any layer. The floorplan covers it with
+a placement blockage and with routing obstructions on every routing and cut
+layer, and no row reaches into it. In the routed DEF of run 121 no cell, wire,
+via or supply strap lies inside the notch, and the two notch edges carry no
+pins. The chip may use the notch in full. Over the L itself the block uses
+every layer from M1 to M9, so the chip must route nothing across the L.
+
+1.3 Tiles
+---------
+
+Three tiles form the south row and the fourth stands above its west end. The
+instance name gives the quadrant of the solver grid that a tile holds, not its
+place in the layout, so u_tile_ne stands at the east end of the south row. One
+tile GDS serves all four placements, which are listed below (run 121).
+
+=========  ==========  ============  ===============  ===========
+Instance   Grid rows   Grid columns  Origin (um)      Orientation
+=========  ==========  ============  ===============  ===========
+u_tile_sw  64 to 127   0 to 63       1.104, 1.104     R0
+u_tile_se  64 to 127   64 to 127     271.578, 1.104   MY
+u_tile_ne  0 to 63     64 to 127     542.058, 1.104   MY
+u_tile_nw  0 to 63     0 to 63       1.104, 117.180   MX
+=========  ==========  ============  ===============  ===========
+
+1.4 Channels, strip and top area
+--------------------------------
+
+The tiles are separated by plain channels, and the top's own logic fills the
+channels, the strip under the notch, the band above NW and the top area
+between NW and the notch. These regions are listed below. Channel widths are
+read from the tile placements of run 121 and equal those of run 115. The other
+sizes are those of :doc:`floorplan`, sections 8.1 to 8.3.
+
+=============  ====================  ==========================================
+Region         Size (um)             Contents
+=============  ====================  ==========================================
+NW-SW channel  11.856 wide           NW-SW halo relays, wires from the west
+                                     pins
+SW-SE channel  11.868 wide           part of the phase unit, SW-SE halo relays,
+                                     wires to the south pins
+SE-NE channel  11.874 wide           wires, few cells
+Strip          20.25 x 400.0         relay registers and repeaters
+Band above NW  28.6 high             loader, part of the coarse logic
+Top area       141.2 x 144.7         the four coarse SRAMs, the coarse logic
+=============  ====================  ==========================================
 
 
-2 Outline and pins
+2 Pins
+======
+
+Every signal pin lies on one of two edges. Density, ring, clock, reset and
+scan pins (131) lie on the west edge within the mouth of the NW-SW channel,
+which runs from y = 105.324 to 117.180 um. Phase pins (42) lie on the south
+edge within the mouth of the SW-SE channel, which runs from x = 259.710 to
+271.578 um. The north edge, the east edge and both notch edges carry no
+signal pins. The chip must bring the density, ring, clock, reset and scan
+signals to the west edge and take the phase signals from the south edge.
+
+The port groups are listed below by edge, as read from the routed DEF of run
+121. Spans are measured along the edge from the die origin (y on the west
+edge, x on the south edge) and include the pin shapes. The groups of an edge
+are interleaved within the channel mouth.
+
+===========  ===  =====  ====  =============  ==================
+Group        Dir  Edge   Pins  Layers         Span (um)
+===========  ===  =====  ====  =============  ==================
+clk          in   west   1     M4             115.104 to 115.128
+rst_n        in   west   1     M6             115.328 to 115.360
+den_valid    in   west   1     M4             117.072 to 117.096
+den_data     in   west   48    M4 28, M6 20   115.248 to 117.048
+den_ready    out  west   1     M6             116.608 to 116.640
+ring_clk     in   west   1     M4             115.152 to 115.176
+ring_rst_n   in   west   1     M4             115.776 to 115.800
+ring_en      in   west   1     M4             106.272 to 106.296
+ring_upd     in   west   1     M4             115.200 to 115.224
+ring_din     in   west   16    M4 10, M6 6    105.344 to 115.752
+ring_dout    out  west   16    M4 9, M6 7     107.840 to 114.120
+scan_en      in   west   1     M6             115.136 to 115.168
+scan_in      in   west   21    M4 10, M6 11   105.600 to 117.192
+scan_out     out  west   21    M4 14, M6 7    105.312 to 115.656
+ph_valid     out  south  1     M5             270.864 to 270.888
+ph_ready     in   south  1     M5             270.912 to 270.936
+ph_data      out  south  40    M5 25, M7 15   264.096 to 271.560
+===========  ===  =====  ====  =============  ==================
+
+The west edge holds 131 pins (77 on M4, 54 on M6) between y = 105.312 and
+117.192 um, and the south edge 42 pins (27 on M5, 15 on M7) between x =
+264.096 and 271.560 um. The flow fixes only the edge and the channel mouth of
+each group and leaves the order within the mouth to the pin placer, so the
+order can change when the top is laid out again. The supply pins are the M9
+straps of section 3.
+
+
+3 Supply and bumps
 ==================
 
-The outline is the block's bounding box less its northeast quarter, which is
-left to the secure media block. The exact outline and pin positions are in the
-LEF view, and their derivation is in :doc:`floorplan`.
+3.1 Power grid
+--------------
 
-Pins are placed on two edges only, as the following table shows.
+The block has one supply, VDD and VSS, with no power domains. Its grid uses M8
+and M9 over the whole L, and the M9 straps are the supply pins. Each tile
+joins the top grid at its M6 supply pins through M7 straps. The grid layers
+that the chip sees are listed below (run 121).
 
-=====================================  ====================================
-Pins                                   Edge
-=====================================  ====================================
-clk, rst_n, ``den_``, ``ring_``, scan  west, at the west end of the
-                                       channel between NW and SW
-``ph_``                                south, at the south end of the
-                                       channel between SW and SE
-=====================================  ====================================
+=====  ==========  ==========  ==========  ================================
+Layer  Direction   Width (um)  Pitch (um)  Straps per net
+=====  ==========  ==========  ==========  ================================
+M9     vertical    2.0         10.8        74 (37 full height, 37 ending
+                                           under the notch)
+M8     horizontal  2.0         10.8        23
+=====  ==========  ==========  ==========  ================================
 
-The two edges of the notch carry no pins, and neither do the other edges. The
-chip must route the density, ring and scan signals to the west edge and take
-the phase signals from the south edge.
+VDD and VSS straps alternate with 1.2 um between them. The VDD straps of M9
+lie at x = 6.98 um and every 10.8 um after it up to 795.38 um, and the VSS
+straps 3.2 um to the west of each. The straps west of the notch corner run
+from y = 1.071 to 250.029 um, and those east of it end at y = 124.550 um.
 
+3.2 Bump array
+--------------
 
-3 Supply
-========
-
-The block has one supply, VDD and VSS, with no power domains. Its own power
-grid uses M8 and M9 over the whole L, and the chip connects to the block's M9
-straps. Each tile joins the top grid through its supply pins on M6. The block
-uses signal routing up to M7.
-
-The static IR drop inside the block is limited to 3% per rail, counted from the
-supply bumps down to the standard cells. The limit is divided into 2.0% in the
-top grid and 1.0% inside each tile (:doc:`index`). The drop in the package and
-in the bumps themselves is outside this limit.
-
-The top's share assumes that the chip feeds the block through a flip-chip
-micro-bump array placed over the L. The array is listed below.
+The top's share of the drop budget assumes that the chip feeds the block
+through a flip-chip micro-bump array placed over the L. The array is
+specified below.
 
 =================================  ==========================================
 Item                               Requirement
@@ -95,107 +169,437 @@ Item                               Requirement
 Bump pitch, each rail              43.2 um in x and in y
 Offset of VSS from VDD bumps       21.6 um in x and in y
 Pad on M9                          16 x 16 um, square
-Array position                     centred on the L's bounding box
+Array position                     centred on the bounding box
 Bumps                              only where the whole pad lies inside the L
+VDD bumps                          84, centres x = 12.15 to 789.75 um,
+                                   y = 17.55 to 233.55 um
+VSS bumps                          63, centres x = 33.75 to 768.15 um,
+                                   y = 39.15 to 211.95 um
 =================================  ==========================================
 
-The nearest bumps of opposite rails are 30.5 um apart, which is within the
-range of fine-pitch micro-bump processes. Each pad must connect to every M9
-strap of its own rail that runs under it. At the block's 287 mW (typical corner,
-0.70 V) the 84 VDD and 63 VSS bumps carry about 4.9 and 6.5 mA each. A chip that
-uses a coarser bump pitch, or C4 bumps, must add its own redistribution layer
-over M9, because the kit's M9 has the sheet resistance of M7, and must then
-repeat the block's drop analysis at its bump sites. The feed points used in
-sign-off are generated from these figures by scripts/bump_sources.py.
+The bump centres and counts are those that the feed-point generator of the
+sign-off configuration takes from the routed DEF of run 121. The nearest bumps
+of opposite rails are 30.5 um apart. Each pad must connect to every M9 strap
+of its own rail that runs under it, because those strap pieces are the feed
+points of every drop figure below. No bump lies over the notch. The number of
+bumps over each tile is given in section 3.3.
+
+The drop in the package and in the bumps themselves is outside the block's
+budget. A chip that uses another bump pitch, or C4 bumps, must repeat the
+block's drop analysis with its own bump sites, because the figures below hold
+for this array alone.
+
+3.3 Static drop
+---------------
+
+The static drop is limited to 3% per rail from the bumps to the standard
+cells, divided into 1.0% inside each tile, counted from its M6 pins, and 2.0%
+in the top's grid (:doc:`index`, section 7). Drops are given in percent of
+0.7 V. The figures of the layouts that were judged are listed below.
+
+==========================================  ==================  ======  ====  ======
+Figure                                      VDD, VSS            Limit   Run   Status
+==========================================  ==================  ======  ====  ======
+Tile, own sign-off, fed at its M6 pins      0.57%, not          1.0%    018   met
+                                            recorded
+Top's own cells and SRAMs, from the bumps   1.67%, 1.55%        2.0%    122   met
+Sign-off ir check, tile drawn at one node   5.88%, 5.93%        2.0%    122   open
+Own check, worst tile from the bumps        1.367%, 1.142%      3%      120   met
+Own check, worst share of the top's grid    0.738% (VDD)        2%      120   met
+Own check, whole chip solved at once        1.127% (VSS)        3%      120   met
+==========================================  ==================  ======  ====  ======
+
+The sign-off command's ir check draws each tile's power at one node at the
+tile's centre, so its figure is not the drop of a tile that draws over its
+area. It stays open with a reason (section 10). ``make check-tile-feed-ir``
+stands in for it. It solves each placement of the routed tile under the top's
+M7, M8 and M9 straps, fed from the bumps over that placement, adds the drop
+that the top's own cells and SRAMs cause there, and solves the whole chip from
+all 147 bumps as well. Its figures for each placement are listed below, VDD
+first and VSS second (run 120, routed tile of run 015 and top of run 115).
+
+=========  ======  ======  ==============  ==============  ==============  ==============
+Placement  Orient  Bumps   From bumps      Top's load      Total           Whole chip
+=========  ======  ======  ==============  ==============  ==============  ==============
+u_tile_sw  R0      18, 12  0.956%, 1.084%  0.008%, 0.023%  0.964%, 1.107%  0.953%, 1.084%
+u_tile_se  MY      15, 12  1.341%, 1.073%  0.026%, 0.026%  1.367%, 1.099%  0.969%, 1.061%
+u_tile_ne  MY      18, 12  0.998%, 1.127%  0.004%, 0.015%  1.002%, 1.142%  0.994%, 1.127%
+u_tile_nw  MX      12, 18  0.980%, 0.816%  0.044%, 0.084%  1.024%, 0.900%  0.957%, 0.814%
+=========  ======  ======  ==============  ==============  ==============  ==============
+
+The top's grid carries the difference between the drop from the bumps and the
+0.63% that the tile reads when fed at its own pins, together with the top's
+load. u_tile_se is the worst because 15 VDD bumps lie over it, against 18 over
+SW and NE.
 
 
-4 Clocks
+4 Power
+=======
+
+The power figures come from the sign-off command's power check, which takes
+the final netlist with its parasitics and the activity of the testbench's
+workload run (:doc:`verification`, section 4) at the typical corner. The
+figures of the clean sign-off runs are listed below.
+
+==========================================  ===========  ====================
+Level                                       Power        Run
+==========================================  ===========  ====================
+cps_tile, one instance                      56.42 mW     018
+cps_top, four tiles included                287.35 mW    122
+cps_top, own cells and SRAMs                61.67 mW     122
+==========================================  ===========  ====================
+
+The top's own figure is the block's power less four tiles. The drop analyses
+add the SRAM power of :doc:`index`, section 7, to each macro (24 mW in the
+banks of each tile and 25 mW in the four coarse SRAMs). With one supply, VDD
+and VSS carry the same current, about 410 mA at 0.7 V for the whole block.
+Shared evenly, that is about 4.9 mA for each of the 84 VDD bumps and 6.5 mA
+for each of the 63 VSS bumps.
+
+Peak and dynamic power, leakage alone and the power in shift mode are not
+characterized.
+
+
+5 Clocks
 ========
 
-clk runs at 1.0 GHz and ring_clk at 200 MHz. The two clocks are asynchronous to
-each other, and the block needs no phase relation between them. In the scan
-shift mode both run at 100 MHz. The block contains its own clock tree from each
-clock pin, and its insertion delay is given in the Liberty view.
+5.1 Requirements
+----------------
+
+The block has two clock pins, both on the west edge. The top's clock tree
+drives the top's registers and SRAMs and the clock pins of the four tiles,
+so the chip drives each clock pin alone. The clocks are listed below.
+
+========  ================  ==========  ==========  ========================
+Clock     Domain            Functional  Shift       Relation
+========  ================  ==========  ==========  ========================
+clk       core and tiles    1.0 GHz     100 MHz     own source
+ring_clk  configuration     200 MHz     100 MHz     asynchronous to clk
+          ring
+========  ================  ==========  ==========  ========================
+
+The chip must provide both clocks from its own sources, free-running, with
+no phase relation between them. Both must run while either reset is low
+(section 6). The constraints of both modes assume 30 ps of setup uncertainty
+and 8 ps of hold uncertainty on each clock, and a BUFx4_ASAP7_75t_R driving
+each clock pin, like every other input. Jitter or skew beyond that uncertainty is
+not covered. Setup is signed off at SS 0.63 V 100 C and hold also at FF
+(:doc:`index`, section 4).
+
+5.2 Latency and skew
+--------------------
+
+The port budgets of section 7 count from the mean clock arrival at the
+block's registers, not from the clock pin, so the insertion delay of the
+block's tree lies on the block's side of every budget. The recorded clock
+figures are listed below.
+
+==========================================  ==================  ====
+Figure                                      Value               Run
+==========================================  ==================  ====
+Core clock latency at SS, registers and     446.1 to 548.7 ps   122
+tile pins
+Skew between the top's registers at SS      102.5 ps            122
+Skew of the port registers, sign-off        11.0 ps             122
+Insertion delay inside a tile, SS           207.2 to 275.2 ps   013
+Insertion delay inside a tile, FF           127.0 to 164.9 ps   013
+Clock tree cells of the top                 383                 121
+==========================================  ==================  ====
+
+The mean arrival of ring_clk at its registers is 220.7 ps at SS (run 122).
 
 
-5 Resets
+6 Resets
 ========
 
-The chip must keep the following rules. The minimum lengths and the behaviour of
-each reset are specified in :doc:`interface`.
+6.1 Requirements
+----------------
 
-1. rst_n and ring_rst_n are asynchronous and active low. Each must stay low for
-   at least its minimum length.
-2. clk and ring_clk must both run while either reset is low, because each reset
-   is also synchronized into the other clock domain and its minimum length is
-   counted in cycles of both clocks.
-3. After rst_n rises, den_ready stays low until the block has received a
-   complete configuration over the ring. The ring side sends it without any
-   action by the chip, provided that ring_clk runs and ring_rst_n is high.
-4. A core reset (rst_n) in mid-frame discards the frame in progress. The density
-   source must restart at beat 0 of colour plane 0, and the phase receiver must
-   clear its beat count and drop the phases of the discarded frame.
-5. A ring reset (ring_rst_n) alone does not stop the frame in progress. It
-   returns the configuration to the defaults, which the block applies at the
-   next frame boundary. A chip that uses other values must shift them in again
-   after the ring reset.
+rst_n resets the clk domain and ring_rst_n the ring_clk domain. Both are
+asynchronous and active low. Each is synchronized by two flip-flops in its own
+domain and by two more in the other domain, and every register then uses it as
+a synchronous reset. The chip may assert and release either reset at any time,
+but each must stay low for the length given below (:doc:`interface`, section
+5.2).
+
+==========  =====================================  =======  ==================
+Reset       Minimum time low                       Nominal  Synchronized into
+==========  =====================================  =======  ==================
+rst_n       3 ring_clk periods plus 8 clk periods  23 ns    clk, ring_clk
+ring_rst_n  3 ring_clk periods plus 3 clk periods  18 ns    ring_clk, clk
+==========  =====================================  =======  ==================
+
+Both clocks must run while either reset is low, because each length is counted
+in edges of both clocks. The constraints bound the wire from each reset pin
+to its first synchronizer stage at 1,500 ps for rst_n and 3,500 ps for
+ring_rst_n, and do not check hold on either.
+
+6.2 Behaviour
+-------------
+
+The outcome of each reset alone and of both together is given below
+(:doc:`interface`, section 5.3).
+
+================  ==============================================================
+Reset             Outcome
+================  ==============================================================
+rst_n alone       The frame in progress is discarded. den_ready and ph_valid
+                  are 0 from the cycle in which the synchronized reset is first
+                  seen. The ring keeps shifting and updating. After the reset
+                  the ring sends its whole configuration again, den_ready
+                  rises once that set is complete in the core, and the frame
+                  restarts at beat 0 of plane 0.
+ring_rst_n alone  The ring registers and the ring-side configuration return to
+                  their defaults, and ring_dout reads 0. The frame in progress
+                  finishes with the configuration it started with. The ring
+                  then sends the defaults as a complete set, which apply at the
+                  next frame boundary.
+Both together     As rst_n alone, with the defaults as the configuration. The
+                  order in which the two resets rise is free.
+================  ==============================================================
+
+The chip must keep the following rules:
+
+1. After every core reset the density source must restart at beat 0 of plane
+   0, and the phase receiver must clear its beat count, because the streams
+   carry no frame marker. Density beats offered between the fall of rst_n and
+   the moment the synchronized reset is seen may be taken and are discarded.
+2. After a ring reset the configuration is the default set (NVC 16, NU1 1,
+   NU2 1, NU3 5, scale 1,024). A chip that uses other values must write them
+   again.
+3. The ring takes no shift or update while its synchronized reset is
+   asserted. When ring_rst_n rises at least a setup time before a ring_clk
+   edge, the third rising edge from there is the first that takes a shift or
+   an update, and a release closer to the edge can add one more. A host that
+   cannot place the release should lead its write with three pad words,
+   which have no effect.
+
+6.3 Verification
+----------------
+
+The reset runs of the testbench are listed below (:doc:`verification`,
+sections 2 and 3). Each pulse lasts the minimum length, counted in clock
+edges. All three pass on the RTL from zeros, all ones and three random
+start states (:doc:`verification`, section 10.1).
+
+==========  =========================================  ===========================================
+Run         Drives                                     Checks
+==========  =========================================  ===========================================
+reset_core  rst_n pulsed while loading, solving and    no transfer in reset, den_ready low in the
+            emitting, at random points                 first cycle after, the restarted frame is
+                                                       exact
+reset_ring  ring_rst_n pulsed while loading and        ring_dout reads 0 after the reset, the frame
+            emitting, and 14 times while solving,      in progress is exact, the next frame runs
+            0 to 13 ring_clk cycles after an update    with the last complete set, and REG0 to
+                                                       REG3 read back as their defaults
+reset_both  both resets from time zero, released at    the black frame and the seam plane after
+            their minimum length in both orders, and   each reset are exact
+            again while solving
+==========  =========================================  ===========================================
+
+The four-state reset check (``make check-reset-x``) holds both resets for
+their minimum lengths from an unknown start and requires den_ready, ph_valid,
+ring_dout and every scan_out bit to be known for 100 cycles of each clock
+from the first edge after release (:doc:`verification`, section 6).
 
 
-6 Configuration
-===============
+7 Interfaces
+============
 
-The block's part of the chip's configuration ring is six 16-bit registers,
-REG0 to REG5, between ring_din and ring_dout. REG0 to REG3 hold configuration
-and REG4 and REG5 return status. The fields and defaults are given in
-:doc:`interface`. A configuration is written as follows:
+7.1 Density stream
+------------------
 
-1. With ring_en at 1, shift the chain until REG0 to REG3 hold the new words.
-   Every ring_clk edge moves each word one register toward ring_dout, so the
-   word for REG3 is shifted in first of the four. The words that land in REG4
-   and REG5 are not used.
-2. With ring_en at 0, assert ring_upd for one ring_clk cycle. The block copies
-   REG0 to REG3 as one set, sends the set to the core and loads REG4 and REG5
-   with the current status.
-3. To read the status, shift the chain with ring_en at 1. REG5 appears at
-   ring_dout first.
+The density stream carries three colour planes per frame, each of 4,096 beats
+of four 12-bit samples in raster order, on den_data[47:0] under a valid and
+ready handshake. den_ready rises only while a plane loads, and once it has
+risen it stays 1 until the plane's last beat is taken. It is 0 while a plane
+solves and emits, during a core reset, and after a core reset until a
+complete configuration has reached the core. The format and order are given in
+:doc:`interface`, section 2.
 
-A new set takes effect at the next frame boundary, before colour plane 0 loads,
-and the frame in progress keeps the set it started with. Because ring_upd
-always copies REG0 to REG3, a status read must shift the intended
-configuration in ahead of it.
+7.2 Phase stream
+----------------
+
+The phase stream returns each plane as 4,096 beats of four 10-bit phases in
+the same raster order, on ph_data[39:0]. ph_ready may be held low for any
+number of cycles, and no beat is lost, repeated or reordered. With ph_ready
+held at 1 a plane leaves in 4,105 cycles. The format is given in
+:doc:`interface`, section 3. A frame of three planes of 16 V-cycles takes
+1,872,582 clk cycles, 1.87 ms at 1.0 GHz (:doc:`index`, section 3), with a
+source and a receiver that never stall.
+
+7.3 Configuration ring
+----------------------
+
+The block's part of the chip's configuration ring is a chain of six 16-bit
+registers, REG0 to REG5, from ring_din to ring_dout. With ring_en at 1 each
+ring_clk edge shifts the chain by one word. With ring_en at 0, ring_upd sends
+REG0 to REG3 to the core as one set and loads REG4 and REG5 with the status.
+A set is complete in the core at most 2 ring_clk periods plus 5 clk periods
+after the update and applies at the next frame boundary. Registers, access
+sequences and the cases in which requests meet are given in
+:doc:`interface`, sections 4 and 6.
+
+7.4 Port budgets
+----------------
+
+The outside delays that the constraints allow at each port are listed below.
+An input may change up to its outside delay after the mean clock arrival at
+the block's registers, and an output must be captured by chip logic that needs
+no more than its outside delay before the next edge. The minimum outside delay
+is 0 at every port, so hold is met for a chip path of zero delay. Every input
+is timed as driven by a BUFx4_ASAP7_75t_R and every output with a load of
+10 fF.
+
+================================  ===  ========  ==========  ==========
+Ports                             Dir  Clock     Functional  Shift
+================================  ===  ========  ==========  ==========
+den_valid, den_data[47:0]         in   clk       450 ps      4,000 ps
+den_ready                         out  clk       450 ps      4,000 ps
+ph_ready                          in   clk       550 ps      4,000 ps
+ph_valid, ph_data[39:0]           out  clk       550 ps      4,000 ps
+ring_en, ring_upd, ring_din       in   ring_clk  2,500 ps    4,000 ps
+ring_dout                         out  ring_clk  2,500 ps    4,000 ps
+scan_en                           in   clk       500 ps      4,000 ps
+scan_in, scan_out, bits 0 to 3    in,  clk       500 ps      4,000 ps
+and 5 to 20                       out
+scan_in[4], scan_out[4]           in,  ring_clk  500 ps      4,000 ps
+                                  out
+rst_n                             in   clk       500 ps      4,000 ps
+ring_rst_n                        in   ring_clk  2,500 ps    4,000 ps
+================================  ===  ========  ==========  ==========
+
+The shift figures are 40% of the 10 ns shift period. In shift mode both
+resets are bounded at 5,000 ps to their first synchronizer stage. Sign-off met
+every budget in both modes at every corner (run 122), and the flat timing of
+both levels kept every tile port within its own budget (run 204).
 
 
-7 Scan
+8 Scan
 ======
 
-The block has 21 scan chains, each with its own bit of scan_in[20:0] and
-scan_out[20:0]: four core chains of the top, one ring chain and four chains in
-each tile. The assignment of chains to bits is given in :doc:`interface`, and
-the chain lengths follow from the stitched netlist. In the shift mode scan_en is 1
-and clk and ring_clk run at 100 MHz. The ring chain is clocked by ring_clk and
-the others by clk. In functional operation scan_en must be held at 0.
+8.1 Chains
+----------
+
+The block has 21 scan chains, each on its own pin pair of scan_in[20:0] and
+scan_out[20:0]. The chains are stitched in the layout. Their assignment and
+lengths are listed below. The lengths of the top's own chains are traced
+through the routed DEF of run 121, and those of the tiles come from the tile
+of run 015 (:doc:`verification`, section 11).
+
+=========  ==========================  ===========  ======================
+Bits       Chains                      Shift clock  Flops per chain
+=========  ==========================  ===========  ======================
+[3:0]      cps_top core chains 0 to 3  clk          2,877
+[4]        cps_top ring chain          ring_clk     200
+[8:5]      u_tile_nw chains 0 to 3     clk          2,962, 2,962, 2,962,
+                                                    2,960
+[12:9]     u_tile_ne chains 0 to 3     clk          as u_tile_nw
+[16:13]    u_tile_sw chains 0 to 3     clk          as u_tile_nw
+[20:17]    u_tile_se chains 0 to 3     clk          as u_tile_nw
+=========  ==========================  ===========  ======================
+
+The longest chain has 2,962 flops, so a full load takes 2,962 shift cycles,
+29.6 us at 100 MHz. The scan shift check of run 122 shifted patterns through
+all 21 chains of the routed top, whose core chains hold 2,877 flops each and
+whose ring chain holds 200.
+
+8.2 Shift mode
+--------------
+
+In shift mode scan_en is held at 1, clk and ring_clk run at 100 MHz, and every
+clock gate is open. The ring chain shifts on ring_clk and every other chain on
+clk. The shift check ran both clocks on the same edges, and the shift
+constraints time them as two separate clocks with the crossings between them
+bounded as in functional mode. Shift setup slack at SS is +218.0 ps at the
+top (run 122) and +4,803 ps in the tile (run 018). Capture and at-speed test
+are not characterized.
+
+8.3 Functional mode
+-------------------
+
+In functional operation scan_en must be held at 0. scan_out is valid only in
+shift mode. In functional mode each bit repeats the last flop of its chain,
+carries no function and must not be used. The functional constraints waive
+setup from every scan_in bit and to every scan_out bit, so that the chains to
+the far tiles are not timed at 1.0 GHz, and keep hold checked. ``make
+check-scan-functional`` proves the waiver on the routed netlists (run 017).
+The sweeps run matched the model in every phase word with a new random bit on
+every scan_in bit in every cycle, and failed as expected with scan_en at 1 for
+4 cycles.
 
 
-8 Hand-off views
+9 Hand-off views
 ================
 
-The block is handed over as the views listed below. They are built from the
-routed top by the project's Makefile.
+The block is handed over as the views below. ``make handoff`` builds them
+from the routed databases of both levels into one folder (``build/handoff/``
+by default), checks each view as it is written and stops at the first check
+that fails. It never starts a layout run. The views and the way each is made
+are listed below.
 
-=========  ================================================  =================
-View       Contents                                          Corners
-=========  ================================================  =================
-GDS        cps_top with the four tiles merged
-LEF        abstract of cps_top: L outline, pins,
-           obstructions
-Liberty    timing model of cps_top                           slow (SS 0.63 V
-                                                             100 C) and fast
-                                                             (FF)
-Netlist    gate-level Verilog of cps_top and cps_tile, with
-           scan chains stitched
-SPEF       extracted parasitics of cps_top and cps_tile      slow and fast
-SDC        constraints of cps_top for func and shift
-=========  ================================================  =================
+=======  =========================================  ============================================
+View     Contents                                   Made by
+=======  =========================================  ============================================
+GDS      cps_tile, and cps_top with the one tile    copies of the flow's GDS; the top's holds
+         GDS placed four times                      the tile's cells once, at the DEF's four
+                                                    placements
+LEF      abstracts of cps_tile and cps_top:         write_abstract_lef with every used layer
+         outline, pins, obstructions                blocked; the top's cut to the L, with the L
+                                                    as an OVERLAP polygon
+Liberty  cps_tile and cps_top at slow, typical      write_timing_model, one corner a session,
+         and fast                                   from the functional SDC less
+                                                    set_driving_cell; the top links the tile's
+                                                    view of the same corner
+Netlist  cps_tile and cps_top, with and without     write_verilog, taps, fill and decaps left
+         supply pins                                out
+SPEF     cps_tile and cps_top at each corner        the flow's one extraction, copied
+SDC      both levels, func and shift; the tile's    copies; version 2 is the port section of the
+         port budget, versions 1 and 2              tile's SDC
+Timing   flat timing of both modes at SS and FF:    make flat-timing, and again against version 1
+         worst paths, port slack against budget     for the windows behind version 2
+=======  =========================================  ============================================
 
-The slow corner is used for setup and the fast corner for hold. Views taken
-from a database that has not passed sign-off are marked as such in the README.
+The slow corner (SS, 0.63 V, 100 C) is used for setup and the fast corner
+(FF, 0.77 V, 0 C) for hold, and the typical corner (TT, 0.70 V, 25 C) is
+included as well. The three SPEF files of a level are the same file, because
+the kit's extraction rules hold a single RC model.
+
+The LEF's SIZE is the bounding box, 801.9 x 251.1 um. No obstruction, pin or
+OVERLAP shape lies in the notch on any layer. The kit's technology LEF has no
+OVERLAP layer, so a reader that takes it drops the polygon with a warning,
+and the L still follows from the obstructions. The SDC files count port
+delays from the mean clock arrival at the registers through the sign-off
+command's helper ``/opt/signoff/sdc.tcl``, which the chip's flow must provide
+or replace. The Liberty views leave out the exceptions that name ``-to`` or
+``-through`` points, such as the setup false paths to scan_out, so they are
+tighter than the SDC there.
+
+A README in the folder marks the views of a level whose layout no whole
+sign-off run has passed. A manifest lists every file with the runs of the
+databases behind it, the commit that made it and its SHA-256 checksum.
+
+
+10 Open items
+=============
+
+The tile is signed off (run 018). The top's sign-off ends SIGNOFF OPEN with
+one item open, listed below with its figures (run 122).
+
+==========================  ====================================================
+Item                        Figures
+==========================  ====================================================
+Sign-off ir check, open     5.88% on VDD and 5.93% on VSS at the tile centres
+with a tool reason          against 2.0% (runs 116 and 122), because a whole
+                            run draws each tile's power at one node. ``make
+                            check-tile-feed-ir`` stands in with 1.367% in all
+                            and 0.738% in the top's grid at u_tile_se, and
+                            1.127% with the whole chip solved at once (run 120).
+                            A run without the bench counts the tiles at no
+                            power and reads 1.67% on the top's own cells.
+==========================  ====================================================
+
+The stand-in does not judge the top's own cells. In its whole-chip model the
+level-3 SRAM reads 2.12% on VDD, against 1.67% for the same SRAM in the
+sign-off command, and the cause has not been found (run 120). Dynamic drop
+and current density are not checked.

@@ -606,14 +606,14 @@ chain shows differs from the length that the stitch step reported
 ``make check-scan-shift`` runs both. ``make check-scan-shift-bad`` runs the
 tile's check on a copy of the netlist with scan_in[0] and scan_in[1] swapped,
 which have chains of equal length, and expects it to fail. It fails at the
-ninth pattern bit of both chains. The results on the layouts of the runs named
-in ``runs/`` are given below.
+ninth pattern bit of both chains. The results on the layouts of runs 018 and
+122 are given below.
 
 =========  ======  =============================================  ======
 Level      Chains  Lengths                                        Result
 =========  ======  =============================================  ======
 cps_tile   4       2,962, 2,962, 2,962, 2,960                     pass
-cps_top    21      4 x 2,842 and 200, then the tile's 4 per tile  pass
+cps_top    21      4 x 2,877 and 200, then the tile's 4 per tile  pass
 =========  ======  =============================================  ======
 
 The check proves the connection of each chain and its inversion parity. It

@@ -31,6 +31,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 013  tile   sign-off   +18.9     0         +7.3       1         0        26,958
 014  tile   sign-off   +21.8     0         +7.5       0         0        26,963
 015  tile   sign-off   +23.3     0         +10.0      0         0        26,952
+018  tile   sign-off   +23.3     0         +10.0      0         0        26,952
 100  top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
 101  top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
 102  top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
@@ -51,10 +52,12 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 118  top    sign-off   +22.7     0         +12.8      14        0        151,018
 119  top    sign-off   +22.7     0         +12.8      14        0        151,018
 121  top    GDS        +15.9     0         +12.7      145       0        151,018
+122  top    sign-off   +23.1     0         +12.5      145       0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
 203  flat   GDS        +15.7     0         +8.6       not run   not run  151,018
+204  flat   GDS        +15.9     0         +8.6       not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 
 The runs that check the function are listed below.

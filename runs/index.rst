@@ -53,6 +53,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 119  top    sign-off   +22.7     0         +12.8      14        0        151,018
 121  top    GDS        +15.9     0         +12.7      145       0        151,018
 122  top    sign-off   +23.1     0         +12.5      145       0        151,018
+123  top    sign-off   +23.1     0         +12.5      145       0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099

@@ -100,12 +100,11 @@ Known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. The verdicts behind it are those of
-run 122: cps_tile SIGNOFF PASS in the clean `make signoff` of commit dbae182,
-and cps_top SIGNOFF OPEN, with ir alone open, in its sign-off run again at
-commit e32617c on the same build. The commits after dbae182 change documents,
-the pending list, the run record, CI and the hand-off target, and no source
-of either layout.
+Release 1.0 is the commit tagged `v1.0`. A clean `make signoff` of commit
+7a02219, whose sources the release keeps, gave cps_tile SIGNOFF PASS and
+cps_top SIGNOFF OPEN with ir alone open, and every project check passed, in
+one invocation of 82 minutes (run 123). The commits after it add only this
+record.
 
 ## Build and test
 

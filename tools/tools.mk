@@ -87,4 +87,42 @@ cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
     status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 
+# $(call equivalence_rtl,TOP,GOLDEN_FILES,CANDIDATE_FILES,WORK_DIR,LIBS,EXPECT)
+# Two RTL versions of one block, from one cycle of rst_n low, with every output
+# compared in every cycle. The candidate is synthesized with all registers
+# kept, because a joined pair left the search without a relation and the
+# proof undecided. EXPECT is equal, or differ for a bad input, which passes
+# only on a difference found.
+define equivalence_rtl
+rm -rf $(4) && mkdir -p $(4)/golden $(4)/candidate
+$(SYNTHESIS) ref --top $(1) --findings $(4)/golden/findings.txt -o $(4)/golden/$(1)_ref.v $(2) \
+    > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
+$(SYNTHESIS) -e "set_thread_count $(THREADS)" $(foreach lib,$(5),"read_liberty $(lib)") \
+    set_keep_registers "set_register_policy keep" "set_design_rules -same_polarity" \
+    "read_rtl -top $(1) $(3)" "synthesize -stages $(4)/golden/stages" \
+    "write_netlist $(4)/candidate/$(1).v" > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['golden/$(1)_ref.v', 'golden/$(1)_ref.v.boxes']" \
+    "  - ['candidate/$(1).v', 'golden/$(1)_ref.v.boxes']" \
+    "verilog_design1_top: '$(1)'" \
+    "verilog_design2_top: '$(1)'" \
+    "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(5),'$(lib)'))]" \
+    "mode: reset" \
+    "reset: {rst_n: 0}" \
+    "reset_cycles: 1" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: ['clk']" \
+    "hints: ['golden/stages']" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: 600" \
+    "report_json: report.json" \
+    "trace_vcd: difference.vcd" \
+    > $(4)/job.yaml
+cd $$(realpath $(4)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+    status=$$?; tail -3 eqcheck.log; \
+    case "$(6)" in equal) exit $$status ;; differ) test $$status -eq 1 ;; *) exit 2 ;; esac
+endef
+
 comma := ,

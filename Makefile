@@ -378,6 +378,42 @@ check-coarse-mean-bad:
 	done
 
 # ----------------------------------------------------------------------------
+# Surviving pass_running mutant of the coarse sequencer
+# ----------------------------------------------------------------------------
+.PHONY: check-mutant-pass-running check-mutant-pass-running-bad
+
+MUTANT_PASS_RUNNING       ?= build/mutant_pass_running
+MUTANT_PASS_RUNNING_PATCH ?= tests/cases/coarse_ctrl_pass_running.patch
+MUTANT_HARNESS            := tests/cases/coarse_ctrl_outside_clear.sv
+MUTANT_LIBS               := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
+
+# $(call mutant_proof,COPY,EXPECT): the sequencer of a patched copy against rtl/
+mutant_proof = $(call equivalence_rtl,coarse_ctrl_outside_clear,rtl/cps_coarse_ctrl.sv $(MUTANT_HARNESS), \
+               $(1)/rtl/cps_coarse_ctrl.sv $(MUTANT_HARNESS),$(1)/proof,$(MUTANT_LIBS),$(2))
+
+# The harness holds the outputs of a running pass low in the cycle that starts
+# a pass. Every output of the mutant must then equal the RTL's from reset on.
+check-mutant-pass-running:
+	rm -rf $(MUTANT_PASS_RUNNING)/mutant
+	mkdir -p $(MUTANT_PASS_RUNNING)/mutant
+	cp -r rtl $(MUTANT_PASS_RUNNING)/mutant/
+	patch -s -d $(MUTANT_PASS_RUNNING)/mutant -p1 < $(MUTANT_PASS_RUNNING_PATCH)
+	$(call mutant_proof,$(MUTANT_PASS_RUNNING)/mutant,equal)
+
+# Each copy, with pass_running also set in the waits or with no restart of the
+# next pass, must make the proof find a difference.
+check-mutant-pass-running-bad:
+	rm -rf $(MUTANT_PASS_RUNNING)/bad
+	for fault in wait restart; do \
+	    mkdir -p $(MUTANT_PASS_RUNNING)/bad/$$fault && \
+	    cp -r rtl $(MUTANT_PASS_RUNNING)/bad/$$fault/ && \
+	    patch -s -d $(MUTANT_PASS_RUNNING)/bad/$$fault -p1 < tests/cases/coarse_ctrl_pass_running_bad_$$fault.patch \
+	    || exit 1; \
+	done
+	$(call mutant_proof,$(MUTANT_PASS_RUNNING)/bad/wait,differ)
+	$(call mutant_proof,$(MUTANT_PASS_RUNNING)/bad/restart,differ)
+
+# ----------------------------------------------------------------------------
 # Scan shift through the routed tile
 # ----------------------------------------------------------------------------
 .PHONY: check-scan-shift check-scan-shift-bad

@@ -377,7 +377,39 @@ cps_clock_gate       SE held at 0 (u_tile_ne)                    It shows only w
 cps_clock_gate       ``~rst_n`` inverted in the hx_pending gate  The pending lines are written only under
                      (u_tile_ne)                                 the gate's own enable and have no reset, so
                                                                  extra or missing gated edges change nothing.
+cps_coarse_ctrl      ``!pass_start`` held at 1 in pass_running   It acts only in the cycle that starts a
+                                                                 pass, whose pass_start resets every
+                                                                 register that a running pass drives. At
+                                                                 the top no group or step is left when a
+                                                                 pass ends, and the window count is 0
+                                                                 until the first pass after a reset, so
+                                                                 that cycle gains only a read of word 0 of
+                                                                 both level-1 macros after each core
+                                                                 reset. Its data comes back in a cycle
+                                                                 where no unit has a read pending. Without
+                                                                 the mutant the macro model makes that
+                                                                 data unknown, so no user can depend on it.
 ===================  ==========================================  ==========================================
+
+The sequencer with the pass_running mutant is not equivalent to the RTL on its
+own. From reset, the first pass raises read_enable in its first cycle, and
+advance too where the count input is above 0. Outside the cycles with
+window_clear high the two are equal, which ``make check-mutant-pass-running``
+proves from reset for all inputs. The proof compares every output through a
+harness (``tests/cases/coarse_ctrl_outside_clear.sv``) that holds read_enable,
+read_address, advance, the three issue outputs and the group-end bit of
+point_tag low while window_clear is high. ``make check-mutant-pass-running-bad``
+shows the proof failing where pass_running also holds in the waits for the tile
+streams and in FINISH, or where the next pass of a command starts without
+pass_start.
+
+No bench run can catch this mutant, because the outputs of cps_top do not
+change and the bench reaches no signal inside the design. The twelve runs were
+repeated on the mutant with a monitor bound to the sequencer, outside the
+bench. Every run passed, and the 1,995 cycles that start a pass carried 14
+reads, one after each core reset, and no step or advance. A proof that holds
+only the reads low, for the commands that the V-cycle sequencer issues and a
+window count of 0 before the first pass, was left undecided after 513 s.
 
 The scores of the check are given below. The first row is the last run before
 the extremes and nvc16 runs were added, and the second is the run with them.

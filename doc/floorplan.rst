@@ -601,12 +601,17 @@ under each pad as the feed points (``scripts/bump_sources.py``, 84 VDD and
 
 The static drop at the top is budgeted at 2.0%. Fed over all 37 M9 straps
 from the die's edge, with M7 at 21.6 um and no bumps, the sign-off command
-read 9.57% on VDD (run 111). Fed from the bumps, the top's own cells and SRAMs
-see at most 1.67% on VDD. The sign-off command solves the top's grid with the
-tiles idle, because each tile's own drop is its own sign-off's (0.57%, run
-015). Until its version 1.6d it drew each tile's power at one node at the
-tile's centre instead and read 5.9% at that node (run 116), which is not the
-drop of a tile that draws its power over its area.
+read 9.57% on VDD (run 111). Fed from the bumps with the tiles at no power,
+it reads 1.67% on VDD and 1.55% on VSS, both at the level-3 SRAM (run 124).
+The command draws the current of every macro at one node, tied to the middle
+of each of the macro's supply pin shapes. A whole run counts each tile with
+the power of its own sign-off, so the tile's current enters at the middle of
+its ten M6 VDD pins, and the check reads 5.9% there (runs 116 and 122). That
+is not the drop of a tile that draws its power over its area. The project's
+whole-chip model spreads an SRAM's current along its supply pins instead and
+reads the worst point of them, 2.11% on VDD at the east end of the level-3
+SRAM's M4 rails, above the budget. Solved as the sign-off command solves it,
+the same model reads 1.67% and 1.55% at that SRAM (run 124).
 
 The drop from the bumps to a tile's cells, through the top's grid, is
 checked by ``make check-tile-feed-ir`` for every placement. The routed tile

@@ -6,6 +6,10 @@
 # and fed from all bumps. It is solved twice: with the tiles idle, which gives
 # the drop that the top's own cells and SRAMs cause under each tile, and with
 # everything drawing at once. Powers come from the two timer runs before.
+# The router's solver spreads an SRAM's current along the shapes of its supply
+# pins and gives the SRAM the voltage of their worst point. The sign-off
+# command draws it at one node tied to the middle of each shape instead, so
+# the two read differently at the SRAMs.
 set out $::env(IR_OUT)
 
 foreach lef $::env(IR_LEFS) {
@@ -71,7 +75,7 @@ foreach net {VDD VSS} {
 }
 
 set results [open $out/flat.csv w]
-puts $results "case,group,net,cells,drop_v"
+puts $results "case,group,net,cells,drop_v,at"
 foreach case {idle all} {
   foreach member [dict get $members top] {
     set_pdnsim_inst_power -inst [lindex $member 0] -power [lindex $member 1]
@@ -84,6 +88,7 @@ foreach case {idle all} {
     analyze_power_grid -net $net -vsrc $source -voltage_file $file
     set supply [expr {$net eq "VDD" ? $volts : 0.0}]
     set drop [dict create]
+    set worst [dict create]
     set cells [dict create]
     set channel [open $file]
     gets $channel
@@ -100,6 +105,7 @@ foreach case {idle all} {
       set value [expr {abs($voltage - $supply)}]
       if {![dict exists $drop $group] || $value > [dict get $drop $group]} {
         dict set drop $group $value
+        dict set worst $group [string map {\\ {}} $name]
       }
       dict incr cells $group
     }
@@ -108,7 +114,7 @@ foreach case {idle all} {
       if {![dict exists $cells $group]} {
         error "no voltage of a cell of $group in $file"
       }
-      puts $results [join [list $case $group $net [dict get $cells $group] [dict get $drop $group]] ,]
+      puts $results [join [list $case $group $net [dict get $cells $group] [dict get $drop $group] [dict get $worst $group]] ,]
     }
   }
 }

@@ -25,7 +25,11 @@ def main():
     options = parser.parse_args()
 
     tile = read_rows(f"{options.dir}/tile.csv")
-    flat = {(row["case"], row["group"], row["net"]): float(row["drop_v"]) for row in read_rows(f"{options.dir}/flat.csv")}
+    flat_rows = read_rows(f"{options.dir}/flat.csv")
+    if any(not row.get("at") for row in flat_rows):
+        sys.exit(f"no instance of the worst drop in {options.dir}/flat.csv")
+    flat = {(row["case"], row["group"], row["net"]): float(row["drop_v"]) for row in flat_rows}
+    where = {(row["case"], row["group"], row["net"]): row["at"] for row in flat_rows}
     if not tile:
         sys.exit("no placement in tile.csv")
     missing = {group for _, group, _ in flat if group != "top"} - {row["placement"] for row in tile}
@@ -43,7 +47,7 @@ def main():
         f"Drop in % of {options.volts} V. Straps = the top's M7, M8 and M9 straps laid over the tile, each",
         "matched to the routed top. Top grid = from bumps - at pins, total = from bumps + top load, and the",
         "top's grid carries top grid + top load. Whole chip = every tile and the top drawing at once, and the",
-        "verdict takes the larger of it and the sum.",
+        "verdict takes the larger of it and the sum. An SRAM reads at the worst point of its supply pins.",
         "",
         f"{'placement':<10} {'orient':<6} {'rail':<4} {'bumps':>5} {'straps':>6} {'at pins':>8} {'from bumps':>10}"
         f" {'top grid':>8} {'top load':>8} {'total':>8} {'whole chip':>10}",
@@ -70,7 +74,8 @@ def main():
 
     lines.append("")
     for case, label in (("idle", "tiles idle"), ("all", "all drawing")):
-        figures = [f"{net} {pct(flat[(case, 'top', net)]):.3f}%" for net in ("VDD", "VSS") if (case, "top", net) in flat]
+        figures = [f"{net} {pct(flat[(case, 'top', net)]):.3f}% at {where[(case, 'top', net)]}"
+                   for net in ("VDD", "VSS") if (case, "top", net) in flat]
         if len(figures) != 2:
             sys.exit(f"no whole-chip figure for the top's own cells ({case})")
         lines.append(f"top's own cells, {label}: {', '.join(figures)}")

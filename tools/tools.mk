@@ -29,6 +29,9 @@ export OPENROAD_EXE := $(shell command -v $(ROUTER))
 # Settings of the router's own that the top's repair steps source
 export ROUTER_REPAIR_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
 
+# Fault mending of the router's own that the ECO's routing sources
+export ROUTER_ECO_ROUTE := $(CURDIR)/tools/eco_route.tcl
+
 # Grid options of the router's own that the drop checks source
 export ROUTER_GRID_SETTINGS := $(CURDIR)/tools/grid_settings.tcl
 

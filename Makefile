@@ -9,6 +9,7 @@ export FLOW_HOME PLATFORM_DIR
 include tools/tools.mk
 include flow/cps_top/top.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # A recipe that fails leaves no target behind, so a failed check is run again.
 .DELETE_ON_ERROR:
@@ -621,7 +622,7 @@ TILE_MW         = $(shell awk -F, '$$1 == "cps_tile" && $$2 == "power_mw" { prin
 TOP_MW          = $(shell awk -F, '$$1 == "cps_top" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
 TOP_MACRO_MW    = $(shell python3 -c 'import tomllib; added = {}; \
                     [added.update(tomllib.load(open(name, "rb")).get("power", {}).get("macro_mw", {})) \
-                     for name in ("signoff/cps_top.limits.toml", "signoff/cps_top.toml")]; \
+                     for name in ("signoff/cps_top.limits.toml", "signoff/cps_top_common.toml")]; \
                     print(" ".join(f"{macro} {mw}" for macro, mw in added.items()))')
 TILE_PLACEMENTS = $(shell awk '$$1 == "-" && $$3 == "cps_tile" { print $$2 }' $(TOP_FINAL)/cps_top.def)
 FEED_IR_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -683,23 +684,43 @@ check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 
+# Release 1.1 is the release's top with the phase-offset ECO, so make signoff
+# builds release 1.0, applies the ECO and signs off the tile and the ECO top.
+# The checks that read the top's layout read the ECO top. make signoff-top
+# still signs off the release's own top.
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-inputs
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
+	$(MAKE) --no-print-directory -j 2 signoff-eco-top signoff-checks
 
-signoff-inputs: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
-                $(SCAN_SHIFT)/cells/models.done
+signoff-inputs: $(TOP_FINAL)/cps_top.gds $(ECO_FINAL)/cps_top.gds \
+                $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
+                $(SCAN_SHIFT)/cells/models.done $(ECO_SRC)/patched.done
+
+# The release's checks of the top's layout run on the ECO top, with its
+# netlist, parasitics and DEF in place of the release's.
+ECO_TOP_VARS = FLAT_TOP_NETLIST=$(ECO_FINAL)/cps_top.v FLAT_TOP_SPEF=$(ECO_FINAL)/cps_top.spef \
+               TOP_FINAL=$(ECO_FINAL) TILE_FEED_IR=$(ECO_BUILD)/tile_feed_ir
 
 signoff-checks:
-	$(MAKE) --no-print-directory -j 1 flat-timing check-targets check-targets-bad \
-	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
-	    check-coarse-mean check-coarse-mean-bad check-scan-shift check-scan-shift-bad \
-	    check-scan-functional check-scan-functional-bad
+	$(MAKE) --no-print-directory -j 1 $(ECO_TOP_VARS) flat-timing check-targets check-targets-bad \
+	    check-tile-feed-ir check-tile-feed-ir-bad
+	$(MAKE) --no-print-directory -j 1 check-reset-x check-reset-x-bad \
+	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
+	    check-scan-shift-bad check-eco-scan-shift check-eco-scan-shift-bad \
+	    check-eco-scan-functional check-eco-scan-functional-bad check-eco-reset-x check-eco-reset-x-bad \
+	    check-eco-bench-bad
 
 # The bump feed points of the static drop follow the routed M9 straps, so
 # they are written again from the final DEF. A change shows in git status.
 signoff-top: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
              scripts/bump_sources.py
-	python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --toml signoff/cps_top.toml
+	python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --toml signoff/cps_top_common.toml
 	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-eco-top
+
+signoff-eco-top: $(ECO_FINAL)/cps_top.gds $(ECO_SRC)/patched.done \
+                 $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $(ECO_FINAL)/cps_top.def --toml signoff/cps_top_common.toml
+	signoff run signoff/cps_top_eco.toml --out build/signoff/cps_top_eco_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

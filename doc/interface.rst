@@ -84,9 +84,12 @@ den_ready is 0 in the following cases:
 The phase of a plane leaves in the same raster order as its density arrived,
 4,096 beats of four phases. Beat ``b`` carries row ``R = b >> 5`` and columns
 ``C = 4 * (b mod 32) + i``, with phase i in ph_data[10i+9:10i]. Each phase is
-``((v * scale) >>> 12) mod 1024``, where v is the 20-bit potential and scale
-the field of REG2 (:doc:`numerics`). A plane whose density samples sum to zero
-is not solved, and every phase of it is 0.
+``(((v * scale) >>> 12) + offset) mod 1024``, where v is the 20-bit potential,
+scale the field of REG2 and offset the PHASE_OFFSET field of REG3
+(:doc:`numerics`). A plane whose density samples sum to zero is not solved. Its
+potential stays 0, so every phase of it equals PHASE_OFFSET (0 with the
+default). The offset is a calibration of the modulator and applies to every
+phase that leaves, solved or not.
 
 A beat is taken on a rising clk edge at which ph_valid and ph_ready are both 1.
 While ph_valid is 1 and ph_ready is 0, ph_valid and ph_data hold. ph_ready may
@@ -139,7 +142,8 @@ REG1        SWEEPS       [7:4]    NU2, post-smoothing sweeps, 0 to 15    1      
 REG1        SWEEPS       [11:8]   NU3, sweeps at level 3, 0 to 15        5            RW
 REG1        SWEEPS       [15:12]  reserved, write 0                      0            RW
 REG2        SCALE        [15:0]   phase scale, unsigned                  1024         RW
-REG3        reserved     [15:0]   reserved, write 0                      0            RW
+REG3        PHASE_OFFSET [9:0]    phase offset, unsigned, 0 to 1023      0            RW
+REG3        PHASE_OFFSET [15:10]  reserved, write 0                      0            RW
 REG4        STATUS       [0]      busy                                   0            RO
 REG4        STATUS       [1]      configuration pending                  0            RO
 REG4        STATUS       [7:2]    reads 0                                0            RO
@@ -177,13 +181,17 @@ read shows only the sets written before the update that loaded it.
 4.4 Transfer to the core
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An update sends the whole configuration (NVC, NU1, NU2, NU3 and scale) to the
-core as one set. The set is complete in the core at most 2 ring_clk periods
-plus 5 clk periods after the edge that took the update. The core holds the
+An update sends the whole configuration (NVC, NU1, NU2, NU3, scale and
+PHASE_OFFSET) to the core as one set of 43 bits. The set is complete in the
+core at most 2 ring_clk periods plus 5 clk periods after the edge that took the
+update. The core holds the
 latest complete set and applies it at the next frame boundary, which lasts
 until the first density beat of plane 0 is taken. A set that completes within
 one clk cycle of that beat may apply to either frame. A frame already started
-keeps the configuration that it started with. Status is refreshed
+keeps the configuration that it started with. This holds for PHASE_OFFSET as
+for the other fields: an offset written while a frame runs applies from the
+first phase of the next frame, and every phase of one frame carries the same
+offset. Status is refreshed
 continuously, and REG4 and REG5 hold a snapshot of the core that is at most 16
 ring_clk periods old at the update.
 

@@ -257,6 +257,7 @@ NU1       1        0 to 15       pre-smoothing sweeps, levels 0-2
 NU2       1        0 to 15       post-smoothing sweeps, levels 0-2
 NU3       5        0 to 15       sweeps at level 3, over-relaxed
 scale     1,024    0 to 65,535   phase gain
+offset    0        0 to 1,023    phase offset, added modulo 1,024
 ========  =======  ============  ==================================
 
 10 Phase
@@ -266,10 +267,14 @@ After the last V-cycle each point is emitted as
 
 ::
 
-   p = ((v * scale) >>> 12) mod 1024
+   p = (((v * scale) >>> 12) + offset) mod 1024
 
-which is the potential with the paraxial reference removed, scaled and wrapped.
-With the default scale one wave is 4,096 codes of ``v`` (16 ``h0^2``).
+which is the potential with the paraxial reference removed, scaled, moved by
+the modulator's calibration offset and wrapped. With the default scale one
+wave is 4,096 codes of ``v`` (16 ``h0^2``). The offset is added after the
+wrap of the scaled potential, so with offset 0 every phase is that of the
+first release, and any offset moves every phase of a plane by the same code
+count, unsolved planes included.
 
 11 Measured convergence
 -----------------------

@@ -1,0 +1,591 @@
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_phase.sv b/rtl/cps_phase.sv
+--- a/rtl/cps_phase.sv
++++ b/rtl/cps_phase.sv
+@@ -8,6 +8,7 @@
+ 
+   input  logic         start,
+   input  logic [15:0]  scale,
++  input  logic [9:0]   offset,
+   output logic         done,
+ 
+   output logic [3:0]   po_req,
+@@ -111,7 +112,8 @@
+   // Scale, two stages
+   // ==========================================================================
+   // Only product bits [21:12] survive the wrap, so the multiply is cut to 22
+-  // bits and split at bit 8 of the scale.
++  // bits and split at bit 8 of the scale. The offset enters the same sum at
++  // bit 12, which adds it modulo 1024 at the cost of one carry-save level.
+   logic             prod_valid;
+   logic [3:0][21:0] prod_low;
+   logic [3:0][13:0] prod_high;
+@@ -138,7 +140,7 @@
+ 
+   always_comb begin
+     for (int i = 0; i < 4; i++) begin
+-      wrapped[i] = prod_low[i] + {prod_high[i], 8'd0};
++      wrapped[i] = prod_low[i] + {prod_high[i], 8'd0} + {offset, 12'd0};
+       phase_word[10*i +: 10] = wrapped[i][21:12];
+     end
+   end
+@@ -238,10 +240,17 @@
+ 
+   assign checking = rst_n && reset_seen;
+ 
++  // The offset may change only while no word is in the scale stages
++  logic [9:0] offset_last;
++
++  always_ff @(posedge clk)
++    offset_last <= offset;
++
+   always @(posedge clk) begin
+     if (checking) begin
+       fifo_no_overflow: assert (!phase_valid || fill != 4'(DEPTH) || pop);
+       response_one_hot: assert ($onehot0(po_valid));
++      offset_steady: assert (!(pot_valid || prod_valid) || offset == offset_last);
+     end
+   end
+ 
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_ring.sv b/rtl/cps_ring.sv
+--- a/rtl/cps_ring.sv
++++ b/rtl/cps_ring.sv
+@@ -23,13 +23,14 @@
+   output logic [3:0]  cfg_nu2,
+   output logic [3:0]  cfg_nu3,
+   output logic [15:0] cfg_scale,
++  output logic [9:0]  cfg_offset,
+ 
+   input  logic        st_busy,
+   input  logic [7:0]  st_frames,
+   input  logic [15:0] st_clamps
+ );
+ 
+-  localparam int CFG_W    = 33;
++  localparam int CFG_W    = 43;
+   localparam int STATUS_W = 26;
+ 
+   // Either reset returns both ends of each crossing to idle
+@@ -48,6 +49,7 @@
+   logic [3:0]          ring_nu2;
+   logic [3:0]          ring_nu3;
+   logic [15:0]         ring_scale;
++  logic [9:0]          ring_offset;
+   logic                cfg_dirty;
+   logic                cfg_taken;
+   logic                cfg_busy;
+@@ -75,7 +77,8 @@
+     .cfg_nu1     (ring_nu1),
+     .cfg_nu2     (ring_nu2),
+     .cfg_nu3     (ring_nu3),
+-    .cfg_scale   (ring_scale)
++    .cfg_scale   (ring_scale),
++    .cfg_offset  (ring_offset)
+   );
+ 
+   // The whole set is sent again after either reset
+@@ -101,7 +104,7 @@
+     .clk       (ring_clk),
+     .rst_n     (ring_end_rst_n),
+     .start     (cfg_dirty),
+-    .data      ({ring_scale, ring_nu3, ring_nu2, ring_nu1, ring_nvc}),
++    .data      ({ring_offset, ring_scale, ring_nu3, ring_nu2, ring_nu1, ring_nvc}),
+     .taken     (cfg_taken),
+     .busy      (cfg_busy),
+     .req       (cfg_req),
+@@ -126,6 +129,7 @@
+   assign cfg_nu2   = cfg_core[12:9];
+   assign cfg_nu3   = cfg_core[16:13];
+   assign cfg_scale = cfg_core[32:17];
++  assign cfg_offset = cfg_core[42:33];
+ 
+   // Complete set waiting for a frame boundary
+   always_ff @(posedge clk) begin
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_ring_chain.sv b/rtl/cps_ring_chain.sv
+--- a/rtl/cps_ring_chain.sv
++++ b/rtl/cps_ring_chain.sv
+@@ -19,7 +19,8 @@
+   output logic [3:0]  cfg_nu1,
+   output logic [3:0]  cfg_nu2,
+   output logic [3:0]  cfg_nu3,
+-  output logic [15:0] cfg_scale
++  output logic [15:0] cfg_scale,
++  output logic [9:0]  cfg_offset
+ );
+ 
+   // ==========================================================================
+@@ -32,6 +33,7 @@
+   localparam int REG_CTRL   = 0;
+   localparam int REG_SWEEPS = 1;
+   localparam int REG_SCALE  = 2;
++  localparam int REG_OFFSET = 3;
+   localparam int REG_STATUS = 4;
+   localparam int REG_CLAMP  = 5;
+ 
+@@ -73,12 +75,14 @@
+       cfg_nu2   <= SWEEPS_DEFAULT[7:4];
+       cfg_nu3   <= SWEEPS_DEFAULT[11:8];
+       cfg_scale <= SCALE_DEFAULT;
++      cfg_offset <= 10'd0;
+     end else if (update) begin
+       cfg_nvc   <= chain[REG_CTRL][4:0];
+       cfg_nu1   <= chain[REG_SWEEPS][3:0];
+       cfg_nu2   <= chain[REG_SWEEPS][7:4];
+       cfg_nu3   <= chain[REG_SWEEPS][11:8];
+       cfg_scale <= chain[REG_SCALE];
++      cfg_offset <= chain[REG_OFFSET][9:0];
+     end
+   end
+ 
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_top.sv b/rtl/cps_top.sv
+--- a/rtl/cps_top.sv
++++ b/rtl/cps_top.sv
+@@ -76,6 +76,7 @@
+   logic [3:0]  cfg_nu2;
+   logic [3:0]  cfg_nu3;
+   logic [15:0] cfg_scale;
++  logic [9:0]  cfg_offset;
+   logic        busy;
+   logic [7:0]  frame_count;
+   logic [15:0] clamp_count;
+@@ -98,6 +99,7 @@
+     .cfg_nu2         (cfg_nu2),
+     .cfg_nu3         (cfg_nu3),
+     .cfg_scale       (cfg_scale),
++    .cfg_offset      (cfg_offset),
+     .st_busy         (busy),
+     .st_frames       (frame_count),
+     .st_clamps       (clamp_count)
+@@ -113,6 +115,7 @@
+   logic        emit_start;
+   logic        emit_done;
+   logic [15:0] phase_scale;
++  logic [9:0]  phase_offset;
+   logic        sq_cmd_valid;
+   logic [2:0]  sq_cmd_op;
+   logic        sq_cmd_color;
+@@ -134,6 +137,7 @@
+     .cfg_nu2      (cfg_nu2),
+     .cfg_nu3      (cfg_nu3),
+     .cfg_scale    (cfg_scale),
++    .cfg_offset   (cfg_offset),
+     .load_start   (load_start),
+     .load_first   (load_first),
+     .load_done    (load_done),
+@@ -141,6 +145,7 @@
+     .emit_start   (emit_start),
+     .emit_done    (emit_done),
+     .phase_scale  (phase_scale),
++    .phase_offset (phase_offset),
+     .sq_cmd_valid (sq_cmd_valid),
+     .sq_cmd_op    (sq_cmd_op),
+     .sq_cmd_color (sq_cmd_color),
+@@ -193,6 +198,7 @@
+     .rst_n    (core_rst_n),
+     .start    (emit_start),
+     .scale    (phase_scale),
++    .offset   (phase_offset),
+     .done     (emit_done),
+     .po_req   (po_req),
+     .po_row   (po_row),
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_vseq.sv b/rtl/cps_vseq.sv
+--- a/rtl/cps_vseq.sv
++++ b/rtl/cps_vseq.sv
+@@ -13,6 +13,7 @@
+   input  logic [3:0]  cfg_nu2,
+   input  logic [3:0]  cfg_nu3,
+   input  logic [15:0] cfg_scale,
++  input  logic [9:0]  cfg_offset,
+ 
+   output logic        load_start,
+   input  logic        load_first,
+@@ -22,6 +23,7 @@
+   output logic        emit_start,
+   input  logic        emit_done,
+   output logic [15:0] phase_scale,
++  output logic [9:0]  phase_offset,
+ 
+   output logic        sq_cmd_valid,
+   output logic [2:0]  sq_cmd_op,
+@@ -111,6 +113,13 @@
+     end
+   end
+ 
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      phase_offset <= 10'd0;
++    else if (cfg_take)
++      phase_offset <= cfg_offset;
++  end
++
+   // ==========================================================================
+   // V-cycle step table
+   // ==========================================================================
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/cps_model.py b/model/cps_model.py
+--- a/model/cps_model.py
++++ b/model/cps_model.py
+@@ -61,6 +61,7 @@
+     nu2: int = 1
+     nu3: int = 5
+     scale: int = 1024
++    offset: int = 0
+ 
+     def cycles(self):
+         # REG0 reads 0 as 16
+@@ -70,7 +71,7 @@
+         return [self.nvc & 0x1F,
+                 (self.nu1 & 0xF) | (self.nu2 & 0xF) << 4 | (self.nu3 & 0xF) << 8,
+                 self.scale & 0xFFFF,
+-                0]
++                self.offset & 0x3FF]
+ 
+ 
+ # ----------------------------------------------------------------------------
+@@ -291,11 +292,11 @@
+     return fields[0], clamps
+ 
+ 
+-def phase_of(v, scale):
+-    return ((as_grid(v) * int(scale)) >> 12) & 1023
++def phase_of(v, scale, offset=0):
++    return (((as_grid(v) * int(scale)) >> 12) + int(offset)) & 1023
+ 
+ 
+-def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=5, scale=1024, trace=None):
++def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=5, scale=1024, trace=None, offset=0):
+     """Solve one colour.
+ 
+     Returns (phase, v, rms, clamps). rms[0] is the level-0 residual RMS before
+@@ -309,7 +310,7 @@
+     v = np.zeros((GRID, GRID), dtype=np.int64)
+     s = color_scale(density)
+     if s == 0:
+-        return phase_of(v, scale), v, [], 0
++        return phase_of(v, scale, offset), v, [], 0
+ 
+     t0, rhs0 = level0_terms(density, s)
+     rms = [residual_rms(v, rhs0)]
+@@ -318,7 +319,7 @@
+         v, count = vcycle(v, t0, rhs0, config, trace)
+         clamps = min(CLAMP_COUNT_MAX, clamps + count)
+         rms.append(residual_rms(v, rhs0))
+-    return phase_of(v, scale), v, rms, clamps
++    return phase_of(v, scale, offset), v, rms, clamps
+ 
+ 
+ def solve_frame(densities, config=None):
+@@ -330,7 +331,7 @@
+     clamps = 0
+     for density in densities:
+         result = solve_color(density, config.cycles(), config.nu1, config.nu2, config.nu3,
+-                             config.scale)
++                             config.scale, offset=config.offset)
+         clamps = min(CLAMP_COUNT_MAX, clamps + result[3])
+         results.append(result)
+     return results, clamps
+@@ -475,6 +476,7 @@
+     parser.add_argument("--nu2", type=int, default=1)
+     parser.add_argument("--nu3", type=int, default=5)
+     parser.add_argument("--scale", type=int, default=1024)
++    parser.add_argument("--offset", type=int, default=0, help="PHASE_OFFSET, 0 to 1023")
+     parser.add_argument("--dump", type=pathlib.Path, help="write stream vectors to this folder")
+     parser.add_argument("--trace", type=pathlib.Path,
+                         help="write v after every step of V-cycle 1 of colour 0 to this folder")
+@@ -486,9 +488,9 @@
+     if len(names) != 3:
+         parser.error("give --case once or three times")
+     densities = [read_case(name) for name in names]
+-    config = Config(args.nvc, args.nu1, args.nu2, args.nu3, args.scale)
++    config = Config(args.nvc, args.nu1, args.nu2, args.nu3, args.scale, args.offset)
+     settings = (f"NVC {config.cycles()}, NU {config.nu1}/{config.nu2}/{config.nu3}, "
+-                f"scale {config.scale}")
++                f"scale {config.scale}, offset {config.offset}")
+ 
+     # per-step fields
+     if args.trace:
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/make_vectors.py b/model/make_vectors.py
+--- a/model/make_vectors.py
++++ b/model/make_vectors.py
+@@ -21,11 +21,19 @@
+     "sweeps_nvc1": (("dark", "seam", "ramp"), model.Config(nvc=1, nu1=0, nu2=2, nu3=1, scale=46341)),
+     "night_nvc1": (("letterbox", "stars", "hot"), model.Config(nvc=1, nu1=15, nu2=0, nu3=15, scale=65535)),
+     "corner_nvc16": (("corner", "zero", "zero"), model.Config(nvc=0, nu1=1, nu2=0, nu3=15)),
++    "offset1_nvc1": (("zero", "seam", "zero"), model.Config(nvc=1, offset=1)),
++    "offset512_nvc1": (("spot", "zero", "zero"), model.Config(nvc=1, offset=512)),
++    "offset1023_nvc1": (("ramp", "zero", "zero"), model.Config(nvc=1, offset=1023)),
+ }
+ 
+ 
++# The offset is named only where it is set, so that the files of offset 0
++# keep the header they had before the field existed.
+ def settings(config):
+-    return f"NVC {config.cycles()}, NU {config.nu1}/{config.nu2}/{config.nu3}, scale {config.scale}"
++    text = f"NVC {config.cycles()}, NU {config.nu1}/{config.nu2}/{config.nu3}, scale {config.scale}"
++    if config.offset:
++        text += f", offset {config.offset}"
++    return text
+ 
+ 
+ def build(name, cases, config, folder):
+@@ -56,7 +64,7 @@
+     for name in args.scenario or SCENARIOS:
+         cases, config = SCENARIOS[name]
+         clamps = build(name, cases, config, args.output)
+-        print(f"{name:14s} {', '.join(cases):28s} {settings(config):34s} clamps {clamps:5d}")
++        print(f"{name:16s} {', '.join(cases):28s} {settings(config):46s} clamps {clamps:5d}")
+     return 0
+ 
+ 
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -244,6 +244,22 @@
+         ((int(x) * 0xFFFF) >> 12) % 1024 for x in v[0]]
+ 
+ 
++def test_phase_offset():
++    v = np.array([[0, -1, 4095, 4096, -4097, model.V_MAX, model.V_MIN]])
++    for offset in (1, 512, 1023):
++        assert [int(x) for x in model.phase_of(v, 1024, offset)[0]] == [
++            (int(p) + offset) % 1024 for p in model.phase_of(v, 1024)[0]]
++    assert (model.phase_of(v, 1024, 0) == model.phase_of(v, 1024)).all()
++    assert model.Config(offset=1023).ring_words()[3] == 1023
++    assert model.Config(offset=0x7FF).ring_words()[3] == 1023
++
++
++def test_unsolved_plane_takes_offset():
++    black = np.zeros((128, 128), dtype=np.int64)
++    phase = model.solve_color(black, 1, offset=700)[0]
++    assert (phase == 700).all()
++
++
+ # ----------------------------------------------------------------------------
+ # Streams and tile frames
+ # ----------------------------------------------------------------------------
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps_top_tb.sv
+--- a/tb/cps_top_tb.sv
++++ b/tb/cps_top_tb.sv
+@@ -841,7 +841,8 @@
+     ring_jitter  = 1'b1;
+     ready_toggle = 1'b1;
+     gap_every    = 3;
+-    cfg = '{scenario_cfg[0][0] | 16'hffe0, scenario_cfg[0][1] | 16'hf000, scenario_cfg[0][2], 16'hffff};
++    cfg = '{scenario_cfg[0][0] | 16'hffe0, scenario_cfg[0][1] | 16'hf000, scenario_cfg[0][2],
++           scenario_cfg[0][3] | 16'hfc00};
+     power_up(cfg);
+ 
+     for (int delay = 0; delay < 10; delay++) begin
+@@ -1038,6 +1039,109 @@
+     wait_frames_done(4);
+   endtask
+ 
++  // Whole frame of one offset scenario. The reserved bits of REG3 are written
++  // as given, and back-pressure is optional.
++  task automatic run_offset_frame(input string name, input logic [15:0] reserved,
++                                  input int stalls);
++    int base;
++    logic [15:0] cfg [4];
++    load_scenario(name, 0, base);
++    plan_frame(base, base, base + 1, base + 1, base + 2, base + 2);
++    cycle_limit   = 400000;
++    gap_percent   = stalls;
++    stall_percent = stalls;
++    for (int i = 0; i < 4; i++)
++      cfg[i] = scenario_cfg[0][i];
++    cfg[3] |= reserved;
++    power_up(cfg);
++    wait_frames_done(1);
++    wait_clk(300);
++    check_status(1, 0, 0, scenario_cfg[0][4]);
++  endtask
++
++  // Offset 512, then 1023 written while plane 0 of the first frame solves.
++  // Every phase of frame 0 must keep 512, and every phase of frame 1 must
++  // carry 1023, black planes included.
++  task automatic run_offset_change();
++    int first;
++    int second;
++    logic [15:0] cfg_first [4];
++    logic [15:0] cfg_second [4];
++    logic [15:0] regs [6];
++    load_scenario("offset512_nvc1", 0, first);
++    load_scenario("offset1023_nvc1", 1, second);
++    plan_frame(first, first, first + 1, first + 1, first + 2, first + 2);
++    plan_frame(second, second, second + 1, second + 1, second + 2, second + 2);
++    cycle_limit = 400000;
++    for (int i = 0; i < 4; i++) begin
++      cfg_first[i]  = scenario_cfg[0][i];
++      cfg_second[i] = scenario_cfg[1][i];
++    end
++    power_up(cfg_first);
++
++    wait_loaded(0, 0);
++    wait_clk(200);
++    ring_configure(cfg_second);
++    ring_wait(24);
++    check_status(0, 1, 1, -1);
++    ring_read(regs);
++    if (regs[3] !== cfg_second[3])
++      report_error($sformatf("REG3 read back %h, written %h", regs[3], cfg_second[3]));
++
++    wait_loaded(1, 0);
++    check_status(1, 1, 0, -1);
++    wait_frames_done(2);
++  endtask
++
++  // A black frame at offset 1023 with the reserved bits of REG3 set, REG3
++  // read-back of every bit, then a ring reset. The default offset must reach
++  // the core with no update, because the ring sends its whole set after the
++  // reset, so the black frame after it carries phase 0.
++  task automatic run_offset_ring();
++    int high;
++    logic [15:0] cfg [4];
++    logic [15:0] patterns [$];
++    logic [15:0] regs [6];
++    logic [15:0] defaults [4] = '{16'h0010, 16'h0511, 16'h0400, 16'h0000};
++    load_scenario("offset1023_nvc1", 0, high);
++    plan_frame(high + 1, high + 1, high + 1, high + 1, high + 2, high + 2);
++    cycle_limit = 200000;
++    for (int i = 0; i < 4; i++)
++      cfg[i] = scenario_cfg[0][i];
++    cfg[3] |= 16'hfc00;
++    power_up(cfg);
++    wait_frames_done(1);
++
++    // walking one, walking zero, random words, all ones last
++    for (int i = 0; i < 16; i++) begin
++      patterns.push_back(16'h0001 << i);
++      patterns.push_back(~(16'h0001 << i));
++    end
++    repeat (4)
++      patterns.push_back(random_word() & 16'hffff);
++    patterns.push_back(16'hffff);
++    foreach (patterns[i]) begin
++      cfg[3] = patterns[i];
++      ring_configure(cfg);
++      ring_read(regs);
++      for (int r = 0; r < 4; r++)
++        if (regs[r] !== cfg[r])
++          report_error($sformatf("REG%0d read back %h, written %h", r, regs[r], cfg[r]));
++    end
++
++    // chain read without an update, so that it shows the reset values
++    pulse_ring_reset();
++    ring_wait(4);
++    ring_read(regs);
++    for (int i = 0; i < 4; i++)
++      if (regs[i] !== defaults[i])
++        report_error($sformatf("REG%0d reads %h after a ring reset, default %h", i, regs[i], defaults[i]));
++
++    ring_wait(24);
++    plan_frame(SLOT_ZERO, SLOT_ZERO, SLOT_ZERO, SLOT_ZERO, SLOT_ZERO, SLOT_ZERO);
++    wait_frames_done(2);
++  endtask
++
+   // ==========================================================================
+   // Main
+   // ==========================================================================
+@@ -1051,19 +1155,24 @@
+     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+ 
+     case (test_name)
+-      "workload":   run_workload();
+-      "flat":       run_flat();
+-      "seams":      run_seams();
+-      "zero_color": run_zero_color();
+-      "stalls":     run_stalls();
+-      "ring":       run_ring();
+-      "reset_core": run_reset_core();
+-      "reset_ring": run_reset_ring();
+-      "reset_both": run_reset_both();
+-      "sweeps":     run_sweeps();
+-      "extremes":   run_extremes();
+-      "nvc16":      run_nvc16();
+-      default:      report_error($sformatf("unknown test %s", test_name));
++      "workload":      run_workload();
++      "flat":          run_flat();
++      "seams":         run_seams();
++      "zero_color":    run_zero_color();
++      "stalls":        run_stalls();
++      "ring":          run_ring();
++      "reset_core":    run_reset_core();
++      "reset_ring":    run_reset_ring();
++      "reset_both":    run_reset_both();
++      "sweeps":        run_sweeps();
++      "extremes":      run_extremes();
++      "nvc16":         run_nvc16();
++      "offset_1":      run_offset_frame("offset1_nvc1", 16'h0000, 0);
++      "offset_512":    run_offset_frame("offset512_nvc1", 16'hfc00, 10);
++      "offset_1023":   run_offset_frame("offset1023_nvc1", 16'h0000, 0);
++      "offset_change": run_offset_change();
++      "offset_ring":   run_offset_ring();
++      default:         report_error($sformatf("unknown test %s", test_name));
+     endcase
+ 
+     wait_clk(20);
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/vectors/README.rst b/tb/vectors/README.rst
+--- a/tb/vectors/README.rst
++++ b/tb/vectors/README.rst
+@@ -33,23 +33,34 @@
+ The scenarios are short solves. Each one is a single frame of three colours, as
+ shown in the following table.
+ 
+-=================  ===============================  ===  ==========  =====  ======
+-Scenario           Colours 0, 1, 2                  NVC  NU1/2/3     Scale  Clamps
+-=================  ===============================  ===  ==========  =====  ======
+-``flat_nvc1``      flat, flat, flat                 1    1/1/5       1024   0
+-``seam_nvc1``      seam, asymmetric, random         1    1/1/5       1024   0
+-``seam_nvc2``      seam, hot, dark                  2    1/1/5       1024   10
+-``asym_nvc2``      asymmetric, ramp, seam           2    1/1/5       1024   0
+-``zero_mid_nvc1``  seam, zero, asymmetric           1    1/1/5       1024   0
+-``sweeps_nvc1``    dark, seam, ramp                 1    0/2/1       46341  0
+-``night_nvc1``     letterbox, stars, hot            1    15/0/15     65535  6241
+-``corner_nvc16``   corner, zero, zero               0    1/0/15      1024   65535
+-=================  ===============================  ===  ==========  =====  ======
++===================  ===============================  ===  ==========  =====  ======  ======
++Scenario             Colours 0, 1, 2                  NVC  NU1/2/3     Scale  Offset  Clamps
++===================  ===============================  ===  ==========  =====  ======  ======
++``flat_nvc1``        flat, flat, flat                 1    1/1/5       1024   0       0
++``seam_nvc1``        seam, asymmetric, random         1    1/1/5       1024   0       0
++``seam_nvc2``        seam, hot, dark                  2    1/1/5       1024   0       10
++``asym_nvc2``        asymmetric, ramp, seam           2    1/1/5       1024   0       0
++``zero_mid_nvc1``    seam, zero, asymmetric           1    1/1/5       1024   0       0
++``sweeps_nvc1``      dark, seam, ramp                 1    0/2/1       46341  0       0
++``night_nvc1``       letterbox, stars, hot            1    15/0/15     65535  0       6241
++``corner_nvc16``     corner, zero, zero               0    1/0/15      1024   0       65535
++``offset1_nvc1``     zero, seam, zero                 1    1/1/5       1024   1       0
++``offset512_nvc1``   spot, zero, zero                 1    1/1/5       1024   512     0
++``offset1023_nvc1``  ramp, zero, zero                 1    1/1/5       1024   1023    0
++===================  ===============================  ===  ==========  =====  ======  ======
+ 
+ The flat case is a uniform 3000, so every phase of ``flat_nvc1`` is 0. The zero
+ colour of ``zero_mid_nvc1`` is black, so it runs no V-cycle and every phase of
+ it is 0 as well.
+ 
++The three offset scenarios write PHASE_OFFSET in REG3. Their black planes are
++not solved, so every phase of them equals the offset. Their solved planes cover
++every code from 0 to 1023 before the offset is added, so each of them wraps
++past 1023. The seam plane of ``offset1_nvc1`` is the seam plane of
++``seam_nvc1`` with 1 added to each phase. The scenarios of offset 0 name no
++offset in their header, which is therefore the same as before the field
++existed.
++
+ The restricted residual saturates on ``rs_data`` in three cases. The hot case
+ (colour 1 of ``seam_nvc2``) saturates it in 13 cells of each V-cycle, and its
+ coarse right-hand side clamps 10 times in the second, which gives the
+diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/designs/cps_top.json b/designs/cps_top.json
+--- a/designs/cps_top.json
++++ b/designs/cps_top.json
+@@ -82,7 +82,12 @@
+       "+test=reset_both +seed=5",
+       "+test=sweeps",
+       "+test=extremes +seed=6",
+-      "+test=nvc16"
++      "+test=nvc16",
++      "+test=offset_1",
++      "+test=offset_512 +seed=7",
++      "+test=offset_1023",
++      "+test=offset_change",
++      "+test=offset_ring +seed=8"
+     ]
+   },
+   "spec": "doc/index.rst",

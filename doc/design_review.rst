@@ -185,3 +185,174 @@ T11  Records (the pending list, this review, the     text      Brought to the ch
 T12  The 1% bar holds for ramps about as strong as   risk      Stated: weaker ramps leave up to 2%, at an      Model test test_ramp_lowest_mode on the
      the committed one.                                        error near the V-cycle jitter floor.            committed ramp.
 ===  ==============================================  ========  ==============================================  ==========================================
+
+
+4 Review of the phase-offset change
+===================================
+
+Release 1.1 adds PHASE_OFFSET in REG3 (:doc:`interface`, sections 3 to 5, and
+:doc:`numerics`, section 10). The changed specification and the RTL patch were
+reviewed before the ECO, by a reviewer with no part in the change, who was
+asked to break the wider configuration word across the ring-to-core crossing,
+resets of either domain in mid-transfer, the reserved bits of REG3, a change of
+offset between and within frames, the adder at the slow corner, scan of the 40
+new registers and the claim that the default gives the outputs of release 1.0.
+The twelve runs of the top-level testbench and a trial run with an offset for
+each frame were simulated on the patched RTL in the four-state simulator, and
+the adder was timed on the routed release top (flow extraction, SS) and in a
+synthesis of the phase unit alone. The last column names the tests that now
+cover each finding and states which of them were not written.
+
+The findings are listed below with their resolution and the test that must
+cover each.
+
+===  ==============================================  ========  ==============================================  ==========================================
+No.  Finding                                         Severity  Resolution                                      Test that must cover it
+===  ==============================================  ========  ==============================================  ==========================================
+P1   The 43-bit word cannot be captured in part.     risk      None in the RTL. Because the sign-off command   Bench assertion cfg_word_stable: not
+     cps_cdc_send loads hold only while req and the            leaves data stability to the testbench, the     written, because the testbench reaches no
+     synchronized ack are both low, that is after              stability of the held word is asserted in the   signal inside the design. Formal proof
+     the receiving end has seen req low, and raises            bench and proved formally.                      cdc_word: not written, and no formal proof
+     req one ring_clk period (5 ns) after the load.                                                            of the crossing exists. ECO timing report
+     The receiving end captures on the synchronized                                                            of hold[42:33] to data[42:33] within 1,000
+     req two or three clk edges later, and every                                                               ps at SS: not written as a test.
+     ring_clk to clk path is bounded to 1,000 ps
+     (the worst hold to data path of the release
+     top has +500.6 ps). The width plays no part.
+     The crossing check passes the ten new bits as
+     qualified, but it judges only where the enable
+     comes from, not that hold is stable when it is
+     sampled.
+P2   A reset in mid-transfer cannot mix two          risk      None. The reset runs already cut transfers of   Bench run offset_reset: rst_n pulsed 0 to
+     updates. One update loads all ring-side fields            another scale, and they are extended to the     9 ring_clk cycles after updates that
+     at one edge, hold takes all 43 bits at one                offset.                                         change only the offset (300 and 517 in
+     edge and the core captures them at one edge.                                                              turn), and each restarted frame carries
+     Either reset returns both ends to idle, clears                                                            the last offset written. Bench run
+     the received word and the pending flag and                                                                reset_ring with PHASE_OFFSET 1,023 in its
+     sets cfg_dirty, so the whole set is sent                                                                  14 cut transfers: not written.
+     again. The sender loads hold even while it is
+     held in reset, because taken is not gated by
+     the reset, but req is low then, and the
+     receiving end is held in reset or has flushed
+     its synchronizer within the minimum reset
+     lengths. A set that is applied at the edge
+     where the reset arrives is the complete
+     earlier set.
+P3   What the offset is after each reset is sound    text      The outcome table of :doc:`interface`, section  Bench run offset_reset, all planes black:
+     but only implied. After rst_n alone,                      5.3, states the offset for each reset: the      PHASE_OFFSET 517, rst_n pulsed while frame
+     phase_offset and the received word read 0, but            restarted frame after rst_n alone carries the   2 streams (restarted frame at 517),
+     no phase leaves before cfg_take, and the ring             PHASE_OFFSET written before it, ring_rst_n      ring_rst_n pulsed while frame 3 streams
+     sends its unchanged REG3 again, so the                    alone applies 0 at the next frame boundary,     (frame 3 at 517, frame 4 at 0), then both
+     restarted frame carries the offset written                and both together give 0.                       resets after a write of 300 (restarted
+     before the reset. After ring_rst_n alone the                                                              frame at 0). Every beat is checked against
+     frame in progress keeps its offset, and the                                                               the offset of its frame. Black planes are
+     next frame takes 0 unless REG3 is written                                                                 not solved, so no reset falls in a solve.
+     again before that boundary. After both resets
+     the offset is 0. The trial run kept 517 over a
+     core reset while frame 2 loaded, and gave 517
+     in frame 3 and 0 in frame 4 around a ring
+     reset. phase_offset has a reset and
+     phase_scale has none, which is harmless
+     because neither is read before the first
+     cfg_take.
+P4   Bits [15:10] of REG3 are stored, shifted and    defect    The extremes run writes REG3 as 0xFC00, so the  Bench run extremes with REG3 = 0xFC00:
+     read back and have no effect, because the ring            reserved bits stay at 1 and the offset at 0.    every beat bit-exact, REG3 read back as
+     chain takes only bits [9:0] (the trial run                :doc:`interface`, section 4.2, notes that bits  0xFC00. Bench runs offset_512 and
+     wrote 0xFC00 + 300 and matched offset 300).               [9:0] of REG3 were reserved in release 1.0 and  offset_ring write bits [15:10] at 1, and
+     Bits [9:0] were reserved in release 1.0,                  now move every phase.                           so do offset_reset and the third set of
+     however, and the release's extremes run writes                                                            offset_change. The first two sets of
+     REG3 as 0xFFFF to show that reserved bits                                                                 offset_change keep bits [15:10] at 0.
+     change nothing. On the patched RTL it applies
+     an offset of 1,023 and fails at the first beat
+     (got f4bf264ad2, expected f4ff364ed3, every
+     phase one lower). A host of release 1.0 that
+     wrote anything but 0 to REG3 sees the same.
+P5   Every phase of a frame carries one offset.      risk      The patch adds an assertion to cps_phase:       Bench run offset_change: offset 512, then
+     phase_offset loads only at cfg_take, which                offset is stable while issuing, pot_valid,      1,023 written while plane 0 of frame 0
+     needs frame_open at 0 and colour 0. The phase             prod_valid or out_valid is 1 or fill is not 0.  solves, then 517 written while ph_ready
+     unit's done pulse comes one cycle after the                                                               holds the last beat of plane 2 of frame 1
+     4,096th beat of plane 2 is taken, so at the                                                               low (black frame 2 at 517), every beat
+     take the FIFO and the scale stages are empty,                                                             checked against the offset of its frame.
+     every credit is back, and ph_data holds only                                                              RTL assertion offset_steady (offset
+     the last beat, which has left. Back-pressure                                                              unchanged while pot_valid or prod_valid is
+     on the last beat delays the boundary, not the                                                             1) in every run. The seam_nvc1 frame at
+     offset. In the trial run a set written while                                                              offsets 300, 1,023 and 517: not written.
+     ph_ready held the last two beats of frame 0                                                               The copy that loads phase_offset in every
+     applied from frame 1, and a copy of the RTL                                                               cycle fails offset_change at frame 0, beat
+     that loads phase_offset in every cycle failed                                                             0, and fails offset_steady in
+     at frame 0, beat 0. No assertion guards this,                                                             offset_reset.
+     and the fix of P6 rests on it.
+P6   The adder lies on the internal path from        defect    RTL change in the patch: the offset becomes a   ECO timing report at SS and FF of the
+     read_ptr through the FIFO read mux to ph_data,            third term of the wrap sum in the scale stage,  listed paths: not written as a test.
+     which has +158.6 ps at SS in the routed                   wrapped = prod_low + {prod_high, 8'd0} +        Equivalence check of the ECO netlist
+     release top. Synthesized alone with the same              {offset, 12'd0}, and ph_data loads              against the patched RTL: not written as a
+     script, the patch puts about 460 ps of ripple             fifo[read_ptr] as in release 1.0. The ports     test.
+     adder after the read mux (read_ptr to ph_data             see the same, because the offset changes only
+     568 ps before, 794 ps after, ideal clocks), so            while the FIFO and the scale stages are empty
+     the ECO would miss by about 70 to 300 ps. The             (P5). Synthesized alone, it added 49 ps to the
+     release netlist also merges the load enable               path from prod to fifo, which has +87.8 ps in
+     from ph_ready into the last gate of the read              the routed top, left the ph_data paths as they
+     mux, so the patch rebuilds the path from the              were and passed the trial run. A stage of its
+     ph_ready port (+59.1 ps). The path from                   own would add a cycle to the 9 and 4,105
+     ph_data to its port (+87.8 ps) is not touched.            cycles of :doc:`interface`, section 3, and an
+                                                               adder behind ph_data would load the 550 ps
+                                                               output budget.
+P7   Adding each new flop to the nearest chain can   risk      The ECO adds cfg_offset and hold[42:33] to      Chain trace of the ECO layout, make
+     put hold[42:33], which runs on ring_clk but is            chain 4, and data[42:33] and phase_offset to    check-scan-shift on the ECO netlist with
+     placed beside its loads in the core area, on              chains 0 to 3, each between two flops of a      the new lengths and shift-mode hold at FF
+     one of chains 0 to 3. No chain has a lockup               chain of its own clock and never as a new last  on the 40 new SI pins: not written.
+     latch, the shift constraints bound ring_clk to            flop. Chain 4 then holds 220 flops and chains
+     clk paths only by a 1,000 ps maximum and waive            0 to 3 hold 11,528 together, and the
+     their hold, and the scan shift check runs both            integration notes (section 8.1) and the
+     clocks on the same edges. Such a link would               verification plan (section 11) take the new
+     pass every check and can fail on a tester                 lengths.
+     whose two shift clocks come from separate
+     channels. A splice at a chain end could also
+     leave a synchronizer's first stage as the last
+     flop.
+P8   The model and the RTL agree. phase_of adds the  defect    The vector generator gets scenarios with an     Bench runs offset_1, offset_512 and
+     offset after the floor shift and keeps 10                 offset (night_nvc1 at 1,023, for the wrap at    offset_1023 on the offset scenarios: every
+     bits, and the RTL adds two 10-bit values into             both scale limits, and zero_mid_nvc1 at 300,    beat bit-exact. A run named offset_vectors
+     a 10-bit field. phase_of matched the formula              for the unsolved plane), and the bench adds     was not written. Model tests
+     of :doc:`numerics`, section 10, for all 1,024             the offset of the frame to the expected phases  test_phase_offset and
+     offsets at scales 0, 1, 1,024, 46,341 and                 of black and flat planes.                       test_unsolved_plane_takes_offset.
+     65,535 on potentials 0, -1, 4,095, 4,096,
+     -4,097 and both rails, and an unsolved plane
+     gives PHASE_OFFSET in both. No vector scenario
+     has an offset, however, and the bench expects
+     0 for every black and flat plane, so no run
+     can check an offset or its wrap.
+P9   With PHASE_OFFSET at 0 the patched RTL gives    text      :doc:`numerics`, section 10, states that with   The twelve release runs, with the extremes
+     the outputs of release 1.0, with the same                 PHASE_OFFSET at 0, whatever the reserved bits   change of P4, bit-exact on the patched
+     latency and cycle counts. Eleven of the twelve            hold, every output is that of release 1.0.      RTL. The same runs on the ECO netlist: not
+     release runs passed bit-exactly on it (seed               With the fix of P6 the ph_data register and     written. make check-reset-x on the patched
+     1), extremes failed as in P4, and the                     its input cone stay those of release 1.0.       RTL.
+     four-state reset check passed. ph_data has no
+     reset in either release and is unknown until
+     the first beat. The only four-state difference
+     is that an unknown bit of a FIFO word makes
+     its whole 10-bit phase unknown, which the
+     bench already rejects on a valid beat. The
+     claim holds for bits [9:0] at 0, whatever bits
+     [15:10] hold, not only for the reset value.
+P10  The pending bit covers a write of REG3 alone    text      Section 4.4 says that an offset applies from    Bench run offset_change reads REG4 every
+     like any update. A trial sweep read REG4 0 to             the first frame that starts after its set is    64 ring_clk periods after the write of
+     39 ring_clk cycles after each of 160 writes               complete, and how the host finds that frame.    1,023 and checks that pending first reads
+     during a solve, with ring_clk jitter, and                 Pending and the frame count come from one       0 at frame count 1, so that the offset
+     every read showed pending. But the new                    snapshot, so if the first read after the write  first applies to frame 2 as planned. A
+     sentence of :doc:`interface`, section 4.4,                shows pending 1 and a later read pending 0,     read of REG4 in every frame: not written.
+     says that an offset written during a frame                both with frame count F, the set first applies
+     applies from the next frame, while a set whose            to frame F + 1 after the last core reset.
+     update comes less than 2 ring_clk plus 5 clk
+     periods before that frame's first density beat
+     can apply one frame later. The streams carry
+     no frame marker, so the host learns which
+     frame first carries an offset only from REG4.
+P11  Records still show REG3 as reserved or the old  text      Brought to release 1.1 with the tests above.    This document and the run index.
+     chain lengths: the run table of the
+     verification plan (the extremes run writes the
+     reserved bits as 1), the description of the
+     vector files, which names the fourth word REG3
+     without its field, and the chain lengths of
+     the integration notes.
+===  ==============================================  ========  ==============================================  ==========================================

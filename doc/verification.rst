@@ -157,6 +157,29 @@ nvc16       corner_nvc16 (corner, 0, 0), NVC      every beat; clamp count 65,535
                                                                                         CLAMP_COUNT saturates
 ==========  ====================================  ====================================  ================================  ==============
 
+Release 1.1 adds the offset_reset run below and extends offset_change, which
+now also reads REG4 after its write of 1,023 and writes a third set while the
+last beat of its second frame is held back. The two runs are listed in the
+same form.
+
+=============  ====================================  ====================================  ================================  ==============
+Run            Drives                                Checks                                Rule covered                      Review item
+=============  ====================================  ====================================  ================================  ==============
+offset_change  offset512_nvc1 at offset 512;         every beat against the offset of its  an offset applies from the next   P5, P10
+               offset1023_nvc1 at 1,023, written     frame; REG4 read every 64 ring_clk    frame boundary, and REG4 shows
+               while plane 0 solves; a black frame   periods after the write, pending      which frame first carries it
+               at 517, written while ph_ready holds  first 0 at frame count 1; the last
+               the last beat of frame 1 low          beat of frame 1 not taken before
+                                                     the third set is complete
+offset_reset   five black frames at offset 517,      every beat against the offset of its  offset after rst_n alone,         P2, P3, P4
+               bits [15:10] of REG3 at 1; rst_n      frame: frame 2 at the last offset     ring_rst_n alone and both
+               pulsed in frame 2, 0 to 9 ring_clk    written, frame 3 at 517, frame 4 at
+               cycles after updates of offset 300    0 before and after both resets
+               and 517 in turn; ring_rst_n pulsed
+               in frame 3; 300 written in frame 4,
+               then both resets with no write after
+=============  ====================================  ====================================  ================================  ==============
+
 The workload run places one real plane and two black planes in its NVC = 2
 frame to keep the run short. The extremes and nvc16 runs compare the clamp
 count of the whole scenario, because each of them runs its scenario as one

@@ -44,11 +44,11 @@ ECO_RTL = $(filter-out %/cps_tile.sv, \
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 # The same script, constraints and tile view as the release's top, with the
-# core clock tightened. In the routed top the FIFO's read pointer reaches the
-# new adder's inputs about 620 ps after the clock, where synthesis expects it
-# far earlier, so at the real period the adder comes out as a ripple chain
-# that misses by 1.9 ns (run 125). Only the changed registers' cones of this
-# netlist enter the layout.
+# core clock tightened to 450 ps. At the real period synthesis maps the new
+# carry-save term and its adder as ripple chains, which missed by up to 1 ns
+# once copied into the routed top (run 125). Only the changed registers'
+# cones of this netlist enter the layout, and the sign-off equivalence check
+# compares the layout with this netlist.
 ECO_SYNTH_PERIOD ?= 450
 eco-synth: $(ECO_SYNTH)/cps_top.v
 
@@ -81,7 +81,7 @@ $(ECO_BUILD)/cones/eco_edits.tcl: $(ECO_SYNTH)/cps_top.v $(TOP_FINAL)/cps_top.v 
 	mkdir -p $(@D)
 	python3 eco/eco_cones.py --new $(ECO_SYNTH)/cps_top.v --layout $(TOP_FINAL)/cps_top.v \
 	    --def $(TOP_FINAL)/cps_top.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
-	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) --buffer none --tcl $@ --report $(@D)/cones.txt
+	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) --tcl $@ --report $(@D)/cones.txt
 	head -5 $(@D)/cones.txt
 
 # ----------------------------------------------------------------------------

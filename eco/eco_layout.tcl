@@ -46,7 +46,7 @@ puts $report "removed instances [llength $eco_removed]"
 # ----------------------------------------------------------------------------
 # The phase unit is dense, and new cells packed side by side left more nets
 # than tracks there (run 125), so each new cell keeps a site free each side.
-set_placement_padding -instances $eco_new_insts -left 2 -right 2
+set_placement_padding -instances $eco_new_insts -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     lappend eco_new_insts $inst
   }
 }
-set_placement_padding -instances $eco_new_insts -left 2 -right 2
+set_placement_padding -instances $eco_new_insts -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

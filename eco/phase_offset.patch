@@ -364,7 +364,26 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/test_model.py b/mod
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps_top_tb.sv
 --- a/tb/cps_top_tb.sv
 +++ b/tb/cps_top_tb.sv
-@@ -841,7 +841,8 @@
+@@ -368,6 +368,7 @@
+   longint last_ph_cycle   [FRAMES][COLORS];
+   realtime last_ph_time   [FRAMES];
+   bit     held_valid      = 1'b0;
++  bit     hold_frame_end  = 1'b0;
+   logic [39:0] held_data  = '0;
+ 
+   function automatic void check_phase_beat(logic [39:0] data);
+@@ -422,7 +423,9 @@
+       held_valid = (ph_valid === 1'b1) && !ph_ready;
+       held_data  = ph_data;
+ 
+-      if (stall_left > 0) begin
++      if (hold_frame_end && snk_color == COLORS - 1 && snk_beat == BEATS - 1) begin
++        ph_ready <= 1'b0;
++      end else if (stall_left > 0) begin
+         stall_left--;
+         ph_ready <= 1'b0;
+       end else if (random_percent(stall_percent)) begin
+@@ -841,7 +844,8 @@
      ring_jitter  = 1'b1;
      ready_toggle = 1'b1;
      gap_every    = 3;
@@ -374,7 +393,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
      power_up(cfg);
  
      for (int delay = 0; delay < 10; delay++) begin
-@@ -1038,6 +1039,109 @@
+@@ -1038,6 +1042,209 @@
      wait_frames_done(4);
    endtask
  
@@ -400,18 +419,22 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
 +
 +  // Offset 512, then 1023 written while plane 0 of the first frame solves.
 +  // Every phase of frame 0 must keep 512, and every phase of frame 1 must
-+  // carry 1023, black planes included.
++  // carry 1023, black planes included. REG4 must show the frame that first
++  // carries 1023, and a set of 517 written while the last beat of frame 1 is
++  // held back must apply to the black frame 2 alone.
 +  task automatic run_offset_change();
 +    int first;
 +    int second;
 +    logic [15:0] cfg_first [4];
 +    logic [15:0] cfg_second [4];
++    logic [15:0] cfg_third [4];
 +    logic [15:0] regs [6];
 +    load_scenario("offset512_nvc1", 0, first);
 +    load_scenario("offset1023_nvc1", 1, second);
 +    plan_frame(first, first, first + 1, first + 1, first + 2, first + 2);
 +    plan_frame(second, second, second + 1, second + 1, second + 2, second + 2);
-+    cycle_limit = 400000;
++    plan_black_frame(offset_slot(10'd517));
++    cycle_limit = 450000;
 +    for (int i = 0; i < 4; i++) begin
 +      cfg_first[i]  = scenario_cfg[0][i];
 +      cfg_second[i] = scenario_cfg[1][i];
@@ -426,10 +449,106 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
 +    ring_read(regs);
 +    if (regs[3] !== cfg_second[3])
 +      report_error($sformatf("REG3 read back %h, written %h", regs[3], cfg_second[3]));
++    find_first_frame(1);
 +
++    // the last status read sent the set again, so pending is not judged
 +    wait_loaded(1, 0);
-+    check_status(1, 1, 0, -1);
-+    wait_frames_done(2);
++    check_status(1, 1, -1, -1);
++
++    // third set while the last beat of frame 1 is held back
++    cfg_third = cfg_second;
++    cfg_third[3] = 16'hfc00 | 16'd517;
++    hold_frame_end = 1'b1;
++    wait_phase_beat(1, COLORS - 1, BEATS - 1);
++    ring_configure(cfg_third);
++    ring_wait(24);
++    if (snk_frame != 1 || snk_color != COLORS - 1 || snk_beat != BEATS - 1)
++      report_error("last beat of frame 1 was taken before the set was complete");
++    hold_frame_end = 1'b0;
++    wait_frames_done(3);
++  endtask
++
++  // Status is read every 64 ring_clk periods, because each read sends the set
++  // again. The first read with pending 0 gives the frame count F, and the
++  // set first applies to frame F + 1 after the core reset (frame F counted
++  // from 0 here).
++  task automatic find_first_frame(input int expected);
++    logic [15:0] status;
++    logic [15:0] clamp_word;
++    do begin
++      ring_wait(64);
++      ring_status(status, clamp_word);
++    end while (status[1] === 1'b1 && status[15:8] <= expected[7:0] && errors == 0);
++    $display("pending cleared at frame count %0d", status[15:8]);
++    if (status[1] !== 1'b0 || status[15:8] !== expected[7:0])
++      report_error($sformatf("pending %b at frame count %0d, so the new offset would first apply to frame %0d, planned in frame %0d",
++                             status[1], status[15:8], status[15:8], expected));
++  endtask
++
++  // Black planes whose every phase is the given offset
++  function automatic int offset_slot(logic [9:0] offset);
++    int slot;
++    slot = slots_used++;
++    for (int b = 0; b < BEATS; b++) begin
++      den_image[slot][b] = '0;
++      ph_image[slot][b]  = {4{offset}};
++    end
++    return slot;
++  endfunction
++
++  function automatic void plan_black_frame(int slot);
++    plan_frame(SLOT_ZERO, slot, SLOT_ZERO, slot, SLOT_ZERO, slot);
++  endfunction
++
++  // Offset 517 over core resets cut 0 to 9 ring_clk cycles after an update
++  // that changes only the offset, a ring reset in frame 3, and both resets
++  // after a write of offset 300. Every frame is black, so every phase equals
++  // the offset of its frame.
++  task automatic run_offset_reset();
++    int at517;
++    int at300;
++    logic [15:0] cfg [4];
++    logic [15:0] next [4];
++    at517 = offset_slot(10'd517);
++    at300 = offset_slot(10'd300);
++    for (int f = 0; f < 4; f++)
++      plan_black_frame(at517);
++    plan_black_frame(SLOT_ZERO);
++    cycle_limit = 300000;
++    cfg = cfg_nvc1;
++    cfg[3] = 16'hfc00 | 16'd517;
++    power_up(cfg);
++
++    // core resets while frame 2 streams, offset 300 and 517 in turn
++    for (int delay = 0; delay < 10; delay++) begin
++      wait_phase_beat(2, 0, random_range(1, 600));
++      next = cfg;
++      next[3] = 16'hfc00 | (delay % 2 == 0 ? 16'd300 : 16'd517);
++      ring_configure(next);
++      ring_wait(delay);
++      #(random_range(0, 99) * RING_HALF_NS / 50.0);
++      pulse_core_reset();
++      plan_ph[2] = '{3{delay % 2 == 0 ? at300 : at517}};
++    end
++
++    // ring reset: frame 3 keeps 517, frame 4 takes the default 0
++    wait_phase_beat(3, 0, random_range(1, BEATS - 1));
++    pulse_ring_reset();
++    wait_loaded(4, 0);
++
++    // both resets after offset 300, with no write after them
++    ring_configure(next);
++    wait_phase_beat(4, 0, random_range(1, BEATS - 1));
++    assert_at_random_phase();
++    restart_frame = snk_frame;
++    rst_n      = 1'b0;
++    ring_rst_n = 1'b0;
++    repeat (3) @(posedge ring_clk);
++    repeat (8) @(posedge clk);
++    release_ring_reset();
++    assert_at_random_phase();
++    rst_n = 1'b1;
++    wait_frames_done(5);
 +  endtask
 +
 +  // A black frame at offset 1023 with the reserved bits of REG3 set, REG3
@@ -484,7 +603,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1051,19 +1155,24 @@
+@@ -1051,19 +1258,25 @@
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
      case (test_name)
@@ -518,6 +637,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
 +      "offset_1023":   run_offset_frame("offset1023_nvc1", 16'h0000, 0);
 +      "offset_change": run_offset_change();
 +      "offset_ring":   run_offset_ring();
++      "offset_reset":  run_offset_reset();
 +      default:         report_error($sformatf("unknown test %s", test_name));
      endcase
  
@@ -575,7 +695,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/vectors/README.rst b/t
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/designs/cps_top.json b/designs/cps_top.json
 --- a/designs/cps_top.json
 +++ b/designs/cps_top.json
-@@ -82,7 +82,12 @@
+@@ -82,7 +82,13 @@
        "+test=reset_both +seed=5",
        "+test=sweeps",
        "+test=extremes +seed=6",
@@ -585,7 +705,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/designs/cps_top.json b/de
 +      "+test=offset_512 +seed=7",
 +      "+test=offset_1023",
 +      "+test=offset_change",
-+      "+test=offset_ring +seed=8"
++      "+test=offset_ring +seed=8",
++      "+test=offset_reset"
      ]
    },
    "spec": "doc/index.rst",

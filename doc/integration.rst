@@ -553,9 +553,13 @@ Liberty  cps_tile and cps_top at slow, typical      write_timing_model, one corn
                                                     view of the same corner
 Netlist  cps_tile and cps_top, with and without     write_verilog, taps, fill and decaps left
          supply pins                                out
-SPEF     cps_tile and cps_top at each corner        the flow's one extraction, copied
-SDC      both levels, func and shift; the tile's    copies; version 2 is the port section of the
-         port budget, versions 1 and 2              tile's SDC
+SPEF     cps_tile and cps_top at each corner        OpenROAD's extraction of the routed DEF with
+                                                    the kit's rules and via resistances, as at
+                                                    sign-off, one file copied to every corner
+SDC      both levels, func and shift, at each       write_sdc after the committed SDC, read on
+         corner, in plain SDC; the tile's port      the routed DEF and SPEF at one corner a
+         budget, versions 1 and 2                   session; budgets copied, version 2 the port
+                                                    section of the tile's SDC
 Timing   flat timing of both modes at SS and FF:    make flat-timing, and again against version 1
          worst paths, port slack against budget     for the windows behind version 2
 =======  =========================================  ============================================
@@ -563,21 +567,77 @@ Timing   flat timing of both modes at SS and FF:    make flat-timing, and again 
 The slow corner (SS, 0.63 V, 100 C) is used for setup and the fast corner
 (FF, 0.77 V, 0 C) for hold, and the typical corner (TT, 0.70 V, 25 C) is
 included as well. The three SPEF files of a level are the same file, because
-the kit's extraction rules hold a single RC model.
+the kit's extraction rules hold a single RC model. The router's own
+extraction is not handed over, because it differs by up to 3.4 fF a net
+from the sign-off command's and moves the tile's worst setup slack by 4.8 ps.
 
 The LEF's SIZE is the bounding box, 801.9 x 251.1 um. No obstruction, pin or
 OVERLAP shape lies in the notch on any layer. The kit's technology LEF has no
 OVERLAP layer, so a reader that takes it drops the polygon with a warning,
-and the L still follows from the obstructions. The SDC files count port
-delays from the mean clock arrival at the registers through the sign-off
-command's helper ``/opt/signoff/sdc.tcl``, which the chip's flow must provide
-or replace. The Liberty views leave out the exceptions that name ``-to`` or
-``-through`` points, such as the setup false paths to scan_out, so they are
-tighter than the SDC there.
+and the L still follows from the obstructions. The Liberty views leave out
+the exceptions that name ``-to`` or ``-through`` points, such as the setup
+false paths to scan_out, so they are tighter than the SDC there.
 
 A README in the folder marks the views of a level whose layout no whole
 sign-off run has passed. A manifest lists every file with the runs of the
 databases behind it, the commit that made it and its SHA-256 checksum.
+
+9.1 Constraints
+---------------
+
+The SDC files are plain SDC, in ps and fF, and a timer reads them without
+any other Tcl or SDC file. They are named LEVEL_MODE_CORNER.sdc
+(``cps_top_func_slow.sdc``, for example). The committed SDC counts every
+port delay from the mean clock arrival at the level's registers, and that
+arrival differs between corners, so each file holds one mode at one corner.
+It is the committed SDC read on the routed level at that corner and written
+back with every clock propagated and every port delay given a
+``-reference_pin``, the register nearest the mean arrival of its clock. The
+header of each file names that register and both arrivals. The budget files
+keep the committed form, which needs the sign-off command's clock-arrival
+procedures, and are records of the budget rather than constraints for the
+chip's timer.
+
+The kit's sequential Liberty files give the falling clock arc of every ICG
+cell the condition ``(ENA) + (!ENA * SE)``. With scan_en held high, as in
+shift mode, an OpenSTA-based timer then passes no rising edge through a
+gate. The sign-off command's timer leaves that condition out, and so do the
+sessions below. With the kit's files unchanged, the tile's shift mode finds
+another reference register and its setup slack moves by up to 2.6 ps, so the
+chip's timer must treat these cells the same way.
+
+``make handoff`` times each plain SDC with the hand-off netlist, SPEF,
+Liberty and abstracts alone, in a session that reads no file of the sign-off
+command, once in OpenROAD, the sign-off command's timer, and once in the
+router. It compares the worst slack and path of each check with the sign-off
+command's timing of the same DEF. Each OpenROAD figure must lie within 1 ps
+of sign-off, on the same worst path, or the hand-off stops. The router's
+figures are given for comparison only, because its delay calculation alone
+puts the top's worst setup path 1.25 ps from OpenROAD's, with the sign-off
+command's own constraints as well. The check takes the latest report of the
+sign-off command that names the DEF by its checksum, from
+``HANDOFF_TIMING_REPORTS`` (every report under ``build/signoff/`` by
+default), and fails where there is none.
+
+The figures at the slow corner (setup) and the fast corner (hold) are listed
+below in ps, against the tile's sign-off (run 018) and ``signoff run
+signoff/cps_top.toml --only timing`` on the top of run 122. Each worst path
+is the one of the sign-off report. Hold at slow, setup at fast and both
+checks at typical agree with sign-off in the same way, and the hand-off
+folder lists all 24 figures (``sdc/timing_check.txt``).
+
+========  =====  ===========  ========  ========  ========  ========================================
+Level     Mode   Check        Sign-off  OpenROAD  Router    Worst path
+========  =====  ===========  ========  ========  ========  ========================================
+cps_tile  func   setup, slow  23.275    23.276    23.317    sq_cmd_op[0] to cmd_op[0]
+cps_tile  func   hold, fast   9.979     9.979     9.977     within g_lane[0].u_lane.s3_radicand
+cps_tile  shift  setup, slow  4803.053  4803.053  4803.153  scan_in[0] to hy_data[8]
+cps_tile  shift  hold, fast   9.979     9.979     9.977     within g_lane[0].u_lane.s3_radicand
+cps_top   func   setup, slow  23.082    23.082    21.835    u_coarse.u_operator, draw_q to dd_cross
+cps_top   func   hold, fast   12.505    12.505    12.490    u_right_operator.factor_y to u_lane
+cps_top   shift  setup, slow  218.017   218.017   217.966   rst_n to u_core_reset_sync.stage[0]
+cps_top   shift  hold, fast   12.505    12.505    12.490    u_right_operator.factor_y to u_lane
+========  =====  ===========  ========  ========  ========  ========================================
 
 
 10 Open items
@@ -592,14 +652,19 @@ Item                        Figures
 Sign-off ir check, open     5.88% on VDD and 5.93% on VSS at the tile centres
 with a tool reason          against 2.0% (runs 116 and 122), because a whole
                             run draws each tile's power at one node. ``make
-                            check-tile-feed-ir`` stands in with 1.367% in all
+                            check-tile-feed-ir`` stands in with 1.366% in all
                             and 0.738% in the top's grid at u_tile_se, and
-                            1.127% with the whole chip solved at once (run 120).
-                            A run without the bench counts the tiles at no
-                            power and reads 1.67% on the top's own cells.
+                            1.127% with the whole chip solved at once (runs 120
+                            and 124). With the tiles at no power the sign-off
+                            command reads 1.67% on VDD and 1.55% on VSS, both
+                            at the level-3 SRAM (run 124).
 ==========================  ====================================================
 
-The stand-in does not judge the top's own cells. In its whole-chip model the
-level-3 SRAM reads 2.12% on VDD, against 1.67% for the same SRAM in the
-sign-off command, and the cause has not been found (run 120). Dynamic drop
-and current density are not checked.
+The stand-in does not judge the top's own cells. Its whole-chip model spreads
+an SRAM's current along the SRAM's supply pins and reads the worst point of
+them, 2.11% on VDD at the level-3 SRAM, which is 0.11 percentage point over
+the top's 2.0%. The sign-off command draws every macro at one node tied to
+the middle of each supply pin shape and reads 1.67% at the same SRAM. Solved
+as the command solves it, the whole-chip model reads 1.67% and 1.55% there,
+within 0.005 percentage point of the command (run 124). Dynamic drop and
+current density are not checked.

@@ -2,7 +2,7 @@
 # handoff.mk : views of both levels for chip integration
 # ============================================================================
 
-.PHONY: handoff check-handoff-lef-bad
+.PHONY: handoff check-handoff-lef-bad handoff-sdc-bad
 
 # The default goal stays with the root Makefile's first target, which comes
 # after this file.
@@ -19,6 +19,7 @@ HANDOFF_OUT        ?= build/handoff
 HANDOFF_WORK       := $(HANDOFF_OUT)/work
 HANDOFF_RUNS       ?=
 HANDOFF_CORNERS    := slow typical fast
+HANDOFF_MODES      := func shift
 PYTHON_EXE         ?= python3
 
 HANDOFF_TILE_DB    := $(abspath build/cps_tile)/flow/results/asap7/cps_tile/base/6_final.odb
@@ -26,6 +27,10 @@ HANDOFF_TILE_FINAL := $(abspath build/cps_tile)/final
 HANDOFF_TOP_DB     := $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_FINAL  := $(abspath $(TOP_FINAL))
 HANDOFF_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Plain constraints: one file for each level, mode and corner
+HANDOFF_SESSIONS := $(foreach design,cps_tile cps_top,$(foreach mode,$(HANDOFF_MODES), \
+                        $(foreach corner,$(HANDOFF_CORNERS),$(design)_$(mode)_$(corner))))
 
 HANDOFF_PROCESS_slow    := SS
 HANDOFF_PROCESS_typical := TT
@@ -39,7 +44,7 @@ HANDOFF_VIEWS := gds/cps_tile.gds gds/cps_top.gds lef/cps_tile.lef lef/cps_top.l
                  $(foreach design,cps_tile cps_top,$(foreach corner,$(HANDOFF_CORNERS), \
                      lib/$(design)_$(corner).lib spef/$(design)_$(corner).spef)) \
                  verilog/cps_tile.v verilog/cps_tile_pg.v verilog/cps_top.v verilog/cps_top_pg.v \
-                 sdc/cps_top.sdc sdc/cps_top_shift.sdc sdc/cps_tile.sdc sdc/cps_tile_shift.sdc \
+                 $(foreach session,$(HANDOFF_SESSIONS),sdc/$(session).sdc) sdc/timing_check.txt \
                  budget/cps_tile_budget_v1.sdc budget/cps_tile_shift_budget_v1.sdc \
                  budget/cps_tile_budget_v2.sdc budget/cps_tile_shift_budget_v2.sdc budget/port_windows.txt
 
@@ -200,30 +205,203 @@ $(HANDOFF_OUT)/verilog/cps_top.v $(HANDOFF_OUT)/verilog/cps_top_pg.v &: $(HANDOF
 	$(call handoff_netlists,cps_top,$(HANDOFF_TOP_DB),$(HANDOFF_TOP_FINAL)/cps_top.v,--instances cps_tile 4)
 
 # ----------------------------------------------------------------------------
+# Layout, libraries and abstracts of the OpenROAD sessions
+# ----------------------------------------------------------------------------
+# The parasitics and the plain constraints are made in OpenROAD, the program
+# of the sign-off command's sessions, at the steps where the router was seen
+# to give other results (see the notes at each step).
+HANDOFF_OPENROAD ?= openroad
+
+# $(call handoff_openroad,SCRIPT,LOG): an OpenROAD-command script in OpenROAD itself
+define handoff_openroad
+$(HANDOFF_OPENROAD) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+HANDOFF_DEF_cps_tile := $(HANDOFF_TILE_FINAL)/cps_tile.def
+HANDOFF_DEF_cps_top  := $(HANDOFF_TOP_FINAL)/cps_top.def
+
+HANDOFF_MACRO_LEFS_cps_tile := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+HANDOFF_MACRO_LEFS_cps_top  := $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_128x64, \
+                                   $(PLATFORM_DIR)/lef/$(macro).lef) $(HANDOFF_OUT)/lef/cps_tile.lef
+
+# The sessions of the plain SDC read the libraries of the sign-off command's
+# sessions in its order: the kit's, with the sequential ones mended as below,
+# the memories of both levels, and the tile's view at the top.
+HANDOFF_LIBERTY     := $(HANDOFF_WORK)/liberty
+HANDOFF_MEMORY_LIBS := $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_128x64 fakeram_256x64, \
+                           $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# $(call handoff_libs,DESIGN,CORNER)
+handoff_libs = $(foreach vt,RVT LVT SLVT, \
+                   $(foreach group,AO_$(vt)_$(HANDOFF_PROCESS_$(2))_nldm_211120 INVBUF_$(vt)_$(HANDOFF_PROCESS_$(2))_nldm_220122 \
+                       OA_$(vt)_$(HANDOFF_PROCESS_$(2))_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz) \
+                   $(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(HANDOFF_PROCESS_$(2))_nldm_220123.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(HANDOFF_PROCESS_$(2))_nldm_211120.lib.gz) \
+               $(HANDOFF_MEMORY_LIBS) $(if $(filter cps_top,$(1)),$(HANDOFF_OUT)/lib/cps_tile_$(2).lib)
+
+# The kit's clock gates pass no rising clock edge to the timer when scan_en
+# is held high, as in shift mode. The sign-off command's timer mends the
+# sequential libraries, and so does scripts/handoff/clock_gate_lib.py.
+# Unmended, the tile's shift mode finds a mean clock arrival 1.4 ps lower and
+# another reference register, which moves its setup slack by 1.6 ps at slow
+# and 2.6 ps at fast.
+$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_%.lib: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_%.lib scripts/handoff/clock_gate_lib.py
+	mkdir -p $(@D)
+	python3 scripts/handoff/clock_gate_lib.py $< $@
+
+# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The kit's extraction rules hold one RC model, so the SPEF of every corner
-# is a copy of the flow's one extraction. The check fails once the rules
-# hold more than one model.
-$(HANDOFF_OUT)/spef/cps_tile_%.spef: $(HANDOFF_TILE_FINAL)/cps_tile.spef $(HANDOFF_RCX_RULES) scripts/handoff/check_views.py
-	mkdir -p $(@D)
-	cp $< $@
-	python3 scripts/handoff/check_views.py spef $@ $< --design cps_tile --rules $(HANDOFF_RCX_RULES)
-	$(call handoff_record,$@)
+# Each level is extracted again from its routed DEF by OpenROAD's extractor,
+# with the kit's rules and via resistances, as the sign-off command extracts
+# it, so that the hand-off times as the sign-off did. The router's own
+# extraction differs by up to 3.4 fF a net on the tile, and moves the tile's
+# worst setup slack by 4.8 ps. The kit's rules hold one RC model, so the SPEF
+# of every corner is a copy of that one extraction. The check fails once the
+# rules hold more than one model.
 
-$(HANDOFF_OUT)/spef/cps_top_%.spef: $(HANDOFF_TOP_FINAL)/cps_top.spef $(HANDOFF_RCX_RULES) scripts/handoff/check_views.py
-	mkdir -p $(@D)
-	cp $< $@
-	python3 scripts/handoff/check_views.py spef $@ $< --design cps_top --rules $(HANDOFF_RCX_RULES)
-	$(call handoff_record,$@)
+# $(call handoff_extraction,DESIGN)
+define handoff_extraction
+$(HANDOFF_WORK)/$(1)/$(1).spef: $(HANDOFF_DEF_$(1)) $(HANDOFF_MACRO_LEFS_$(1)) $(HANDOFF_RCX_RULES) scripts/handoff/extract.tcl
+	mkdir -p $$(@D)
+	EXTRACT_DESIGN=$(1) EXTRACT_DEF=$(HANDOFF_DEF_$(1)) EXTRACT_MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" \
+	EXTRACT_RULES=$(HANDOFF_RCX_RULES) EXTRACT_OUT=$$@ \
+	    $$(call handoff_openroad,scripts/handoff/extract.tcl,$$(@D)/extract.log)
+
+$(HANDOFF_OUT)/spef/$(1)_%.spef: $(HANDOFF_WORK)/$(1)/$(1).spef $(HANDOFF_RCX_RULES) scripts/handoff/check_views.py
+	mkdir -p $$(@D)
+	cp $$< $$@
+	python3 scripts/handoff/check_views.py spef $$@ $$< --design $(1) --rules $(HANDOFF_RCX_RULES)
+	$$(call handoff_record,$$@)
+endef
+
+$(foreach design,cps_tile cps_top,$(eval $(call handoff_extraction,$(design))))
 
 # ----------------------------------------------------------------------------
 # Constraints and port budgets
 # ----------------------------------------------------------------------------
-$(HANDOFF_OUT)/sdc/%.sdc: constraints/%.sdc
+# The project's SDC counts port delays from the mean clock arrival through
+# the sign-off command's clock-arrival procedures. Each plain SDC is that
+# file read once on the routed level at one corner, and written back by
+# write_sdc with the reference pins, propagated clocks and delays resolved.
+# The procedures run in OpenROAD, as in the sign-off command's sessions,
+# because the router's own session of them names other reference pins (1.4
+# ps on the tile's worst setup slack) and its write_sdc drops the macros'
+# cell-delay derates.
+HANDOFF_SDC_cps_tile_func  := constraints/cps_tile.sdc
+HANDOFF_SDC_cps_tile_shift := constraints/cps_tile_shift.sdc
+HANDOFF_SDC_cps_top_func   := constraints/cps_top.sdc
+HANDOFF_SDC_cps_top_shift  := constraints/cps_top_shift.sdc
+
+# $(call handoff_plain_sdc,DESIGN,MODE,CORNER)
+define handoff_plain_sdc
+$(HANDOFF_OUT)/sdc/$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_$(1)_$(2)) $(HANDOFF_DEF_$(1)) $(HANDOFF_WORK)/$(1)/$(1).spef \
+        $(HANDOFF_MACRO_LEFS_$(1)) $(call handoff_libs,$(1),$(3)) scripts/handoff/plain_sdc.tcl
+	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	PLAIN_DESIGN=$(1) PLAIN_MODE=$(2) PLAIN_CORNER=$(3) PLAIN_SDC=$(HANDOFF_SDC_$(1)_$(2)) PLAIN_ROOT=$(CURDIR) \
+	PLAIN_DEF=$(HANDOFF_DEF_$(1)) PLAIN_SPEF=$(HANDOFF_WORK)/$(1)/$(1).spef \
+	PLAIN_MACRO_LEFS="$(HANDOFF_MACRO_LEFS_$(1))" PLAIN_LIBS="$(call handoff_libs,$(1),$(3))" \
+	PLAIN_RAW=$(HANDOFF_WORK)/$(1)/$(2)_$(3)_written.sdc PLAIN_OUT=$$@ \
+	    $$(call handoff_openroad,scripts/handoff/plain_sdc.tcl,$(HANDOFF_WORK)/$(1)/plain_$(2)_$(3).log)
+	$$(call sdc_clean,$(HANDOFF_WORK)/$(1)/plain_$(2)_$(3).log)
+	! grep -n -E "/opt/signoff|at_mean_arrival|mean_clock_arrival|^ *source " $$@
+	grep -q -- "-reference_pin" $$@
+	$$(call handoff_record,$$@)
+endef
+
+$(foreach design,cps_tile cps_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_plain_sdc,$(design),$(mode),$(corner))))))
+
+# ----------------------------------------------------------------------------
+# Plain constraints against the sign-off slack
+# ----------------------------------------------------------------------------
+# Each plain SDC is timed with the hand-off netlist, SPEF and Liberty and the
+# abstracts alone, in a session of its own. The session names every file
+# that it reads, and a file of the sign-off command in its log fails the
+# rule. In OpenROAD, the sign-off command's timer, the worst setup and hold
+# slack and paths must be those of the sign-off command's report that names
+# the same DEF by checksum, within the limit. The router's session is listed
+# beside it and not held to the limit, because the router's delay calculation
+# alone puts the top's worst setup path 1.25 ps from OpenROAD's, with the
+# sign-off command's own constraints too.
+HANDOFF_SDC_LIMIT      := 1
+HANDOFF_TIMING_REPORTS ?= build/signoff/*/report.json
+HANDOFF_SDC_TIMING     := $(HANDOFF_WORK)/sdc_timing
+HANDOFF_KIT_LEFS       := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                          $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef))
+
+# $(call handoff_sdc_session,DESIGN,CORNER,SDC,FOLDER,RUNNER): RUNNER is handoff_openroad or route_script
+define handoff_sdc_session
+mkdir -p $(4)
+TIMING_DESIGN=$(1) TIMING_CORNER=$(2) TIMING_SDC=$(3) TIMING_OUT=$(4) TIMING_NETLIST=$(HANDOFF_OUT)/verilog/$(1).v \
+TIMING_SPEF=$(HANDOFF_OUT)/spef/$(1)_$(2).spef TIMING_LIBS="$(call handoff_libs,$(1),$(2))" \
+TIMING_LEFS="$(HANDOFF_KIT_LEFS) $(HANDOFF_MACRO_LEFS_$(1))" \
+    $(call $(5),scripts/handoff/sdc_timing.tcl,$(4)/timing.log)
+$(call sdc_clean,$(4)/timing.log)
+! grep -n /opt/signoff $(4)/timing.log
+grep -q "^reading $(abspath $(3))$$" $(4)/timing.log
+! grep -n "STA-0345" $(4)/timing.log
+endef
+
+# $(call handoff_session_words,SESSION): DESIGN MODE CORNER of DESIGN_MODE_CORNER
+handoff_session_words = cps_$(wordlist 2,4,$(subst _, ,$(1)))
+
+# $(call handoff_sdc_check,OUT,SESSIONS,ROUTER_SESSIONS)
+define handoff_sdc_check
+python3 scripts/handoff/timing_check.py --out $(1) --reports $(foreach pattern,$(HANDOFF_TIMING_REPORTS),'$(pattern)') \
+    $(foreach design,$(sort $(foreach session,$(2),cps_$(word 2,$(subst _, ,$(session))))), \
+        --database $(design) $(HANDOFF_DEF_$(design))) --limit-ps $(HANDOFF_SDC_LIMIT) \
+    $(foreach session,$(2),--session $(call handoff_session_words,$(session)) $(HANDOFF_SDC_TIMING)/$(session)) \
+    $(foreach session,$(3),--router $(call handoff_session_words,$(session)) $(HANDOFF_SDC_TIMING)/$(session)_router)
+endef
+
+# $(call handoff_sdc_timing,DESIGN,MODE,CORNER)
+define handoff_sdc_timing
+HANDOFF_SDC_INPUTS_$(1)_$(2)_$(3) := $(HANDOFF_OUT)/sdc/$(1)_$(2)_$(3).sdc $(HANDOFF_OUT)/verilog/$(1).v \
+    $(HANDOFF_OUT)/spef/$(1)_$(3).spef $(call handoff_libs,$(1),$(3)) $(HANDOFF_MACRO_LEFS_$(1)) \
+    scripts/handoff/sdc_timing.tcl
+
+$(HANDOFF_SDC_TIMING)/$(1)_$(2)_$(3)/timing.log: $$(HANDOFF_SDC_INPUTS_$(1)_$(2)_$(3))
+	$$(call handoff_sdc_session,$(1),$(3),$(HANDOFF_OUT)/sdc/$(1)_$(2)_$(3).sdc,$$(@D),handoff_openroad)
+
+$(HANDOFF_SDC_TIMING)/$(1)_$(2)_$(3)_router/timing.log: $$(HANDOFF_SDC_INPUTS_$(1)_$(2)_$(3))
+	$$(call handoff_sdc_session,$(1),$(3),$(HANDOFF_OUT)/sdc/$(1)_$(2)_$(3).sdc,$$(@D),route_script)
+endef
+
+$(foreach design,cps_tile cps_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc_timing,$(design),$(mode),$(corner))))))
+
+# The table stays in the work folder when the check fails.
+$(HANDOFF_OUT)/sdc/timing_check.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_SDC_TIMING)/$(session)/timing.log \
+                                         $(HANDOFF_SDC_TIMING)/$(session)_router/timing.log) \
+                                     scripts/handoff/timing_check.py $(wildcard $(HANDOFF_TIMING_REPORTS))
+	$(call handoff_sdc_check,$(HANDOFF_WORK)/timing_check.txt,$(HANDOFF_SESSIONS),$(HANDOFF_SESSIONS))
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(HANDOFF_WORK)/timing_check.txt $@
 	$(call handoff_record,$@)
+
+# The tile's functional SDC at slow, with the input delay of the port that
+# starts the worst setup path 10 ps later, must fail the check.
+handoff-sdc-bad: $(HANDOFF_WORK)/sdc_bad.checked
+
+HANDOFF_SDC_BAD         := $(HANDOFF_WORK)/sdc_bad
+HANDOFF_SDC_BAD_SESSION := $(HANDOFF_SDC_TIMING)/cps_tile_func_slow_bad
+
+$(HANDOFF_WORK)/sdc_bad.checked: $(HANDOFF_OUT)/sdc/timing_check.txt $(HANDOFF_OUT)/sdc/cps_tile_func_slow.sdc \
+                                 scripts/handoff/sdc_timing.tcl scripts/handoff/timing_check.py
+	rm -rf $(HANDOFF_SDC_BAD) $(HANDOFF_SDC_BAD_SESSION)
+	mkdir -p $(HANDOFF_SDC_BAD)
+	port=$$(awk '$$1 == "cps_tile" && $$2 == "func" && $$3 == "slow" && $$4 == "setup" { \
+	        for (field = 1; field < NF; field++) if ($$(field + 1) == "->") print $$field }' $<); \
+	awk -v port="[get_ports {$$port}]" '/^set_input_delay / && / -max / && \
+	        substr($$0, length($$0) - length(port) + 1) == port { $$2 = sprintf("%.4f", $$2 + 10) } { print }' \
+	    $(HANDOFF_OUT)/sdc/cps_tile_func_slow.sdc > $(HANDOFF_SDC_BAD)/cps_tile_func_slow.sdc
+	test $$(diff $(HANDOFF_OUT)/sdc/cps_tile_func_slow.sdc $(HANDOFF_SDC_BAD)/cps_tile_func_slow.sdc | grep -c "^>") -eq 1
+	$(call handoff_sdc_session,cps_tile,slow,$(HANDOFF_SDC_BAD)/cps_tile_func_slow.sdc,$(HANDOFF_SDC_BAD_SESSION),handoff_openroad)
+	! $(call handoff_sdc_check,$(HANDOFF_SDC_BAD)/timing_check.txt,cps_tile_func_slow_bad) > $(HANDOFF_SDC_BAD)/check.log
+	grep "^FAIL  cps_tile func slow setup: .* at sign-off, -[0-9.]* ps$$" $(HANDOFF_SDC_BAD)/timing_check.txt
+	grep "^SDC-TIMING FAIL" $(HANDOFF_SDC_BAD)/timing_check.txt
+	touch $@
 
 $(HANDOFF_OUT)/budget/%_budget_v1.sdc: constraints/%_budget_v1.sdc
 	mkdir -p $(@D)
@@ -313,7 +491,8 @@ HANDOFF_SIGNOFF_REPORTS := build/signoff/*/report.json
 handoff_database = --database $(1) $(patsubst $(CURDIR)/%,%,$(2))/$(1).def $(patsubst $(CURDIR)/%,%,$(2))/$(1).gds
 
 $(HANDOFF_OUT)/MANIFEST.txt: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS)) $(HANDOFF_WORK)/views.checked \
-                             $(HANDOFF_WORK)/flat.done $(HANDOFF_WORK)/lef_bad.checked scripts/handoff/manifest.py \
+                             $(HANDOFF_WORK)/flat.done $(HANDOFF_WORK)/lef_bad.checked $(HANDOFF_WORK)/sdc_bad.checked \
+                             scripts/handoff/manifest.py \
                              runs/index.rst $(wildcard $(HANDOFF_SIGNOFF_REPORTS))
 	python3 scripts/handoff/manifest.py --out $(HANDOFF_OUT) --index runs/index.rst --commits $(HANDOFF_WORK)/commits.txt \
 	    $(foreach run,$(HANDOFF_RUNS),--run $(run)) --signoff-reports '$(HANDOFF_SIGNOFF_REPORTS)' \

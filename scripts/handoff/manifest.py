@@ -113,6 +113,23 @@ def flat_summary(path):
     return figures
 
 
+def sdc_check(path):
+    # The table of the plain-SDC check, which must have passed, and its limit
+    lines = open(path).read().splitlines()
+    if not any(line.startswith("SDC-TIMING PASS") for line in lines):
+        sys.exit(f"{path}: no passing verdict")
+    limit = next((re.search(r"Limit (\S+) ps", line) for line in lines if "Limit " in line), None)
+    if not limit:
+        sys.exit(f"{path}: no limit")
+    rules = [number for number, line in enumerate(lines) if re.match(r"^=+(  =+)+$", line)]
+    if len(rules) != 3:
+        sys.exit(f"{path}: no table")
+    rows = [line.split()[:9] for line in lines[rules[1] + 1:rules[2]]]
+    return (table(("Level", "Mode", "Corner", "Check", "Sign-off", "OpenROAD", "Difference", "Router", "Difference"),
+                  rows),
+            f"{float(limit.group(1)):g} ps")
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -156,14 +173,16 @@ def readme(out, runs, judgements, revision):
         ("lef", "cps_tile.lef, cps_top.lef with its L outline", "write_abstract_lef, notch cut out"),
         ("lib", "cps_tile and cps_top at slow, typical, fast", "write_timing_model, one corner a session"),
         ("verilog", "cps_tile.v, cps_top.v and the _pg.v with supplies", "write_verilog"),
-        ("spef", "cps_tile and cps_top at slow, typical, fast", "copies of the flow's extraction"),
-        ("sdc", "cps_top.sdc, cps_top_shift.sdc, cps_tile.sdc, cps_tile_shift.sdc", "copies of the committed SDC"),
+        ("spef", "cps_tile and cps_top at slow, typical, fast", "OpenROAD's extraction of the routed DEF"),
+        ("sdc", "both levels, func and shift, at slow, typical, fast", "write_sdc after the committed SDC"),
+        ("sdc", "timing_check.txt, plain SDC against sign-off", "OpenROAD and router sessions"),
         ("budget", "tile port budget versions 1 and 2, windows", "copies, port section, flat timing"),
         ("timing", "flat timing of both levels, both modes", "make flat-timing"),
     ])
     corner_table = table(("Corner", "Voltage (V)", "Temperature (C)"),
                          [(corner, f"{volts:.2f}", f"{celsius:.0f}") for corner, volts, celsius in corners])
     timing_table = table(("Mode, corner", "Setup WNS", "Hold WNS", "Bits over v1", "Bits over v2"), timing)
+    check_table, limit = sdc_check(os.path.join(out, "sdc", "timing_check.txt"))
 
     text = f"""\
 ==========================
@@ -220,23 +239,42 @@ exception applies, as on the setup false paths to scan_out.
 ============
 
 The three SPEF files of a level are the same file. The kit's extraction
-rules hold one RC model, so the flow's extraction gives one set of
-parasitics for every corner, and no corner scaling is applied. The files
-are copies of that extraction of the routed database.
+rules hold one RC model, so one extraction gives the parasitics of every
+corner, and no corner scaling is applied. The routed DEF is extracted by
+OpenROAD's extractor with the kit's rules and via resistances, as in the
+sign-off command, so that these files time as the sign-off did.
 
 6 Constraints
 =============
 
-The SDC files are the committed ones of both modes. They source
-/opt/signoff/sdc.tcl, the sign-off command's helper, whose at_mean_arrival
-counts port delays from the mean clock arrival at the registers. It gives
--clock before the clock tree is built and adds a -reference_pin after it,
-and a chip flow without that file must stand in for it.
+Each SDC file holds one level, one mode and one corner, and is named
+LEVEL_MODE_CORNER.sdc. It is plain SDC that any timer reads alone, in ps
+and fF. The committed SDC counts port delays from the mean clock arrival at
+the registers, which depends on the corner. Each file is that SDC read on
+the routed layout at its corner and written back, with every clock
+propagated and every port delay given a -reference_pin, the register
+nearest the mean arrival of its clock. The header of each file names that
+register and both arrivals. The sessions leave the condition
+(ENA) + (!ENA * SE) out of the falling clock arc of the kit's ICG cells, as
+the sign-off command's timer does, because a timer that keeps it passes no
+rising edge through a gate held open in shift mode.
+
+Each file was timed with the netlist, SPEF, Liberty and LEF files of this
+folder and the kit alone, in a session of its own, once in OpenROAD, the
+sign-off command's timer, and once in the router. In OpenROAD the worst
+slack of each check matches the sign-off command's within {limit}, on the
+same path. The router's delay calculation differs slightly, and its figures
+are listed for comparison only. The figures are in ps (sdc/timing_check.txt).
+
+{check_table}
 
 Port budget version 1 of the tile is kept as cps_tile_budget_v1.sdc and
 cps_tile_shift_budget_v1.sdc. Version 2, in force, is the port section of
 cps_tile.sdc and cps_tile_shift.sdc, copied as cps_tile_budget_v2.sdc and
-cps_tile_shift_budget_v2.sdc. budget/port_windows.txt gives, for each bus,
+cps_tile_shift_budget_v2.sdc. The budget files are records of the budget
+and keep the committed form, so they count from the mean clock arrival
+through the sign-off command's procedures. The plain SDC files hold the
+same figures resolved. budget/port_windows.txt gives, for each bus,
 the window of outside delays that both levels meet in these layouts and the
 figure that the rebudget rule takes from it, and budget/version1/ the flat
 port tables against version 1. Version 2 itself was derived from the same

@@ -34,6 +34,9 @@ def main():
         for key in ("files", "inc", "data"):
             if key in bench:
                 bench[key] = moved(bench[key])
+        # The bench runs from the project's root, so each run names the
+        # copy's vectors
+        bench["plusargs"] = [f"{args} +vectors={root / 'tb/vectors'}" for args in bench.get("plusargs", [])]
     json.dump(design, open(options.out, "w"), indent=2)
     open(options.out, "a").write("\n")
 

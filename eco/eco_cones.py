@@ -131,7 +131,7 @@ def function_of(cell):
 # ----------------------------------------------------------------------------
 NEW_NET = "new::"
 INVERTED = "~"
-WORDS = 4
+WORDS = 64
 WIDTH = 64 * WORDS
 MASK = (1 << WIDTH) - 1
 

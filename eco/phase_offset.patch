@@ -364,7 +364,38 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/test_model.py b/mod
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps_top_tb.sv
 --- a/tb/cps_top_tb.sv
 +++ b/tb/cps_top_tb.sv
-@@ -368,6 +368,7 @@
+@@ -15,7 +15,12 @@
+   localparam int    SLOTS        = 16;
+   localparam int    FRAMES       = 8;
+   localparam int    SCENARIOS    = 4;
+-  localparam string VECTORS      = "tb/vectors";
++  // The vectors' folder, tb/vectors unless +vectors= names a patched copy's
++  function automatic string vectors_folder();
++    string folder = "tb/vectors";
++    void'($value$plusargs("vectors=%s", folder));
++    return folder;
++  endfunction
+   localparam int    SLOT_ZERO    = 0;
+   localparam int    ERROR_LIMIT  = 20;
+   localparam int    RESET_GRACE  = 6;
+@@ -212,12 +217,12 @@
+     string       ph_path;
+     string       cfg_path;
+ 
+-    den_path = $sformatf("%s/%s.den.hex", VECTORS, name);
+-    ph_path  = $sformatf("%s/%s.ph.hex", VECTORS, name);
+-    cfg_path = $sformatf("%s/%s.cfg.hex", VECTORS, name);
++    den_path = $sformatf("%s/%s.den.hex", vectors_folder(), name);
++    ph_path  = $sformatf("%s/%s.ph.hex", vectors_folder(), name);
++    cfg_path = $sformatf("%s/%s.cfg.hex", vectors_folder(), name);
+     base     = slots_used;
+     if (!file_exists(den_path) || !file_exists(ph_path) || !file_exists(cfg_path)) begin
+-      report_error($sformatf("vectors of scenario %s missing under %s", name, VECTORS));
++      report_error($sformatf("vectors of scenario %s missing under %s", name, vectors_folder()));
+       finish_run();
+     end
+ 
+@@ -368,6 +373,7 @@
    longint last_ph_cycle   [FRAMES][COLORS];
    realtime last_ph_time   [FRAMES];
    bit     held_valid      = 1'b0;
@@ -372,7 +403,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
    logic [39:0] held_data  = '0;
  
    function automatic void check_phase_beat(logic [39:0] data);
-@@ -422,7 +423,9 @@
+@@ -422,7 +428,9 @@
        held_valid = (ph_valid === 1'b1) && !ph_ready;
        held_data  = ph_data;
  
@@ -383,7 +414,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
          stall_left--;
          ph_ready <= 1'b0;
        end else if (random_percent(stall_percent)) begin
-@@ -841,7 +844,8 @@
+@@ -841,7 +849,8 @@
      ring_jitter  = 1'b1;
      ready_toggle = 1'b1;
      gap_every    = 3;
@@ -393,7 +424,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
      power_up(cfg);
  
      for (int delay = 0; delay < 10; delay++) begin
-@@ -1038,6 +1042,209 @@
+@@ -1038,6 +1047,209 @@
      wait_frames_done(4);
    endtask
  
@@ -603,7 +634,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1051,19 +1258,25 @@
+@@ -1051,19 +1263,25 @@
      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
      case (test_name)

@@ -132,24 +132,24 @@ The registers and their fields are listed below. Configuration registers are
 read and written by shifting. Status registers are loaded by an update, and
 words shifted into them pass along the chain but carry no meaning.
 
-==========  ===========  =======  =====================================  ===========  ======
-Register    Name         Bits     Field                                  Default      Access
-==========  ===========  =======  =====================================  ===========  ======
-REG0        CTRL         [4:0]    NVC, V-cycles per plane (0 runs 16)    16           RW
-REG0        CTRL         [15:5]   reserved, write 0                      0            RW
-REG1        SWEEPS       [3:0]    NU1, pre-smoothing sweeps, 0 to 15     1            RW
-REG1        SWEEPS       [7:4]    NU2, post-smoothing sweeps, 0 to 15    1            RW
-REG1        SWEEPS       [11:8]   NU3, sweeps at level 3, 0 to 15        5            RW
-REG1        SWEEPS       [15:12]  reserved, write 0                      0            RW
-REG2        SCALE        [15:0]   phase scale, unsigned                  1024         RW
-REG3        PHASE_OFFSET [9:0]    phase offset, unsigned, 0 to 1023      0            RW
-REG3        PHASE_OFFSET [15:10]  reserved, write 0                      0            RW
-REG4        STATUS       [0]      busy                                   0            RO
-REG4        STATUS       [1]      configuration pending                  0            RO
-REG4        STATUS       [7:2]    reads 0                                0            RO
-REG4        STATUS       [15:8]   frame count, modulo 256                0            RO
-REG5        CLAMP_COUNT  [15:0]   clamped coarse right-hand sides        0            RO
-==========  ===========  =======  =====================================  ===========  ======
+==========  ============  =======  =====================================  ===========  ======
+Register    Name          Bits     Field                                  Default      Access
+==========  ============  =======  =====================================  ===========  ======
+REG0        CTRL          [4:0]    NVC, V-cycles per plane (0 runs 16)    16           RW
+REG0        CTRL          [15:5]   reserved, write 0                      0            RW
+REG1        SWEEPS        [3:0]    NU1, pre-smoothing sweeps, 0 to 15     1            RW
+REG1        SWEEPS        [7:4]    NU2, post-smoothing sweeps, 0 to 15    1            RW
+REG1        SWEEPS        [11:8]   NU3, sweeps at level 3, 0 to 15        5            RW
+REG1        SWEEPS        [15:12]  reserved, write 0                      0            RW
+REG2        SCALE         [15:0]   phase scale, unsigned                  1024         RW
+REG3        PHASE_OFFSET  [9:0]    phase offset, unsigned, 0 to 1023      0            RW
+REG3        PHASE_OFFSET  [15:10]  reserved, write 0                      0            RW
+REG4        STATUS        [0]      busy                                   0            RO
+REG4        STATUS        [1]      configuration pending                  0            RO
+REG4        STATUS        [7:2]    reads 0                                0            RO
+REG4        STATUS        [15:8]   frame count, modulo 256                0            RO
+REG5        CLAMP_COUNT   [15:0]   clamped coarse right-hand sides        0            RO
+==========  ============  =======  =====================================  ===========  ======
 
 NVC values 1 to 31 run that many V-cycles. Only values up to 16 are covered by
 the frame time of :doc:`index`, section 3. NU1 and NU2 apply at levels 0 to 2,
@@ -157,7 +157,8 @@ and a count of 0 skips that smoothing step. NU3 sweeps are over-relaxed. Each
 level-3 sweep adds 628 cycles to a V-cycle, so with NVC = 16 and with NU1 and
 NU2 at 1 the frame stays within 2 ms for NU3 up to 9 (1,993,158 cycles) and
 exceeds it from 10. Reserved bits are stored and shifted like the others but
-have no effect.
+have no effect. REG3[9:0] was reserved in release 1.0, so a host that wrote a
+value other than 0 there now moves every phase by that value.
 
 The status fields have the following meaning. busy is 1 from the first density
 beat of plane 0 until the last phase beat of plane 2. Configuration pending is 1
@@ -191,7 +192,12 @@ one clk cycle of that beat may apply to either frame. A frame already started
 keeps the configuration that it started with. This holds for PHASE_OFFSET as
 for the other fields: an offset written while a frame runs applies from the
 first phase of the next frame, and every phase of one frame carries the same
-offset. Status is refreshed
+offset. A set whose update comes less than 2 ring_clk periods plus 5 clk
+periods before the first density beat of a frame may apply only to the frame
+after it. The host finds the first frame that carries a set from REG4: once a
+read shows configuration pending 0 with frame count F, the set applies from
+frame F + 1 after the last core reset, if an earlier read after the write
+showed pending 1 with the same F. Status is refreshed
 continuously, and REG4 and REG5 hold a snapshot of the core that is at most 16
 ring_clk periods old at the update.
 
@@ -256,13 +262,15 @@ rst_n alone       The frame in progress is discarded. den_ready and ph_valid
                   After the reset the ring sends its whole configuration again,
                   and den_ready rises once that set is complete in the core and
                   the tiles have cleared their halo lines. The frame then
-                  restarts at beat 0 of plane 0.
+                  restarts at beat 0 of plane 0, with the PHASE_OFFSET
+                  written before the reset.
 ring_rst_n alone  The chain and the ring-side configuration return to the
                   defaults, and ring_dout reads 0. A set in flight reaches the
                   core whole or not at all. After the reset the ring sends the
                   defaults as a complete set, which apply at the next frame
-                  boundary. The frame in progress finishes with the
-                  configuration that it started with.
+                  boundary, PHASE_OFFSET 0 among them. The frame in
+                  progress finishes with the configuration that it started
+                  with.
 Both together     As rst_n alone, with the defaults as the configuration. The
                   order in which the two resets rise is free.
 ================  ==============================================================

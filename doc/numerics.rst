@@ -272,8 +272,8 @@ After the last V-cycle each point is emitted as
 which is the potential with the paraxial reference removed, scaled, moved by
 the modulator's calibration offset and wrapped. With the default scale one
 wave is 4,096 codes of ``v`` (16 ``h0^2``). The offset is added after the
-wrap of the scaled potential, so with offset 0 every phase is that of the
-first release, and any offset moves every phase of a plane by the same code
+wrap of the scaled potential, so with PHASE_OFFSET at 0, whatever bits [15:10]
+of REG3 hold, every phase is that of the first release, and any offset moves every phase of a plane by the same code
 count, unsolved planes included.
 
 11 Measured convergence

@@ -8,9 +8,10 @@ Tile runs from 006 on give setup at SS and hold at FF, on global-route
 estimates at the global stage, on extracted wires after routing, and from the
 sign-off command in runs 011 to 015. Overflow counts the gcell edges left over
 capacity after the global route's repairs. Runs from 200 on time both levels
-flat on routed layouts, with the area of the top's die. Runs 016 and 017 and
-runs from 300 on check the function rather than the layout, and are listed
-in the second table.
+flat on routed layouts, with the area of the top's die. Runs 016, 017 and 124 and
+runs from 300 on check the function or a model rather than the layout, and
+are listed in the second table. Run 125's figures are the ECO stage's
+placement estimates and its routing violations.
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -54,6 +55,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 121  top    GDS        +15.9     0         +12.7      145       0        151,018
 122  top    sign-off   +23.1     0         +12.5      145       0        151,018
 123  top    sign-off   +23.1     0         +12.5      145       0        151,018
+125  top    ECO route  -8.2      not run   +12.3      not run   96 left  151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
@@ -71,4 +73,7 @@ Run  Subject                                 Result
                                              netlists; scan_en high for 4 cycles fails it
 300  remedies for the lowest-mode remainder  level 3 over-relaxed with its mean removed,
                                              0.6% of the mode left, frame 1,872,582 cycles
+124  drop model against the sign-off ir      the whole difference at the level-3 SRAM lies in
+     check                                   the solvers' SRAM load; 1.67% and 1.55% when
+                                             solved as the check solves it
 ===  ======================================  ==============================================

@@ -11,100 +11,106 @@ levels, the sequencer and the streams.
 
 ![Routed top with its four tiles, run 121](runs/img/cps_top_route.png)
 
+## Releases
+
+Tags do not travel with the repository that chip integration receives, so
+each release is recorded here by commit.
+
+| Release | Commit | Date | cps_tile | cps_top | Open items |
+|---|---|---|---|---|---|
+| 1.0 | 7a02219 (sources), 963949e (record) | 2026-12-23 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row) |
+| 1.1 | not released | | | | the phase-offset ECO of the top is not closed (run 125), see Status |
+
+Release 1.0 was signed off by a clean `make signoff` of commit 7a02219 in
+one invocation of 82 minutes (run 123). Its rtl/, flow/ and constraints/ are
+kept as they are, so that `make` rebuilds its databases byte for byte;
+release 1.1 changes the top only through `eco/`.
+
 ## Targets and results
 
-The table below compares the specification's targets with the figures of
-the clean `make signoff` of commit dbae182, made from an empty build folder
-in a fresh clone, with the top's sign-off run again at commit e32617c after
-its pending list was mended (run 122). Both levels rebuilt to the same DEF
-files as the working builds of runs 015 and 121. The run column names the
-record in `runs/` that holds each figure.
+Every figure below comes from the clean `make signoff` of commit 7a02219
+(run 123), whose tile and top rebuilt byte for byte to the DEF files of runs
+018 and 122, from which the reports are quoted. The lowest-mode figure comes
+from the model (run 300). They are the figures of release 1.0; the ECO top of
+release 1.1 has none yet.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured (release 1.0) | Run |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +23.3 ps, top +23.1 ps, flat +15.9 ps | 018, 122, 204 |
-| Hold at FF | slack >= 0 | tile +10.0 ps, top +12.5 ps, flat +8.6 ps | 018, 122, 204 |
-| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,803 ps, top +218.0 ps, flat +221.9 ps | 018, 122, 204 |
-| Scan shift through every chain | all chains shift | 4 tile and 21 top chains pass | 122 |
-| Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle | 017, 122 |
-| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners | 204 |
-| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 122 |
-| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms) | 122 |
+| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +23.3 ps, top +23.1 ps, flat +15.9 ps | 123 |
+| Hold at FF | slack >= 0 | tile +10.0 ps, top +12.5 ps, flat +8.6 ps | 123 |
+| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,803 ps, top +218.0 ps, flat +221.9 ps | 123 |
+| Scan shift through every chain | all chains shift | 4 tile and 21 top chains pass | 123 |
+| Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle | 123 |
+| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners | 123 |
+| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 123 |
+| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms) | 123 |
 | Lowest mode left after 16 V-cycles | <= 1% | 0.6% on the ramp | 300 |
-| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion, flat trace) | bench, 204 |
-| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | bench |
-| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 018 |
-| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 122 |
-| Plain channels between tiles | <= 12 um | 11.856, 11.868, 11.874 um | 122 |
-| SLVT share of cells | <= 32% | tile 9.8%, top 13.1% | 018, 122 |
-| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 122 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.57%; under every tile placement 1.37% in all, 0.74% in the top's grid (own check); 5.9% by the sign-off check's point load (open, tool) | 018, 120, 122 |
-| Cells per tile (LANES = 2) | ceiling 75,000 | 46,607 synthesized | 018 |
-| Cells of the top's own logic | ceiling 95,000 | 47,935 synthesized; 233,859 at all levels | 122 |
-| Power, workload at TT | no limit | tile 56.42 mW, top with tiles 287.35 mW | 018, 122 |
-| Testbench, coverage | 90% lines and branches | 12 runs pass; top 100% lines and branches | 122 |
-| Mutants | 85% of all, 70% of control logic | tile 90% and 85%; top 96.7% and 85% | 018, 122 |
+| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion, flat trace) | 123 |
+| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 123 |
+| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 123 |
+| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 123 |
+| Plain channels between tiles | <= 12 um | 11.856, 11.868, 11.874 um | 123 |
+| SLVT share of cells | <= 32% | tile 9.8%, top 13.1% | 123 |
+| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 123 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.57%; under every tile placement 1.37% in all, 0.74% in the top's grid (own check); 5.9% by the sign-off check's point load (open, tool) | 123, 124 |
+| Cells per tile (LANES = 2) | ceiling 75,000 | 46,607 synthesized | 123 |
+| Cells of the top's own logic | ceiling 95,000 | 47,935 synthesized; 233,859 at all levels | 123 |
+| Power, workload at TT | no limit | tile 56.42 mW, top with tiles 287.35 mW | 123 |
+| Testbench, coverage | 90% lines and branches | 12 runs pass; top 100% lines and branches | 123 |
+| Mutants | 85% of all, 70% of control logic | tile 90% and 85%; top 96.7% and 85% | 123 |
 
 ## Status
 
-The tile is signed off: SIGNOFF PASS in the clean `make signoff` (run 018).
-The top is not signed off. In that clean run its sign-off ended SIGNOFF FAIL,
-because the ir row had been taken off the pending list after a partial run
-and the run record still held the figures of run 119. With the row restored,
-its sign-off run again in the same build ends SIGNOFF OPEN with every check
-passed but ir, which stands in `signoff/pending` with a reason that starts
-with 'tool:' (run 122). Flat timing, the targets outside sign-off and every
-project check passed in the clean run. CI (`.ci/run`) took 9 min 18 s in a
-clean clone with an empty HOME.
+Release 1.0 stands: the tile is signed off (SIGNOFF PASS) and the top ends
+SIGNOFF OPEN with only ir open on a 'tool:' row (run 123).
 
-Closed:
-- The specification (`doc/`) and the bit-exact reference model; all twelve
-  testbench runs pass against the model; coverage and the mutant bars of
-  both levels are met.
-- The lowest-mode decay (design review S1): level 3 is over-relaxed by 27/16
-  and the mean of its restricted residual is removed, which leaves 0.6% of
-  the mode after 16 V-cycles, against 26.3% before, and keeps the frame at
-  1.87 ms (runs 300, 121).
-- The tile: every sign-off check passes (run 018), laid out against port
-  budget version 2.
-- The top: routed to GDS with one tile GDS placed four times, closed to the
-  tile's port budget through budget views; every check but ir passes.
-- Flat timing across both levels with extracted parasitics: no port bit
-  breaks budget version 2 (run 204). Both budget versions are kept, with the
-  slacks behind the change (`doc/floorplan.rst`, section 9).
-- The project's checks: the scan shift through all 25 chains, the functional
-  run with scan_in moving on the routed netlists (which proves the scan false
-  paths of functional mode), the four-state reset check, the level-3 mean
-  check, the drop under every tile placement and the targets outside
-  sign-off, each also failing on its bad input.
-- The hand-off views (`make handoff`) and the integration notes
-  (`doc/integration.rst`).
+Release 1.1 (PHASE_OFFSET in REG3, `doc/interface.rst`, sections 3 and 4) is
+not closed. The specification, model, RTL patch (`eco/phase_offset.patch`),
+bench runs, review rows P1 to P11 (`doc/design_review.rst`, section 4) and
+the ECO stage on the routed top (`make eco-layout`, run 125) exist, but the
+ECO leaves 96 routing violations in the crowded phase unit, the final
+extraction refuses that layout, and so the ECO top has no GDS and no sign-off
+run. A clean `make signoff` of commit 9d38b20 rebuilds release 1.0 and signs
+off the tile, and then stops at the ECO's final stage (run 126).
 
-Open (`signoff/pending`):
-- The top's ir check (tool): in a whole run it draws each tile's power at one
-  node at the tile's centre and reads 5.9% there. `make check-tile-feed-ir`
-  stands in: at most 1.37% from the bumps to a tile's cells at any of the four
-  placements, 0.74% of it in the top's grid, with the top's own cells and
-  SRAMs drawing from the same bumps (run 120). A run without the bench counts
-  the tiles at no power and reads 1.67% on the top's own cells (run 122).
+Closed in this release cycle:
+- The surviving top mutant (`!pass_start` held at 1 in cps_coarse_ctrl):
+  not equivalent on its own, because the first cycle of a pass gains a read;
+  `make check-mutant-pass-running` proves it equal outside the cycles that
+  start a pass, and the reason at the top is given in
+  `doc/verification.rst`, section 8.1.
+- The drop model's 2.12% against sign-off's 1.67% at the level-3 SRAM: the
+  whole difference is the solver's SRAM load (spread over its pins against one
+  node); solved as the sign-off command solves it, the model reads 1.67% and
+  1.55% (run 124).
+- The README's table and the release table above, each with one clean run
+  and its commit.
+
+- The hand-off SDC: `make handoff` writes plain SDC for each level, mode and
+  corner and times the hand-off netlist and SPEF with them in a session that
+  reads no file of the sign-off command; all 24 worst setup and hold figures
+  match sign-off within 0.001 ps (`doc/integration.rst`, section 9.1).
+
+Open:
+- The ECO of release 1.1 does not route (96 violations in the phase unit),
+  so cps_top_eco has no GDS and no verdict; its setup after the ECO's repair
+  was -8.2 ps by placement estimate (run 125).
+- On that layout the sign-off equivalence check found six FIFO registers
+  wrong: the cone script's 256 random patterns let them match a wrong net.
+  It now uses 4,096 patterns and rewires all 320 changed registers, which has
+  not been laid out yet (run 125).
+- The patched bench has 18 runs; the sign-off command allows twelve, so its
+  design check fails until the offset runs are folded into fewer runs.
+- 146 gates of the old wrap sum stay in the ECO layout without loads,
+  because the frozen placement check counts a removed start cell.
+- The top's ir check (tool), as in release 1.0 (`signoff/pending`).
 
 Known weaknesses:
-- The project's whole-chip drop model reads 2.12% at the level-3 SRAM,
-  against 1.67% for the same SRAM in sign-off; the cause was not found (run
-  120).
-- Of the top's four surviving mutants in run 122, three are answered in
-  `doc/verification.rst`, section 8. The fourth, `!pass_start` held at 1 in
-  cps_coarse_ctrl's pass_running, has neither an answer nor a test yet.
+- At the worst point of its supply pins the level-3 SRAM reads 2.11% in the
+  project's model, above the top's 2.0%; the sign-off command's one-node
+  figure is 1.67% (run 124).
 - The stalls run takes a different number of cycles in the four-state
   simulator than in Verilator, although every phase matches in both.
-
-## Release 1.0
-
-Release 1.0 is the commit tagged `v1.0`. A clean `make signoff` of commit
-7a02219, whose sources the release keeps, gave cps_tile SIGNOFF PASS and
-cps_top SIGNOFF OPEN with ir alone open, and every project check passed, in
-one invocation of 82 minutes (run 123). The commits after it add only this
-record.
 
 ## Build and test
 
@@ -121,15 +127,14 @@ its log to `build/test`.
 
     make signoff
 
-rebuilds both levels to GDS, ECO stage included, and runs the sign-off
-command on the tile, then the sign-off command on the top beside the
-project's checks: flat timing (`flat-timing`), the targets outside sign-off
-(`check-targets`), the drop under every tile placement
-(`check-tile-feed-ir`), the four-state reset check, the level-3 mean check
-(`check-coarse-mean`), the scan shift check (`check-scan-shift`) and the
-functional run with scan_in moving (`check-scan-functional`), each of the
-project's checks also on the bad input that must fail it. From an empty
-build folder it took 85 minutes (run 122). It runs outside CI.
+rebuilds both levels of release 1.0 to GDS, applies the phase-offset ECO to
+the routed top (`eco/eco.mk`), runs the sign-off command on the tile and
+then on the ECO top (`signoff/cps_top_eco.toml`) beside the project's checks:
+flat timing, the targets outside sign-off, the drop under every tile
+placement, the four-state reset and level-3 mean checks, the proof of the
+pass_running mutant, and the scan shift, functional-scan and reset checks of
+the ECO netlist, each also on the bad input that must fail it. `make
+signoff-top` signs off the release's own top. It runs outside CI.
 
     make handoff
 
@@ -168,4 +173,5 @@ each step. Nothing outside `tools/` names them.
 | `designs/` | design descriptions read by the sign-off command |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | density cases and check inputs the project writes itself |
+| `eco/` | the release 1.1 patch, the ECO stage on the routed top and its checks |
 | `tools/` | the tool layer |

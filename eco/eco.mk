@@ -4,6 +4,13 @@
 
 .PHONY: eco-source eco-synth eco-cones eco-layout eco-final eco-gds eco-image clean-eco
 
+# The root Makefile includes this file ahead of its tile and check sections,
+# so the folders that its prerequisites name are set here too, to the same
+# values.
+TILE_FINAL      ?= build/cps_tile/final
+SCAN_SHIFT      ?= build/scan_shift
+SCAN_CHAIN_LIST ?= $(CURDIR)/build/cps_tile/flow/reports/asap7/cps_tile/base/scan_chains.txt
+
 ECO_PATCH   := eco/phase_offset.patch
 ECO_BUILD   := build/eco
 ECO_SRC     := $(ECO_BUILD)/src

@@ -161,10 +161,77 @@ and the sign-off command allows twelve. Chaining the offset runs behind the
 ring run failed at the first offset test, because the ring run leaves a
 configuration that the offset tests do not clear.
 
+Second layout, 4,096 patterns
+=============================
+
+The stage was run again in the working build with the cone script of commit
+425e841 and the router's call bounded as in commit 9d38b20. Every changed
+register now keeps its old mux gate, and the layout routed clean:
+
+.. code-block:: text
+
+   changed_registers 320
+   rewired_registers 320
+   rewired_pins 284
+   copied_gates 593
+   buffers 111
+   dead_gates 114
+   after repair: setup -8.2 ps (SS), hold 12.3 ps (FF), 1148 new instances
+   nets with new wiring 2242
+   detailed route: 0 violations
+
+The final stage then extracted it and wrote DEF, netlist, SPEF and GDS
+(picture ``img/cps_top_eco_route.png``). The flow's own timing of the extracted layout (``build/eco/final``):
+
+.. code-block:: text
+
+   setup wns ps (SS)          -191.6
+   setup tns ps (SS)         -7557.0
+   hold wns ps (FF)             12.7
+   hold wns ps (SS)             32.1
+
+Forty endpoints miss setup, all on the FIFO's write side. The worst runs from
+u_phase.write_ptr[0] through the release's write decode and its buffers
+(arriving at 1,155 ps) into a copied NOR2xp33 with 170 ps of slew, an AO331
+and a buffer to the kept AO32 of u_phase.fifo[7]. The ECO's repair ran on
+placement estimates, which put it at -8.2 ps, and no repair on the routed
+layout followed. The checks of this layout:
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 46 s
+   PASS  crossings    7 of 7 items passed, 110 s
+   PASS  frozen       7 of 7 items passed, 142 s
+   SCAN-SHIFT PASS: 21 chains, 9078 shift edges at 10.0 ns
+   SCAN-SHIFT FAIL chain 4, first wrong bit 9 of the pattern (shift edge 3255): expected 0, got 1   (bad input)
+   RESET-X PASS
+   RESET-X FAIL: 202 unknown samples   (bad input)
+   SCAN-FUNCTIONAL PASS: 60843 cycles, 614629 scan_in toggles, scan_en high 0 cycles, 12288 phase words compared (4096 non-zero), 0 errors
+   SCAN-FUNCTIONAL FAIL: 45448 cycles, 458640 scan_in toggles, scan_en high 4 cycles, 1046 phase words compared (1046 non-zero), 22 errors   (bad input)
+
+The patched design's function checks, with the bench reading the copy's
+vectors:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 18 runs (at most 12)
+   PASS  bench        22 of 22 items passed, 118 s
+   PASS  coverage     5 of 5 items passed, 128 s
+
+The mutant check drew mutants in the changed modules too (cps_phase,
+cps_vseq, cps_ring_chain and cps_ring) and caught them, mostly with the
+offset runs: 96.7% of all and 85% of control logic, with the four survivors
+of release 1.0. The equivalence check of the second layout against the
+patched netlist had not ended after 25 minutes, its ABC step still running,
+when this record was written, so the second layout has no equivalence
+verdict.
+
 Not done
 ========
 
-The ECO top has no GDS, so its sign-off, flat timing, the scan and reset
-checks on its netlist and ``make handoff`` of it were not run. The dead gates
-of the old wrap sum are not swept. The routing congestion in the phase unit
-has no fix yet.
+No whole sign-off run of the ECO top was made, and neither flat timing nor
+``make handoff`` of it. The second layout misses setup by 191.6 ps in the
+flow's extraction and needs a repair stage on the routed database. The dead
+gates of the old wrap sum are not swept. The figures of the second layout
+come from the working build, not from a clean ``make signoff``.

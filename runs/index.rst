@@ -55,7 +55,9 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 121  top    GDS        +15.9     0         +12.7      145       0        151,018
 122  top    sign-off   +23.1     0         +12.5      145       0        151,018
 123  top    sign-off   +23.1     0         +12.5      145       0        151,018
-125  top    ECO route  -8.2      not run   +12.3      not run   96 left  151,018
+125  top    ECO route  -8.2      not run   +12.3      not run   96       151,018
+125  top    ECO GDS    -191.6    -7,557    +12.7      not run   0        151,018
+126  top    ECO route  not run   not run   not run    not run   737      151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099

@@ -19,7 +19,7 @@ each release is recorded here by commit.
 | Release | Commit | Date | cps_tile | cps_top | Open items |
 |---|---|---|---|---|---|
 | 1.0 | 7a02219 (sources), 963949e (record) | 2026-12-23 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row) |
-| 1.1 | not released | | | | the phase-offset ECO of the top is not closed (run 125), see Status |
+| 1.1 | not released | | tile as 1.0 | ECO top not signed off | setup of the ECO top, bench run count, see Status (runs 125, 126) |
 
 Release 1.0 was signed off by a clean `make signoff` of commit 7a02219 in
 one invocation of 82 minutes (run 123). Its rtl/, flow/ and constraints/ are
@@ -67,11 +67,14 @@ SIGNOFF OPEN with only ir open on a 'tool:' row (run 123).
 Release 1.1 (PHASE_OFFSET in REG3, `doc/interface.rst`, sections 3 and 4) is
 not closed. The specification, model, RTL patch (`eco/phase_offset.patch`),
 bench runs, review rows P1 to P11 (`doc/design_review.rst`, section 4) and
-the ECO stage on the routed top (`make eco-layout`, run 125) exist, but the
-ECO leaves 96 routing violations in the crowded phase unit, the final
-extraction refuses that layout, and so the ECO top has no GDS and no sign-off
-run. A clean `make signoff` of commit 9d38b20 rebuilds release 1.0 and signs
-off the tile, and then stops at the ECO's final stage (run 126).
+the ECO stage on the routed top (`make eco-layout`, run 125) exist. In the
+working build at commit 13c956a the ECO routes clean and passes the frozen,
+structure and crossing checks of the sign-off command and the project's scan
+shift, functional-scan and reset checks on its netlist, but it misses setup
+by 191.6 ps on the FIFO's write side (flow extraction), and no whole sign-off
+run of the ECO top was made. The last clean `make signoff` (commit 9d38b20,
+run 126) rebuilt release 1.0 and signed off the tile, and then stopped at the
+ECO's final stage, whose earlier cone script left 96 routing violations.
 
 Closed in this release cycle:
 - The surviving top mutant (`!pass_start` held at 1 in cps_coarse_ctrl):
@@ -92,16 +95,16 @@ Closed in this release cycle:
   match sign-off within 0.001 ps (`doc/integration.rst`, section 9.1).
 
 Open:
-- The ECO of release 1.1 does not route (96 violations in the phase unit),
-  so cps_top_eco has no GDS and no verdict; its setup after the ECO's repair
-  was -8.2 ps by placement estimate (run 125).
-- On that layout the sign-off equivalence check found six FIFO registers
-  wrong: the cone script's 256 random patterns let them match a wrong net.
-  It now uses 4,096 patterns and rewires all 320 changed registers, which has
-  not been laid out yet (run 125).
+- The ECO top of release 1.1 misses setup by 191.6 ps at SS in the flow's
+  extraction (40 endpoints, FIFO write side) and needs a repair stage on the
+  routed database; it has no sign-off verdict (run 125).
+- The sign-off equivalence check of that layout had not ended when this
+  README was written; on the first layout it found six FIFO registers wrong,
+  which the 256 random patterns of the cone script had let match a wrong net
+  (it now uses 4,096).
 - The patched bench has 18 runs; the sign-off command allows twelve, so its
   design check fails until the offset runs are folded into fewer runs.
-- 146 gates of the old wrap sum stay in the ECO layout without loads,
+- 114 gates of the old wrap sum stay in the ECO layout without loads,
   because the frozen placement check counts a removed start cell.
 - The top's ir check (tool), as in release 1.0 (`signoff/pending`).
 

@@ -275,7 +275,7 @@ check-eco-reset-x-bad: $(ECO_CHECKS)/reset_x/reset_x.f $(ECO_CHECKS)/reset_x/res
 
 # Bench runs of the patched copy on bad RTL: each deliberate bug must fail
 # the run named with it.
-ECO_BENCH_FAULTS := lane0:offset_1 update:offset_change ring_reset:offset_ring
+ECO_BENCH_FAULTS := lane0:reset_both,offset_1 update:zero_color,offset_change ring_reset:flat,offset_ring
 
 check-eco-bench-bad: $(ECO_SRC)/patched.done
 	rm -rf $(ECO_CHECKS)/bench_bad

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_phase.sv b/rtl/cps_phase.sv
---- a/rtl/cps_phase.sv
-+++ b/rtl/cps_phase.sv
+--- a/rtl/cps_phase.sv	2026-12-23 22:52:49.077434407 +0000
++++ b/rtl/cps_phase.sv	2026-12-23 22:56:59.637294907 +0000
 @@ -8,6 +8,7 @@
  
    input  logic         start,
@@ -47,8 +47,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_phase.sv b/rtl/cp
    end
  
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_ring.sv b/rtl/cps_ring.sv
---- a/rtl/cps_ring.sv
-+++ b/rtl/cps_ring.sv
+--- a/rtl/cps_ring.sv	2026-12-23 22:52:49.078217386 +0000
++++ b/rtl/cps_ring.sv	2026-12-23 22:56:59.637618303 +0000
 @@ -23,13 +23,14 @@
    output logic [3:0]  cfg_nu2,
    output logic [3:0]  cfg_nu3,
@@ -101,8 +101,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_ring.sv b/rtl/cps
    // Complete set waiting for a frame boundary
    always_ff @(posedge clk) begin
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_ring_chain.sv b/rtl/cps_ring_chain.sv
---- a/rtl/cps_ring_chain.sv
-+++ b/rtl/cps_ring_chain.sv
+--- a/rtl/cps_ring_chain.sv	2026-12-23 22:52:49.078217386 +0000
++++ b/rtl/cps_ring_chain.sv	2026-12-23 22:56:59.637835140 +0000
 @@ -19,7 +19,8 @@
    output logic [3:0]  cfg_nu1,
    output logic [3:0]  cfg_nu2,
@@ -137,8 +137,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_ring_chain.sv b/r
    end
  
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_top.sv b/rtl/cps_top.sv
---- a/rtl/cps_top.sv
-+++ b/rtl/cps_top.sv
+--- a/rtl/cps_top.sv	2026-12-23 22:52:49.078217386 +0000
++++ b/rtl/cps_top.sv	2026-12-23 22:56:59.638099475 +0000
 @@ -76,6 +76,7 @@
    logic [3:0]  cfg_nu2;
    logic [3:0]  cfg_nu3;
@@ -188,8 +188,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_top.sv b/rtl/cps_
      .po_req   (po_req),
      .po_row   (po_row),
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_vseq.sv b/rtl/cps_vseq.sv
---- a/rtl/cps_vseq.sv
-+++ b/rtl/cps_vseq.sv
+--- a/rtl/cps_vseq.sv	2026-12-23 22:52:49.078217386 +0000
++++ b/rtl/cps_vseq.sv	2026-12-23 22:56:59.638392575 +0000
 @@ -13,6 +13,7 @@
    input  logic [3:0]  cfg_nu2,
    input  logic [3:0]  cfg_nu3,
@@ -221,8 +221,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/rtl/cps_vseq.sv b/rtl/cps
    // V-cycle step table
    // ==========================================================================
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/cps_model.py b/model/cps_model.py
---- a/model/cps_model.py
-+++ b/model/cps_model.py
+--- a/model/cps_model.py	2026-12-23 22:52:49.074632142 +0000
++++ b/model/cps_model.py	2026-12-23 22:56:59.638663844 +0000
 @@ -61,6 +61,7 @@
      nu2: int = 1
      nu3: int = 5
@@ -303,8 +303,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/cps_model.py b/mode
      # per-step fields
      if args.trace:
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/make_vectors.py b/model/make_vectors.py
---- a/model/make_vectors.py
-+++ b/model/make_vectors.py
+--- a/model/make_vectors.py	2026-12-23 22:52:49.076695992 +0000
++++ b/model/make_vectors.py	2026-12-23 22:56:59.638967222 +0000
 @@ -21,11 +21,19 @@
      "sweeps_nvc1": (("dark", "seam", "ramp"), model.Config(nvc=1, nu1=0, nu2=2, nu3=1, scale=46341)),
      "night_nvc1": (("letterbox", "stars", "hot"), model.Config(nvc=1, nu1=15, nu2=0, nu3=15, scale=65535)),
@@ -336,8 +336,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/make_vectors.py b/m
  
  
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py
-+++ b/model/test_model.py
+--- a/model/test_model.py	2026-12-23 22:52:49.076695992 +0000
++++ b/model/test_model.py	2026-12-23 22:56:59.639200951 +0000
 @@ -244,6 +244,22 @@
          ((int(x) * 0xFFFF) >> 12) % 1024 for x in v[0]]
  
@@ -362,8 +362,8 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/model/test_model.py b/mod
  # Streams and tile frames
  # ----------------------------------------------------------------------------
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps_top_tb.sv
---- a/tb/cps_top_tb.sv
-+++ b/tb/cps_top_tb.sv
+--- a/tb/cps_top_tb.sv	2026-12-23 22:52:49.089509218 +0000
++++ b/tb/cps_top_tb.sv	2026-12-23 22:58:18.867980378 +0000
 @@ -15,7 +15,12 @@
    localparam int    SLOTS        = 16;
    localparam int    FRAMES       = 8;
@@ -414,7 +414,20 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
          stall_left--;
          ph_ready <= 1'b0;
        end else if (random_percent(stall_percent)) begin
-@@ -841,7 +849,8 @@
+@@ -481,9 +489,11 @@
+   // ==========================================================================
+   longint cycle_limit = 1000000;
+   longint hang_cycles = 400000;
++  longint test_start  = 0;
+ 
++  // The limits count from the start of the current test of the run
+   always @(posedge clk) begin
+-    if (cycle > cycle_limit) begin
++    if (cycle - test_start > cycle_limit) begin
+       report_error($sformatf("watchdog: %0d cycles, %0d density and %0d phase beats",
+                              cycle, den_beats, ph_beats));
+       finish_run();
+@@ -841,7 +851,8 @@
      ring_jitter  = 1'b1;
      ready_toggle = 1'b1;
      gap_every    = 3;
@@ -424,7 +437,7 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
      power_up(cfg);
  
      for (int delay = 0; delay < 10; delay++) begin
-@@ -1038,6 +1047,209 @@
+@@ -1038,10 +1049,285 @@
      wait_frames_done(4);
    endtask
  
@@ -631,26 +644,54 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
 +    wait_frames_done(2);
 +  endtask
 +
-   // ==========================================================================
-   // Main
-   // ==========================================================================
-@@ -1051,19 +1263,25 @@
-     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
- 
-     case (test_name)
--      "workload":   run_workload();
--      "flat":       run_flat();
--      "seams":      run_seams();
--      "zero_color": run_zero_color();
--      "stalls":     run_stalls();
--      "ring":       run_ring();
--      "reset_core": run_reset_core();
--      "reset_ring": run_reset_ring();
--      "reset_both": run_reset_both();
--      "sweeps":     run_sweeps();
--      "extremes":   run_extremes();
--      "nvc16":      run_nvc16();
--      default:      report_error($sformatf("unknown test %s", test_name));
++  // ==========================================================================
++  // Tests in turn
++  // ==========================================================================
++  // A run may name several tests, separated by commas, so that the offset
++  // tests share the runs of release 1.0. Between two tests both resets are
++  // held while the source is off, and the bench's plan, stream positions,
++  // back-pressure settings and watchdog start again. The next test's
++  // power_up then programs the ring from its reset values.
++  task automatic restart_bench();
++    source_on = 1'b0;
++    assert_at_random_phase();
++    rst_n      = 1'b0;
++    ring_rst_n = 1'b0;
++    ring_en    = 1'b0;
++    ring_upd   = 1'b0;
++    ring_din   = '0;
++    restart_frame  = 0;
++    plan_frames    = 0;
++    slots_used     = 1;
++    gap_percent    = 0;
++    gap_every      = 0;
++    stall_percent  = 0;
++    stall_left     = 0;
++    ready_toggle   = 1'b0;
++    hold_frame_end = 1'b0;
++    ring_jitter    = 1'b0;
++    cycle_limit    = 1000000;
++    hang_cycles    = 400000;
++    repeat (4) @(posedge ring_clk);
++    wait_clk(RESET_GRACE + 2);
++    if (src_frame != 0 || snk_frame != 0 || den_valid !== 1'b0)
++      report_error("bench streams did not restart between tests");
++    test_start    = cycle;
++    last_progress = cycle;
++  endtask
++
++  function automatic void split_tests(string list, ref string tests [$]);
++    int start = 0;
++    for (int i = 0; i <= list.len(); i++)
++      if (i == list.len() || list[i] == ",") begin
++        tests.push_back(list.substr(start, i - 1));
++        start = i + 1;
++      end
++  endfunction
++
++  task automatic run_test(string name);
++    $display("test %s", name);
++    case (name)
 +      "workload":      run_workload();
 +      "flat":          run_flat();
 +      "seams":         run_seams();
@@ -669,13 +710,52 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/cps_top_tb.sv b/tb/cps
 +      "offset_change": run_offset_change();
 +      "offset_ring":   run_offset_ring();
 +      "offset_reset":  run_offset_reset();
-+      default:         report_error($sformatf("unknown test %s", test_name));
-     endcase
++      default:         report_error($sformatf("unknown test %s", name));
++    endcase
++    wait_clk(20);
++  endtask
++
+   // ==========================================================================
+   // Main
+   // ==========================================================================
+   initial begin
++    string tests [$];
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ 32'h5;
+@@ -1050,23 +1336,12 @@
+     scan_ring_state ^= seed * 32'h0001_0001;
+     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
-     wait_clk(20);
+-    case (test_name)
+-      "workload":   run_workload();
+-      "flat":       run_flat();
+-      "seams":      run_seams();
+-      "zero_color": run_zero_color();
+-      "stalls":     run_stalls();
+-      "ring":       run_ring();
+-      "reset_core": run_reset_core();
+-      "reset_ring": run_reset_ring();
+-      "reset_both": run_reset_both();
+-      "sweeps":     run_sweeps();
+-      "extremes":   run_extremes();
+-      "nvc16":      run_nvc16();
+-      default:      report_error($sformatf("unknown test %s", test_name));
+-    endcase
+-
+-    wait_clk(20);
++    split_tests(test_name, tests);
++    foreach (tests[t]) begin
++      if (t > 0)
++        restart_bench();
++      run_test(tests[t]);
++    end
+     finish_run();
+   end
+ 
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/vectors/README.rst b/tb/vectors/README.rst
---- a/tb/vectors/README.rst
-+++ b/tb/vectors/README.rst
+--- a/tb/vectors/README.rst	2026-12-23 22:52:49.089509218 +0000
++++ b/tb/vectors/README.rst	2026-12-23 22:56:59.640168535 +0000
 @@ -33,23 +33,34 @@
  The scenarios are short solves. Each one is a single frame of three colours, as
  shown in the following table.
@@ -724,20 +804,27 @@ diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/tb/vectors/README.rst b/t
  (colour 1 of ``seam_nvc2``) saturates it in 13 cells of each V-cycle, and its
  coarse right-hand side clamps 10 times in the second, which gives the
 diff -ruN -x __pycache__ -x '*.pyc' -x .pytest_cache a/designs/cps_top.json b/designs/cps_top.json
---- a/designs/cps_top.json
-+++ b/designs/cps_top.json
-@@ -82,7 +82,13 @@
-       "+test=reset_both +seed=5",
-       "+test=sweeps",
+--- a/designs/cps_top.json	2026-12-23 22:52:49.065544742 +0000
++++ b/designs/cps_top.json	2026-12-23 22:58:24.008337127 +0000
+@@ -72,15 +72,15 @@
+     "seconds": 40,
+     "plusargs": [
+       "+test=workload",
+-      "+test=flat",
++      "+test=flat,offset_ring",
+       "+test=seams",
+-      "+test=zero_color",
++      "+test=zero_color,offset_change",
+       "+test=stalls +seed=2",
+       "+test=ring",
+-      "+test=reset_core +seed=3",
+-      "+test=reset_ring +seed=4",
+-      "+test=reset_both +seed=5",
+-      "+test=sweeps",
++      "+test=reset_core,offset_512 +seed=3",
++      "+test=reset_ring,offset_1023 +seed=4",
++      "+test=reset_both,offset_1 +seed=5",
++      "+test=sweeps,offset_reset",
        "+test=extremes +seed=6",
--      "+test=nvc16"
-+      "+test=nvc16",
-+      "+test=offset_1",
-+      "+test=offset_512 +seed=7",
-+      "+test=offset_1023",
-+      "+test=offset_change",
-+      "+test=offset_ring +seed=8",
-+      "+test=offset_reset"
+       "+test=nvc16"
      ]
-   },
-   "spec": "doc/index.rst",

@@ -180,6 +180,38 @@ offset_reset   five black frames at offset 517,      every beat against the offs
                then both resets with no write after
 =============  ====================================  ====================================  ================================  ==============
 
+The remaining offset tests are offset_1, offset_512 and offset_1023, each one
+frame of its offset scenario (offset1_nvc1, offset512_nvc1 with bits [15:10]
+of REG3 written as 1 and 10% gaps and stalls, offset1023_nvc1) checked beat
+by beat against the patched model, and offset_ring, which writes REG3 with
+walking ones, walking zeros, random words and all ones, reads every word
+back, and checks the reset values and a black frame at phase 0 after a ring
+reset.
+
+The sign-off command allows twelve runs, so in the patched bench a run may
+name several tests, separated by commas (``+test=flat,offset_ring``). The
+release's test runs first, at offset 0, exactly as in release 1.0. Between
+two tests the bench holds both resets with its source off, and starts its
+frame plan, stream positions, back-pressure settings and watchdog again; the
+next test's power-up then programs the ring from its reset values. The six
+offset tests share six of the twelve runs:
+
+==================================  ==========================
+Run of the patched bench            Cycles (both tests)
+==================================  ==========================
+test=flat,offset_ring               193,427
+test=zero_color,offset_change       253,667
+test=reset_core,offset_512 seed=3   207,291
+test=reset_ring,offset_1023 seed=4  190,405
+test=reset_both,offset_1 seed=5     182,601
+test=sweeps,offset_reset            237,493
+==================================  ==========================
+
+The cycle counts are the clk cycles that the sign-off command's bench check
+logged for these runs (Verilator, commit of this change). The check of the
+patched bench on bad RTL (``make check-eco-bench-bad``) runs three of these
+shared runs, and each fails in its offset test.
+
 The workload run places one real plane and two black planes in its NVC = 2
 frame to keep the run short. The extremes and nvc16 runs compare the clamp
 count of the whole scenario, because each of them runs its scenario as one

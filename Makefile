@@ -8,8 +8,8 @@ export FLOW_HOME PLATFORM_DIR
 
 include tools/tools.mk
 include flow/cps_top/top.mk
-include flow/handoff.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # A recipe that fails leaves no target behind, so a failed check is run again.
 .DELETE_ON_ERROR:

@@ -4,6 +4,10 @@
 
 .PHONY: eco-source eco-synth eco-cones eco-layout eco-final eco-gds eco-image clean-eco
 
+# The default goal stays with the root Makefile's first target, which comes
+# after this file.
+eco_default_goal := $(.DEFAULT_GOAL)
+
 # The root Makefile includes this file ahead of its tile and check sections,
 # so the folders that its prerequisites name are set here too, to the same
 # values.
@@ -288,3 +292,5 @@ check-eco-bench-bad: $(ECO_SRC)/patched.done
 	      ! ( $(call simulate,tb/bench.f +test=$$run,cps_top_tb,1,bench.log) ) ) && \
 	    grep "BENCH FAIL" $(ECO_CHECKS)/bench_bad/$$fault/bench.log || exit 1; \
 	done
+
+.DEFAULT_GOAL := $(eco_default_goal)

@@ -2,7 +2,7 @@
 # eco.mk : phase-offset ECO of the routed top (release 1.1)
 # ============================================================================
 
-.PHONY: eco-source eco-synth eco-cones eco-layout eco-final eco-gds eco-image clean-eco
+.PHONY: eco-source eco-synth eco-cones eco-layout eco-repair eco-final eco-gds eco-image clean-eco
 
 # The default goal stays with the root Makefile's first target, which comes
 # after this file.
@@ -55,12 +55,15 @@ ECO_RTL = $(filter-out %/cps_tile.sv, \
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------------
 # The same script, constraints and tile view as the release's top, with the
-# core clock tightened to 450 ps. At the real period synthesis maps the new
+# core clock tightened to 350 ps. At the real period synthesis maps the new
 # carry-save term and its adder as ripple chains, which missed by up to 1 ns
-# once copied into the routed top (run 125). Only the changed registers'
-# cones of this netlist enter the layout, and the sign-off equivalence check
-# compares the layout with this netlist.
-ECO_SYNTH_PERIOD ?= 450
+# once copied into the routed top (run 125). At 450 ps the sum still kept a
+# ripple of seven full adders, which left -54.9 ps after the repair on the
+# routed layout; at 350 ps the cone is smaller (310 copied gates against 396)
+# and the repaired layout met setup with 17.3 ps in hand (run 128). Only the
+# changed registers' cones of this netlist enter the layout, and the sign-off
+# equivalence check compares the layout with this netlist.
+ECO_SYNTH_PERIOD ?= 350
 eco-synth: $(ECO_SYNTH)/cps_top.v
 
 $(ECO_SYNTH)/cps_top.v: private PLATFORM_DIR := $(abspath $(ECO_LIBRARY))
@@ -114,7 +117,24 @@ $(ECO_BUILD)/layout.done: $(TOP_BUILD)/final.done $(ECO_BUILD)/cones/eco_edits.t
 	cp constraints/cps_top.sdc $(ECO_RESULTS)/1_2_yosys.sdc
 	ECO_EDITS=$(abspath $(ECO_BUILD)/cones/eco_edits.tcl) \
 	    $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco_layout.tcl) RUN_LOG_NAME_STEM=5_eco_layout
+	mv $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_layout.odb
+	mv $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_layout.sdc
 	cat $(ECO_REPORTS)/5_eco_layout.txt | grep -v "^placed"
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Timing repair on the routed ECO's extraction
+# ----------------------------------------------------------------------------
+# The stage reads the release's routed DEF for the names of its cells, which
+# stay as they are; only the ECO's cells are sized, buffered or moved.
+eco-repair: $(ECO_BUILD)/repair.done
+
+$(ECO_BUILD)/repair.done: $(ECO_BUILD)/layout.done eco/eco_repair.tcl $(TOP_FINAL)/cps_top.def
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_REPORTS)/5_eco_repair.txt
+	ECO_START_DEF=$(abspath $(TOP_FINAL)/cps_top.def) \
+	    $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/eco_repair.tcl) RUN_LOG_NAME_STEM=5_eco_repair
+	test -s $(ECO_RESULTS)/5_route.odb
+	cat $(ECO_REPORTS)/5_eco_repair.txt
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -123,7 +143,7 @@ $(ECO_BUILD)/layout.done: $(TOP_BUILD)/final.done $(ECO_BUILD)/cones/eco_edits.t
 eco-final: $(ECO_BUILD)/final.done
 eco-gds: $(ECO_FINAL)/cps_top.gds
 
-$(ECO_BUILD)/final.done: $(ECO_BUILD)/layout.done flow/cps_top/final_rc.tcl
+$(ECO_BUILD)/final.done: $(ECO_BUILD)/repair.done flow/cps_top/final_rc.tcl
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_report
 	mkdir -p $(ECO_FINAL)

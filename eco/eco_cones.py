@@ -474,6 +474,47 @@ def main():
             return [(reader, reader_pin, INVERTED + by_value[inverse])]
         return None
 
+    # Gates of the new netlist that bringing a net into the layout would copy:
+    # its cone down to nets whose values the layout already has. Of the
+    # substitutions that give a kept gate the new function, the one that
+    # copies the fewest gates is taken. The first one found was often the
+    # new netlist's whole register input, whose copy then put the FIFO's
+    # write decode in front of the kept mux gate (run 125).
+    copy_memo = {}
+
+    def copy_cost(net):
+        if net in copy_memo:
+            return copy_memo[net]
+        gates = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in new_register_net or current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                continue
+            if current not in new.driver or new_signatures.of(current) in layout_net:
+                continue
+            name, _ = new.driver[current]
+            if BOUNDARY.match(new.cells[name]):
+                continue
+            gates.add(name)
+            stack.extend(new.inputs[name].values())
+        copy_memo[net] = frozenset(gates)
+        return copy_memo[net]
+
+    def plan_cost(plan):
+        gates = set()
+        inverters = 0
+        for _, _, new_net in plan:
+            if new_net.startswith(INVERTED):
+                inverters += 1
+                new_net = new_net[len(INVERTED):]
+            gates |= copy_cost(new_net)
+        return len(gates) + inverters
+
     def rewire(net, target, by_value, deep, depth=0):
         if layout_signatures.of(net) == target:
             return []
@@ -493,6 +534,7 @@ def main():
         groups = collections.defaultdict(list)
         for pin, pin_net in inputs.items():
             groups[pin_net].append(pin)
+        best = None
         for pin_net, group in groups.items():
             for want in list(by_value) + [~value & MASK for value in by_value]:
                 trial = dict(values)
@@ -507,8 +549,11 @@ def main():
                         break
                     plan.extend(found)
                 else:
-                    return sorted(set(plan))
-        return None
+                    plan = sorted(set(plan))
+                    cost = plan_cost(plan)
+                    if best is None or cost < best[0]:
+                        best = (cost, plan)
+        return best[1] if best else None
 
     candidates = {}
     for name, pin in changed:
@@ -724,7 +769,8 @@ def main():
             members.append(layout.driver[net][0])
         for load, _ in layout.loads.get(net, []):
             members.append(load)
-    for name, pin, new_net, _ in reconnect:
+    # The kept gates that read the new nets pull the cones toward them too
+    for name, pin, new_net, _ in reconnect + rewire_edits:
         net_members[new_net].append(name)
     for name, inputs in register_inputs.items():
         for net in inputs.values():

@@ -93,7 +93,7 @@ eco-cones: $(ECO_BUILD)/cones/eco_edits.tcl
 $(ECO_BUILD)/cones/eco_edits.tcl: $(ECO_SYNTH)/cps_top.v $(TOP_FINAL)/cps_top.v $(TOP_FINAL)/cps_top.def \
                                   eco/eco_cones.py
 	mkdir -p $(@D)
-	python3 eco/eco_cones.py --new $(ECO_SYNTH)/cps_top.v --layout $(TOP_FINAL)/cps_top.v \
+	PYTHONHASHSEED=0 python3 eco/eco_cones.py --new $(ECO_SYNTH)/cps_top.v --layout $(TOP_FINAL)/cps_top.v \
 	    --def $(TOP_FINAL)/cps_top.def $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
 	    $(foreach lib,$(ECO_LIBS),--lib $(lib)) --tcl $@ --report $(@D)/cones.txt
 	head -5 $(@D)/cones.txt

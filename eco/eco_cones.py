@@ -559,7 +559,7 @@ def main():
     for name, pin in changed:
         new_net = new.conns[name][pin]
         by_value = {}
-        for candidate in cone_nets(new, new_net):
+        for candidate in sorted(cone_nets(new, new_net)):
             if candidate in new.driver and not BOUNDARY.match(new.cells[new.driver[candidate][0]]):
                 by_value.setdefault(new_signatures.of(candidate), candidate)
         candidates[(name, pin)] = by_value
@@ -789,7 +789,7 @@ def main():
         position[copy_name] = None
     for _ in range(20):
         for copy_name, _, _ in copies:
-            points = [fixed.get(m) or position.get(m) for m in neighbours[copy_name]]
+            points = [fixed.get(m) or position.get(m) for m in sorted(neighbours[copy_name])]
             points = [p for p in points if p]
             if points:
                 position[copy_name] = (sum(p[0] for p in points) / len(points),

@@ -194,7 +194,69 @@ foreach inst [$block getInsts] {
 filler_placement $::env(FILL_CELLS)
 check_placement
 
-set after [extract_and_time 5_eco_repair_after]
+set after [extract_and_time 5_eco_repair_routed]
+report_figures $report routed $after
+
+# ----------------------------------------------------------------------------
+# Threshold swaps where release paths still miss
+# ----------------------------------------------------------------------------
+# Rerouting the ECO's nets also reroutes some release nets around the new
+# cells, and a release path can then miss, which the first round may not
+# mend with the release's cells untouched. Cells of the same function and
+# footprint in another threshold voltage keep every place, pin and wire, so
+# the release's combinational cells may swap here. Registers, clock gates
+# and the cells of the clock nets stay as they are, because the clock tree
+# is kept.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[dict get $after setup] < $::env(ECO_SETUP_MARGIN)} {
+  set swappable 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set keep [expr {[$master isFiller] || [$master getType] ne "CORE" || [$master isBlock]
+                    || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|TIE)} [$master getName]] || [on_clock_net $inst]}]
+    $inst setDoNotTouch $keep
+    if {!$keep} {
+      incr swappable
+    }
+  }
+  set_dont_touch [get_cells -quiet {input* output*}]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  puts $report "cells open to threshold swaps $swappable"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint \
+    -skip_last_gasp -verbose
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      error "the threshold swaps added $name"
+    }
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+      puts $report [format "swapped %-50s %s to %s" $name [dict get $masters_before $name] \
+        [[$inst getMaster] getName]]
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    error "the threshold swaps removed cells"
+  }
+  puts $report "cells swapped to another threshold voltage $swapped"
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  set after [extract_and_time 5_eco_repair_after]
+}
 report_figures $report after $after
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} -digits 1 \
   > $::env(REPORTS_DIR)/5_eco_repair_after_paths.txt

@@ -78,4 +78,6 @@ Run  Subject                                 Result
 124  drop model against the sign-off ir      the whole difference at the level-3 SRAM lies in
      check                                   the solvers' SRAM load; 1.67% and 1.55% when
                                              solved as the check solves it
+127  the top's ir check with signoff 1.6d    passes: 1.67% on VDD and 1.55% on VSS at the
+                                             level-3 SRAM; the 'tool:' row is taken out
 ===  ======================================  ==============================================

@@ -11,7 +11,10 @@ capacity after the global route's repairs. Runs from 200 on time both levels
 flat on routed layouts, with the area of the top's die. Runs 016, 017 and 124 and
 runs from 300 on check the function or a model rather than the layout, and
 are listed in the second table. Run 125's figures are the ECO stage's
-placement estimates and its routing violations.
+placement estimates and its routing violations. Run 128's first row is the
+flow's extraction of the repaired ECO, its second a whole sign-off run of
+the same layout in the working build (every check passed but levels and
+record, which need the tile's own run and recorded figures).
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -58,6 +61,8 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 125  top    ECO route  -8.2      not run   +12.3      not run   96       151,018
 125  top    ECO GDS    -191.6    -7,557    +12.7      not run   0        151,018
 126  top    ECO route  not run   not run   not run    not run   737      151,018
+128  top    ECO GDS    +17.3     0         +12.7      not run   0        151,018
+128  top    ECO sign.  +20.5     0         +12.5      not run   0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099

@@ -35,3 +35,22 @@ cps_top,setup_slack_ns,0.023082
 cps_top,synth_cells,47935
 cps_top,timed_endpoints,50370
 cps_top,wire_length_um,802368
+cps_top_eco,bench_color_cycles,46739
+cps_top_eco,bench_cycles,242100
+cps_top_eco,bench_vcycle_cycles,38497
+cps_top_eco,bench_workload_end_ns,140370
+cps_top_eco,bench_workload_start_ns,132
+cps_top_eco,cell_area_um2,9377.67
+cps_top_eco,core_area_um2,199087
+cps_top_eco,die_area_um2,201357
+cps_top_eco,excepted_endpoints,358
+cps_top_eco,exceptions,17
+cps_top_eco,frame_cycles,1.87258e+06
+cps_top_eco,hold_slack_ns,0.012514
+cps_top_eco,max_delays_ns,11
+cps_top_eco,period_ns,1
+cps_top_eco,power_mw,287.45
+cps_top_eco,setup_slack_ns,0.020463
+cps_top_eco,synth_cells,51618
+cps_top_eco,timed_endpoints,50530
+cps_top_eco,wire_length_um,828562

@@ -29,11 +29,13 @@ HANDOFF_TILE_FINAL := $(abspath build/cps_tile)/final
 # release 1.0.
 HANDOFF_TOP        ?= eco
 ifeq ($(HANDOFF_TOP),release)
-HANDOFF_TOP_DB     := $(TOP_RESULTS)/6_final.odb
-HANDOFF_TOP_FINAL  := $(abspath $(TOP_FINAL))
+HANDOFF_TOP_DB      := $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_FINAL   := $(abspath $(TOP_FINAL))
+HANDOFF_TOP_SIGNOFF := cps_top
 else
-HANDOFF_TOP_DB     := $(ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_FINAL  := $(abspath $(ECO_FINAL))
+HANDOFF_TOP_DB      := $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_FINAL   := $(abspath $(ECO_FINAL))
+HANDOFF_TOP_SIGNOFF := cps_top_eco
 endif
 HANDOFF_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -361,6 +363,7 @@ define handoff_sdc_check
 python3 scripts/handoff/timing_check.py --out $(1) --reports $(foreach pattern,$(HANDOFF_TIMING_REPORTS),'$(pattern)') \
     $(foreach design,$(sort $(foreach session,$(2),cps_$(word 2,$(subst _, ,$(session))))), \
         --database $(design) $(HANDOFF_DEF_$(design))) --limit-ps $(HANDOFF_SDC_LIMIT) \
+    --name cps_top $(HANDOFF_TOP_SIGNOFF) \
     $(foreach session,$(2),--session $(call handoff_session_words,$(session)) $(HANDOFF_SDC_TIMING)/$(session)) \
     $(foreach session,$(3),--router $(call handoff_session_words,$(session)) $(HANDOFF_SDC_TIMING)/$(session)_router)
 endef
@@ -506,6 +509,7 @@ $(HANDOFF_OUT)/MANIFEST.txt: $(addprefix $(HANDOFF_OUT)/,$(HANDOFF_VIEWS)) $(HAN
                              runs/index.rst $(wildcard $(HANDOFF_SIGNOFF_REPORTS))
 	python3 scripts/handoff/manifest.py --out $(HANDOFF_OUT) --index runs/index.rst --commits $(HANDOFF_WORK)/commits.txt \
 	    $(foreach run,$(HANDOFF_RUNS),--run $(run)) --signoff-reports '$(HANDOFF_SIGNOFF_REPORTS)' \
+	    --name cps_top $(HANDOFF_TOP_SIGNOFF) \
 	    $(call handoff_database,cps_tile,$(HANDOFF_TILE_FINAL)) $(call handoff_database,cps_top,$(HANDOFF_TOP_FINAL)) \
 	    --expect $(HANDOFF_VIEWS) timing budget/version1
 	cat $(HANDOFF_OUT)/README.txt

@@ -41,14 +41,15 @@ def signoff_runs(index):
     return runs
 
 
-def signoff_judgement(pattern, design, layout, gds):
+def signoff_judgement(pattern, design, layout, gds, name=None):
     # The latest whole sign-off run whose report names this DEF by its
     # checksum judged this layout. Runs with --only or --early are partial.
+    # The configuration's name may differ from the design's (cps_top_eco).
     digest = sha256(layout)
     found = None
     for path in glob.glob(pattern):
         report = json.load(open(path))
-        if report.get("name") != design or report.get("verdict") in (None, "PARTIAL"):
+        if report.get("name") != (name or design) or report.get("verdict") in (None, "PARTIAL"):
             continue
         if report.get("inputs", {}).get(layout) != digest:
             continue
@@ -311,6 +312,8 @@ def main():
     parser.add_argument("--database", nargs=3, action="append", required=True, metavar=("DESIGN", "DEF", "GDS"))
     parser.add_argument("--signoff-reports", required=True, help="pattern of the sign-off command's reports")
     parser.add_argument("--expect", nargs="+", required=True, help="files and folders that make built")
+    parser.add_argument("--name", nargs=2, action="append", default=[], metavar=("DESIGN", "CONFIGURATION"),
+                        help="name of the sign-off configuration that judged a design, if not the design's")
     arguments = parser.parse_args()
 
     runs = signoff_runs(arguments.index)
@@ -320,7 +323,8 @@ def main():
     for design in ("cps_tile", "cps_top"):
         if design not in runs:
             sys.exit(f"no sign-off run of {design} in {arguments.index}")
-    judgements = {design: signoff_judgement(arguments.signoff_reports, design, layout, gds)
+    names = dict(arguments.name)
+    judgements = {design: signoff_judgement(arguments.signoff_reports, design, layout, gds, names.get(design))
                   for design, layout, gds in arguments.database}
     revision = commit()
 

@@ -26,9 +26,10 @@ def sha256(path):
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-def signoff_report(patterns, design, layout):
+def signoff_report(patterns, design, layout, name=None):
     # The latest report of the sign-off command that names this DEF by its
-    # checksum, wherever the DEF lay when it was judged
+    # checksum, wherever the DEF lay when it was judged. The configuration's
+    # name may differ from the design's (cps_top_eco signs off cps_top).
     digest = sha256(layout)
     found = None
     for pattern in patterns:
@@ -37,7 +38,7 @@ def signoff_report(patterns, design, layout):
                 report = json.load(open(path))
             except (OSError, ValueError):
                 continue
-            if report.get("name") != design:
+            if report.get("name") != (name or design):
                 continue
             inputs = report.get("inputs", {})
             if not any(name.endswith(f"{design}.def") and value == digest for name, value in inputs.items()):
@@ -95,12 +96,14 @@ def main():
     parser.add_argument("--router", nargs=4, action="append", default=[],
                         metavar=("DESIGN", "MODE", "CORNER", "FOLDER"), help="listed beside it")
     parser.add_argument("--limit-ps", type=float, required=True)
+    parser.add_argument("--name", nargs=2, action="append", default=[], metavar=("DESIGN", "CONFIGURATION"),
+                        help="name of the sign-off configuration that judged a design, if not the design's")
     arguments = parser.parse_args()
 
     failures = []
     sources = {}
     for design, layout in arguments.database:
-        found = signoff_report(arguments.reports, design, layout)
+        found = signoff_report(arguments.reports, design, layout, dict(arguments.name).get(design))
         sources[design] = found
         if found is None:
             failures.append(f"{design}: no sign-off report names {layout} by its checksum")

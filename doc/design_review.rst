@@ -282,12 +282,12 @@ P5   Every phase of a frame carries one offset.      risk      The patch adds an
      that loads phase_offset in every cycle failed                                                             0, and fails offset_steady in
      at frame 0, beat 0. No assertion guards this,                                                             offset_reset.
      and the fix of P6 rests on it.
-P6   The adder lies on the internal path from        defect    RTL change in the patch: the offset becomes a   ECO timing report at SS and FF of the
-     read_ptr through the FIFO read mux to ph_data,            third term of the wrap sum in the scale stage,  listed paths: not written as a test.
-     which has +158.6 ps at SS in the routed                   wrapped = prod_low + {prod_high, 8'd0} +        Equivalence check of the ECO netlist
-     release top. Synthesized alone with the same              {offset, 12'd0}, and ph_data loads              against the patched RTL: not written as a
-     script, the patch puts about 460 ps of ripple             fifo[read_ptr] as in release 1.0. The ports     test.
-     adder after the read mux (read_ptr to ph_data             see the same, because the offset changes only
+P6   The adder lies on the internal path from        defect    RTL change in the patch: the offset becomes a   The sign-off command's slack check of the
+     read_ptr through the FIFO read mux to ph_data,            third term of the wrap sum in the scale stage,  ECO top at SS and FF, both modes: met,
+     which has +158.6 ps at SS in the routed                   wrapped = prod_low + {prod_high, 8'd0} +        setup +20.5 ps, hold +12.5 ps (run 128;
+     release top. Synthesized alone with the same              {offset, 12'd0}, and ph_data loads              clean run 129). Its equivalence check of
+     script, the patch puts about 460 ps of ripple             fifo[read_ptr] as in release 1.0. The ports     the ECO netlist against the patched
+     adder after the read mux (read_ptr to ph_data             see the same, because the offset changes only   netlist: passed (runs 128, 129).
      568 ps before, 794 ps after, ideal clocks), so            while the FIFO and the scale stages are empty
      the ECO would miss by about 70 to 300 ps. The             (P5). Synthesized alone, it added 49 ps to the
      release netlist also merges the load enable               path from prod to fifo, which has +87.8 ps in
@@ -297,12 +297,12 @@ P6   The adder lies on the internal path from        defect    RTL change in the
      ph_data to its port (+87.8 ps) is not touched.            cycles of :doc:`interface`, section 3, and an
                                                                adder behind ph_data would load the 550 ps
                                                                output budget.
-P7   Adding each new flop to the nearest chain can   risk      The ECO adds cfg_offset and hold[42:33] to      Chain trace of the ECO layout, make
-     put hold[42:33], which runs on ring_clk but is            chain 4, and data[42:33] and phase_offset to    check-scan-shift on the ECO netlist with
-     placed beside its loads in the core area, on              chains 0 to 3, each between two flops of a      the new lengths and shift-mode hold at FF
-     one of chains 0 to 3. No chain has a lockup               chain of its own clock and never as a new last  on the 40 new SI pins: not written.
-     latch, the shift constraints bound ring_clk to            flop. Chain 4 then holds 220 flops and chains
-     clk paths only by a 1,000 ps maximum and waive            0 to 3 hold 11,528 together, and the
+P7   Adding each new flop to the nearest chain can   risk      The ECO adds cfg_offset and hold[42:33] to      Chain trace of the ECO netlist (make
+     put hold[42:33], which runs on ring_clk but is            chain 4, and data[42:33] and phase_offset to    check-eco-scan-shift): 21 chains shift,
+     placed beside its loads in the core area, on              chains 0 to 3, each between two flops of a      2,884, 2,890, 2,877, 2,877 and 220 flops;
+     one of chains 0 to 3. No chain has a lockup               chain of its own clock and never as a new last  fails on its bad input. Shift-mode hold
+     latch, the shift constraints bound ring_clk to            flop. Chain 4 then holds 220 flops and chains   at FF in the sign-off command's slack
+     clk paths only by a 1,000 ps maximum and waive            0 to 3 hold 11,528 together, and the            check: met (runs 128, 129).
      their hold, and the scan shift check runs both            integration notes (section 8.1) and the
      clocks on the same edges. Such a link would               verification plan (section 11) take the new
      pass every check and can fail on a tester                 lengths.

@@ -45,19 +45,19 @@ Changes
 Trials
 ======
 
-=====================================  ==========  ========  ===========  =========  ============
-Variant                                Copied      ECO cells Setup SS     Setup SS   Routing
-                                       gates,      at the    before the   after the
-                                       buffers     end       repair stage repair
-=====================================  ==========  ========  ===========  =========  ============
-450 ps, first qualifying net (run 125  604, 121    1,175     not run      -191.6 ps  1,601 markers
-script, this build)                                                                  at pass 11, stopped
-450 ps, cheapest substitution          396, 76     1,748     -99.4 ps     -29.5 ps   clean
-450 ps, cheapest, placed toward loads  396, 76     1,216     -194.0 ps    -54.9 ps   clean
-350 ps, cheapest, placed toward loads  310, 55     1,303     -92.5 ps     +17.3 ps   clean
-  (taken)
-350 ps, same, other set order          316, 55     786       -110.4 ps    -48.7 ps   clean
-=====================================  ==========  ========  ===========  =========  ============
+======================================  ===========  =========  ============  ==========  ====================
+Variant                                 Copied       ECO cells  Setup SS      Setup SS    Routing
+                                        gates,       at the     before the    after the
+                                        buffers      end        repair stage  repair
+======================================  ===========  =========  ============  ==========  ====================
+450 ps, first qualifying net (run 125   604, 121     1,175      not run       not run     1,601 markers at
+script, this build)                                                                       pass 11, stopped
+450 ps, cheapest substitution           396, 76      1,748      -99.4 ps      -29.5 ps    clean
+450 ps, cheapest, placed toward loads   396, 76      1,216      -194.0 ps     -54.9 ps    clean
+350 ps, cheapest, placed toward loads   310, 55      1,303      -92.5 ps      +17.3 ps    clean
+(taken)
+350 ps, same, other set order           316, 55      786        -110.4 ps     -48.7 ps    clean
+======================================  ===========  =========  ============  ==========  ====================
 
 In the 450 ps variants the worst path ran from u_phase.prod_high through a
 ripple of seven copied full adders, with a buffer after each carry. In the

@@ -611,11 +611,10 @@ check-targets-bad: $(TILE_FINAL)/cps_tile.def scripts/check_targets.py tests/cas
 # ----------------------------------------------------------------------------
 # Static drop under a tile, from the bumps
 # ----------------------------------------------------------------------------
-# Up to signoff 1.6d the sign-off command's ir check drew each tile's power
-# at one node, so the drop under each tile placement was checked here with
-# the tile drawing its power over its whole area, and with the top's own load
-# added (doc/floorplan.rst, section 8.11). With 1.6d the command's check
-# passes, and this one is kept as an analysis outside make signoff.
+# The sign-off command's ir check draws each tile's power at one node, so the
+# drop under each tile placement is checked here with the tile drawing its
+# power over its whole area, and with the top's own load added
+# (doc/floorplan.rst, section 8.11).
 .PHONY: check-tile-feed-ir check-tile-feed-ir-bad
 
 TILE_FEED_IR   := build/tile_feed_ir
@@ -700,15 +699,12 @@ signoff-inputs: $(TOP_FINAL)/cps_top.gds $(ECO_FINAL)/cps_top.gds \
 
 # The release's checks of the top's layout run on the ECO top, with its
 # netlist, parasitics and DEF in place of the release's.
-# The drop under each tile placement (check-tile-feed-ir) stood in for the
-# sign-off command's ir check, which drew each tile's power at one node up
-# to signoff 1.6d; with 1.6d that check passes on the top (run 127), so the
-# stand-in is no longer part of make signoff.
 ECO_TOP_VARS = FLAT_TOP_NETLIST=$(ECO_FINAL)/cps_top.v FLAT_TOP_SPEF=$(ECO_FINAL)/cps_top.spef \
                TOP_FINAL=$(ECO_FINAL) TILE_FEED_IR=$(ECO_BUILD)/tile_feed_ir
 
 signoff-checks:
-	$(MAKE) --no-print-directory -j 1 $(ECO_TOP_VARS) flat-timing check-targets check-targets-bad
+	$(MAKE) --no-print-directory -j 1 $(ECO_TOP_VARS) flat-timing check-targets check-targets-bad \
+	    check-tile-feed-ir check-tile-feed-ir-bad
 	$(MAKE) --no-print-directory -j 1 check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
 	    check-scan-shift-bad check-eco-scan-shift check-eco-scan-shift-bad \

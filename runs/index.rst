@@ -83,6 +83,7 @@ Run  Subject                                 Result
 124  drop model against the sign-off ir      the whole difference at the level-3 SRAM lies in
      check                                   the solvers' SRAM load; 1.67% and 1.55% when
                                              solved as the check solves it
-127  the top's ir check with signoff 1.6d    passes: 1.67% on VDD and 1.55% on VSS at the
-                                             level-3 SRAM; the 'tool:' row is taken out
+127  the top's ir check with signoff 1.6d    still open: 5.88% and 5.93% at the tile centres
+                                             with the tile's own run; a first pass had the
+                                             tiles at no power (no tile run in that build)
 ===  ======================================  ==============================================

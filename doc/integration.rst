@@ -11,6 +11,14 @@ described in :doc:`index`, and every port and register is specified in
 :doc:`interface`. Layout figures come from the routed top of run 121 unless a
 run is named.
 
+Release 1.1 hands over the top of release 1.0 with the phase-offset ECO
+(PHASE_OFFSET in REG3, :doc:`interface`, sections 3 and 4). The ECO keeps the
+outline, pins, pin order and the place of every cell of release 1.0, the
+clock tree, the power grid and the tiles; it adds 1,303 cells, 40 of them
+scan flops, in the top's core and ring areas and reroutes 3,219 nets (runs
+128 and 129). Where a figure below changed with the ECO, the ECO top's
+figure is given with run 129, the clean ``make signoff`` of release 1.1.
+
 
 1 Outline and notch
 ===================
@@ -246,6 +254,8 @@ Level                                       Power        Run
 ==========================================  ===========  ====================
 cps_tile, one instance                      56.42 mW     018
 cps_top, four tiles included                287.35 mW    122
+cps_top with the ECO (release 1.1), four     287.45 mW    129
+tiles included
 cps_top, own cells and SRAMs                61.67 mW     122
 ==========================================  ===========  ====================
 
@@ -490,8 +500,11 @@ of run 015 (:doc:`verification`, section 11).
 =========  ==========================  ===========  ======================
 Bits       Chains                      Shift clock  Flops per chain
 =========  ==========================  ===========  ======================
-[3:0]      cps_top core chains 0 to 3  clk          2,877
-[4]        cps_top ring chain          ring_clk     200
+[3:0]      cps_top core chains 0 to 3  clk          2,884, 2,890, 2,877,
+                                                    2,877 (ECO top; 2,877
+                                                    each in release 1.0)
+[4]        cps_top ring chain          ring_clk     220 (ECO top; 200 in
+                                                    release 1.0)
 [8:5]      u_tile_nw chains 0 to 3     clk          2,962, 2,962, 2,962,
                                                     2,960
 [12:9]     u_tile_ne chains 0 to 3     clk          as u_tile_nw
@@ -643,8 +656,11 @@ cps_top   shift  hold, fast   12.505    12.505    12.490    u_right_operator.fac
 10 Open items
 =============
 
-The tile is signed off (run 018). The top's sign-off ends SIGNOFF OPEN with
-one item open, listed below with its figures (run 122).
+The tile is signed off (runs 018 and 129). The top's sign-off ends SIGNOFF
+OPEN with one item open, listed below with its figures (run 122); the ECO top
+of release 1.1 ends the same way, with the same ir figures and every other
+check passed (run 129). signoff 1.6d still draws each tile at one node (run
+127).
 
 ==========================  ====================================================
 Item                        Figures

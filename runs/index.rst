@@ -14,7 +14,8 @@ are listed in the second table. Run 125's figures are the ECO stage's
 placement estimates and its routing violations. Run 128's first row is the
 flow's extraction of the repaired ECO, its second a whole sign-off run of
 the same layout in the working build (every check passed but levels and
-record, which need the tile's own run and recorded figures).
+record, which need the tile's own run and recorded figures). Run 129 is the
+clean make signoff of release 1.1, whose top row is the ECO top.
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -63,6 +64,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 126  top    ECO route  not run   not run   not run    not run   737      151,018
 128  top    ECO GDS    +17.3     0         +12.7      not run   0        151,018
 128  top    ECO sign.  +20.5     0         +12.5      not run   0        151,018
+129  top    sign-off   +20.5     0         +12.5      not run   0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099

@@ -701,7 +701,14 @@ Level      Chains  Lengths                                        Result
 =========  ======  =============================================  ======
 cps_tile   4       2,962, 2,962, 2,962, 2,960                     pass
 cps_top    21      4 x 2,877 and 200, then the tile's 4 per tile  pass
+ECO top    21      2,884, 2,890, 2,877, 2,877 and 220, then the   pass
+                   tile's 4 per tile (run 129)
 =========  ======  =============================================  ======
+
+``make check-eco-scan-shift`` runs the top's check on the ECO netlist with
+the chains traced through it (``eco/scan_chains.py``), and ``make
+check-eco-scan-shift-bad`` expects it to fail on a bad input; both passed in
+run 129 (21 chains, 9,078 shift edges; the bad input fails on chain 4).
 
 The check proves the connection of each chain and its inversion parity. It
 does not time the shift path (the shift mode's timing does that), and it does

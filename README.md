@@ -19,7 +19,7 @@ each release is recorded here by commit.
 | Release | Commit | Date | cps_tile | cps_top | Open items |
 |---|---|---|---|---|---|
 | 1.0 | 7a02219 (sources), 963949e (record) | 2026-12-23 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row) |
-| 1.1 | eee1132 (sources), see the record commit of run 129 | 2026-12-24 | SIGNOFF PASS | ECO top (cps_top_eco): SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
+| 1.1 | eee1132 (sources), 0355cd0 (record) | 2026-12-24 | SIGNOFF PASS | ECO top (cps_top_eco): SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
 
 Release 1.0 was signed off by a clean `make signoff` of commit 7a02219 in
 one invocation of 82 minutes (run 123). Its rtl/, flow/ and constraints/ are
@@ -141,7 +141,8 @@ signoff-top` signs off the release's own top. It runs outside CI.
 
 builds the views that chip integration takes (GDS, LEF, Liberty at three
 corners, netlists, SPEF, SDC, the port budgets and flat timing reports) from
-the routed databases into `build/handoff`, with a manifest of files, runs,
+the routed databases (the tile and the ECO top of release 1.1;
+`HANDOFF_TOP=release` for release 1.0's top) into `build/handoff`, with a manifest of files, runs,
 commits and checksums (`doc/integration.rst`, section 9).
 
 Other targets by level and stage: `synth-tile`, `floorplan-tile`,

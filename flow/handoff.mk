@@ -350,8 +350,9 @@ TIMING_LEFS="$(HANDOFF_KIT_LEFS) $(HANDOFF_MACRO_LEFS_$(1))" \
     $(call $(5),scripts/handoff/sdc_timing.tcl,$(4)/timing.log)
 $(call sdc_clean,$(4)/timing.log)
 ! grep -n /opt/signoff $(4)/timing.log
-# The session prints the path with links resolved, and build/ is a link.
-grep -q -e "^reading $(abspath $(3))$$" -e "^reading $(realpath $(3))$$" $(4)/timing.log
+# The session prints the path with links resolved, and build/ is a link;
+# the shell resolves it, since the file may be written in the same recipe.
+grep -q -e "^reading $(abspath $(3))$$" -e "^reading $$(realpath -m $(3))$$" $(4)/timing.log
 ! grep -n "STA-0345" $(4)/timing.log
 endef
 

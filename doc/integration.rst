@@ -652,6 +652,22 @@ cps_top   shift  setup, slow  218.017   218.017   217.966   rst_n to u_core_rese
 cps_top   shift  hold, fast   12.505    12.505    12.490    u_right_operator.factor_y to u_lane
 ========  =====  ===========  ========  ========  ========  ========================================
 
+For the ECO top of release 1.1, ``make handoff`` after the clean run 129
+compared the same figures with the sign-off run of ``signoff/cps_top_eco.toml``
+in that run (the tile's rows are unchanged). All 24 OpenROAD figures lie
+within 0.001 ps of sign-off, on the same worst paths; the router's within
+0.514 ps.
+
+===========  =====  ===========  ========  ========  ========  ==========================================
+Level        Mode   Check        Sign-off  OpenROAD  Router    Worst path
+===========  =====  ===========  ========  ========  ========  ==========================================
+ECO cps_top  func   setup, slow  20.463    20.463    19.949    u_coarse.u_ctrl.center_pair[3] to
+                                                               u_coarse.u_lane.s1_dd[20]
+ECO cps_top  func   hold, fast   12.514    12.514    12.500    u_right_operator.factor_y[4] to u_lane
+ECO cps_top  shift  setup, slow  214.066   214.066   214.027   rst_n to u_core_reset_sync.stage[0]
+ECO cps_top  shift  hold, fast   12.514    12.514    12.500    u_right_operator.factor_y[4] to u_lane
+===========  =====  ===========  ========  ========  ========  ==========================================
+
 
 10 Open items
 =============

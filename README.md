@@ -45,7 +45,7 @@ comes from the model (run 300). Release 1.0's figures are those of run 123
 |---|---|---|---|
 | Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +23.3 ps, ECO top +20.5 ps, flat +17.3 ps | 129 |
 | Hold at FF | slack >= 0 | tile +10.0 ps, ECO top +12.5 ps, flat +8.6 ps | 129 |
-| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,803 ps, flat +218.7 ps | 129 |
+| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,803 ps, ECO top +214.1 ps, flat +218.7 ps | 129 |
 | Scan shift through every chain | all chains shift | 4 tile and 21 top chains pass on the ECO netlist | 129 |
 | Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle, ECO netlist | 129 |
 | No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners | 129 |

@@ -441,7 +441,9 @@ HANDOFF_FLAT_INPUTS := $(HANDOFF_TOP_FINAL)/cps_top.v $(HANDOFF_TILE_FINAL)/cps_
                        scripts/flat_timing.tcl $(wildcard constraints/*.sdc)
 
 $(HANDOFF_WORK)/flat.done: $(HANDOFF_FLAT_INPUTS)
-	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(HANDOFF_OUT)/timing
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(HANDOFF_OUT)/timing \
+	    FLAT_TOP_NETLIST=$(HANDOFF_TOP_FINAL)/cps_top.v FLAT_TOP_SPEF=$(HANDOFF_TOP_FINAL)/cps_top.spef \
+	    FLAT_TILE_NETLIST=$(HANDOFF_TILE_FINAL)/cps_tile.v FLAT_TILE_SPEF=$(HANDOFF_TILE_FINAL)/cps_tile.spef
 	$(call handoff_record,$(HANDOFF_OUT)/timing/)
 	touch $@
 

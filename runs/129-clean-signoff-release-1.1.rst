@@ -111,3 +111,27 @@ Each ran in ``make signoff`` on the ECO top and on its bad input:
    patched bench on three bad RTL patches: BENCH FAIL in each shared run
 
 The layout picture of the ECO top is ``img/cps_top_eco_route.png``.
+
+Hand-off of the ECO top
+=======================
+
+In the same clone, ``make handoff HANDOFF_RUNS="cps_top=129"`` then built the
+views of the tile and of the ECO top. Its first two calls stopped on faults
+of the hand-off's own rules, which were mended and pulled into the clone
+(commits 755ed5e, the SDC path of the bad-input check, and c998ee0, whose
+flat timing had read the release's top netlist and SPEF instead of the
+ECO's); the views already made stayed, and the flat timing and manifest were
+made again. The manifest names the ECO top's DEF by its checksum with
+``SIGNOFF OPEN in build/signoff/cps_top_eco_full/report.json, on this GDS``.
+
+.. code-block:: text
+
+   SDC-TIMING PASS: 24 figures within 1 ps of sign-off, same worst paths
+   cps_top func slow setup  sign-off 20.463  OpenROAD 20.463  router 19.949
+   cps_top func fast hold   sign-off 12.514  OpenROAD 12.514  router 12.500
+
+   Mode, corner  Setup WNS  Hold WNS  Bits over v1  Bits over v2
+   func, slow    17.3       18.9      4             0
+   func, fast    180.8      8.6       0             0
+   shift, slow   218.7      18.9      32            0
+   shift, fast   519.7      8.6       0             0

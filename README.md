@@ -70,7 +70,8 @@ comes from the model (run 300). Release 1.0's figures are those of run 123
 ## Status
 
 Release 1.1 stands: the tile is signed off (SIGNOFF PASS) and the ECO top
-ends SIGNOFF OPEN with only ir open on its 'tool:' row (run 129). Release 1.0 stands as recorded (run 123).
+ends SIGNOFF OPEN with only ir open on its 'tool:' row (run 129). Release
+1.0 stands as recorded (run 123).
 
 Closed in release 1.1:
 - PHASE_OFFSET in REG3 (`doc/interface.rst`, sections 3 and 4), as an RTL,

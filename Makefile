@@ -8,7 +8,6 @@ export FLOW_HOME PLATFORM_DIR
 
 include tools/tools.mk
 include flow/cps_top/top.mk
-include eco/eco.mk
 include flow/handoff.mk
 
 # A recipe that fails leaves no target behind, so a failed check is run again.
@@ -684,32 +683,19 @@ check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 
-# Release 1.1 is the release's top with the phase-offset ECO, so make signoff
-# builds release 1.0, applies the ECO and signs off the tile and the ECO top.
-# The checks that read the top's layout read the ECO top. make signoff-top
-# still signs off the release's own top.
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-inputs
-	$(MAKE) --no-print-directory -j 2 signoff-eco-top signoff-checks
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
 
-signoff-inputs: $(TOP_FINAL)/cps_top.gds $(ECO_FINAL)/cps_top.gds \
-                $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
-                $(SCAN_SHIFT)/cells/models.done $(ECO_SRC)/patched.done
-
-# The release's checks of the top's layout run on the ECO top, with its
-# netlist, parasitics and DEF in place of the release's.
-ECO_TOP_VARS = FLAT_TOP_NETLIST=$(ECO_FINAL)/cps_top.v FLAT_TOP_SPEF=$(ECO_FINAL)/cps_top.spef \
-               TOP_FINAL=$(ECO_FINAL) TILE_FEED_IR=$(ECO_BUILD)/tile_feed_ir
+signoff-inputs: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
+                $(SCAN_SHIFT)/cells/models.done
 
 signoff-checks:
-	$(MAKE) --no-print-directory -j 1 $(ECO_TOP_VARS) flat-timing check-targets check-targets-bad \
-	    check-tile-feed-ir check-tile-feed-ir-bad
-	$(MAKE) --no-print-directory -j 1 check-reset-x check-reset-x-bad \
+	$(MAKE) --no-print-directory -j 1 flat-timing check-targets check-targets-bad \
+	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
-	    check-scan-shift-bad check-eco-scan-shift check-eco-scan-shift-bad \
-	    check-eco-scan-functional check-eco-scan-functional-bad check-eco-reset-x check-eco-reset-x-bad \
-	    check-eco-bench-bad
+	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad
 
 # The bump feed points of the static drop follow the routed M9 straps, so
 # they are written again from the final DEF. A change shows in git status.
@@ -718,9 +704,3 @@ signoff-top: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_
 	python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --toml signoff/cps_top_common.toml
 	signoff run signoff/cps_top.toml --out build/signoff/cps_top_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-.PHONY: signoff-eco-top
-
-signoff-eco-top: $(ECO_FINAL)/cps_top.gds $(ECO_SRC)/patched.done \
-                 $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) scripts/bump_sources.py
-	python3 scripts/bump_sources.py --def $(ECO_FINAL)/cps_top.def --toml signoff/cps_top_common.toml
-	signoff run signoff/cps_top_eco.toml --out build/signoff/cps_top_eco_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

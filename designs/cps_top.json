@@ -72,15 +72,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=flat",
+      "+test=flat,offset_ring",
       "+test=seams",
-      "+test=zero_color",
+      "+test=zero_color,offset_change",
       "+test=stalls +seed=2",
       "+test=ring",
-      "+test=reset_core +seed=3",
-      "+test=reset_ring +seed=4",
-      "+test=reset_both +seed=5",
-      "+test=sweeps",
+      "+test=reset_core,offset_512 +seed=3",
+      "+test=reset_ring,offset_1023 +seed=4",
+      "+test=reset_both,offset_1 +seed=5",
+      "+test=sweeps,offset_reset",
       "+test=extremes +seed=6",
       "+test=nvc16"
     ]

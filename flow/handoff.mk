@@ -24,19 +24,9 @@ PYTHON_EXE         ?= python3
 
 HANDOFF_TILE_DB    := $(abspath build/cps_tile)/flow/results/asap7/cps_tile/base/6_final.odb
 HANDOFF_TILE_FINAL := $(abspath build/cps_tile)/final
-# Release 1.1 hands off the top with the phase-offset ECO (eco/eco.mk, which
-# the root Makefile includes first); HANDOFF_TOP=release hands off the top of
-# release 1.0.
-HANDOFF_TOP        ?= eco
-ifeq ($(HANDOFF_TOP),release)
 HANDOFF_TOP_DB      := $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_FINAL   := $(abspath $(TOP_FINAL))
 HANDOFF_TOP_SIGNOFF := cps_top
-else
-HANDOFF_TOP_DB      := $(ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_FINAL   := $(abspath $(ECO_FINAL))
-HANDOFF_TOP_SIGNOFF := cps_top_eco
-endif
 HANDOFF_RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Plain constraints: one file for each level, mode and corner

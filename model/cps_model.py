@@ -61,6 +61,7 @@ class Config:
     nu2: int = 1
     nu3: int = 5
     scale: int = 1024
+    offset: int = 0
 
     def cycles(self):
         # REG0 reads 0 as 16
@@ -70,7 +71,7 @@ class Config:
         return [self.nvc & 0x1F,
                 (self.nu1 & 0xF) | (self.nu2 & 0xF) << 4 | (self.nu3 & 0xF) << 8,
                 self.scale & 0xFFFF,
-                0]
+                self.offset & 0x3FF]
 
 
 # ----------------------------------------------------------------------------
@@ -291,11 +292,11 @@ def vcycle(v, t0, rhs0, config, trace=None):
     return fields[0], clamps
 
 
-def phase_of(v, scale):
-    return ((as_grid(v) * int(scale)) >> 12) & 1023
+def phase_of(v, scale, offset=0):
+    return (((as_grid(v) * int(scale)) >> 12) + int(offset)) & 1023
 
 
-def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=5, scale=1024, trace=None):
+def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=5, scale=1024, trace=None, offset=0):
     """Solve one colour.
 
     Returns (phase, v, rms, clamps). rms[0] is the level-0 residual RMS before
@@ -309,7 +310,7 @@ def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=5, scale=1024, trace=None):
     v = np.zeros((GRID, GRID), dtype=np.int64)
     s = color_scale(density)
     if s == 0:
-        return phase_of(v, scale), v, [], 0
+        return phase_of(v, scale, offset), v, [], 0
 
     t0, rhs0 = level0_terms(density, s)
     rms = [residual_rms(v, rhs0)]
@@ -318,7 +319,7 @@ def solve_color(density, nvc=16, nu1=1, nu2=1, nu3=5, scale=1024, trace=None):
         v, count = vcycle(v, t0, rhs0, config, trace)
         clamps = min(CLAMP_COUNT_MAX, clamps + count)
         rms.append(residual_rms(v, rhs0))
-    return phase_of(v, scale), v, rms, clamps
+    return phase_of(v, scale, offset), v, rms, clamps
 
 
 def solve_frame(densities, config=None):
@@ -330,7 +331,7 @@ def solve_frame(densities, config=None):
     clamps = 0
     for density in densities:
         result = solve_color(density, config.cycles(), config.nu1, config.nu2, config.nu3,
-                             config.scale)
+                             config.scale, offset=config.offset)
         clamps = min(CLAMP_COUNT_MAX, clamps + result[3])
         results.append(result)
     return results, clamps
@@ -475,6 +476,7 @@ def main(argv=None):
     parser.add_argument("--nu2", type=int, default=1)
     parser.add_argument("--nu3", type=int, default=5)
     parser.add_argument("--scale", type=int, default=1024)
+    parser.add_argument("--offset", type=int, default=0, help="PHASE_OFFSET, 0 to 1023")
     parser.add_argument("--dump", type=pathlib.Path, help="write stream vectors to this folder")
     parser.add_argument("--trace", type=pathlib.Path,
                         help="write v after every step of V-cycle 1 of colour 0 to this folder")
@@ -486,9 +488,9 @@ def main(argv=None):
     if len(names) != 3:
         parser.error("give --case once or three times")
     densities = [read_case(name) for name in names]
-    config = Config(args.nvc, args.nu1, args.nu2, args.nu3, args.scale)
+    config = Config(args.nvc, args.nu1, args.nu2, args.nu3, args.scale, args.offset)
     settings = (f"NVC {config.cycles()}, NU {config.nu1}/{config.nu2}/{config.nu3}, "
-                f"scale {config.scale}")
+                f"scale {config.scale}, offset {config.offset}")
 
     # per-step fields
     if args.trace:

@@ -21,11 +21,19 @@ SCENARIOS = {
     "sweeps_nvc1": (("dark", "seam", "ramp"), model.Config(nvc=1, nu1=0, nu2=2, nu3=1, scale=46341)),
     "night_nvc1": (("letterbox", "stars", "hot"), model.Config(nvc=1, nu1=15, nu2=0, nu3=15, scale=65535)),
     "corner_nvc16": (("corner", "zero", "zero"), model.Config(nvc=0, nu1=1, nu2=0, nu3=15)),
+    "offset1_nvc1": (("zero", "seam", "zero"), model.Config(nvc=1, offset=1)),
+    "offset512_nvc1": (("spot", "zero", "zero"), model.Config(nvc=1, offset=512)),
+    "offset1023_nvc1": (("ramp", "zero", "zero"), model.Config(nvc=1, offset=1023)),
 }
 
 
+# The offset is named only where it is set, so that the files of offset 0
+# keep the header they had before the field existed.
 def settings(config):
-    return f"NVC {config.cycles()}, NU {config.nu1}/{config.nu2}/{config.nu3}, scale {config.scale}"
+    text = f"NVC {config.cycles()}, NU {config.nu1}/{config.nu2}/{config.nu3}, scale {config.scale}"
+    if config.offset:
+        text += f", offset {config.offset}"
+    return text
 
 
 def build(name, cases, config, folder):
@@ -56,7 +64,7 @@ def main(argv=None):
     for name in args.scenario or SCENARIOS:
         cases, config = SCENARIOS[name]
         clamps = build(name, cases, config, args.output)
-        print(f"{name:14s} {', '.join(cases):28s} {settings(config):34s} clamps {clamps:5d}")
+        print(f"{name:16s} {', '.join(cases):28s} {settings(config):46s} clamps {clamps:5d}")
     return 0
 
 

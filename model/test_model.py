@@ -244,6 +244,22 @@ def test_phase_wraps():
         ((int(x) * 0xFFFF) >> 12) % 1024 for x in v[0]]
 
 
+def test_phase_offset():
+    v = np.array([[0, -1, 4095, 4096, -4097, model.V_MAX, model.V_MIN]])
+    for offset in (1, 512, 1023):
+        assert [int(x) for x in model.phase_of(v, 1024, offset)[0]] == [
+            (int(p) + offset) % 1024 for p in model.phase_of(v, 1024)[0]]
+    assert (model.phase_of(v, 1024, 0) == model.phase_of(v, 1024)).all()
+    assert model.Config(offset=1023).ring_words()[3] == 1023
+    assert model.Config(offset=0x7FF).ring_words()[3] == 1023
+
+
+def test_unsolved_plane_takes_offset():
+    black = np.zeros((128, 128), dtype=np.int64)
+    phase = model.solve_color(black, 1, offset=700)[0]
+    assert (phase == 700).all()
+
+
 # ----------------------------------------------------------------------------
 # Streams and tile frames
 # ----------------------------------------------------------------------------

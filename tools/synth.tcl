@@ -29,10 +29,10 @@ foreach macro $::env(SYNTH_MACROS) {
 # ----------------------------------------------------------------------------
 # DFFHQx4 has no scan twin of the same polarity, so only DFFHQNx1 to x3 map
 # flops, and these are swapped to SDFHx1 to x3 after the floorplan. Scan flops
-# and clock gates are never inferred. Fractional drive cells crowd the pins.
+# are never inferred. Fractional drive cells crowd the pins.
 set_dont_use {
     *x1p*_ASAP7*  *xp*_ASAP7*
-    SDF*  ICG*
+    SDF*
     DFFHQx4*  DFFLQ*  DFFASRHQN*
     DHL*  DLL*
 }
@@ -53,6 +53,16 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Flops become SDFH after the floorplan, whose setup is about 13 ps longer and
 # whose scan mux loads D. Synthesis aims 20 ps inside the period to leave room.
 set_layout_estimate -figures {aim 0.98}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Every load enable of four bits or more becomes an ICGx1 in place of its hold
+# multiplexers. The gates' test enables come out tied low and are joined to
+# scan_en after the floorplan. The ring's registers keep their multiplexers,
+# so that its crossings stay as they were reviewed.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(SYNTH_GATE_MIN_BITS) \
+    -except $::env(SYNTH_GATE_EXCEPT)
 
 # ----------------------------------------------------------------------------
 # Synthesis

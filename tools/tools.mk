@@ -11,13 +11,18 @@ THREADS     ?= 4
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Load enables of fewer bits keep their multiplexers (doc/power.rst, section 3)
+SYNTH_GATE_MIN_BITS ?= 4
+SYNTH_GATE_EXCEPT   ?= u_ring.*
+
 # $(call synthesize,TOP,FILES,SDC,OUT_DIR,MACROS)
 define synthesize
 mkdir -p $(4)
 SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_MACROS="$(5)" \
 SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) SYNTH_GATE_EXCEPT="$(SYNTH_GATE_EXCEPT)" \
 $(SYNTHESIS) tools/synth.tcl > $(4)/synth.log 2>&1 || (tail -20 $(4)/synth.log; exit 1)
-grep -E "FLOW-040|SLVT share" $(4)/synth.log
+grep -E "FLOW-040|SEQ-011|SLVT share" $(4)/synth.log
 endef
 
 # ----------------------------------------------------------------------------
@@ -28,9 +33,6 @@ export OPENROAD_EXE := $(shell command -v $(ROUTER))
 
 # Settings of the router's own that the top's repair steps source
 export ROUTER_REPAIR_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
-
-# Fault mending of the router's own that the ECO's routing sources
-export ROUTER_ECO_ROUTE := $(CURDIR)/tools/eco_route.tcl
 
 # Grid options of the router's own that the drop checks source
 export ROUTER_GRID_SETTINGS := $(CURDIR)/tools/grid_settings.tcl

@@ -35,6 +35,22 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# ----------------------------------------------------------------------------
+# Clock gates open in shift
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. Each gate's
+# SE joins scan_en, so that every register behind a gate shifts.
+set joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+}
+puts "Clock gates joined to scan_en: $joined"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }

@@ -14,7 +14,7 @@ include flow/handoff.mk
 .DELETE_ON_ERROR:
 
 .PHONY: ci-flow synth-tile floorplan-tile place-tile report-tile image-tile \
-        early-tile equivalence-tile check-floorplan check-floorplan-bad clean-tile
+        early-tile equivalence-tile check-floorplan check-floorplan-bad check-floorplan-gates-bad clean-tile
 
 # ----------------------------------------------------------------------------
 # Tests: the README's test command, run by continuous integration
@@ -95,7 +95,7 @@ test-top-early: test-tile-place
 # ----------------------------------------------------------------------------
 # Continuous integration, layout part
 # ----------------------------------------------------------------------------
-ci-flow: report-tile check-floorplan check-floorplan-bad equivalence-tile
+ci-flow: report-tile check-floorplan check-floorplan-bad check-floorplan-gates-bad equivalence-tile
 
 # ----------------------------------------------------------------------------
 # Tile: sources and folders
@@ -185,6 +185,16 @@ check-floorplan-bad: $(TILE_PLACE)/checks.txt scripts/check_floorplan.py
 	    --config tests/cases/check_floorplan_bad_config.mk \
 	    --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	    $(foreach flavor,R L SL,--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+# One clock gate whose test enable leaves scan_en must make the check fail.
+check-floorplan-gates-bad: $(TILE_PLACE)/checks.txt scripts/check_floorplan.py
+	sed -E '0,/\( [^ ]*clockgate[^ ]* SE \)/s///' $(TILE_PLACE)/cps_tile_place.def > $(TILE_PLACE)/gate_off_scan.def
+	! cmp -s $(TILE_PLACE)/cps_tile_place.def $(TILE_PLACE)/gate_off_scan.def
+	! python3 scripts/check_floorplan.py --def $(TILE_PLACE)/gate_off_scan.def \
+	    --config $(TILE_CONFIG) --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	    $(foreach flavor,R L SL,--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	    > $(TILE_PLACE)/gate_off_scan.txt
+	grep "^FAIL  every clock gate's SE on scan_en" $(TILE_PLACE)/gate_off_scan.txt
 
 # ----------------------------------------------------------------------------
 # Tile: sign-off before routing, equivalence
@@ -481,6 +491,45 @@ check-scan-shift-bad: $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done \
 # ----------------------------------------------------------------------------
 # Functional mode with the scan inputs moving
 # ----------------------------------------------------------------------------
+# Four-state reset of the routed top's netlist
+# ----------------------------------------------------------------------------
+# The RTL check's testbench on the routed top with both tiles' netlists and
+# the kit's cell models. scan_out is left out of the check, because it
+# carries the last flop of each chain, which has no reset in the netlist (in
+# the RTL the port is tied low). The bad input leaves the driver of one ring
+# output open.
+.PHONY: check-reset-x-netlist check-reset-x-netlist-bad
+
+RESET_X_NETLIST := build/reset_x_netlist
+
+$(RESET_X_NETLIST)/reset_x_tb.sv: tb/reset_x_tb.sv
+	mkdir -p $(@D)
+	sed 's/ || $$isunknown(scan_out)//' $< > $@
+	! grep -q 'isunknown(scan_out)' $@
+
+$(RESET_X_NETLIST)/reset_x.f: tb/scan_shift_top.f
+	mkdir -p $(@D)
+	grep -v -e '^tb/' -e '^+incdir' -e '^build/cps_top/final/cps_top.v$$' $< > $@
+	printf '%s\n' $(TOP_FINAL)/cps_top.v $(RESET_X_NETLIST)/reset_x_tb.sv >> $@
+
+check-reset-x-netlist: $(RESET_X_NETLIST)/reset_x.f $(RESET_X_NETLIST)/reset_x_tb.sv $(TOP_FINAL)/cps_top.v \
+                       $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done
+	$(call simulate,$(RESET_X_NETLIST)/reset_x.f,reset_x_tb,1,$(RESET_X_NETLIST)/reset_x.log)
+	grep "RESET-X PASS" $(RESET_X_NETLIST)/reset_x.log
+
+check-reset-x-netlist-bad: $(RESET_X_NETLIST)/reset_x.f $(RESET_X_NETLIST)/reset_x_tb.sv $(TOP_FINAL)/cps_top.v \
+                           $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done
+	rm -rf $(RESET_X_NETLIST)/bad
+	mkdir -p $(RESET_X_NETLIST)/bad
+	python3 scripts/open_input.py --netlist $(TOP_FINAL)/cps_top.v --port 'ring_dout[0]' \
+	    --out $(RESET_X_NETLIST)/bad/cps_top.v
+	sed 's|^$(TOP_FINAL)/cps_top.v$$|$(RESET_X_NETLIST)/bad/cps_top.v|' $(RESET_X_NETLIST)/reset_x.f \
+	    > $(RESET_X_NETLIST)/bad/reset_x.f
+	grep -q '^$(RESET_X_NETLIST)/bad/cps_top.v$$' $(RESET_X_NETLIST)/bad/reset_x.f
+	! ( $(call simulate,$(RESET_X_NETLIST)/bad/reset_x.f,reset_x_tb,1,$(RESET_X_NETLIST)/bad/reset_x.log) )
+	grep "RESET-X FAIL" $(RESET_X_NETLIST)/bad/reset_x.log
+
+# ----------------------------------------------------------------------------
 # The top-level testbench's sweeps run on the routed netlists, with scan_en
 # low and new random bits on every scan_in bit in every cycle, must give the
 # model's phases, and every scan_out must follow the last flop of its chain.
@@ -695,7 +744,8 @@ signoff-checks:
 	$(MAKE) --no-print-directory -j 1 flat-timing check-targets check-targets-bad \
 	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
-	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad
+	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
+	    check-reset-x-netlist check-reset-x-netlist-bad
 
 # The bump feed points of the static drop follow the routed M9 straps, so
 # they are written again from the final DEF. A change shows in git status.

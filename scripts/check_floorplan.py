@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : placed tile against its floorplan and scan targets
+# check_floorplan.py : placed tile against its floorplan, scan and gates
 # ============================================================================
 
 import argparse
@@ -315,6 +315,53 @@ def check_chains(design, report):
                      "chains balanced: " + " ".join(str(length) for length in lengths))
 
 
+def check_gates(design, report):
+    loads = defaultdict(list)
+    drivers = {}
+    net_driver = {}
+    pin_nets = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                pin_nets[pin.replace("\\", "")] = net
+            else:
+                loads[net].append((instance, pin))
+                drivers[(instance, pin)] = net
+                if pin in ("Y", "QN", "GCLK"):
+                    net_driver[net] = (instance, pin)
+    masters = {name: component["master"] for name, component in design["components"].items()}
+    gates = {name for name, master in masters.items() if master.startswith("ICG")}
+
+    # Test enables reach every gate from scan_en
+    scan_nets = buffered_outputs(pin_nets.get("scan_en"), loads, drivers, masters)
+    enabled = {instance for net in scan_nets for instance, pin in loads[net] if pin == "SE"}
+    open_gates = sorted(gates - enabled)
+    report.check(gates and not open_gates,
+                 f"every clock gate's SE on scan_en ({len(gates) - len(open_gates)} of {len(gates)})"
+                 + (f", first without: {open_gates[0]}" if open_gates else ""))
+
+    # Every bank behind its own gate
+    banks = [name for name, master in masters.items() if master == BANK_MASTER]
+    gated_banks = 0
+    for bank in banks:
+        net = next((net for net, connections in design["nets"].items() if (bank, "clk") in connections), None)
+        driver = net_driver.get(net)
+        if driver and driver[0] in gates:
+            gated_banks += 1
+    report.check(gated_banks == BANK_COUNT, f"banks behind a clock gate: {gated_banks} of {BANK_COUNT}")
+
+    # Share of flops behind a gate
+    flops = [name for name, master in masters.items() if master.startswith("SDFH")]
+    clock_of = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if pin == "CLK" and instance in masters and masters[instance].startswith("SDFH"):
+                clock_of[instance] = net
+    behind = sum(1 for flop in flops if net_driver.get(clock_of.get(flop), ("", ""))[0] in gates)
+    share = 100.0 * behind / max(len(flops), 1)
+    print(f"info  flops behind a clock gate: {behind} of {len(flops)} ({share:.1f}%), {len(gates)} gates")
+
+
 def buffered_outputs(net, loads, drivers, masters):
     reached, pending = set(), [net]
     while pending:
@@ -350,6 +397,7 @@ def main():
     check_pins(design, report)
     check_layers(design, settings, report)
     check_chains(design, report)
+    check_gates(design, report)
 
     if report.faults:
         print(f"check_floorplan: {len(report.faults)} faults")

@@ -71,3 +71,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after the floorplan; functional mode holds scan_en low"
+
+# ----------------------------------------------------------------------------
+# Power on the workload at TT
+# ----------------------------------------------------------------------------
+# Release 1.2 budget, from 56.42 mW at release 1.1 (doc/power.rst)
+[[goal]]
+figure = "power_mw"
+max    = 36.0
+
+[[goal]]
+figure = "workload_energy_nj"

@@ -380,5 +380,6 @@ The faults behind these changes are listed in :doc:`design_review`.
    interface
    floorplan
    verification
+   power
    integration
    design_review

@@ -1,0 +1,321 @@
+=====
+Power
+=====
+
+On the workload at TT, a tile draws 56.42 mW and the whole design 287.45 mW
+in release 1.1 (run 129). The SRAMs take 82.6% of a tile and 12.7% of the
+whole design outside the tiles. Most of the rest is the clock pin power of
+the registers and the clock trees, which is drawn in every cycle whether or
+not a register loads a new value. Release 1.2 recovers that power by clocking
+the SRAMs and registers only in the cycles that use them. This section gives
+the power and the activity of every unit before that change.
+
+
+1 Power by unit
+===============
+
+1.1 Source and method
+---------------------
+
+The figures come from the power group of the sign-off command in run 129,
+which takes the activity of the bench's workload run (``+test=workload``) on
+the routed layouts at TT and writes the power of every instance. The top is
+computed with its tiles as macros, and each tile counts with the power of its
+own sign-off. Every SRAM instance adds a fixed power from the sign-off
+configuration on top of its Liberty energy:
+
+=================  ========================
+Macro              Fixed power per instance
+=================  ========================
+fakeram_256x64     3.0 mW
+fakeram7_256x256   9.0 mW
+fakeram_256x128    5.0 mW
+fakeram7_128x64    2.0 mW
+=================  ========================
+
+``scripts/power_by_unit.py`` sums an instance table by unit and by cell kind.
+It takes the sign-off folders of one or more levels as its arguments and fails
+when a line cannot be parsed, when a row's internal, switching and leakage
+power do not add up to its total, or when the sums differ from the report's
+power_mw, internal, switching, leakage or macro power by more than 1 nW. On
+run 129 every sum equals the report. The command is::
+
+   python3 scripts/power_by_unit.py SIGNOFF/cps_tile_full SIGNOFF/cps_top_eco_full
+
+Only registers, clock gates and macros keep their RTL names after synthesis.
+The combinational cells are flat, so they are given in one row (logic without
+hierarchy), as are the cells that the flow adds (clock tree, repair, hold and
+port buffers).
+
+1.2 Tile
+--------
+
+The power of each unit of cps_tile is given below. A unit's power is almost
+entirely the clock pin power of its registers. An ungated register draws about
+1.2 uW at 1.0 GHz whatever it loads, while the registers behind the clock
+gates of release 1.1 (halo buffer, window, row buffer) draw about 0.04 uW.
+
+==============================  ===============  ======  ==========  =====
+Unit                            Module           Flops   Power (mW)  Share
+==============================  ===============  ======  ==========  =====
+8 banks, g_colour[c].g_bank[m]  cps_ram_256x64   0       46.622      82.6%
+u_restrict                      cps_restrict     1,063   1.282       2.3%
+g_two_lanes.g_lane[0].u_lane    cps_lane         996     1.183       2.1%
+g_two_lanes.g_lane[1].u_lane    cps_lane         984     1.167       2.1%
+u_prolong                       cps_prolong      2,240   1.143       2.0%
+u_halo                          cps_halo_buffer  4,026   0.156       0.3%
+u_window                        cps_window       992     0.147       0.3%
+u_row_buffer                    cps_row_buffer   680     0.111       0.2%
+u_ctrl                          cps_tile_ctrl    69      0.085       0.2%
+Own registers                   cps_tile         796     0.959       1.7%
+Clock tree                                       0       2.856       5.1%
+Repair, hold and port buffers                    0       0.302       0.5%
+Logic without hierarchy                          0       0.410       0.7%
+Total                                            11,846  56.422      100%
+==============================  ===============  ======  ==========  =====
+
+The eight banks draw between 5.826 and 5.831 mW each, of which 3.0 mW is fixed
+and 2.69 mW is the internal power of the macro's Liberty model. That internal
+power is the same for every macro at both levels, whatever its enable rate, so
+it follows the macro's clock and not its accesses.
+
+1.3 Top
+-------
+
+The power of each unit of cps_top is given below, with the tiles at the power
+of their own sign-off.
+
+===============================  ===================  ======  ==========  =====
+Unit                             Module               Flops   Power (mW)  Share
+===============================  ===================  ======  ==========  =====
+4 tiles, u_tile_*                cps_tile             0       225.686     78.5%
+u_coarse.u_level1_red            cps_ram_256x256      0       11.950      4.2%
+u_coarse.u_level1_black          cps_ram_256x256      0       11.943      4.2%
+u_coarse.u_level2                cps_ram_256x128      0       7.850       2.7%
+u_coarse.u_level3                cps_ram_128x64       0       4.831       1.7%
+u_coarse.u_window                cps_coarse_window    4,692   6.251       2.2%
+u_coarse, own registers          cps_coarse           924     1.223       0.4%
+u_coarse.u_lane                  cps_lane             797     1.087       0.4%
+u_coarse.u_ctrl                  cps_coarse_ctrl      759     0.900       0.3%
+u_coarse.u_gather                cps_coarse_gather    599     0.682       0.2%
+u_coarse.u_right_operator        cps_coarse_operator  428     0.582       0.2%
+u_coarse.u_operator              cps_coarse_operator  406     0.552       0.2%
+u_coarse.u_restrict              cps_coarse_restrict  400     0.465       0.2%
+u_coarse.u_scatter               cps_coarse_scatter   372     0.422       0.1%
+u_coarse.u_merge                 cps_coarse_merge     281     0.332       0.1%
+u_coarse.u_correct               cps_coarse_correct   279     0.316       0.1%
+u_coarse.u_prolong               cps_coarse_prolong   124     0.171       0.1%
+u_phase                          cps_phase            609     0.709       0.2%
+u_halo                           cps_halo_xchg        404     0.495       0.2%
+u_vseq                           cps_vseq             190     0.225       0.1%
+u_loader                         cps_loader           181     0.215       0.1%
+u_ring                           cps_ring             294     0.148       0.1%
+Reset synchronizers, tile_rst_n  cps_sync, cps_top    9       0.006       0.0%
+Clock tree                                            0       6.547       2.3%
+Repair, hold and port buffers,                        0       1.646       0.6%
+ECO cells
+Logic without hierarchy                               0       2.216       0.8%
+Total                                                 11,748  287.450     100%
+===============================  ===================  ======  ==========  =====
+
+1.4 By cell kind
+----------------
+
+The same power is given by cell kind below. The top's columns hold its own
+cells and leave out the 225.686 mW of the tiles. The SRAM rows include the
+fixed power (24.000 mW in a tile, 25.000 mW in the top).
+
+=====================  ==========  =========  =========  ========
+Kind                   Tile cells  Tile (mW)  Top cells  Top (mW)
+=====================  ==========  =========  =========  ========
+SRAM macros            8           46.622     4          36.574
+Flops                  11,846      6.229      11,748     14.781
+Clock gates            7           0.003      0          0.000
+Buffers and inverters  20,187      3.245      21,646     8.602
+Other logic            22,746      0.323      26,149     1.807
+Total                  42,794      56.422     59,547     61.764
+=====================  ==========  =========  =========  ========
+
+Fill, tap and decap cells draw nothing and are left out of the counts.
+
+
+2 Busy fractions
+================
+
+2.1 Method
+----------
+
+A unit is busy in a cycle when any of its registers loads a new value at the
+clk edge that ends the cycle. An SRAM is busy in a cycle when its ce is high
+at that edge. The fractions are taken over the window of the workload run that
+the sign-off command reports, from the edge that takes the first density beat
+(132 ns) to the edge that takes the last phase beat of the first frame
+(140,370 ns). The window holds 140,239 cycles of clk at 1 ns and one frame of
+three colour planes at NVC = 1.
+
+``tb/busy_monitor.sv`` is bound into the unchanged bench and into every
+instance of cps_clock_gate, and ``tb/busy.f`` lists it with the bench and the
+workload run. The monitor watches every register of every unit by its
+hierarchical name and marks the unit busy when one of them changes. It counts
+the busy cycles at the falling edge of clk, by which every load on clk or on a
+gated clock has settled, so the count holds when registers move behind clock
+gates. SRAM enables are read at the rising edge, as the macros read them. The
+monitor also counts the rising edges of every gated clock in the window,
+outside reset. It finds the window itself from the stream handshakes, and the
+report fails unless that window equals the bench's workload_start_ns and
+workload_end_ns.
+
+``scripts/busy_monitor.py generate`` writes the monitor from the register
+records of both levels, which are the synthesized netlists or the sign-off
+instance tables. A register is listed under the unit of its hierarchical name,
+with the units of section 1. Only the registers that synthesis kept are
+watched, so a register that is constant, feeds only assertions or equals
+another one is left out, as it draws no power of its own. The monitor must be
+generated again when registers are added or renamed. A register that is
+missing from the RTL stops the run at elaboration, but a register that is
+missing from the record is not watched.
+``scripts/busy_monitor.py report LOG`` prints the tables below from the
+simulator's log.
+
+The figures were measured in the four-state simulator, seed 1, on the RTL of
+commit fac1740 (release 1.1's RTL with the phase offset folded in), with the
+monitor generated from the instance tables of run 129. The bench passed.
+
+2.2 Tile units
+--------------
+
+The busy fraction of every tile unit is given below for each tile.
+
+============================  =========  =========  =========  =========  =========
+Unit                          Registers  u_tile_nw  u_tile_ne  u_tile_sw  u_tile_se
+                              (bits)
+============================  =========  =========  =========  =========  =========
+g_two_lanes.g_lane[0].u_lane  996        12.3%      12.5%      12.6%      12.9%
+g_two_lanes.g_lane[1].u_lane  984        12.5%      12.7%      12.7%      13.0%
+u_restrict                    1,063      12.5%      12.7%      12.6%      12.8%
+u_prolong                     2,240      20.2%      20.3%      20.2%      20.4%
+u_window                      992        9.1%       9.3%       9.2%       9.4%
+u_row_buffer                  680        8.9%       9.1%       9.1%       9.3%
+u_halo                        4,026      1.6%       1.6%       1.6%       1.6%
+u_ctrl                        69         20.6%      20.7%      20.7%      20.7%
+Own registers (cps_tile)      796        37.8%      37.8%      37.8%      37.8%
+============================  =========  =========  =========  =========  =========
+
+2.3 Top units
+-------------
+
+The busy fraction of every unit of the top is given below. The first row
+counts the cycles in which any register of cps_coarse or of its parts loads.
+
+=========================  =========  ======  ========
+Unit                       Registers  Busy    Fraction
+                           (bits)     cycles
+=========================  =========  ======  ========
+u_coarse, all registers    10,061     95,940  68.4%
+u_coarse, own registers    924        82,846  59.1%
+u_coarse.u_window          4,692      71,425  50.9%
+u_coarse.u_lane            797        81,747  58.3%
+u_coarse.u_ctrl            759        83,325  59.4%
+u_coarse.u_operator        406        80,035  57.1%
+u_coarse.u_right_operator  428        78,830  56.2%
+u_coarse.u_restrict        400        71,495  51.0%
+u_coarse.u_prolong         124        73,915  52.7%
+u_coarse.u_merge           281        62,886  44.8%
+u_coarse.u_gather          599        6,150   4.4%
+u_coarse.u_scatter         372        3,404   2.4%
+u_coarse.u_correct         279        2,340   1.7%
+u_halo                     404        39,661  28.3%
+u_loader                   181        12,299  8.8%
+u_phase                    609        12,317  8.8%
+u_ring                     294        51,428  36.7%
+u_vseq                     190        498     0.4%
+Reset synchronizers        9          0       0.0%
+=========================  =========  ======  ========
+
+2.4 SRAMs
+---------
+
+The cycles with ce high are given below for each SRAM. The banks are the same
+in all four tiles.
+
+=========================  =========  ========
+SRAM                       ce cycles  Fraction
+=========================  =========  ========
+Bank (c, 0), c = 0, 1      14,352     10.2%
+Bank (c, 1) and (c, 2)     14,592     10.4%
+Bank (c, 3)                14,448     10.3%
+u_coarse.u_level1_red      26,280     18.7%
+u_coarse.u_level1_black    26,280     18.7%
+u_coarse.u_level2          18,960     13.5%
+u_coarse.u_level3          12,672     9.0%
+=========================  =========  ========
+
+2.5 Clock gates of release 1.1
+------------------------------
+
+The rising edges of the gated clocks of release 1.1 in the same window are
+given below. Every tile has the same counts within two edges.
+
+==========================  ======  ========
+Gate                        Edges   Fraction
+==========================  ======  ========
+u_row_buffer.u_gate         12,288  8.8%
+u_window.u_shift_gate       13,839  9.9%
+u_halo.u_hx_pending_gate    480     0.3%
+u_halo.u_hy_pending_gate    240     0.2%
+u_halo.u_committed_gate     541     0.4%
+u_prolong.g_slot[0].u_gate  3,843   2.7%
+u_prolong.g_slot[1].u_gate  3,840   2.7%
+==========================  ======  ========
+
+
+2.6 Gating check
+----------------
+
+The gating check holds the rising edges of every gated clock in the window to
+the busy count of the unit or SRAM behind the gate, so that a gate left open
+fails. A gate may have at most ratio x busy + slack edges. The ratio, slack
+and a reason for every gate stand in ``tests/cases/gating_bounds.tsv``, one
+row per pattern of gate paths, in which each * stands for the same text in the
+gate and in the unit. The check fails when a gate exceeds its bound, when a
+gate matches no row or more than one, when a row matches no gate, and when
+the log has no BENCH PASS, no window or no gate. It runs on the same log as
+the report::
+
+   python3 scripts/busy_monitor.py check LOG
+
+For the bad input, the run is repeated with
+``+define+FORCE_GATE_OPEN=cps_top_tb.dut.u_tile_nw.g_two_lanes.g_lane[0].u_lane_gate``,
+which forces that gate's enable to 1. The lane is functionally the same, so
+the bench passes, and the check must fail.
+
+On the RTL of commit 0f4f191, which puts every SRAM behind its own gate and
+gates the lanes, the restriction, the prolongation and the top's units by the
+sequencer's phase, all 85 gates are within their bounds. The gated clock of
+every SRAM has exactly as many edges as the SRAM has ce cycles, and the halo
+relay's gate is open in about twice as many cycles as the relay loads. With
+the lane gate of u_tile_nw forced open the check fails on that gate alone
+(140,239 edges against a bound of 19,073). The unit gates also stop loads that
+the units made outside their commands, which lowers the busy counts below
+(u_tile_nw, the other tiles alike).
+
+====================  ============  ============
+Unit                  Release 1.1   RTL of
+                                    0f4f191
+====================  ============  ============
+Tile lane 0           12.3%         8.6%
+Tile lane 1           12.5%         8.8%
+Tile u_restrict       12.5%         4.4%
+Tile u_prolong        20.2%         7.0%
+Tile u_window         9.1%          9.0%
+Tile own registers    37.8%         37.7%
+u_coarse.u_lane       58.3%         29.0%
+u_halo (top)          28.3%         24.7%
+====================  ============  ============
+
+The busy counts of the other units and the ce cycles of every SRAM are
+unchanged.
+
+
+3 Measures
+==========

@@ -1,0 +1,440 @@
+#!/usr/bin/env python3
+# ============================================================================
+# busy_monitor.py : busy monitor of the units, its report and gating check
+# ============================================================================
+
+import argparse
+import csv
+import os
+import re
+import sys
+
+FLOP = re.compile(r"^(S?DF|DHL|DLL|ASYNC_DFF)")
+BENCH = "cps_top_tb"
+DUT = f"{BENCH}.dut"
+MONITOR = f"{BENCH}.u_busy_monitor"
+TILES = ["u_tile_nw", "u_tile_ne", "u_tile_sw", "u_tile_se"]
+
+# Units broken into their parts, as in the power table. Each also has a row
+# of all its registers (u_coarse/all).
+EXPAND = {"u_coarse"}
+
+# Three colour planes of 4,096 beats make the first frame
+FRAME_BEATS = 3 * 4096
+
+
+def fail(tag, message):
+    print(f"{tag} FAIL: {message}")
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Register records
+# ----------------------------------------------------------------------------
+def read_record(path):
+    cells = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail("BUSY", f"cannot read {path}: {error}")
+    with handle:
+        if path.endswith(".tsv"):
+            header = handle.readline().rstrip("\n").split("\t")
+            if header[:2] != ["instance", "cell"]:
+                fail("BUSY", f"{path}: no instance and cell columns")
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) >= 2:
+                    cells.append((fields[0], fields[1]))
+        else:
+            pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+            for line in handle:
+                match = pattern.match(line)
+                if match and match.group(1) not in ("module", "input", "output", "inout", "wire"):
+                    cells.append((match.group(2).lstrip("\\"), match.group(1)))
+    if not cells:
+        fail("BUSY", f"{path} holds no cell")
+    return cells
+
+
+def variable_of(instance):
+    """Scopes and variable of a flop named after its RTL register, or None."""
+    if "$" not in instance:
+        return None
+    name = instance.split("$", 1)[0]
+    scopes = re.findall(r"[A-Za-z_]\w*(?:\[\d+\])*", name)
+    if ".".join(scopes) != name:
+        return None
+    return scopes[:-1], re.sub(r"(\[\d+\])+$", "", scopes[-1])
+
+
+def unit_of(scopes):
+    path = []
+    for scope in scopes:
+        path.append(scope)
+        if scope.startswith("u_"):
+            if ".".join(path) in EXPAND and len(path) < len(scopes):
+                continue
+            break
+    return ".".join(path)
+
+
+def collect(cells, prefix, own, units, srams, skipped):
+    for instance, cell in cells:
+        if cell.startswith("fakeram"):
+            srams.append(prefix + instance)
+            continue
+        if not FLOP.search(cell):
+            continue
+        parsed = variable_of(instance)
+        if parsed is None:
+            skipped.append(prefix + instance)
+            continue
+        scopes, leaf = parsed
+        unit = prefix + unit_of(scopes) if scopes else own
+        variable = prefix + ".".join(scopes + [leaf])
+        names = [unit]
+        if scopes and scopes[0] in EXPAND:
+            names.append(f"{prefix}{scopes[0]}/all")
+        for name in names:
+            entry = units.setdefault(name, {"variables": [], "bits": 0})
+            if variable not in entry["variables"]:
+                entry["variables"].append(variable)
+            entry["bits"] += 1
+
+
+# ----------------------------------------------------------------------------
+# Generation
+# ----------------------------------------------------------------------------
+def generate(options):
+    tile_cells = read_record(options.tile)
+    top_cells = read_record(options.top)
+    tiles = sorted(instance for instance, cell in top_cells if cell == "cps_tile")
+    if tiles != sorted(TILES):
+        fail("BUSY", f"the top's record holds tiles {' '.join(tiles) or 'none'}, not {' '.join(TILES)}")
+
+    units, srams, skipped = {}, [], []
+    for tile in TILES:
+        collect(tile_cells, f"{tile}.", tile, units, srams, skipped)
+    collect(top_cells, "", "cps_top", units, srams, skipped)
+    for instance in skipped:
+        print(f"not monitored, no RTL name: {instance}")
+    if not units or not srams:
+        fail("BUSY", "the records hold no register or no SRAM")
+
+    names = sorted(units)
+    srams = sorted(srams, key=order)
+    sources = " and ".join(os.path.join(*os.path.abspath(path).split(os.sep)[-3:])
+                           for path in (options.tile, options.top))
+    lines = [
+        "// ============================================================================",
+        "// busy_monitor.sv : register and SRAM activity of every unit",
+        "// ============================================================================",
+        "// Generated by scripts/busy_monitor.py from the register records",
+        f"// {sources}. Do not edit.",
+        "",
+        "module busy_monitor;",
+        "",
+        "  timeunit 1ns;",
+        "  timeprecision 1ps;",
+        "",
+        "  // Window",
+        "  bit          started     = 1'b0;",
+        "  bit          finished    = 1'b0;",
+        "  bit          counting    = 1'b0;",
+        "  bit          reported    = 1'b0;",
+        "  int unsigned phase_beats = 0;",
+        "  int unsigned cycles      = 0;",
+        "  realtime     start_time  = 0;",
+        "  realtime     end_time    = 0;",
+        "  event        window_closed;",
+        "",
+        "  // The window runs from the edge that takes the first density beat to",
+        "  // the edge that takes the last phase beat of the first frame, as in the",
+        "  // bench's workload figures. The handshakes are read before the edge.",
+        f"  always @(posedge {BENCH}.clk) begin",
+        "    counting = 1'b0;",
+        f"    if ({BENCH}.rst_n && !finished) begin",
+        f"      if (!started && {BENCH}.den_valid && {BENCH}.den_ready) begin",
+        "        started    = 1'b1;",
+        "        start_time = $realtime;",
+        "      end",
+        "      counting = started;",
+        f"      if (started && {BENCH}.ph_valid && {BENCH}.ph_ready) begin",
+        "        phase_beats++;",
+        f"        if (phase_beats == {FRAME_BEATS}) begin",
+        "          finished = 1'b1;",
+        "          end_time = $realtime;",
+        "        end",
+        "      end",
+        "    end",
+        "  end",
+        "",
+        "  // A change of any register of a unit marks the unit busy in that",
+        "  // cycle, on whichever clock the register loaded.",
+        f"  bit [{len(names) - 1}:0] touched = '0;",
+        f"  int unsigned busy [{len(names)}];",
+        "",
+    ]
+    for index, name in enumerate(names):
+        lines.append(f"  // {name}")
+        for variable in sorted(units[name]["variables"]):
+            lines.append(f"  always @({DUT}.{variable}) touched[{index}] = 1'b1;")
+    lines += [
+        "",
+        "  // Every load of a cycle has settled by the falling edge.",
+        f"  always @(negedge {BENCH}.clk) begin",
+        "    if (counting) begin",
+        "      cycles++;",
+        f"      for (int unit = 0; unit < {len(names)}; unit++)",
+        "        if (touched[unit])",
+        "          busy[unit]++;",
+        "    end",
+        "    touched = '0;",
+        "    if (finished && !reported) begin",
+        "      reported = 1'b1;",
+        "      report();",
+        "      -> window_closed;",
+        "    end",
+        "  end",
+        "",
+        "  // SRAM enables, as the macros sample them",
+        f"  int unsigned ce_cycles [{len(srams)}];",
+        "",
+        f"  always @(posedge {BENCH}.clk) begin",
+        "    if (counting) begin",
+    ]
+    for index, sram in enumerate(srams):
+        lines.append(f"      if ({DUT}.{sram}.ce_in === 1'b1) ce_cycles[{index}]++;")
+    lines += [
+        "    end",
+        "  end",
+        "",
+        "  function automatic void report();",
+        "    $display(\"BUSY window %0d %0d %0d\", longint'(start_time), longint'(end_time), cycles);",
+    ]
+    for index, name in enumerate(names):
+        lines.append(f"    $display(\"BUSY unit {name} {units[name]['bits']} %0d\", busy[{index}]);")
+    for index, sram in enumerate(srams):
+        lines.append(f"    $display(\"BUSY sram {sram.removesuffix('.u_macro')} %0d\", ce_cycles[{index}]);")
+    lines += [
+        "  endfunction",
+        "",
+        "  final",
+        "    if (!reported)",
+        "      $display(\"BUSY FAIL: the window did not close after %0d phase beats\", phase_beats);",
+        "",
+        "`ifdef FORCE_GATE_OPEN",
+        "  // bad input of the gating check",
+        "  initial force `FORCE_GATE_OPEN.enable = 1'b1;",
+        "`endif",
+        "",
+        "endmodule",
+        "",
+        "// Rising edges of one clock gate within the window, outside reset",
+        "module busy_gate_probe (",
+        "  input logic clk,",
+        "  input logic rst_n,",
+        "  input logic gated_clk",
+        ");",
+        "",
+        "  bit          rose  = 1'b0;",
+        "  int unsigned edges = 0;",
+        "",
+        "  always @(posedge gated_clk)",
+        "    if (rst_n)",
+        "      rose = 1'b1;",
+        "",
+        "  always @(negedge clk) begin",
+        f"    if ({MONITOR}.counting && rose)",
+        "      edges++;",
+        "    rose = 1'b0;",
+        "  end",
+        "",
+        f"  always @({MONITOR}.window_closed)",
+        "    $display(\"BUSY gate %m %0d\", edges);",
+        "",
+        "endmodule",
+        "",
+        f"bind {BENCH} busy_monitor u_busy_monitor ();",
+        "bind cps_clock_gate busy_gate_probe u_busy_probe (.clk(clk), .rst_n(rst_n), .gated_clk(gated_clk));",
+        "",
+    ]
+    with open(options.output, "w") as handle:
+        handle.write("\n".join(lines))
+    bits = sum(entry["bits"] for name, entry in units.items() if not name.endswith("/all"))
+    print(f"{options.output}: {len(names)} units, {bits:,} register bits, {len(srams)} SRAMs")
+
+
+# ----------------------------------------------------------------------------
+# Simulation log
+# ----------------------------------------------------------------------------
+def read_log(tag, path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(tag, f"cannot read {path}: {error}")
+    if "BENCH PASS" not in text:
+        fail(tag, f"{path} has no BENCH PASS")
+    if "BUSY FAIL" in text:
+        fail(tag, re.search(r"BUSY FAIL.*", text).group(0))
+
+    window = re.search(r"^BUSY window (\d+) (\d+) (\d+)$", text, re.M)
+    if not window:
+        fail(tag, f"{path} has no window line from the busy monitor")
+    start, end, cycles = (int(value) for value in window.groups())
+    figures = dict(re.findall(r"^FIGURE (workload_\w+_ns) (\d+)$", text, re.M))
+    if figures.get("workload_start_ns") != str(start) or figures.get("workload_end_ns") != str(end):
+        fail(tag, f"window {start} to {end} ns, the bench gives {figures.get('workload_start_ns')} "
+                  f"to {figures.get('workload_end_ns')} ns")
+
+    units = {name: (int(bits), int(count))
+             for name, bits, count in re.findall(r"^BUSY unit (\S+) (\d+) (\d+)$", text, re.M)}
+    srams = {name: int(count) for name, count in re.findall(r"^BUSY sram (\S+) (\d+)$", text, re.M)}
+    gates = {}
+    for gate, count in re.findall(r"^BUSY gate (\S+) (\d+)$", text, re.M):
+        gates[gate.removeprefix(f"{DUT}.").removesuffix(".u_busy_probe")] = int(count)
+    if not units or not srams:
+        fail(tag, f"{path} has no unit or SRAM line")
+    return cycles, (start, end), units, srams, gates
+
+
+def report(options):
+    cycles, (start, end), units, srams, gates = read_log("BUSY", options.log)
+    print(f"Window {start} to {end} ns, {cycles:,} cycles of clk")
+    print()
+    width = max(len(name) for name in list(units) + list(srams)) + 2
+    print(f"{'Unit':<{width}}{'Bits':>7}{'Busy':>10}{'Fraction':>10}")
+    for name in sorted(units, key=order):
+        bits, count = units[name]
+        print(f"{name:<{width}}{bits:>7,}{count:>10,}{100 * count / cycles:>9.1f}%")
+    print()
+    print(f"{'SRAM':<{width}}{'':>7}{'ce':>10}{'Fraction':>10}")
+    for name in sorted(srams, key=order):
+        print(f"{name:<{width}}{'':>7}{srams[name]:>10,}{100 * srams[name] / cycles:>9.1f}%")
+    print()
+    if options.csv:
+        with open(options.csv, "w", newline="") as handle:
+            writer = csv.writer(handle)
+            writer.writerow(["kind", "name", "bits", "cycles", "window_cycles"])
+            for name in sorted(units, key=order):
+                writer.writerow(["unit", name, units[name][0], units[name][1], cycles])
+            for name in sorted(srams, key=order):
+                writer.writerow(["sram", name, "", srams[name], cycles])
+            for name in sorted(gates, key=order):
+                writer.writerow(["gate", name, "", gates[name], cycles])
+    print(f"BUSY PASS: {len(units)} units, {len(srams)} SRAMs, {len(gates)} clock gates")
+
+
+def order(name):
+    parts = name.split(".")
+    tile = TILES.index(parts[0]) if parts[0] in TILES else len(TILES)
+    return (tile, name)
+
+
+# ----------------------------------------------------------------------------
+# Gating check
+# ----------------------------------------------------------------------------
+def pattern_of(text):
+    """A gate pattern in which each * stands for any text, captured in turn."""
+    return re.compile("".join("(.+?)" if part == "*" else re.escape(part)
+                              for part in re.split(r"(\*)", text)) + "$")
+
+
+def read_bounds(path):
+    rows = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail("GATING", f"cannot read {path}: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.rstrip("\n").split("\t") if field.strip()]
+            if fields[0] == "gate":
+                continue
+            if len(fields) != 5:
+                fail("GATING", f"{path}:{number}: not gate, unit, ratio, slack and reason: {line.rstrip()!r}")
+            try:
+                ratio, slack = float(fields[2]), int(fields[3])
+            except ValueError:
+                fail("GATING", f"{path}:{number}: ratio or slack is not a number: {line.rstrip()!r}")
+            rows.append({"line": number, "gate": fields[0], "pattern": pattern_of(fields[0]),
+                         "unit": fields[1], "ratio": ratio, "slack": slack, "reason": fields[4]})
+    if not rows:
+        fail("GATING", f"{path} has no row")
+    return rows
+
+
+def check(options):
+    cycles, _, units, srams, gates = read_log("GATING", options.log)
+    rows = read_bounds(options.bounds)
+    if not gates:
+        fail("GATING", f"{options.log} names no clock gate")
+
+    failures = []
+    used = set()
+    width = max(len(name) for name in gates) + 2
+    print(f"{'Gate':<{width}}{'Edges':>9}  {'Bounded by':<44}{'Busy':>9}{'Limit':>9}")
+    for gate in sorted(gates, key=order):
+        matches = [(row, row["pattern"].match(gate)) for row in rows]
+        matches = [(row, match) for row, match in matches if match]
+        if len(matches) != 1:
+            failures.append(f"{gate} matches {len(matches)} rows of the bounds")
+            print(f"{gate:<{width}}{gates[gate]:>9}  {'(no single row)':<44}")
+            continue
+        row, match = matches[0]
+        used.add(row["line"])
+        captures = iter(match.groups())
+        unit = re.sub(r"\*", lambda _: next(captures, "*"), row["unit"])
+        count = units[unit][1] if unit in units else srams.get(unit)
+        if count is None:
+            failures.append(f"{gate}: no unit or SRAM {unit} in the log")
+            print(f"{gate:<{width}}{gates[gate]:>9}  {unit:<44}")
+            continue
+        limit = row["ratio"] * count + row["slack"]
+        verdict = "ok" if gates[gate] <= limit else "OPEN"
+        if verdict != "ok":
+            failures.append(f"{gate}: {gates[gate]} edges over {limit:.0f} ({row['ratio']} x {count} + "
+                            f"{row['slack']} of {unit})")
+        print(f"{gate:<{width}}{gates[gate]:>9}  {unit:<44}{count:>9}{limit:>9.0f}  {verdict}")
+    for row in rows:
+        if row["line"] not in used:
+            failures.append(f"row {row['line']} ({row['gate']}) matches no gate")
+    print()
+    print(f"{len(gates)} gates in a window of {cycles:,} cycles")
+    for line in failures:
+        print(line)
+    if failures:
+        fail("GATING", f"{len(failures)} of the gates or rows fail")
+    print("GATING PASS")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("generate", help="write the monitor from register records")
+    command.add_argument("--tile", required=True, help="synthesized netlist or instance table of cps_tile")
+    command.add_argument("--top", required=True, help="synthesized netlist or instance table of cps_top")
+    command.add_argument("--output", default="tb/busy_monitor.sv")
+    command.set_defaults(run=generate)
+
+    command = commands.add_parser("report", help="busy fractions from a workload log")
+    command.add_argument("log")
+    command.add_argument("--csv")
+    command.set_defaults(run=report)
+
+    command = commands.add_parser("check", help="gate edges against the bounds")
+    command.add_argument("log")
+    command.add_argument("--bounds", default="tests/cases/gating_bounds.tsv")
+    command.set_defaults(run=check)
+
+    options = parser.parse_args()
+    options.run(options)
+
+
+if __name__ == "__main__":
+    main()

@@ -34,7 +34,7 @@ TEST_THREADS    ?= 4
 # Lines of each part's log that are printed when it passes
 MODEL_LINES     := passed|failed|error
 SIGNOFF_LINES   := ^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|note:
-RESET_LINES     := ^RESET-X|^COARSE-MEAN|^GATING
+RESET_LINES     := ^RESET-X|^COARSE-MEAN|^GATING|^BENCH
 PLACE_LINES     := ^worst slack|^tns
 CHECK_LINES     := ^check_floorplan:|^FAIL
 
@@ -72,7 +72,8 @@ test-function-tile:
 
 test-reset-x:
 	$(call test_part,reset-x,$(MAKE) --no-print-directory check-reset-x check-reset-x-bad \
-	    check-coarse-mean check-coarse-mean-bad check-gating check-gating-bad,$(RESET_LINES))
+	    check-coarse-mean check-coarse-mean-bad check-gating check-gating-bad check-sram-open \
+	    check-sram-open-bad,$(RESET_LINES))
 
 # The three layout parts below only read the placed tile. The top is placed
 # against the views of the placed tile. Each layout part runs its own steps
@@ -524,6 +525,39 @@ check-gating-bad: $(GATING_INPUTS)
 busy-monitor: $(TILE_SYNTH)/cps_tile.v $(TOP_SYNTH)/cps_top.v scripts/busy_monitor.py
 	python3 scripts/busy_monitor.py generate --tile $(TILE_SYNTH)/cps_tile.v --top $(TOP_SYNTH)/cps_top.v
 
+# The workload with every SRAM clocked in every cycle, as the macros were
+# before their gates. The models then make the read data unknown after each
+# cycle without an access, so the run fails if a reader takes rdata later
+# than the cycle after its access.
+.PHONY: check-sram-open
+
+SRAM_OPEN := build/sram_open
+
+check-sram-open: tb/bench.f $(wildcard rtl/*.sv) tb/cps_top_tb.sv
+	rm -rf $(SRAM_OPEN)
+	mkdir -p $(SRAM_OPEN)/rtl
+	for wrapper in rtl/cps_ram_*.sv; do \
+	    sed 's/\.enable    (ce),/.enable    (1'"'"'b1),/' $$wrapper > $(SRAM_OPEN)/$$wrapper; \
+	done
+	test $$(grep -l "enable    (1'b1)" $(SRAM_OPEN)/rtl/cps_ram_*.sv | wc -l) -eq 4
+	sed 's|^rtl/cps_ram_|$(SRAM_OPEN)/rtl/cps_ram_|' tb/bench.f > $(SRAM_OPEN)/bench.f
+	printf '%s\n' "+test=workload" >> $(SRAM_OPEN)/bench.f
+	test $$(grep -c "^$(SRAM_OPEN)/rtl/cps_ram_" $(SRAM_OPEN)/bench.f) -eq 4
+	$(call simulate,$(SRAM_OPEN)/bench.f,cps_top_tb,1,$(SRAM_OPEN)/workload.log)
+	grep "BENCH PASS" $(SRAM_OPEN)/workload.log
+
+# The bad input is a bank wrapper whose readers see the data a cycle late.
+.PHONY: check-sram-open-bad
+
+check-sram-open-bad: check-sram-open tests/cases/cps_ram_256x64_late.sv
+	rm -rf $(SRAM_OPEN)/bad
+	mkdir -p $(SRAM_OPEN)/bad
+	sed 's|^$(SRAM_OPEN)/rtl/cps_ram_256x64.sv$$|tests/cases/cps_ram_256x64_late.sv|' $(SRAM_OPEN)/bench.f \
+	    > $(SRAM_OPEN)/bad/bench.f
+	grep -q "^tests/cases/cps_ram_256x64_late.sv$$" $(SRAM_OPEN)/bad/bench.f
+	! ( $(call simulate,$(SRAM_OPEN)/bad/bench.f,cps_top_tb,1,$(SRAM_OPEN)/bad/workload.log) )
+	grep -m 3 "ERROR" $(SRAM_OPEN)/bad/workload.log
+
 # Sign-off power of both levels by unit and cell kind
 power-by-unit:
 	python3 scripts/power_by_unit.py build/signoff/cps_tile_full build/signoff/cps_top_full \
@@ -783,7 +817,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory -j 1 flat-timing check-targets check-targets-bad \
 	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
-	    check-gating check-gating-bad check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
+	    check-gating check-gating-bad check-sram-open check-sram-open-bad check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
 	    check-reset-x-netlist check-reset-x-netlist-bad
 
 # The bump feed points of the static drop follow the routed M9 straps, so

@@ -57,7 +57,7 @@ set_layout_estimate -figures {aim 0.98}
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# Every load enable of four bits or more becomes an ICGx1 in place of its hold
+# Every load enable of sixteen bits or more becomes an ICGx1 in place of its hold
 # multiplexers. The gates' test enables come out tied low and are joined to
 # scan_en after the floorplan. The ring's registers keep their multiplexers,
 # so that its crossings stay as they were reviewed.

@@ -12,7 +12,7 @@ THREADS     ?= 4
 # Synthesis
 # ----------------------------------------------------------------------------
 # Load enables of fewer bits keep their multiplexers (doc/power.rst, section 3)
-SYNTH_GATE_MIN_BITS ?= 4
+SYNTH_GATE_MIN_BITS ?= 16
 SYNTH_GATE_EXCEPT   ?= u_ring.*
 
 # $(call synthesize,TOP,FILES,SDC,OUT_DIR,MACROS)

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : tile outline from the synthesized area
+# floorplan.tcl : tile outline, frozen at RTL freeze
 # ============================================================================
 
 set block      [ord::get_db_block]
@@ -67,8 +67,20 @@ if {$width < $row_width + 20.0} {
     set width  [expr {$row_width + 20.0}]
     set height [expr {$core_area / $width}]
 }
-set core_width  [expr {ceil($width / $site_width) * $site_width}]
-set core_height [expr {ceil($height / $row_height) * $row_height}]
+set derived_width  [expr {ceil($width / $site_width) * $site_width}]
+set derived_height [expr {ceil($height / $row_height) * $row_height}]
+
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+# The outline was derived as above from the netlist at RTL freeze and is held
+# since, because one GDS serves all four placements and the top is drawn
+# around it. A later netlist only reports the outline that it would derive.
+set core_width  257.526
+set core_height 103.140
+if {$derived_width > $core_width || $row_width + 20.0 > $core_width} {
+    error "the netlist needs a core of $derived_width um, wider than the frozen $core_width um"
+}
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -86,6 +98,10 @@ puts $report [format "%-22s %12.1f" "cell area um2"       $cell_area]
 puts $report [format "%-22s %12.1f" "macro area um2"      $macro_area]
 puts $report [format "%-22s %12.1f" "tap area um2"        [expr {$taps * $tap_area}]]
 puts $report [format "%-22s %12.2f" "utilization"         $utilization]
+puts $report [format "%-22s %12.3f" "derived width um"    $derived_width]
+puts $report [format "%-22s %12.3f" "derived height um"   $derived_height]
+puts $report [format "%-22s %12.3f" "frozen utilization"  \
+                  [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
 puts $report [format "%-22s %12.3f" "bank row width um"   $row_width]
 puts $report [format "%-22s %12.1f" "core area um2"       [expr {$core_width * $core_height}]]
 puts $report [format "%-22s %12.3f" "core width um"       $core_width]

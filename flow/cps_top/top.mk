@@ -196,6 +196,16 @@ runs/img/cps_top_route.png: $(TOP_BUILD)/final.done flow/cps_top/route_picture.t
 	    > $(TOP_FINAL)/picture.log 2>&1
 	convert $(TOP_FINAL)/picture.png -resize 1000x -colors 32 PNG8:$@
 
+.PHONY: image-clock-top
+image-clock-top: runs/img/cps_top_clock.png
+
+runs/img/cps_top_clock.png: $(TOP_BUILD)/final.done flow/cps_top/clock_picture.tcl
+	mkdir -p runs/img
+	TOP_DEF=$(TOP_FINAL)/cps_top.def TOP_IMAGE=$(abspath $(TOP_FINAL))/clock_picture.png TILE_VIEWS=$(TILE_VIEWS) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/cps_top/clock_picture.tcl \
+	    > $(TOP_FINAL)/clock_picture.log 2>&1
+	convert $(TOP_FINAL)/clock_picture.png -resize 1000x -colors 32 PNG8:$@
+
 # ----------------------------------------------------------------------------
 # Sign-off before routing
 # ----------------------------------------------------------------------------

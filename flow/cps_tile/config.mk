@@ -93,7 +93,7 @@ export TILE_SDC_FILE          = $(dir $(DESIGN_CONFIG))../../constraints/cps_til
 # block alone, so hold is repaired with 10 ps in hand.
 export HOLD_SLACK_MARGIN      = 10
 export TILE_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
-export TILE_SETUP_MARGIN      = 5
+export TILE_SETUP_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

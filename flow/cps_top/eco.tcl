@@ -20,6 +20,53 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
 
 # ----------------------------------------------------------------------------
+# Chain outputs of the tiles
+# ----------------------------------------------------------------------------
+# The paths from the tiles' scan_out pins to the top's scan_out ports are
+# waived for setup in functional mode, so no repair sees them. Shift mode
+# gives them 860 ps of the budget split, and the one from u_tile_ne crosses
+# about 700 um and took 875 ps in flat timing (run 205). The buffers on these
+# paths take the SLVT flavor of their own cell, which keeps footprint and
+# wiring.
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set net   [lindex $nets 0]
+      set nets  [lrange $nets 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set buffer [$load getInst]
+        set name   [[$buffer getMaster] getName]
+        if {![$load isInputSignal] || ![regexp {^(BUF\S+)_ASAP7_75t_(R|L|SL)$} $name -> cell flavor]} {
+          continue
+        }
+        if {$flavor ne "SL"} {
+          $buffer swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+          incr swapped
+        }
+        foreach output [$buffer getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+puts $report "chain-output buffers of the tiles swapped to SLVT: $swapped"
+
+# ----------------------------------------------------------------------------
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X

@@ -356,3 +356,57 @@ P11  Records still show REG3 as reserved or the old  text      Brought to releas
      without its field, and the chain lengths of
      the integration notes.
 ===  ==============================================  ========  ==============================================  ==========================================
+
+
+5 Review of the power recovery
+==============================
+
+The plan of release 1.2 (:doc:`power`, section 3) was reviewed against the
+requirements, the power analysis and the plan by a reviewer with no part in
+the change, after a first global route of the gated tile. It was asked to
+break the enable timing at SS, the read data of a gated SRAM, the gates around
+reset and in scan, the ring crossing, hold at FF on the gated trees, the
+lane's stall at a colour change and a gate left open. It found the seven
+points below. It checked and found sound the bank ce paths into the SRAM
+gates (110 to 198 ps at SS), the pr_ beats against the prolongation gate (the
+first beat comes two cycles after the gate opens), the done pulses of the
+loader, phase unit and coarse levels, the lanes' tails against the 20-cycle
+lane path, the ring crossing (both ends inside u_ring, which no gate covers)
+and hold at FF on the tile's gated trees (+9.9 ps at global route).
+
+===  ==============================================  ========  ==============================================  ==========================================
+No.  Failing case                                    Severity  Fix, or reason for none                         Covering test or run
+===  ==============================================  ========  ==============================================  ==========================================
+G1   The tile's rst_n port reaches the enables of    high      The logic behind the tile's input port          Stage reports of run 019: global route
+     the unit gates (cps_clock_gate opens in reset)            registers takes its reset through one           +0.9 ps at SS with the register, -34.0 ps
+     and of the inferred gates (a synchronous reset            register. The port registers keep the port's    without. The twelve bench runs with the
+     loads the register), 600 ps after the mean                reset, so that the clear command sent in the    reset tests (a reset alone, in
+     register arrival, while the gates' clocks lead            first cycle after the top's reset still lands   mid-traffic, an access in the first cycle
+     the registers' by 120 to 262 ps. At global                (a trial that moved every reset lost it and     after it). The four-state reset check of
+     route u_prolong_gate misses by 34.0 ps, which             hung every run). Budget version 2 stays.        the routed top's netlist.
+     no repair can close, and 118 enables fail.
+G2   The gated tree is deeper (mean insertion 285.6  medium    Measured at every stage against release 1.1     Stage reports and the sign-off command's
+     to 359.5 ps), so more of each clock path is               and closed by the flow's repairs. The tile's    slack check of both levels (runs 019
+     unshared and takes the 5% derate. Paths inside            repair after routing also repairs setup.        and 130).
+     units lose up to 21.6 ps against release 1.1
+     (u_restrict.sum_v at global route).
+G3   No test sees a gate left open: readers take     medium    The gating check holds each gate's edges to     make check-gating (every gate within its
+     rdata only after an access, so a bank gate                the busy count of the unit or SRAM behind it,   bound) and make check-gating-each (eleven
+     stuck open changes nothing, and the power goals           and every kind of RTL gate is forced open once  gates forced open in turn, each fails),
+     cannot see 2.4 mW of one bank. The unit's busy            and must fail. The bounds of the unit gates     check-gating-bad in CI.
+     fraction of release 1.1 is a loose bound for a            come from the busy counts of the gated RTL.
+     gate (u_restrict busy 12.5%, restricting 4.4%).
+G4   With the SRAM gates the models' unknown read    low       A bench run with every SRAM clocked in every    make check-sram-open (passes) and
+     data after a cycle without an access never                cycle, as before the gates.                     check-sram-open-bad (a bank wrapper whose
+     fire, so a reader that samples late would pass.                                                           readers see data a cycle late fails).
+G5   The halo relay's gate is open through load,     low       None. It costs about 0.09 mW.                   make check-gating: u_halo_gate within a
+     commit, divide and emit, when no message flows.                                                           bound of twice the relay's busy count.
+G6   The expected savings were overstated: SRAM      low       :doc:`power`, section 3, gives the corrected    Sign-off power of both levels (run 130)
+     gating alone brings a tile to 37.1 mW, not 36,            figures and the share that each measure must    and the table of power by part.
+     and the whole design to 201.1 mW; the other               deliver.
+     gates must save 1.1 mW a tile and 16.1 mW in
+     all.
+G7   The plan quoted the pr_ input budget as 0.6 ns  text      Corrected. The conclusion holds: 359.5 +        None needed.
+     in place of budget version 2's 670 ps.                    670 ps passes the gate's required time before
+                                                               any logic.
+===  ==============================================  ========  ==============================================  ==========================================

@@ -220,7 +220,10 @@ asynchronous active-low inputs. Each is synchronized by cps_sync in its own
 domain and also into the other domain, and every register then uses it as a
 synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
 cps_clock_gate passes the clock while its domain's reset is asserted, so that
-registers behind a gate are cleared too.
+registers behind a gate are cleared too. The gates of the SRAMs stay shut in
+reset, because the macros have no reset. Inside each tile the logic behind the
+input port registers takes the reset through one more register
+(:doc:`tile`, section 14).
 
 Either reset returns both ends of the ring-to-core crossing to idle. After
 either reset ends, the ring side sends its whole configuration again, and the
@@ -235,9 +238,11 @@ are specified in :doc:`interface`.
 ======
 
 The design has full scan with clock gating. Each clock gate passes the clock
-while scan_en is 1. The chains are stitched in the layout, so the scan outputs
-are tied to 0 in the RTL and scan_en drives only the clock gates. The chains are
-listed below.
+while scan_en is 1: the gates of the RTL (SRAMs and units) take scan_en at
+their SE pin, and the gates that synthesis puts in are joined to scan_en after
+the floorplan, which the tile's floorplan check holds. The chains are stitched
+in the layout, so the scan outputs are tied to 0 in the RTL and scan_en drives
+only the clock gates. The chains are listed below.
 
 =============  ======================  ===========  ===============
 Chains         Count                   Shift clock  Pins at the top

@@ -246,7 +246,8 @@ ring_rst_n   3 ring_clk periods plus 3 clk periods    18 ns
 
 For rst_n, the 8 clk periods are made up of 3 edges for the synchronizer and
 the first reset edge, 1 for a first sample that goes metastable, 1 for the
-reset register in front of each tile, and 3 of margin.
+reset register in front of each tile, 1 for the tile's own reset register
+behind its input port registers (:doc:`tile`, section 14), and 2 of margin.
 
 5.3 Behaviour of each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

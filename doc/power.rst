@@ -319,3 +319,131 @@ unchanged.
 
 3 Measures
 ==========
+
+3.1 Gates and their enables
+---------------------------
+
+Release 1.2 clocks the SRAMs and registers only in the cycles that use them,
+through three kinds of clock gate. Every gate is the kit's ICGx1_ASAP7_75t_R,
+a latch-based gate whose enable is sampled while its clock is low and whose
+test enable SE is scan_en, so that every gated register shifts. The SRAM and
+unit gates are written in the RTL through cps_clock_gate. The register gates
+are put in by synthesis in place of the hold multiplexers of every load
+enable that sixteen bits or more share. The gates of each kind are listed below.
+
+=====================================  ===========  ==========================================  ===============
+Gate                                   Gates        Enable                                      Registers or
+                                                                                                macros gated
+=====================================  ===========  ==========================================  ===============
+Bank, g_colour[c].g_bank[m].u_ram      8 a tile     ce of the cycle (bank select of the         1 macro each
+                                                    tile's read and write ports)
+Coarse SRAM, u_coarse.u_level*         4            ce of the cycle                             1 macro each
+Tile lane, g_lane[n].u_lane_gate       2 a tile     smoothing (register of cps_tile_ctrl)       996, 984
+Tile restriction, u_restrict_gate      1 a tile     restricting (register of cps_tile_ctrl)     1,063
+Tile prolongation, u_prolong_gate      1 a tile     prolonging, a PROLONG command in the port   2,240
+                                                    register, a seam message in the halo port
+                                                    registers, one cycle after reset
+Coarse levels, u_coarse_gate           1            wait_coarse (register of cps_vseq)          about 10,000
+Top lane, u_coarse.u_lane_gate         1            lane_busy (register of cps_coarse_ctrl,     797
+                                                    set on a SMOOTH command, cleared in its
+                                                    last state)
+Halo relay, u_halo_gate                1            wait_tiles (register of cps_vseq)           about 400
+Loader, u_loader_gate                  1            sequencer state S_LOAD                      about 180
+Phase integrator, u_phase_gate         1            sequencer state S_EMIT                      about 640
+Register gates (synthesis)             447 a tile,  the load enable of the registers, with      5,394 a tile,
+                                       509 top      the synchronous reset where there is one    7,858 top
+=====================================  ===========  ==========================================  ===============
+
+Every enable is known in the cycle before the edge that it gates: it comes
+from registers through at most a few gates, or, for the SRAMs, is the ce that
+already drives the macro's ce_in in that cycle. The unit gates open in reset,
+so that the registers behind them are cleared, and the SRAM gates stay shut,
+because the macros have no reset. The read data of an SRAM then hold between
+accesses, and every reader takes them only in the cycle after its access. The
+V-cycle sequencer, the tile controller, the ring's clock domain and the reset
+synchronizers run free. The ring's registers keep their multiplexers too, so
+that its crossings stay as they were.
+
+The prolongation gate leaves pr_valid out of its enable, because that input
+arrives 670 ps after the mean register clock (budget version 2), after the
+gate's required time. The top sends prolongation beats only after the tile's
+PROLONG command, whose port register opens the gate: the first beat comes two
+cycles after the gate opens.
+
+3.2 Width of a register gate
+----------------------------
+
+An ICGx1 draws about 1.4 times the clock pin energy of one SDFH flop in every
+cycle (typical Liberty), so a gate pays for itself from about two bits at a
+90% idle fraction. Every gate is also a sink of the tree above it and the
+root of a small tree of its own, which deepens the tree and spreads its
+arrivals. The table below compares the two widths that were built.
+
+==========================  ===============  ===============
+Figure                      4 bits or more   16 bits or more
+==========================  ===============  ===============
+Gates, tile                 996              447
+Bits gated, tile            5,457            5,394
+Gates, top                  1,401            509
+Bits gated, top             8,166            7,858
+Top setup after the tree    -80.4 ps         +3.3 ps
+Top clock buffers           1,831            see section 4
+==========================  ===============  ===============
+
+Sixteen bits keep 99% of the tile's gated bits and 96% of the top's with a
+half and a third of the gates, so synthesis gates load enables of sixteen
+bits or more. Enables of fewer bits (82 bits in a tile, 368 at the top) keep
+their multiplexers.
+
+3.3 Expected savings
+--------------------
+
+The savings expected from the figures of sections 1 and 2 are given below.
+An SRAM gate saves the macro's internal power (2.69 mW) in the cycles without
+ce. A unit gate saves the clock pin power of its registers (about 1.2 uW each)
+in the cycles in which it is shut.
+
+=================================  ==========  =====================================
+Measure                            Saving      Basis
+=================================  ==========  =====================================
+Bank gates, a tile                 19.3 mW     8 x 2.69 mW x (1 - 0.103)
+Lane, restriction, prolongation    4.1 mW      2.06, 1.12 and 0.91 mW, open 8.7%,
+gates, a tile                                  4.4% and 7.0% of the cycles
+Coarse SRAM gates                  9.15 mW     2.69 mW x (0.813 + 0.813 + 0.865 +
+                                               0.910)
+Unit gates of the top              about 6 mW  coarse gate open about 60% of the
+                                               cycles, the others below 30%
+=================================  ==========  =====================================
+
+SRAM gating alone would bring a tile to 37.1 mW and the whole design to
+201.1 mW, so the targets of 36.0 and 185.0 mW need the unit and register
+gates too. With all the measures a tile is expected at about 33 mW and the
+whole design at about 178 mW, before the cost of the deeper clock trees,
+which section 4 gives as measured.
+
+3.4 Cost in timing, area and scan
+---------------------------------
+
+A gate's clock arrives ahead of the registers behind it by the tree below
+the gate, so its enable has that much less of the period. The costs are
+listed below.
+
+=========================  ===============================================================
+Cost                       Figure and handling
+=========================  ===============================================================
+SRAM gate's lead           about 124 ps in a tile; the bank ce paths keep 110 to 198 ps at
+                           SS after global route
+Unit gate's lead           up to 262 ps (u_prolong_gate, 2,240 registers behind it); its
+                           enable comes straight from a register
+Inferred gate's lead       60 to 120 ps; the enables that carry the tile's synchronous
+                           reset come from the tile's reset register, not the port
+Deeper tree                mean insertion 285.6 to 359.5 ps in the tile, so more of each
+                           clock path takes the 5% derate
+Area                       about 460 ICGx1 (0.263 um² each) a tile and 520 at the top,
+                           against the hold multiplexers that they replace; synthesized
+                           cells 46,607 to 41,421 a tile
+Scan                       every ICG's SE on scan_en (held by the floorplan check), so
+                           every gated register shifts; capture runs with the functional
+                           enables; no register leaves a chain
+=========================  ===============================================================
+

@@ -480,3 +480,30 @@ The specification departs from the plan in these points:
   that loads, seam corrections and potentials share the links.
 - The root has 19 bits, not 20, from the radicand bound of section 3.
 - The restricted residual is divided by 16, as the reference model does.
+
+
+14 Clock gates and reset register
+---------------------------------
+
+From release 1.2 the tile is clocked only where it works (:doc:`power`,
+section 3). Each of the eight banks sits behind a clock gate enabled by its
+ce. Each lane is gated by ``smoothing``, the restriction unit and its rs\_
+queue by ``restricting``, and the prolongation unit by ``prolonging``, a
+PROLONG command in the command port register, a seam message in the halo
+port registers, or the first cycle after reset, in which pr_ready rises. The
+gates are ICGx1 cells behind cps_clock_gate, whose SE is scan_en, and the
+unit gates open in reset. Synthesis turns every load enable of sixteen bits or
+more into a gate of its own (447 gates over 5,394 bits).
+
+The reset reaches the enable of every gate that synthesis puts in front of a
+register with a synchronous reset, and those gates' clocks lead the
+registers' by up to 120 ps. Taken straight from the port with its budget of
+600 ps, it missed the gates' setup by up to 34 ps (run 019), so the logic
+behind the input port registers takes its reset through one register
+(``reset_n``). The input port registers keep the port's reset, so that a
+command that the top sends in the first cycle after its reset is held until
+the logic behind them leaves reset one cycle later. Every output holds its
+reset value one cycle longer after a reset. A trial that moved every reset of
+the tile lost the CLEAR command that the sequencer sends in the first cycle
+after reset and hung every run; as built, all twelve bench runs pass, the
+reset runs among them.

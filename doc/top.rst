@@ -304,9 +304,12 @@ in simulation file lists only and never in the synthesis list.
 6 Memory wrappers and models
 ----------------------------
 
-Each wrapper has the ports clk, ce, we, addr, wdata and rdata and instantiates
-one macro. Read data appear one cycle after a cycle with ce at 1. The models
-in models/ are listed below.
+Each wrapper has the ports clk, ce, scan_en, we, addr, wdata and rdata and
+instantiates one macro behind a cps_clock_gate enabled by ce, so that the
+macro is clocked only in the cycles that access it (:doc:`power`, section 3).
+The gate stays shut in reset, because the macro has no reset, and opens under
+scan_en. Read data appear one cycle after a cycle with ce at 1. The models in
+models/ are listed below.
 
 ==================  ==========  ====================================================
 Model               Words       Behaviour
@@ -317,5 +320,8 @@ fakeram7_128x64.v   128 x 64    as above, and the macro model named in sign-off,
                                 because the kit ships none
 ==================  ==========  ====================================================
 
-A cycle with ce at 0 makes rd_out unknown in every model, as it does in the kit
-model, so that no user can depend on the read data holding.
+An edge with ce at 0 makes rd_out unknown in every model, as it does in the
+kit model. Behind the gate no such edge comes, so the read data hold until the
+next access. No reader depends on that: each takes rdata only in the cycle
+after its access, which ``make check-sram-open`` shows by running the
+workload with every gate open (:doc:`verification`, section 13.2).

@@ -14,6 +14,7 @@ module coarse_ctrl_outside_clear #(
   input  logic [1:0]            cmd_level,
   input  logic                  cmd_color,
   output logic                  done,
+  output logic                  lane_busy,
 
   // Macro ports
   input  logic [3:0]            write_busy,

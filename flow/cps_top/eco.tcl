@@ -188,6 +188,49 @@ if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
+# Hold that the repair leaves within its margin (RSZ-0064) is taken up by
+# slower flavors of the cells on the worst path, SLVT to LVT to RVT, one cell
+# at a time, each kept only while the endpoint's setup slack stays above
+# 5 ps. The flavors share a footprint, so nothing moves.
+proc slower_flavor {name} {
+  if {[regexp {^(.+)_ASAP7_75t_SL$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.+)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+
+set slowed 0
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+  set endpoint [get_property $path_end endpoint]
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst   [get_full_name [get_cells -of_objects $pin]]
+    set cell   [get_name [get_lib_cells -of_objects [get_cells $inst]]]
+    set slower [slower_flavor $cell]
+    if {$slower eq "" || [[[ord::get_db_block] findInst $inst] isDoNotTouch]} {
+      continue
+    }
+    replace_cell $inst $slower
+    if {[get_property $endpoint slack_max] < 5.0} {
+      replace_cell $inst $cell
+      continue
+    }
+    incr slowed
+    puts $report "hold: $inst $cell to $slower for [get_full_name $endpoint]"
+    if {[get_property $endpoint slack_min] >= $hold_margin} {
+      break
+    }
+  }
+}
+puts $report "cells slowed for hold: $slowed"
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -847,11 +847,14 @@ signoff:
 signoff-inputs: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
                 $(SCAN_SHIFT)/cells/models.done
 
+# Every check runs even where one fails, so that a miss listed in tb/pending
+# (flat timing in release 1.2) leaves the others judged; make still fails.
 signoff-checks:
-	$(MAKE) --no-print-directory -j 1 flat-timing check-targets check-targets-bad \
+	$(MAKE) --no-print-directory -k -j 1 flat-timing check-targets check-targets-bad \
 	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
-	    check-gating check-gating-bad check-gating-each check-sram-open check-sram-open-bad check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
+	    check-gating check-gating-bad check-gating-each check-sram-open check-sram-open-bad \
+	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
 	    check-reset-x-netlist check-reset-x-netlist-bad
 
 # The bump feed points of the static drop follow the routed M9 straps, so

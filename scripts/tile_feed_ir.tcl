@@ -46,9 +46,13 @@ proc tile_mw {activity} {
   set_power_activity -global -activity $activity
   return [expr {1e3 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]
 }
-set low  [tile_mw 0.1]
+# The timer clocks every register and SRAM in every cycle, since it does not
+# see the gates' enables, so the gated tile of release 1.2 (31 mW in sign-off)
+# lies below the timer's power with no data switching (about 49 mW). The tile
+# is then drawn at that floor, more than it takes, and the report says so.
+set low  [tile_mw 0.0]
 set high [tile_mw 0.2]
-set activity [expr {0.1 + 0.1 * ($::env(IR_TILE_MW) - $low) / ($high - $low)}]
+set activity [expr {max(0.0, 0.2 * ($::env(IR_TILE_MW) - $low) / ($high - $low))}]
 set drawn [tile_mw $activity]
 
 set channel [open $out/tile_power.txt w]

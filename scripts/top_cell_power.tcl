@@ -64,9 +64,12 @@ proc own_mw {activity} {
 }
 
 set target [expr {$::env(IR_TOP_MW) - [llength $tiles] * $::env(IR_TILE_MW)}]
-set low  [own_mw 0.1]
+# As for the tile, the timer clocks every register and SRAM in every cycle,
+# so a gated top may lie below its power with no data switching, and is then
+# drawn at that floor.
+set low  [own_mw 0.0]
 set high [own_mw 0.2]
-set activity [expr {0.1 + 0.1 * ($target - $low) / ($high - $low)}]
+set activity [expr {max(0.0, 0.2 * ($target - $low) / ($high - $low))}]
 set drawn [own_mw $activity]
 
 set channel [open $out/top_power.txt w]

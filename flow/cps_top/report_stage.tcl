@@ -99,3 +99,14 @@ foreach flavor {R L SL} {
                     [expr {100.0 * [dict get $counts $flavor] / $cells}]]
 }
 close $report
+
+# ----------------------------------------------------------------------------
+# Clock gate enables
+# ----------------------------------------------------------------------------
+# The clock-gating setup and hold checks of every gate's enable, worst first
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+    -filter "lib_pin_name == ENA"]
+report_checks -path_delay max -corner slow -to $gate_enables -group_path_count 20 \
+  -endpoint_path_count 1 -format end > $out/gate_setup.txt
+report_checks -path_delay min -corner fast -to $gate_enables -group_path_count 20 \
+  -endpoint_path_count 1 -format end > $out/gate_hold.txt

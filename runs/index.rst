@@ -15,7 +15,10 @@ placement estimates and its routing violations. Run 128's first row is the
 flow's extraction of the repaired ECO, its second a whole sign-off run of
 the same layout in the working build (every check passed but levels and
 record, which need the tile's own run and recorded figures). Run 129 is the
-clean make signoff of release 1.1, whose top row is the ECO top.
+clean make signoff of release 1.1, whose top row is the ECO top. Runs 019
+and 130 are release 1.2: their first rows are the first gated layouts at
+global route (gates from four bits), their second rows the signed-off
+layouts.
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -37,6 +40,8 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 014  tile   sign-off   +21.8     0         +7.5       0         0        26,963
 015  tile   sign-off   +23.3     0         +10.0      0         0        26,952
 018  tile   sign-off   +23.3     0         +10.0      0         0        26,952
+019  tile   global     -34.0     -590      +9.9       4         not run  26,952
+019  tile   sign-off   +6.2      0         +12.7      2         0        26,952
 100  top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
 101  top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
 102  top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
@@ -65,11 +70,14 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 128  top    ECO GDS    +17.3     0         +12.7      not run   0        151,018
 128  top    ECO sign.  +20.5     0         +12.5      not run   0        151,018
 129  top    sign-off   +20.5     0         +12.5      not run   0        151,018
+130  top    global     -90.0     -7,481    -19.8      not run   not run  151,018
+130  top    sign-off   +1.3      0         +6.2       2         0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
 203  flat   GDS        +15.7     0         +8.6       not run   not run  151,018
 204  flat   GDS        +15.9     0         +8.6       not run   not run  151,018
+205  flat   GDS        +2.0      0         -0.6       not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 
 The runs that check the function are listed below.

@@ -7,112 +7,106 @@ by nonlinear (FAS) multigrid, subtracts the paraxial reference, and returns the
 phase modulator's pattern as 10-bit wrapped phases. It is built in ASAP7 at
 1.0 GHz as four hardened instances of one tile partition (`cps_tile`, one 64x64
 quadrant and eight banks each) and an L-shaped top (`cps_top`) with the coarse
-levels, the sequencer and the streams.
+levels, the sequencer and the streams. From release 1.2 its SRAMs and
+registers are clocked only in the cycles that use them.
 
-![Routed top with its four tiles, run 121](runs/img/cps_top_route.png)
+![Routed top with its four tiles, run 130](runs/img/cps_top_route.png)
 
 ## Releases
 
 Tags do not travel with the repository that chip integration receives, so
-each release is recorded here by commit.
+each release is recorded here by commit. A release is rebuilt by checking out
+its source commit into a fresh clone, linking `build/` to an empty folder and
+running `make signoff` (and `make handoff` for its views).
 
 | Release | Commit | Date | cps_tile | cps_top | Open items |
 |---|---|---|---|---|---|
 | 1.0 | 7a02219 (sources), 963949e (record) | 2026-12-23 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row) |
 | 1.1 | eee1132 (sources), 0355cd0 (record) | 2026-12-24 | SIGNOFF PASS | ECO top (cps_top_eco): SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
+| 1.2 | 2481db4 (sources), see the last commit touching runs/130 (record) | 2026-12-24 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row); flat timing (one port bit 3.8 ps over budget, hold -0.6 ps) |
 
-Release 1.0 was signed off by a clean `make signoff` of commit 7a02219 in
-one invocation of 82 minutes (run 123). Its rtl/, flow/ and constraints/ are
-kept as they are, so that `make` rebuilds its databases byte for byte;
-release 1.1 changes the top only through `eco/`. Release 1.1 is the top of
-release 1.0 with the phase-offset ECO (PHASE_OFFSET in REG3). It was judged
-by a clean `make signoff` of commit eee1132 from a fresh clone in one
-invocation of 81 minutes (run 129), which rebuilt release 1.0 (its tile and
-top DEF the same bytes as those of the working build and of an earlier clean
-clone of 6dc7892), applied the ECO, and ran the sign-off command on the tile
-(SIGNOFF PASS) and the ECO top (SIGNOFF OPEN, only ir open on its 'tool:'
-row) beside flat timing and the project's checks, which all passed and each
-failed on its bad input.
+Release 1.2 is the first power recovery. It is a new build of both levels
+from RTL that includes release 1.1's phase offset, which is now part of
+`rtl/`, `model/` and the bench; the ECO of release 1.1 and its configuration
+have left main, and history keeps them. Its figures come from whole sign-off
+runs of the working build of commit 2481db4 (runs 019, 130 and 205). A clean
+`make signoff` of release 1.2 from a fresh clone has not been run.
 
 ## Targets and results
 
-Every figure below comes from the clean `make signoff` of commit eee1132
-(run 129), release 1.1, unless another run is named. The lowest-mode figure
-comes from the model (run 300). Release 1.0's figures are those of run 123
-(commit 7a02219).
+Every figure below is release 1.2's, from the runs named. Release 1.1's
+figures are those of run 129 (commit eee1132).
 
-| Target | Specification | Measured (release 1.1) | Run |
+| Target | Specification | Measured (release 1.2) | Run |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +23.3 ps, ECO top +20.5 ps, flat +17.3 ps | 129 |
-| Hold at FF | slack >= 0 | tile +10.0 ps, ECO top +12.5 ps, flat +8.6 ps | 129 |
-| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,803 ps, ECO top +214.1 ps, flat +218.7 ps | 129 |
-| Scan shift through every chain | all chains shift | 4 tile and 21 top chains pass on the ECO netlist | 129 |
-| Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle, ECO netlist | 129 |
-| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners | 129 |
-| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 129 |
-| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms) | 129 |
+| Power, tile, workload at TT | <= 36.0 mW | 31.09 mW (56.42 in release 1.1) | 019 |
+| Power, top with four tiles | <= 185.0 mW | 167.32 mW (287.45 in release 1.1) | 130 |
+| Energy per workload | no limit | tile 7,527 nJ, top with tiles 40,508 nJ | 019, 130 |
+| Flops behind a clock gate | no limit | tile 93.2%, top 96.9% | 019, 130 |
+| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +6.2 ps, top +1.3 ps, flat +2.0 ps | 019, 130, 205 |
+| Hold at FF | slack >= 0 | tile +12.7 ps, top +6.2 ps, flat -0.6 ps (open) | 019, 130, 205 |
+| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,747 ps, top +258.0 ps, flat +293.0 ps | 019, 130, 205 |
+| Scan shift through every chain | all chains shift | 4 tile and 21 top chains, gates open under scan_en | 130 |
+| Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle | 130 |
+| No flat path breaks a port budget | 0 port bits | 1 (u_tile_sw pr_data[24], 3.8 ps inside the tile, func SS), open | 205 |
+| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 130 |
+| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms), unchanged | 130 |
 | Lowest mode left after 16 V-cycles | <= 1% | 0.6% on the ramp | 300 |
-| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion, flat trace) | 129 |
-| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 129 |
-| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 129 |
-| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 129 |
-| Plain channels between tiles | <= 12 um | 11.856, 11.868, 11.874 um | 129 |
-| SLVT share of cells | <= 32% | tile 9.8%, ECO top 13.8% | 129 |
-| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 129 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.57%; under every tile placement 1.366% in all, 0.738% in the top's grid (own check, ECO top); 5.88% by the sign-off check's point load (open, tool) | 129, 127 |
-| Cells per tile (LANES = 2) | ceiling 75,000 | 46,607 synthesized | 129 |
-| Cells of the top's own logic | ceiling 95,000 | 51,618 synthesized (patched RTL); release 1.0's 47,935 plus 1,303 ECO cells in the layout | 129 |
-| Power, workload at TT | no limit | tile 56.42 mW, ECO top with tiles 287.45 mW | 129 |
-| Testbench, coverage | 90% lines and branches | 12 runs pass (six with an offset test after the release's test); top 100% lines and branches | 129 |
-| Mutants | 85% of all, 70% of control logic | tile 90% and 85%; ECO top 96.7% and 85%, mutants drawn in the changed modules too | 129 |
-| ECO goals | cells added <= 1,400, none moved, nets rerouted <= 3,500 | 1,303 added, 0 moved, 0 removed, 3,219 rerouted | 129 |
+| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion) | 130 |
+| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 130 |
+| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 019 |
+| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 130 |
+| Plain channels between tiles | <= 12 um | as release 1.1 (check-targets passes) | 130 |
+| SLVT share of cells | <= 32% | tile 9.3%, top 11.4% | 130 |
+| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 130 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.33%; 3.24% by the sign-off check's point load (open, tool); own check in `make check-tile-feed-ir` | 019, 130 |
+| Cells per tile (LANES = 2) | ceiling 50,000 | 41,413 synthesized | 019 |
+| Cells of the top's own logic | ceiling 95,000 | 41,492 synthesized | 130 |
+| Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches | 130 |
+| Mutants | 85% of all, 70% of control logic | tile 93.3% and 90%, top 96.7% and 80% | 019, 130 |
 
 ## Status
 
-Release 1.1 stands: the tile is signed off (SIGNOFF PASS) and the ECO top
-ends SIGNOFF OPEN with only ir open on its 'tool:' row (run 129). Release
-1.0 stands as recorded (run 123).
+The tile is signed off (SIGNOFF PASS, run 019). The top ends SIGNOFF OPEN with
+only ir open on its 'tool:' row (run 130). Both power targets are met. The
+flat timing of the two levels, the project's own check, misses (run 205), so
+release 1.2 is not signed off in full.
 
-Closed in release 1.1:
-- PHASE_OFFSET in REG3 (`doc/interface.rst`, sections 3 and 4), as an RTL,
-  model and bench patch (`eco/phase_offset.patch`) applied to a copy under
-  `build/eco`, reviewed (`doc/design_review.rst`, section 4, rows P1 to P11)
-  and put into the routed top of release 1.0 by a scripted ECO (`eco/eco.mk`):
-  the changed registers' cones of the patched netlist, placed with every
-  start cell locked, a repair stage on the routed ECO's own extraction, and
-  routing of the changed nets only (runs 128, 129).
-- The patched bench keeps twelve runs: six of them run an offset test after
-  the release's test (`doc/verification.rst`, section 2).
-- The surviving top mutant (`!pass_start` held at 1 in cps_coarse_ctrl):
-  `make check-mutant-pass-running` proves it equal outside the cycles that
-  start a pass (`doc/verification.rst`, section 8.1).
-- The drop model's 2.12% against sign-off's 1.67% at the level-3 SRAM: the
-  whole difference is the solver's SRAM load (run 124).
-- The hand-off SDC: plain SDC for each level, mode and corner, timed without
-  the sign-off command's helper (`doc/integration.rst`, section 9.1). `make
-  handoff` now builds the views of the ECO top.
+Closed in release 1.2:
+- Power analysis by unit and busy fractions (`doc/power.rst`), the plan and
+  its review (`doc/design_review.rst`, section 5, rows G1 to G7).
+- SRAM clock gates on ce at both levels, unit gates by the sequencer's phase,
+  and register gates from synthesis (sixteen bits or more).
+- The gating check on the workload (`make check-gating`), which fails on a
+  gate forced open, and every kind of gate forced open in turn
+  (`make check-gating-each`); the workload with the SRAMs ungated
+  (`make check-sram-open`); the four-state reset check on the routed
+  netlist; scan shift and functional-scan checks on the new netlists.
 
 Open:
-- The top's ir check (tool, `signoff/pending`): signoff 1.6d still draws
-  each tile's power at one node and reads 5.88% and 5.93% at the tile
-  centres; `make check-tile-feed-ir` stands in (1.366% in all). An ir pass
-  seen with 1.6d came from a build without the tile's own run, which counts
-  the tiles at no power (run 127).
-- 95 gates of the old wrap sum stay in the ECO layout without loads,
-  because the frozen placement check counts a removed start cell.
-- The repair stage's round of threshold swaps on release cells has never
-  run on a layout (run 128 met setup before it).
+- Flat timing (tb/pending `flat_timing`): u_tile_sw pr_data[24] is 3.8 ps
+  over its inside budget in functional mode at SS, and the path from the
+  ph_ready port to u_phase.fill[3] misses hold by 0.6 ps at FF in the flat
+  (+3.4 ps in the top's own timing). Two attempts were made (run 205).
+- The top's ir check (tool, `tb/pending`): signoff 1.6d still draws each
+  tile's power at one node and reads 3.24% and 3.27% at the tile centres;
+  `make check-tile-feed-ir` stands in. With the tiles gated, the timer that
+  this check uses clocks every register, so it draws each tile at about 49 mW
+  rather than the sign-off's 31.09 mW, which overstates its drop.
+- No clean `make signoff` of release 1.2 from a fresh clone has been run.
+- `make handoff` has not been run for release 1.2.
 
 Known weaknesses:
-- At the worst point of its supply pins the level-3 SRAM reads 2.11% in the
-  project's model, above the top's 2.0%; the sign-off command's one-node
-  figure is 1.67% (run 124).
-- The ECO's result is sensitive to small changes in its inputs: the same
-  cone with another order of equal candidates gave -48.7 ps instead of
-  +17.3 ps, because the ECO's routing reroutes release nets around new
-  cells (run 128).
-- The stalls run takes a different number of cycles in the four-state
-  simulator than in Verilator, although every phase matches in both.
+- Setup at SS is thin: +1.3 ps at the top and +6.2 ps in the tile, against
+  +20.5 and +23.3 ps in release 1.1. The gated trees are deeper and take more
+  of the 5% derate.
+- The gating check counts the RTL's gates on the RTL only; the 447 and 509
+  gates that synthesis puts in are covered by the bench and the equivalence
+  check, not by an edge count on the netlist.
+- The halo relay's gate stays open through load, commit, divide and emit
+  (about 0.09 mW, review row G5).
+- Hold buffers rose from 2,792 to 7,221 in the tile and from 2,432 to 6,506
+  at the top (0.04 mW in the tile).
 
 ## Build and test
 
@@ -121,7 +115,8 @@ The test command, which continuous integration runs, is
     make -j 8 test
 
 It runs the model's tests, the sign-off command's design, bench and mutant
-checks at both levels, the four-state reset check and the level-3 mean check,
+checks at both levels, the four-state reset check, the level-3 mean check, the
+gating check and the workload with the SRAMs ungated,
 the tile flow through placement with the floorplan check and the equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed tile
 and of the placed top, side by side at pinned core counts. Each part writes
@@ -129,27 +124,26 @@ its log to `build/test`.
 
     make signoff
 
-rebuilds both levels of release 1.0 to GDS, applies the phase-offset ECO to
-the routed top (`eco/eco.mk`), runs the sign-off command on the tile and
-then on the ECO top (`signoff/cps_top_eco.toml`) beside the project's checks:
-flat timing, the targets outside sign-off, the drop under every tile
-placement, the four-state reset and level-3 mean checks, the proof of the
-pass_running mutant, and the scan shift, functional-scan and reset checks of
-the ECO netlist, each also on the bad input that must fail it. `make
-signoff-top` signs off the release's own top. It runs outside CI.
+rebuilds both levels to GDS, runs the sign-off command on the tile and then
+on the top beside the project's checks: flat timing, the targets outside
+sign-off, the drop under every tile placement, the four-state reset checks of
+the RTL and the routed netlist, the level-3 mean check, the proof of the
+pass_running mutant, the gating checks, the workload with the SRAMs ungated,
+and the scan shift and functional-scan checks, each also on the bad input that
+must fail it. It runs outside CI.
 
     make handoff
 
 builds the views that chip integration takes (GDS, LEF, Liberty at three
 corners, netlists, SPEF, SDC, the port budgets and flat timing reports) from
-the routed databases (the tile and the ECO top of release 1.1;
-`HANDOFF_TOP=release` for release 1.0's top) into `build/handoff`, with a manifest of files, runs,
+the routed databases of both levels into `build/handoff`, with a manifest of files, runs,
 commits and checksums (`doc/integration.rst`, section 9).
 
 Other targets by level and stage: `synth-tile`, `floorplan-tile`,
 `place-tile`, `cts-tile`, `grt-tile`, `route-tile`, `final-tile`, `gds-tile`,
 `views-tile`, `budget-views-tile`, and for the top `synth-top`,
-`floorplan-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`,
+`floorplan-top`, `place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top` (the
+scripted repair stage on the routed top),
 `final-top`, `gds-top`. Build folders live under `build/`, which is a local
 link to a cache folder and is never committed.
 
@@ -176,5 +170,4 @@ each step. Nothing outside `tools/` names them.
 | `designs/` | design descriptions read by the sign-off command |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | density cases and check inputs the project writes itself |
-| `eco/` | the release 1.1 patch, the ECO stage on the routed top and its checks |
 | `tools/` | the tool layer |

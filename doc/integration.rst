@@ -11,13 +11,17 @@ described in :doc:`index`, and every port and register is specified in
 :doc:`interface`. Layout figures come from the routed top of run 121 unless a
 run is named.
 
-Release 1.1 hands over the top of release 1.0 with the phase-offset ECO
-(PHASE_OFFSET in REG3, :doc:`interface`, sections 3 and 4). The ECO keeps the
-outline, pins, pin order and the place of every cell of release 1.0, the
-clock tree, the power grid and the tiles; it adds 1,303 cells, 40 of them
-scan flops, in the top's core and ring areas and reroutes 3,219 nets (runs
-128 and 129). Where a figure below changed with the ECO, the ECO top's
-figure is given with run 129, the clean ``make signoff`` of release 1.1.
+Release 1.2 hands over both levels built again from RTL, with the phase
+offset of release 1.1 in the RTL and the SRAMs and registers clocked only in
+the cycles that use them (:doc:`power`). Outline, notch, pins, pin order,
+supply grid and bumps are those of release 1.1. The block draws 167.32 mW on
+the workload at TT, against 287.45 mW before (run 130), which lowers the
+current that the chip's supply must bring. Inside each tile the logic behind
+the input port registers leaves reset one cycle after them (:doc:`tile`,
+section 14); no port of cps_top changes its behaviour. Figures below that
+predate release 1.2 name their run. Flat timing of release 1.2 leaves one tile
+port bit 3.8 ps over its budget and a hold miss of 0.6 ps at the ph_ready
+port in the flat (run 205), listed as open.
 
 
 1 Outline and notch

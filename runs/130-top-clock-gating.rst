@@ -96,6 +96,19 @@ report, are these:
    clockgate$_24/ENA (ICGx1_ASAP7_75t_R) 1392.42 1377.33   15.08 (MET)      setup, SS
    clockgate$_25/ENA (ICGx1_ASAP7_75t_R)  350.71  422.89   72.18 (MET)      hold, FF
 
+``make check-tile-feed-ir``, which stands in for the ir check, passes at
+1.433% in all and 0.638% in the top's grid under every tile placement (1.366%
+and 0.738% in release 1.1). The timer that it uses clocks every register and
+SRAM, so it draws each tile at 49.5 mW and the top's own cells at 66.6 mW,
+more than sign-off's 31.09 and 42.95 mW. The level-3 SRAM reads 2.12% at the
+worst point of its pins (2.11% in release 1.1), above the top's 2.0%, on that
+overstated load.
+
+.. code-block:: text
+
+   TILE-FEED-IR PASS: 1.433% in all (at most 3%), 0.638% in the top's grid (at most 2%), worst at u_tile_se VDD
+   top's own cells, all drawing: VDD 2.121% at u_coarse.u_level3.u_macro, VSS 1.833% at u_coarse.u_level1_black.u_macro
+
 .. image:: img/cps_top_route.png
 
 .. image:: img/cps_top_clock.png

@@ -23,7 +23,7 @@ running `make signoff` (and `make handoff` for its views).
 |---|---|---|---|---|---|
 | 1.0 | 7a02219 (sources), 963949e (record) | 2026-12-23 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row) |
 | 1.1 | eee1132 (sources), 0355cd0 (record) | 2026-12-24 | SIGNOFF PASS | ECO top (cps_top_eco): SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
-| 1.2 | 2481db4 (sources), see the last commit touching runs/130 (record) | 2026-12-24 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row); flat timing (one port bit 3.8 ps over budget, hold -0.6 ps) |
+| 1.2 | 2481db4 (sources), 55491c8 (record) | 2026-12-24 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row); flat timing (one port bit 3.8 ps over budget, hold -0.6 ps) |
 
 Release 1.2 is the first power recovery. It is a new build of both levels
 from RTL that includes release 1.1's phase offset, which is now part of
@@ -59,7 +59,7 @@ figures are those of run 129 (commit eee1132).
 | Plain channels between tiles | <= 12 um | as release 1.1 (check-targets passes) | 130 |
 | SLVT share of cells | <= 32% | tile 9.3%, top 11.4% | 130 |
 | Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 130 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.33%; 3.24% by the sign-off check's point load (open, tool); own check in `make check-tile-feed-ir` | 019, 130 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.33%; under every tile placement 1.433% in all, 0.638% in the top's grid (own check, tiles drawn at 49.5 mW); 3.24% by the sign-off check's point load (open, tool) | 019, 130 |
 | Cells per tile (LANES = 2) | ceiling 50,000 | 41,413 synthesized | 019 |
 | Cells of the top's own logic | ceiling 95,000 | 41,492 synthesized | 130 |
 | Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches | 130 |

@@ -845,3 +845,18 @@ reset check on the routed top with the tiles' netlists and the kit's cell
 models, and ``make check-reset-x-netlist-bad`` leaves the driver of
 ring_dout[0] open and expects unknown outputs. The results are in run 019
 and run 130.
+
+13.4 Mutants of the gates
+-------------------------
+
+The sign-off command's mutant check drew mutants in the changed modules too
+(runs 019 and 130: tile 93.3% of all and 90% of control logic caught, top
+96.7% and 80%). Two survivors touch a gate. Top survivor 101 holds
+``!reset_n`` at 1 in the logic of u_tile_se.prolong_reset_tail, which keeps
+that tile's prolongation gate open and changes no function; the gating check
+fails on exactly that gate forced open (``make check-gating-each``). Tile
+survivor 103 holds the bank compare of the read-out at 1, so that bank 0
+of colour 0 is read in every read-out cycle: its ce and its gate both open
+more often, the gate's edges still equal its ce cycles, and the gating check
+does not see it. A bound on each SRAM's ce count itself is not written, so
+this survivor stands without a test.

@@ -103,6 +103,10 @@ Known weaknesses:
 - The gating check counts the RTL's gates on the RTL only; the 447 and 509
   gates that synthesis puts in are covered by the bench and the equivalence
   check, not by an edge count on the netlist.
+- Tile mutant survivor 103 reads bank 0 in every read-out cycle, opening its
+  ce and its gate together; the gating check holds a gate to its ce and does
+  not see it, and no bound on the ce count is written
+  (`doc/verification.rst`, section 13.4).
 - The halo relay's gate stays open through load, commit, divide and emit
   (about 0.09 mW, review row G5).
 - Hold buffers rose from 2,792 to 7,221 in the tile and from 2,432 to 6,506

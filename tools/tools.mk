@@ -34,6 +34,9 @@ export OPENROAD_EXE := $(shell command -v $(ROUTER))
 # Settings of the router's own that the top's repair steps source
 export ROUTER_REPAIR_SETTINGS := $(CURDIR)/tools/repair_settings.tcl
 
+# Hold repair options of the router's own that the tile's routed repair sources
+export ROUTER_HOLD_SETTINGS := $(CURDIR)/tools/hold_settings.tcl
+
 # Grid options of the router's own that the drop checks source
 export ROUTER_GRID_SETTINGS := $(CURDIR)/tools/grid_settings.tcl
 

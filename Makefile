@@ -250,7 +250,7 @@ $(TILE_BUILD)/grt.done: $(TILE_BUILD)/cts.done
 	@echo "gcell edges over capacity after repair: $$(wc -l < $(TILE_BUILD)/grt/overflow.txt)"
 	touch $@
 
-$(TILE_BUILD)/route.done: $(TILE_BUILD)/grt.done flow/cps_tile/route_repair.tcl
+$(TILE_BUILD)/route.done: $(TILE_BUILD)/grt.done flow/cps_tile/route_repair.tcl tools/hold_settings.tcl
 	rm -f $(TILE_RESULTS)/5_2_* $(TILE_RESULTS)/5_3_* $(TILE_RESULTS)/5_route.* $(TILE_RESULTS)/6_*
 	$(TILE_FLOW) route
 	touch $@

@@ -94,6 +94,11 @@ export TILE_SDC_FILE          = $(dir $(DESIGN_CONFIG))../../constraints/cps_til
 export HOLD_SLACK_MARGIN      = 10
 export TILE_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
 export TILE_SETUP_MARGIN      = 20
+# Input port paths: the flat's deeper clock takes up to 41 ps of their setup
+# at SS (run 205), so their hold buffers give way below 45 ps.
+export TILE_INPUT_SETUP_MARGIN = 45
+# Paths that the repairs leave under this floor take faster flavors (run 020).
+export TILE_SETUP_FLOOR       = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

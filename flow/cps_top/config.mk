@@ -120,7 +120,13 @@ export TOP_SETUP_MARGIN       = 10
 # between the tile's budget view and flat timing, which left one po_data bit
 # 1.2 ps over its budget at a margin of 5 ps (run 115).
 export ECO_SETUP_MARGIN       = 15
-export ECO_HOLD_MARGIN        = 5
+# The hold margin covers flat timing, whose reference at the top's ports
+# comes 4 ps earlier than the top's own (run 205).
+export ECO_HOLD_MARGIN        = 8
+# Output port paths under this margin, and any path under the floor, take
+# faster or larger cells (run 131).
+export ECO_PORT_SETUP_MARGIN  = 30
+export ECO_SETUP_FLOOR        = 5
 
 # ----------------------------------------------------------------------------
 # Routing and final views

@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
         if {![$load isInputSignal] || ![regexp {^(BUF\S+)_ASAP7_75t_(R|L|SL)$} $name -> cell flavor]} {
           continue
         }
-        if {$flavor ne "SL"} {
+        # The ports' own buffers are kept as placed (dont_touch).
+        if {$flavor ne "SL" && ![$buffer isDoNotTouch]} {
           $buffer swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
           incr swapped
         }
@@ -97,7 +98,26 @@ set repair_setup [expr {[dict get $before setup] < $setup_margin}]
 set repair_hold  [expr {[dict get $before hold] < $hold_margin}]
 set repair_slew  [expr {[dict get $before slew] + [dict get $before cap] > 0}]
 
-if {!$repair_setup && !$repair_hold && !$repair_slew} {
+# Paths to the top's outputs keep a wider setup margin. Flat timing counts
+# their output delays from the mean clock arrival over all registers, the
+# tiles' too, which came 21 ps earlier than the top's own mean, with 4 ps
+# less common path: ph_valid met by 24.4 ps here and by -0.04 ps there
+# (run 131).
+proc port_paths {} {
+  return [find_timing_paths -path_delay max -corner slow -to [all_outputs] -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $::env(ECO_PORT_SETUP_MARGIN)]
+}
+proc floor_paths {} {
+  return [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+            -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_FLOOR)]
+}
+set port_count  [llength [port_paths]]
+set floor_count [llength [floor_paths]]
+set repair_paths [expr {$port_count + $floor_count > 0}]
+puts $report "output port paths under $::env(ECO_PORT_SETUP_MARGIN) ps: $port_count"
+puts $report "paths under $::env(ECO_SETUP_FLOOR) ps: $floor_count"
+
+if {!$repair_setup && !$repair_hold && !$repair_slew && !$repair_paths} {
   puts $report "nothing to repair: the routed database is written unchanged"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
@@ -188,6 +208,82 @@ if {$repair_hold} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
+# Setup left on the output port paths under their margin, and on any path
+# under the floor, is taken up cell by cell from the endpoint back: the next
+# faster flavor, SLVT at most, or else the next larger cell of the same
+# function and flavor. A change is kept only where the endpoint gains and the
+# hold slack through the cell stays at the hold margin. The repair above
+# stops where a step costs more area than it gains, and left u_phase.fill[2]
+# at +0.5 ps (run 131).
+proc faster_flavor {name} {
+  if {[regexp {^(.+)_ASAP7_75t_R$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.+)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+
+proc speed_path {path_end target hold_margin report} {
+  set endpoint [get_property $path_end endpoint]
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output"} {
+      lappend drivers [get_full_name $pin]
+    }
+  }
+  set changed 0
+  foreach driver [lreverse $drivers] {
+    if {[get_property $endpoint slack_max] >= $target} {
+      break
+    }
+    set pin  [get_pins $driver]
+    set inst [get_full_name [get_cells -of_objects $pin]]
+    if {[[[ord::get_db_block] findInst $inst] isDoNotTouch]} {
+      continue
+    }
+    set lib_cell [get_lib_cells -of_objects [get_cells $inst]]
+    set cell [get_name $lib_cell]
+    foreach candidate [list [faster_flavor $cell] [larger_cell $lib_cell]] {
+      if {$candidate eq ""} {
+        continue
+      }
+      set slack [get_property $endpoint slack_max]
+      replace_cell $inst $candidate
+      if {[get_property $endpoint slack_max] <= $slack + 0.1 || [get_property $pin slack_min] < $hold_margin} {
+        replace_cell $inst $cell
+        continue
+      }
+      incr changed
+      puts $report "setup: $inst $cell to $candidate for [get_full_name $endpoint]"
+      break
+    }
+  }
+  return $changed
+}
+
+# Each endpoint's worst path is found again once the one before has changed.
+proc endpoint_names {path_ends} {
+  return [lmap path_end $path_ends { get_full_name [get_property $path_end endpoint] }]
+}
+proc endpoint_object {name} {
+  if {[string first / $name] < 0} {
+    return [get_ports $name]
+  }
+  return [get_pins $name]
+}
+
+set sped 0
+foreach {paths target} [list port_paths $::env(ECO_PORT_SETUP_MARGIN) floor_paths $::env(ECO_SETUP_FLOOR)] {
+  foreach name [endpoint_names [$paths]] {
+    set path_end [lindex [find_timing_paths -path_delay max -corner slow -to [endpoint_object $name]] 0]
+    incr sped [speed_path $path_end $target $hold_margin $report]
+  }
+}
+puts $report "cells made faster for setup: $sped"
+
 # Hold that the repair leaves within its margin (RSZ-0064) is taken up by
 # slower flavors of the cells on the worst path, SLVT to LVT to RVT, one cell
 # at a time, each kept only while the endpoint's setup slack stays above
@@ -230,6 +326,54 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_cou
   }
 }
 puts $report "cells slowed for hold: $slowed"
+
+# Hold that slower flavors leave within the margin takes a delay buffer ahead
+# of a load pin of the worst hold path, nearest the endpoint first, kept only
+# while every path through the new buffer has over 5 ps of setup. In run 205
+# the path from the ph_ready port to u_phase.fill[3] met hold by 3.4 ps here,
+# after three cells were slowed, and missed it by 0.6 ps in flat timing,
+# whose reference at the top's ports comes 4 ps earlier. Its worst setup path
+# enters the last adder of the same register by another pin, so a buffer on
+# the hold path's own pin leaves that path as it was.
+set delayed 0
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+  set endpoint [get_property $path_end endpoint]
+  set loads {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "input"} {
+      lappend loads [get_full_name $pin]
+    }
+  }
+  foreach load [lreverse $loads] {
+    if {[get_property $endpoint slack_min] >= $hold_margin} {
+      break
+    }
+    set inst [get_full_name [get_cells -of_objects [get_pins $load]]]
+    if {[[[ord::get_db_block] findInst $inst] isDoNotTouch]} {
+      continue
+    }
+    set index $delayed
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+        -buffer_name hold_eco_$index -net_name hold_eco_net_$index
+    set buffer [lindex [get_cells -quiet hold_eco_${index}*] 0]
+    if {$buffer eq ""} {
+      puts $report "hold: no buffer could be put ahead of $load"
+      continue
+    }
+    set buffer [get_full_name $buffer]
+    set worst [get_property [get_pins $buffer/Y] slack_max]
+    if {$worst eq "" || $worst < 5.0} {
+      remove_buffers $buffer
+      continue
+    }
+    incr delayed
+    puts $report [format "hold: %s ahead of %s for %s, setup through it %.1f ps" \
+                    $buffer $load [get_full_name $endpoint] $worst]
+  }
+}
+puts $report "delay buffers for hold: $delayed"
 
 detailed_placement
 check_placement -verbose

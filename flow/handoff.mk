@@ -384,8 +384,11 @@ $(HANDOFF_OUT)/sdc/timing_check.txt: $(foreach session,$(HANDOFF_SESSIONS),$(HAN
 	cp $(HANDOFF_WORK)/timing_check.txt $@
 	$(call handoff_record,$@)
 
-# The tile's functional SDC at slow, with the input delay of the port that
-# starts the worst setup path 10 ps later, must fail the check.
+# The tile's functional SDC at slow, with every input's late delay 50 ps
+# later, must fail the check. Before release 1.2's run 020 the worst setup
+# path started at a port and only that port was moved by 10 ps; the tile's
+# worst setup path now runs between registers (13.5 ps), and its worst input
+# path keeps 24.3 ps at SS, so that path becomes the worst at -25.7 ps.
 handoff-sdc-bad: $(HANDOFF_WORK)/sdc_bad.checked
 
 HANDOFF_SDC_BAD         := $(HANDOFF_WORK)/sdc_bad
@@ -395,12 +398,9 @@ $(HANDOFF_WORK)/sdc_bad.checked: $(HANDOFF_OUT)/sdc/timing_check.txt $(HANDOFF_O
                                  scripts/handoff/sdc_timing.tcl scripts/handoff/timing_check.py
 	rm -rf $(HANDOFF_SDC_BAD) $(HANDOFF_SDC_BAD_SESSION)
 	mkdir -p $(HANDOFF_SDC_BAD)
-	port=$$(awk '$$1 == "cps_tile" && $$2 == "func" && $$3 == "slow" && $$4 == "setup" { \
-	        for (field = 1; field < NF; field++) if ($$(field + 1) == "->") print $$field }' $<); \
-	awk -v port="[get_ports {$$port}]" '/^set_input_delay / && / -max / && \
-	        substr($$0, length($$0) - length(port) + 1) == port { $$2 = sprintf("%.4f", $$2 + 10) } { print }' \
+	awk '/^set_input_delay / && / -max / { $$2 = sprintf("%.4f", $$2 + 50) } { print }' \
 	    $(HANDOFF_OUT)/sdc/cps_tile_func_slow.sdc > $(HANDOFF_SDC_BAD)/cps_tile_func_slow.sdc
-	test $$(diff $(HANDOFF_OUT)/sdc/cps_tile_func_slow.sdc $(HANDOFF_SDC_BAD)/cps_tile_func_slow.sdc | grep -c "^>") -eq 1
+	test $$(diff $(HANDOFF_OUT)/sdc/cps_tile_func_slow.sdc $(HANDOFF_SDC_BAD)/cps_tile_func_slow.sdc | grep -c "^>") -gt 0
 	$(call handoff_sdc_session,cps_tile,slow,$(HANDOFF_SDC_BAD)/cps_tile_func_slow.sdc,$(HANDOFF_SDC_BAD_SESSION),handoff_openroad)
 	! $(call handoff_sdc_check,$(HANDOFF_SDC_BAD)/timing_check.txt,cps_tile_func_slow_bad) > $(HANDOFF_SDC_BAD)/check.log
 	grep "^FAIL  cps_tile func slow setup: .* at sign-off, -[0-9.]* ps$$" $(HANDOFF_SDC_BAD)/timing_check.txt

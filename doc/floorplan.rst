@@ -225,7 +225,12 @@ SDC has been read again on the built tree, because the port delays then gain
 their reference pin. Hold is repaired at FF toward a 10 ps margin, once after
 the tree and once more on the extracted routed wires, because global routing
 overstated the short port nets and left 0.1 ps at one input port register
-(run 008). The insertion delays of the routed tile are listed below, with
+(run 008). On the routed tile the hold repair pads only the ends that miss
+the margin; before it, hold buffers come out of paths short of 20 ps of
+setup, and of input port paths short of 45 ps, because flat timing at the
+top reads input paths up to 41 ps tighter in setup than the tile alone (run
+206). Cells of the paths left under 10 ps then take the next faster flavor,
+where hold at their output keeps the margin (run 020). The insertion delays of the routed tile are listed below, with
 derates and without pessimism removal.
 
 =================  ===========  ===========
@@ -562,9 +567,15 @@ weak buffer that placement had put behind the ph_valid port buffer cost
 
 The ECO stage (``flow/cps_top/eco.tcl``, ``make eco-top``) then works on the
 routed database. It extracts and times it as sign-off does, repairs setup
-under 15 ps and hold under 5 ps in hand, sizes the driver of every pin that
-misses its slew or load limit to the next cell of its function, legalizes,
-routes the changed nets incrementally and puts the fill cells back. With
+under 15 ps and hold under 8 ps in hand, sizes the driver of every pin that
+misses its slew or load limit to the next cell of its function, gives the
+cells of output port paths under 30 ps and of any path under 5 ps a faster
+flavor or the next larger size, takes hold that the repair leaves by slower
+flavors and then by delay buffers on the hold path's own pins, legalizes,
+routes the changed nets incrementally and puts the fill cells back. The port
+margin and the hold margin cover flat timing, which counts the top's port
+delays from the mean clock arrival over all registers, the tiles' too (run
+206). With
 nothing to repair it writes the database unchanged. Fill cells follow, and
 the GDS merge places the one tile GDS four times. The merge places each tile
 by the size in the tile's LEF, so the KLayout technology file that names the
@@ -788,3 +799,23 @@ Before, the same tile with a top built on the plain views broke version 2 on
 11 setup bits (po\_ and pr\_ outputs, worst -43.3 ps on the top's side) and
 37 hold bits (hx\_ and rs\_ outputs, worst -13.1 ps), although every flat path
 met timing.
+
+9.7 Release 1.2
+---------------
+
+The gated trees of release 1.2 are deeper, and flat timing of its first
+layouts left one pr_data bit 3.8 ps over its inside budget and a hold miss of
+0.6 ps at the ph_ready port (run 205). The tile's routed repair now keeps
+45 ps of setup on input port paths and pads hold only where it misses the
+margin, and the top's ECO stage keeps 30 ps on its output port paths and
+8 ps of hold (sections 7.1 and 8.10). The flat run of the layouts of runs 020
+and 131 keeps every port bit within version 2 (run 206, table below).
+
+=================  ==========  ==========  =====================
+Mode and corner    Setup WNS   Hold WNS    Port bits over budget
+=================  ==========  ==========  =====================
+func, SS           +4.3 ps     +24.5 ps    0
+func, FF           +173.8 ps   +10.1 ps    0
+shift, SS          +287.6 ps   +24.5 ps    0
+shift, FF          +563.9 ps   +10.1 ps    0
+=================  ==========  ==========  =====================

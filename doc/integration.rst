@@ -14,14 +14,14 @@ run is named.
 Release 1.2 hands over both levels built again from RTL, with the phase
 offset of release 1.1 in the RTL and the SRAMs and registers clocked only in
 the cycles that use them (:doc:`power`). Outline, notch, pins, pin order,
-supply grid and bumps are those of release 1.1. The block draws 167.32 mW on
-the workload at TT, against 287.45 mW before (run 130), which lowers the
+supply grid and bumps are those of release 1.1. The block draws 167.41 mW on
+the workload at TT, against 287.45 mW before (run 131), which lowers the
 current that the chip's supply must bring. Inside each tile the logic behind
 the input port registers leaves reset one cycle after them (:doc:`tile`,
 section 14); no port of cps_top changes its behaviour. Figures below that
-predate release 1.2 name their run. Flat timing of release 1.2 leaves one tile
-port bit 3.8 ps over its budget and a hold miss of 0.6 ps at the ph_ready
-port in the flat (run 205), listed as open.
+predate release 1.2 name their run. Flat timing of release 1.2 keeps every
+tile port within budget version 2 in both modes at both corners, with setup
++4.3 ps and hold +10.1 ps (run 206).
 
 
 1 Outline and notch

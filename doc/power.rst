@@ -453,44 +453,48 @@ Scan                       every ICG's SE on scan_en (held by the floorplan chec
 =========
 
 Both levels were built again from the RTL of release 1.2 on the floorplans of
-release 1.1 and signed off (runs 019 and 130). The power of each part on the
-workload at TT, from the sign-off power group, is given below against release
-1.1.
+release 1.1 and signed off (runs 019 and 130), and built once more with the
+flat margins of run 206 by a clean ``make signoff`` (runs 020 and 131), which
+is the release. The power of each part on the workload at TT, from the
+sign-off power group of runs 020 and 131, is given below against release
+1.1. Runs 019 and 130 drew 31.09 and 167.32 mW.
 
 =================================  ==========  ==========  ==========  ==========
 Part                               Tile 1.1    Tile 1.2    Top 1.1     Top 1.2
 =================================  ==========  ==========  ==========  ==========
 SRAMs, fixed                       24.00       24.00       25.00       25.00
 SRAMs, Liberty energy              22.62       3.27        11.57       2.25
-Flops                              6.23        1.65        14.78       6.63
+Flops                              6.23        1.65        14.78       6.64
 Clock gates                        0.003       0.023       none        0.43
-Buffers and inverters              3.25        1.88        8.60        7.35
-of which clock tree                2.86        1.52        6.55        5.62
-Other logic                        0.32        0.28        1.81        1.29
-Own power                          56.42       31.09       61.76       42.95
-With the four tiles                                        287.45      167.32
-Workload energy (nJ)               13,660      7,527       69,592      40,508
+Buffers and inverters              3.25        1.88        8.60        7.42
+of which clock tree                2.86        1.52        6.55        5.73
+Other logic                        0.32        0.28        1.81        1.30
+Own power                          56.42       31.09       61.76       43.04
+With the four tiles                                        287.45      167.41
+Workload energy (nJ)               13,660      7,528       69,592      40,531
 =================================  ==========  ==========  ==========  ==========
 
 The tile draws 31.09 mW against the target of 36.0 mW, and the top with its
-tiles 167.32 mW against 185.0 mW. The SRAM gates gave 19.4 mW a tile and
+tiles 167.41 mW against 185.0 mW. The SRAM gates gave 19.4 mW a tile and
 9.3 mW at the top, as section 3.3 expected. The flops of a tile fell by
-4.6 mW and those of the top by 8.2 mW. 93.2% of the tile's flops and 96.9% of
+4.6 mW and those of the top by 8.1 mW. 93.2% of the tile's flops and 96.9% of
 the top's sit behind a gate.
 
 The clock trees are deeper, as the figures below show. Each gate is a sink
 of the tree above and the root of its own, and the deeper trees spend more of
 the 5% derate, which took setup at SS from +23.3 to +6.2 ps in the tile and
-from +20.5 to +1.3 ps at the top.
+from +20.5 to +1.3 ps at the top in runs 019 and 130. With the flat margins
+the release has +13.5 ps in the tile and +17.8 ps at the top (runs 020 and
+131).
 
 =================================  ==========  ==========  ==========  ==========
 Tree                               Tile 1.1    Tile 1.2    Top 1.1     Top 1.2
 =================================  ==========  ==========  ==========  ==========
 Clock gates                        7           466         none        518
-Clock-tree buffers                 304         846         383         1,131
-Insertion delay, mean (SS)         247.6 ps    293.2 ps    508.5 ps    602.4 ps
-Skew (sign-off)                    17.5 ps     17.7 ps     27.3 ps     43.2 ps
-Hold buffers                       2,792       7,221       2,432       6,506
+Clock-tree buffers                 304         846         383         1,137
+Insertion delay, mean (SS)         247.6 ps    293.2 ps    508.5 ps    585.4 ps
+Skew (sign-off)                    17.5 ps     17.8 ps     27.3 ps     79.3 ps
+Hold buffers                       2,792       4,348       2,432       5,416
 =================================  ==========  ==========  ==========  ==========
 
 The clock-gating checks of every gate's enable, worst first, are written by
@@ -504,6 +508,6 @@ Level  Setup at SS, worst first                    Hold at FF, worst first
 =====  ==========================================  ==================================
 tile   clockgate$_422 +24.2 ps, $_420 +24.7 ps,    clockgate$_426 +66.4 ps,
        $_421 +24.9 ps                              $_424 +66.6 ps, $_425 +66.8 ps
-top    clockgate$_24 +15.1 ps, $_23 +15.5 ps,      clockgate$_25 +72.2 ps,
-       $_509 +43.9 ps                              $_23 +84.5 ps, $_24 +84.9 ps
+top    clockgate$_509 +16.7 ps, $_24 +38.1 ps,     clockgate$_23 +69.7 ps,
+       $_25 +38.7 ps                               $_24 +74.2 ps, $_25 +74.9 ps
 =====  ==========================================  ==================================

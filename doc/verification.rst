@@ -844,14 +844,15 @@ netlists of release 1.2. ``make check-reset-x-netlist`` runs the four-state
 reset check on the routed top with the tiles' netlists and the kit's cell
 models, and ``make check-reset-x-netlist-bad`` leaves the driver of
 ring_dout[0] open and expects unknown outputs. The results are in run 019
-and run 130.
+and run 130; the clean ``make signoff`` of runs 020 and 131 ran them all again
+on the netlists of the release, and each passed and failed on its bad input.
 
 13.4 Mutants of the gates
 -------------------------
 
 The sign-off command's mutant check drew mutants in the changed modules too
-(runs 019 and 130: tile 93.3% of all and 90% of control logic caught, top
-96.7% and 80%). Two survivors touch a gate. Top survivor 101 holds
+(runs 019 and 130, and the same figures in runs 020 and 131: tile 93.3% of
+all and 90% of control logic caught, top 96.7% and 80%). Two survivors touch a gate. Top survivor 101 holds
 ``!reset_n`` at 1 in the logic of u_tile_se.prolong_reset_tail, which keeps
 that tile's prolongation gate open and changes no function; the gating check
 fails on exactly that gate forced open (``make check-gating-each``). Tile

@@ -18,7 +18,8 @@ record, which need the tile's own run and recorded figures). Run 129 is the
 clean make signoff of release 1.1, whose top row is the ECO top. Runs 019
 and 130 are release 1.2: their first rows are the first gated layouts at
 global route (gates from four bits), their second rows the signed-off
-layouts.
+layouts. Runs 020, 131 and 206 are release 1.2 as recorded, with the flat
+margins, from a clean make signoff of commit 4e3c320.
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -42,6 +43,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 018  tile   sign-off   +23.3     0         +10.0      0         0        26,952
 019  tile   global     -34.0     -590      +9.9       4         not run  26,952
 019  tile   sign-off   +6.2      0         +12.7      2         0        26,952
+020  tile   sign-off   +13.5     0         +8.2       2         0        26,952
 100  top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
 101  top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
 102  top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
@@ -72,12 +74,14 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 129  top    sign-off   +20.5     0         +12.5      not run   0        151,018
 130  top    global     -90.0     -7,481    -19.8      not run   not run  151,018
 130  top    sign-off   +1.3      0         +6.2       2         0        151,018
+131  top    sign-off   +17.8     0         +12.2      1         0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
 203  flat   GDS        +15.7     0         +8.6       not run   not run  151,018
 204  flat   GDS        +15.9     0         +8.6       not run   not run  151,018
 205  flat   GDS        +2.0      0         -0.6       not run   not run  151,018
+206  flat   GDS        +4.3      0         +10.1      not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 
 The runs that check the function are listed below.

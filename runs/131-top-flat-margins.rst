@@ -107,6 +107,20 @@ level-3 SRAM reads 2.113% at the worst point of its pins (2.12% in run 130,
    TILE-FEED-IR PASS: 1.431% in all (at most 3%), 0.636% in the top's grid (at most 2%), worst at u_tile_se VDD
    top's own cells, all drawing: VDD 2.113% at u_coarse.u_level3.u_macro, VSS 1.845% at u_coarse.u_level1_black.u_macro
 
+``make handoff`` built the views of this layout and of run 020 from commit
+b359751 (the flow of 4e3c320 with the plain-SDC check's bad input mended),
+with the sign-off reports of the clean run beside the same DEFs. Its
+plain-SDC timing in OpenROAD matched sign-off on every check, and its bad
+input failed as it must. The router's own timer read the top's worst setup
+path, ph_ready to u_phase.fill[2], at +8.3 ps against sign-off's +17.8 ps;
+its figures are listed for comparison only.
+
+.. code-block:: text
+
+   cps_top   func   slow     setup  17.825    17.825    +0.000      8.318     -9.507      same  ph_ready -> u_phase.fill[2]$_DFF_P_
+   SDC-TIMING PASS: 24 figures within 1 ps of sign-off, same worst paths
+   FAIL  cps_tile func slow setup: -25.692 ps against 13.460 ps at sign-off, -39.152 ps   (bad input)
+
 .. image:: img/cps_top_route.png
 
 .. image:: img/cps_top_clock.png

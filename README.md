@@ -10,7 +10,7 @@ quadrant and eight banks each) and an L-shaped top (`cps_top`) with the coarse
 levels, the sequencer and the streams. From release 1.2 its SRAMs and
 registers are clocked only in the cycles that use them.
 
-![Routed top with its four tiles, run 130](runs/img/cps_top_route.png)
+![Routed top with its four tiles, run 131](runs/img/cps_top_route.png)
 
 ## Releases
 
@@ -23,54 +23,62 @@ running `make signoff` (and `make handoff` for its views).
 |---|---|---|---|---|---|
 | 1.0 | 7a02219 (sources), 963949e (record) | 2026-12-23 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row) |
 | 1.1 | eee1132 (sources), 0355cd0 (record) | 2026-12-24 | SIGNOFF PASS | ECO top (cps_top_eco): SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
-| 1.2 | 2481db4 (sources), 55491c8 (record) | 2026-12-24 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row); flat timing (one port bit 3.8 ps over budget, hold -0.6 ps) |
+| 1.2 | 4e3c320 (sources), 53785fa (record) | 2026-12-24 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
 
 Release 1.2 is the first power recovery. It is a new build of both levels
 from RTL that includes release 1.1's phase offset, which is now part of
 `rtl/`, `model/` and the bench; the ECO of release 1.1 and its configuration
-have left main, and history keeps them. Its figures come from whole sign-off
-runs of the working build of commit 2481db4 (runs 019, 130 and 205). A clean
-`make signoff` of release 1.2 from a fresh clone has not been run.
+have left main, and history keeps them. Its figures come from one clean
+`make signoff` of commit 4e3c320 in a fresh clone with an empty build folder,
+which ran in one invocation of 99 minutes and exited 0 (runs 020, 131 and
+206), and `make handoff` built its views from commit b359751. At 4e3c320
+`make handoff` stops at its plain-SDC check's bad input, which assumed that
+the tile's worst setup path starts at a port; b359751 mends only that, so
+its layouts are those of 4e3c320. A first record of release 1.2, at
+2481db4 and 55491c8 (runs 019, 130 and 205), left flat timing open; those
+commits are superseded.
 
 ## Targets and results
 
-Every figure below is release 1.2's, from the runs named. Release 1.1's
-figures are those of run 129 (commit eee1132).
+Every figure below is release 1.2's, from the runs named (the clean
+`make signoff` of commit 4e3c320). Release 1.1's figures are those of run 129
+(commit eee1132).
 
 | Target | Specification | Measured (release 1.2) | Run |
 |---|---|---|---|
-| Power, tile, workload at TT | <= 36.0 mW | 31.09 mW (56.42 in release 1.1) | 019 |
-| Power, top with four tiles | <= 185.0 mW | 167.32 mW (287.45 in release 1.1) | 130 |
-| Energy per workload | no limit | tile 7,527 nJ, top with tiles 40,508 nJ | 019, 130 |
-| Flops behind a clock gate | no limit | tile 93.2%, top 96.9% | 019, 130 |
-| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +6.2 ps, top +1.3 ps, flat +2.0 ps | 019, 130, 205 |
-| Hold at FF | slack >= 0 | tile +12.7 ps, top +6.2 ps, flat -0.6 ps (open) | 019, 130, 205 |
-| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,747 ps, top +258.0 ps, flat +293.0 ps | 019, 130, 205 |
-| Scan shift through every chain | all chains shift | 4 tile and 21 top chains, gates open under scan_en | 130 |
-| Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle | 130 |
-| No flat path breaks a port budget | 0 port bits | 1 (u_tile_sw pr_data[24], 3.8 ps inside the tile, func SS), open | 205 |
-| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 130 |
-| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms), unchanged | 130 |
+| Power, tile, workload at TT | <= 36.0 mW | 31.09 mW (56.42 in release 1.1) | 020 |
+| Power, top with four tiles | <= 185.0 mW | 167.41 mW (287.45 in release 1.1) | 131 |
+| Energy per workload | no limit | tile 7,528 nJ, top with tiles 40,531 nJ | 020, 131 |
+| Flops behind a clock gate | no limit | tile 93.2% (466 gates), top 96.9% (518 gates) | 020, 131 |
+| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +13.5 ps, top +17.8 ps, flat +4.3 ps | 020, 131, 206 |
+| Hold at FF | slack >= 0 | tile +8.2 ps, top +12.2 ps, flat +10.1 ps | 020, 131, 206 |
+| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,789 ps, top +260.2 ps, flat +287.6 ps | 020, 131, 206 |
+| Scan shift through every chain | all chains shift | 4 tile and 21 top chains, gates open under scan_en | 131 |
+| Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle | 131 |
+| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners | 206 |
+| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 131 |
+| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms), unchanged | 131 |
 | Lowest mode left after 16 V-cycles | <= 1% | 0.6% on the ramp | 300 |
-| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion) | 130 |
-| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 130 |
-| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 019 |
-| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 130 |
-| Plain channels between tiles | <= 12 um | as release 1.1 (check-targets passes) | 130 |
-| SLVT share of cells | <= 32% | tile 9.3%, top 11.4% | 130 |
-| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 130 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.33%; under every tile placement 1.433% in all, 0.638% in the top's grid (own check, tiles drawn at 49.5 mW); 3.24% by the sign-off check's point load (open, tool) | 019, 130 |
-| Cells per tile (LANES = 2) | ceiling 50,000 | 41,413 synthesized | 019 |
-| Cells of the top's own logic | ceiling 95,000 | 41,492 synthesized | 130 |
-| Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches | 130 |
-| Mutants | 85% of all, 70% of control logic | tile 93.3% and 90%, top 96.7% and 80% | 019, 130 |
+| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion, 12 links in the layout) | 131 |
+| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 131 |
+| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 020 |
+| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 131 |
+| Plain channels between tiles | <= 12 um | 11.856 to 11.874 um | 131 |
+| SLVT share of cells | <= 32% | tile 9.9%, top 10.0% | 020, 131 |
+| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 131 |
+| Static IR drop | 1.0% tile, 2.0% top | tile 0.33%; under every tile placement 1.431% in all, 0.636% in the top's grid (own check, tiles drawn at 49.5 mW); 3.24% and 3.27% by the sign-off check's point load (open, tool) | 020, 131 |
+| Cells per tile (LANES = 2) | ceiling 50,000 | 41,413 synthesized | 020 |
+| Cells of the top's own logic | ceiling 95,000 | 41,325 synthesized | 131 |
+| Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches | 131 |
+| Mutants | 85% of all, 70% of control logic | tile 93.3% and 90%, top 96.7% and 80% | 020, 131 |
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS, run 019). The top ends SIGNOFF OPEN with
-only ir open on its 'tool:' row (run 130). Both power targets are met. The
-flat timing of the two levels, the project's own check, misses (run 205), so
-release 1.2 is not signed off in full.
+The tile is signed off (SIGNOFF PASS, run 020). The top ends SIGNOFF OPEN with
+only ir open on its 'tool:' row (run 131). Both power targets are met, and the
+flat timing of the two levels, the project's own check, passes in both modes
+at both corners with no port bit over budget (run 206). Every project check
+passed and failed on its bad input in the same clean `make signoff`.
 
 Closed in release 1.2:
 - Power analysis by unit and busy fractions (`doc/power.rst`), the plan and
@@ -82,24 +90,28 @@ Closed in release 1.2:
   (`make check-gating-each`); the workload with the SRAMs ungated
   (`make check-sram-open`); the four-state reset check on the routed
   netlist; scan shift and functional-scan checks on the new netlists.
+- Flat timing, open after two attempts in the first record (run 205), closed
+  by a third: the tile's routed repair keeps 45 ps of setup on input port
+  paths and pads hold only where it misses the margin, and the top's ECO
+  stage keeps 30 ps on output port paths and 8 ps of hold (run 206).
+- A clean `make signoff` of release 1.2 from a fresh clone (99 minutes, one
+  invocation, exit 0), and `make handoff` of its views.
 
 Open:
-- Flat timing (tb/pending `flat_timing`): u_tile_sw pr_data[24] is 3.8 ps
-  over its inside budget in functional mode at SS, and the path from the
-  ph_ready port to u_phase.fill[3] misses hold by 0.6 ps at FF in the flat
-  (+3.4 ps in the top's own timing). Two attempts were made (run 205).
 - The top's ir check (tool, `tb/pending`): signoff 1.6d still draws each
-  tile's power at one node and reads 3.24% and 3.27% at the tile centres;
-  `make check-tile-feed-ir` stands in. With the tiles gated, the timer that
-  this check uses clocks every register, so it draws each tile at about 49 mW
-  rather than the sign-off's 31.09 mW, which overstates its drop.
-- No clean `make signoff` of release 1.2 from a fresh clone has been run.
-- `make handoff` has not been run for release 1.2.
+  tile's power at one node and reads 3.24% and 3.27% at the tile centres
+  (run 131); `make check-tile-feed-ir` stands in. With the tiles gated, the
+  timer that this check uses clocks every register, so it draws each tile at
+  about 49.5 mW rather than the sign-off's 31.09 mW, which overstates its drop;
+  on that load the level-3 SRAM reads 2.113% at the worst point of its pins,
+  above the top's 2.0%.
 
 Known weaknesses:
-- Setup at SS is thin: +1.3 ps at the top and +6.2 ps in the tile, against
-  +20.5 and +23.3 ps in release 1.1. The gated trees are deeper and take more
-  of the 5% derate.
+- Flat setup at SS is +4.3 ps, and the rs_ inputs keep 4.3 ps of their inside
+  budget in the flat (run 206). Tile hold at FF is +8.2 ps, under the flow's
+  10 ps margin, since the routed repair no longer pads ends that meet it.
+- The top's sign-off skew rose to 79.3 ps (43.2 ps in run 130), within the
+  clocks check.
 - The gating check counts the RTL's gates on the RTL only; the 447 and 509
   gates that synthesis puts in are covered by the bench and the equivalence
   check, not by an edge count on the netlist.
@@ -109,8 +121,8 @@ Known weaknesses:
   (`doc/verification.rst`, section 13.4).
 - The halo relay's gate stays open through load, commit, divide and emit
   (about 0.09 mW, review row G5).
-- Hold buffers rose from 2,792 to 7,221 in the tile and from 2,432 to 6,506
-  at the top (0.04 mW in the tile).
+- Hold buffers rose from 2,792 to 4,348 in the tile and from 2,432 to 5,416
+  at the top (0.04 and 0.16 mW).
 
 ## Build and test
 

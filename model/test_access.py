@@ -12,6 +12,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import cps_access as access  # noqa: E402
 import cps_model as model  # noqa: E402
 
+sys.path.insert(0, str(model.REPO / "scripts"))
+import sram_bounds  # noqa: E402
+
 
 def total(counts, kind=None, prefix=""):
     return sum(count for (sram, what), count in counts.items()
@@ -117,3 +120,21 @@ def test_black_plane_only_loads_and_reads_out():
     counts = access.frame_accesses([zero] * 3, model.Config(nvc=1))
     assert total(counts, prefix="u_coarse") == 0
     assert by_sram(counts)["u_tile_se.g_colour[1].g_bank[2].u_ram"] == 3 * 2 * 256
+
+
+def test_workload_frame_matches_the_measured_ce_cycles():
+    _, config, densities = sram_bounds.workload()
+    counts = by_sram(access.frame_accesses(densities, config))
+    assert len(counts) == 36
+    for tile in access.TILES:
+        for colour in (0, 1):
+            banks = [counts[f"{tile}.{access.bank(colour, m)}"] for m in range(4)]
+            assert banks == [14352, 14592, 14592, 14448]
+    coarse = [counts[name] for name in (*access.LEVEL1, access.LEVEL2, access.LEVEL3)]
+    assert coarse == [26280, 26280, 18960, 12672]
+
+
+def test_bound_table_is_up_to_date():
+    text, count = sram_bounds.render()
+    assert count == 36
+    assert sram_bounds.OUTPUT.read_text() == text

@@ -506,18 +506,22 @@ check-scan-shift-bad: $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done \
 # ----------------------------------------------------------------------------
 # The workload run with a monitor bound into the bench and into every clock
 # gate. Each gate's edges are held to the busy cycles of the unit or SRAM
-# behind it (tests/cases/gating_bounds.tsv), so that a gate left open fails.
-# The bad input forces one lane gate open. The monitor is generated from the
-# synthesized netlists of both levels by make busy-monitor.
-.PHONY: check-gating check-gating-bad busy-monitor power-by-unit
+# behind it (tests/cases/gating_bounds.tsv), so that a gate left open fails,
+# and each SRAM's ce cycles to the model's accesses on the same frame
+# (tests/cases/sram_bounds.tsv, written by make sram-bounds), so that extra
+# accesses fail. The bad input forces one lane gate open. The monitor is
+# generated from the synthesized netlists of both levels by make busy-monitor.
+.PHONY: check-gating check-gating-bad busy-monitor sram-bounds power-by-unit
 
 GATING         := build/gating
 GATING_INPUTS  := tb/busy.f tb/busy_monitor.sv tb/cps_top_tb.sv tests/cases/gating_bounds.tsv \
-                  scripts/busy_monitor.py $(TILE_RTL) $(wildcard rtl/*.sv)
+                  tests/cases/sram_bounds.tsv scripts/busy_monitor.py scripts/sram_bounds.py \
+                  model/cps_access.py model/cps_model.py $(TILE_RTL) $(wildcard rtl/*.sv)
 GATING_FORCED  := cps_top_tb.dut.u_tile_nw.g_two_lanes.g_lane[0].u_lane_gate
 
 check-gating: $(GATING_INPUTS)
 	mkdir -p $(GATING)
+	python3 scripts/sram_bounds.py --check
 	$(call simulate,tb/busy.f,cps_top_tb,1,$(GATING)/busy.log)
 	python3 scripts/busy_monitor.py report $(GATING)/busy.log > $(GATING)/busy.txt
 	python3 scripts/busy_monitor.py check $(GATING)/busy.log > $(GATING)/check.txt || (cat $(GATING)/check.txt; exit 1)
@@ -558,6 +562,9 @@ check-gating-each: $(GATING_INPUTS)
 
 busy-monitor: $(TILE_SYNTH)/cps_tile.v $(TOP_SYNTH)/cps_top.v scripts/busy_monitor.py
 	python3 scripts/busy_monitor.py generate --tile $(TILE_SYNTH)/cps_tile.v --top $(TOP_SYNTH)/cps_top.v
+
+sram-bounds:
+	python3 scripts/sram_bounds.py
 
 # The workload with every SRAM clocked in every cycle, as the macros were
 # before their gates. The models then make the read data unknown after each

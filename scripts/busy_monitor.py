@@ -369,9 +369,37 @@ def read_bounds(path):
     return rows
 
 
+def read_sram_bounds(path):
+    bounds = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail("GATING", f"cannot read {path}: {error}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "sram":
+                continue
+            try:
+                sram, model, allowance, bound = fields[0], int(fields[3]), int(fields[4]), int(fields[5])
+            except (IndexError, ValueError):
+                fail("GATING", f"{path}:{number}: not sram, reads, writes, model, allowance, bound and "
+                               f"reason: {line.rstrip()!r}")
+            if bound != model + allowance or sram in bounds:
+                fail("GATING", f"{path}:{number}: bound is not model + allowance, or a second row: "
+                               f"{line.rstrip()!r}")
+            bounds[sram] = (model, allowance, bound)
+    if not bounds:
+        fail("GATING", f"{path} has no row")
+    return bounds
+
+
 def check(options):
     cycles, _, units, srams, gates = read_log("GATING", options.log)
     rows = read_bounds(options.bounds)
+    sram_bounds = read_sram_bounds(options.sram_bounds)
     if not gates:
         fail("GATING", f"{options.log} names no clock gate")
 
@@ -404,12 +432,31 @@ def check(options):
     for row in rows:
         if row["line"] not in used:
             failures.append(f"row {row['line']} ({row['gate']}) matches no gate")
+
+    # ce cycles of every SRAM against the model's accesses
     print()
-    print(f"{len(gates)} gates in a window of {cycles:,} cycles")
+    width = max(len(name) for name in list(srams) + list(sram_bounds)) + 2
+    print(f"{'SRAM':<{width}}{'ce':>9}{'Model':>9}{'Bound':>9}")
+    for sram in sorted(srams, key=order):
+        if sram not in sram_bounds:
+            failures.append(f"{sram}: no row in {options.sram_bounds}")
+            print(f"{sram:<{width}}{srams[sram]:>9}  (no row)")
+            continue
+        model, allowance, bound = sram_bounds[sram]
+        verdict = "ok" if srams[sram] <= bound else "OVER"
+        if verdict != "ok":
+            failures.append(f"{sram}: {srams[sram]} ce cycles over its bound of {bound} "
+                            f"(model {model} + allowance {allowance})")
+        print(f"{sram:<{width}}{srams[sram]:>9}{model:>9}{bound:>9}  {verdict}")
+    for sram in sorted(set(sram_bounds) - set(srams), key=order):
+        failures.append(f"{sram}: row of {options.sram_bounds} without an SRAM in the log")
+
+    print()
+    print(f"{len(gates)} gates and {len(srams)} SRAMs in a window of {cycles:,} cycles")
     for line in failures:
         print(line)
     if failures:
-        fail("GATING", f"{len(failures)} of the gates or rows fail")
+        fail("GATING", f"{len(failures)} of the gates, SRAMs or rows fail")
     print("GATING PASS")
 
 
@@ -428,9 +475,10 @@ def main():
     command.add_argument("--csv")
     command.set_defaults(run=report)
 
-    command = commands.add_parser("check", help="gate edges against the bounds")
+    command = commands.add_parser("check", help="gate edges and SRAM ce cycles against the bounds")
     command.add_argument("log")
     command.add_argument("--bounds", default="tests/cases/gating_bounds.tsv")
+    command.add_argument("--sram-bounds", default="tests/cases/sram_bounds.tsv")
     command.set_defaults(run=check)
 
     options = parser.parse_args()

@@ -509,9 +509,10 @@ check-scan-shift-bad: $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done \
 # behind it (tests/cases/gating_bounds.tsv), so that a gate left open fails,
 # and each SRAM's ce cycles to the model's accesses on the same frame
 # (tests/cases/sram_bounds.tsv, written by make sram-bounds), so that extra
-# accesses fail. The bad input forces one lane gate open. The monitor is
-# generated from the synthesized netlists of both levels by make busy-monitor.
-.PHONY: check-gating check-gating-bad busy-monitor sram-bounds power-by-unit
+# accesses fail. The bad inputs force one lane gate open and add the reads of
+# tile mutant 103. The monitor is generated from the synthesized netlists of
+# both levels by make busy-monitor.
+.PHONY: check-gating check-gating-bad check-gating-ce-bad busy-monitor sram-bounds power-by-unit
 
 GATING         := build/gating
 GATING_INPUTS  := tb/busy.f tb/busy_monitor.sv tb/cps_top_tb.sv tests/cases/gating_bounds.tsv \
@@ -535,6 +536,30 @@ check-gating-bad: $(GATING_INPUTS)
 	$(call simulate,$(GATING)/bad/busy.f,cps_top_tb,1,$(GATING)/bad/busy.log)
 	! python3 scripts/busy_monitor.py check $(GATING)/bad/busy.log > $(GATING)/bad/check.txt
 	grep "^GATING FAIL" $(GATING)/bad/check.txt
+
+# Tile mutant 103 on a copy of the RTL: the bench passes and every gate keeps
+# to its ce, so only the ce bounds of bank 0 of colour 0 may fail, in every
+# tile, since the four share the module.
+GATING_CE_BAD   := $(GATING)/ce_bad
+GATING_CE_PATCH := tests/cases/tile_read_out_bank0.patch
+GATING_CE_ROW   := g_colour\[0\]\.g_bank\[0\]\.u_ram: [0-9]* ce cycles over
+
+check-gating-ce-bad: $(GATING_INPUTS) $(GATING_CE_PATCH)
+	rm -rf $(GATING_CE_BAD)
+	mkdir -p $(GATING_CE_BAD)
+	cp -r rtl $(GATING_CE_BAD)/
+	patch -s -d $(GATING_CE_BAD) -p1 < $(GATING_CE_PATCH)
+	sed 's|^rtl/|$(GATING_CE_BAD)/rtl/|' tb/bench.f > $(GATING_CE_BAD)/bench.f
+	sed 's|^-f tb/bench.f$$|-f $(GATING_CE_BAD)/bench.f|' tb/busy.f > $(GATING_CE_BAD)/busy.f
+	grep -q "^$(GATING_CE_BAD)/rtl/cps_tile.sv$$" $(GATING_CE_BAD)/bench.f
+	grep -q "^-f $(GATING_CE_BAD)/bench.f$$" $(GATING_CE_BAD)/busy.f
+	$(call simulate,$(GATING_CE_BAD)/busy.f,cps_top_tb,1,$(GATING_CE_BAD)/busy.log)
+	grep "^BENCH PASS" $(GATING_CE_BAD)/busy.log
+	! python3 scripts/busy_monitor.py check $(GATING_CE_BAD)/busy.log > $(GATING_CE_BAD)/check.txt
+	grep "^GATING FAIL" $(GATING_CE_BAD)/check.txt
+	grep "^u_tile_nw\.$(GATING_CE_ROW)" $(GATING_CE_BAD)/check.txt
+	test "$$(grep -c "^u_tile_[a-z]*\.$(GATING_CE_ROW)" $(GATING_CE_BAD)/check.txt)" \
+	    = "$$(sed -n 's/^GATING FAIL: \([0-9]*\) of .*/\1/p' $(GATING_CE_BAD)/check.txt)"
 
 # Every kind of gate of the RTL forced open in turn, each of which must fail
 GATING_EACH := u_tile_ne.g_colour[1].g_bank[2].u_ram.u_gate u_tile_sw.u_restrict_gate \
@@ -860,7 +885,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory -k -j 1 flat-timing check-targets check-targets-bad \
 	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
-	    check-gating check-gating-bad check-gating-each check-sram-open check-sram-open-bad \
+	    check-gating check-gating-bad check-gating-ce-bad check-gating-each check-sram-open check-sram-open-bad \
 	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
 	    check-reset-x-netlist check-reset-x-netlist-bad
 

@@ -316,6 +316,61 @@ u_halo (top)          28.3%         24.7%
 The busy counts of the other units and the ce cycles of every SRAM are
 unchanged.
 
+2.7 SRAM access bound
+---------------------
+
+The gate of an SRAM is enabled by its ce, so a fault that adds accesses opens
+the gate with them, and the gate's edges still equal the SRAM's ce cycles.
+The gating check therefore also holds the ce cycles of every SRAM in the
+window to the accesses that the reference model makes on the same frame.
+
+``model/cps_access.py`` counts the reads and writes of every bank and coarse
+macro for each tile and coarse command, from the schedules in :doc:`tile`
+(sections 2, 4, 8 and 9) and :doc:`coarse` (sections 3 to 8). It takes the
+steps of each colour plane from the model's own solve, so that the sweep
+counts, the number of V-cycles and black planes, which are loaded and read
+out but not solved, follow the configuration. ``scripts/sram_bounds.py``
+reads the bench's workload run, whose window holds its first frame (scenario
+seam_nvc1 at NVC = 1 and NU = 1/1/5), and writes the bound of each SRAM, the
+model's count plus an allowance, to ``tests/cases/sram_bounds.tsv``. The table
+is generated and is written again by ``make sram-bounds`` after a change to
+the model, a schedule or the workload. ``make check-gating`` stops before the
+run when the table differs from the model, and the model's tests fail in that
+case as well.
+
+The check fails when the ce cycles of an SRAM exceed its bound, and names the
+SRAM with its count, the model's count and the allowance. It also fails when
+an SRAM in the log has no row and when a row has no SRAM.
+
+On the release 1.2 RTL every SRAM has exactly the model's count, so every
+allowance is 0. A bank's ce rises only for a load beat, a read-out request, a
+window read, a write-back or a prolongation access, and a coarse macro's only
+for a stream read, an own-read, a write-back, a span fetch or a gather,
+scatter or correction access, once for every word that the schedule names.
+The window holds whole planes, because the sequencer starts the next plane
+only after cps_phase has sent the last phase beat. A run with a monitor that
+also counted the cycles with we high found the model's reads and writes as
+well. The committed monitor counts ce only. The counts are given below and
+are the same in all four tiles.
+
+=========================  ======  ======  =====================
+SRAM                       Reads   Writes  Bound (ce cycles)
+=========================  ======  ======  =====================
+Bank (c, 0), c = 0, 1      11,280  3,072   14,352
+Bank (c, 1) and (c, 2)     11,520  3,072   14,592
+Bank (c, 3)                11,376  3,072   14,448
+u_coarse.u_level1_red      17,832  8,448   26,280
+u_coarse.u_level1_black    17,832  8,448   26,280
+u_coarse.u_level2          14,352  4,608   18,960
+u_coarse.u_level3          9,600   3,072   12,672
+=========================  ======  ======  =====================
+
+For the bad input, ``make check-gating-ce-bad`` runs the workload on a copy
+of the RTL with ``tests/cases/tile_read_out_bank0.patch``, which reads bank 0
+of colour 0 in every read-out cycle as tile mutant 103 does
+(:doc:`verification`, section 13.4). The bench passes and every gate stays
+within its bound, so the check must fail on the ce bound of that bank alone.
+
 
 3 Measures
 ==========

@@ -790,17 +790,24 @@ levels). Within the workload window it counts the rising edges of every gated
 clock and, for every unit and SRAM, the cycles in which one of its registers
 loads a new value or its ce is high (:doc:`power`, section 2). Each gate may
 have at most ratio x busy + slack edges, by its row in
-``tests/cases/gating_bounds.tsv``. The check fails on a gate over its bound, a
-gate without a row, a row without a gate, or a log without a window or a
-bench pass. ``make check-gating`` runs it, and ``make check-gating-bad``
-forces the lane-0 gate of u_tile_nw open and expects a failure. ``make
-check-gating-each`` forces eleven gates open in turn, one of each kind (a
-bank, the restriction, prolongation and lane gates of a tile, the coarse, top
-lane, level-1 and level-3 SRAM, halo relay, loader and phase gates), and each
-must fail. The force acts on the gate's own request, not on its enable port,
-because a force on the port reaches the net of the parent and with it the
-unit's function (a forced bank enable accessed the bank in every cycle and
-passed).
+``tests/cases/gating_bounds.tsv``. An SRAM's gate opens with every access,
+including one too many, so the ce cycles of every SRAM are also held to the
+accesses that the reference model makes on the same frame, by the bounds in
+``tests/cases/sram_bounds.tsv`` (:doc:`power`, section 2.7). The check fails
+on a gate or an SRAM over its bound, a gate or an SRAM without a row, a row
+without a gate or SRAM, or a log without a window or a bench pass. ``make
+check-gating`` runs it, and ``make check-gating-bad`` forces the lane-0 gate
+of u_tile_nw open and expects a failure. ``make check-gating-each`` forces
+eleven gates open in turn, one of each kind (a bank, the restriction,
+prolongation and lane gates of a tile, the coarse, top lane, level-1 and
+level-3 SRAM, halo relay, loader and phase gates), and each must fail. The
+force acts on the gate's own request, not on its enable port, because a force
+on the port reaches the net of the parent and with it the unit's function (a
+forced bank enable accessed the bank in every cycle and passed). ``make
+check-gating-ce-bad`` runs the workload on a copy of the RTL with tile mutant
+103 (section 13.4) and expects the bench to pass and the check to fail on the
+ce bound of bank 0 of colour 0 and on no other row. The patched module serves
+all four tiles, so that bank fails in each of them.
 
 The results on the release 1.2 RTL are given below (run 019).
 
@@ -814,6 +821,22 @@ make check-gating                           85 gates within their bounds, GATING
                                             in 48.2%
 make check-gating-bad                       fails on the forced lane gate (140,239
                                             edges against a bound of 19,073)
+make check-gating-each                      each of the eleven forced gates fails
+==========================================  =============================================
+
+The SRAM bounds were added after run 020 and were checked on the same RTL,
+which has not changed since commit 4e3c320. The results are given below.
+
+==========================================  =============================================
+Check                                       Result
+==========================================  =============================================
+make check-gating                           85 gates and 36 SRAMs within their bounds,
+                                            GATING PASS, and every SRAM with exactly the
+                                            model's ce cycles
+make check-gating-ce-bad                    BENCH PASS and every gate within its bound,
+                                            GATING FAIL on the four bank-(0, 0) rows
+                                            alone (16,656 ce cycles against 14,352)
+make check-gating-bad                       fails on the forced lane gate alone
 make check-gating-each                      each of the eleven forced gates fails
 ==========================================  =============================================
 
@@ -857,7 +880,12 @@ all and 90% of control logic caught, top 96.7% and 80%). Two survivors touch a g
 that tile's prolongation gate open and changes no function; the gating check
 fails on exactly that gate forced open (``make check-gating-each``). Tile
 survivor 103 holds the bank compare of the read-out at 1, so that bank 0
-of colour 0 is read in every read-out cycle: its ce and its gate both open
-more often, the gate's edges still equal its ce cycles, and the gating check
-does not see it. A bound on each SRAM's ce count itself is not written, so
-this survivor stands without a test.
+of colour 0 is read in every read-out cycle. Its ce and its gate open 768
+more times in each plane, and the gate's edges still equal its ce cycles, so
+the bound on the gate's edges does not see it. The bound on the SRAM's ce
+cycles does (section 13.1). ``make check-gating-ce-bad`` applies the same
+change to a copy of the RTL (``tests/cases/tile_read_out_bank0.patch``) and
+runs the workload with the monitor, and the check fails on the ce bound of
+that bank in every tile. The sign-off command's mutant check
+still counts 103 as a survivor, because its bench sees no output change and
+does not run the gating check.

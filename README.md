@@ -116,9 +116,10 @@ Known weaknesses:
   gates that synthesis puts in are covered by the bench and the equivalence
   check, not by an edge count on the netlist.
 - Tile mutant survivor 103 reads bank 0 in every read-out cycle, opening its
-  ce and its gate together; the gating check holds a gate to its ce and does
-  not see it, and no bound on the ce count is written
-  (`doc/verification.rst`, section 13.4).
+  ce and its gate together. The sign-off command's mutant check still counts
+  it as a survivor. The gating check now holds every SRAM's ce cycles to the
+  model's accesses and fails on it (`make check-gating-ce-bad`,
+  `doc/verification.rst`, section 13.4).
 - The halo relay's gate stays open through load, commit, divide and emit
   (about 0.09 mW, review row G5).
 - Hold buffers rose from 2,792 to 4,348 in the tile and from 2,432 to 5,416

@@ -769,29 +769,35 @@ check-targets-bad: $(TILE_FINAL)/cps_tile.def scripts/check_targets.py tests/cas
 # The sign-off command's ir check draws each tile's power at one node, so the
 # drop under each tile placement is checked here with the tile drawing its
 # power over its whole area, and with the top's own load added
-# (doc/floorplan.rst, section 8.11).
+# (doc/floorplan.rst, section 8.11). Every cell draws the power of its row in
+# its level's sign-off run, so the check follows the top's sign-off.
 .PHONY: check-tile-feed-ir check-tile-feed-ir-bad
 
-TILE_FEED_IR   := build/tile_feed_ir
-TILE_MW         = $(shell awk -F, '$$1 == "cps_tile" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
-TOP_MW          = $(shell awk -F, '$$1 == "cps_top" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
-TOP_MACRO_MW    = $(shell python3 -c 'import tomllib; added = {}; \
-                    [added.update(tomllib.load(open(name, "rb")).get("power", {}).get("macro_mw", {})) \
-                     for name in ("signoff/cps_top.limits.toml", "signoff/cps_top_common.toml")]; \
-                    print(" ".join(f"{macro} {mw}" for macro, mw in added.items()))')
-TILE_PLACEMENTS = $(shell awk '$$1 == "-" && $$3 == "cps_tile" { print $$2 }' $(TOP_FINAL)/cps_top.def)
-FEED_IR_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                  $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-                  $(foreach macro,fakeram_256x64 $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-FEED_IR_INPUTS  = $(TILE_BUILD)/final.done $(TOP_FINAL)/cps_top.def flow/cps_top/pdn.tcl flow/cps_tile/pdn.tcl \
-                  $(addprefix scripts/,tile_feed_ir.tcl bump_sources.py grid_resistance.tcl top_cell_power.tcl \
-                    flat_grid_def.py flat_grid_ir.tcl tile_feed_ir_report.py)
+TILE_FEED_IR     := build/tile_feed_ir
+FEED_IR_TILE_RUN := build/signoff/cps_tile_full
+FEED_IR_TOP_RUN  := build/signoff/cps_top_full
+TILE_PLACEMENTS   = $(shell awk '$$1 == "-" && $$3 == "cps_tile" { print $$2 }' $(TOP_FINAL)/cps_top.def)
+FEED_IR_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+                    $(foreach macro,fakeram_256x64 $(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+FEED_IR_INPUTS    = $(TILE_BUILD)/final.done $(TOP_FINAL)/cps_top.def flow/cps_top/pdn.tcl flow/cps_tile/pdn.tcl \
+                    $(addprefix scripts/,signoff_load.py tile_feed_ir.tcl bump_sources.py grid_resistance.tcl \
+                      flat_grid_def.py flat_grid_ir.tcl tile_feed_ir_report.py)
 
-# $(call tile_feed_ir,OUT,TILE_MW): the tile alone under each placement, the
-# top's cells and SRAMs, then the whole chip with every tile in place
+# $(call tile_load,OUT,TILE_RUN,SCALE)
+define tile_load
+python3 scripts/signoff_load.py --run $(2) --def $(TILE_FINAL)/cps_tile.def --config signoff/cps_tile.toml \
+    --scale $(3) --out $(1)/tile_power.txt --summary $(1)/tile_load.txt
+endef
+
+# $(call tile_feed_ir,OUT,TILE_SCALE): the loads of both levels, the tile
+# alone under each placement, then the whole chip with every tile in place
 define tile_feed_ir
 mkdir -p $(1)
-test -n "$(2)" && test -n "$(TOP_MW)" && test -n "$(TOP_MACRO_MW)" && test -n "$(TILE_PLACEMENTS)"
+test -n "$(TILE_PLACEMENTS)"
+$(call tile_load,$(1),$(FEED_IR_TILE_RUN),$(2))
+python3 scripts/signoff_load.py --run $(FEED_IR_TOP_RUN) --def $(TOP_FINAL)/cps_top.def --config signoff/cps_top.toml \
+    --partition cps_tile=$(FEED_IR_TILE_RUN) --out $(1)/top_power.txt --summary $(1)/top_load.txt
 for placement in $(TILE_PLACEMENTS); do \
     mkdir -p $(1)/$$placement && \
     python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --instance $$placement \
@@ -799,14 +805,9 @@ for placement in $(TILE_PLACEMENTS); do \
         --vdd-out $(1)/$$placement/vdd.vsrc --vss-out $(1)/$$placement/vss.vsrc || exit 1; \
 done
 python3 scripts/bump_sources.py --def $(TOP_FINAL)/cps_top.def --vdd-out $(1)/vdd.vsrc --vss-out $(1)/vss.vsrc
-IR_OUT=$(1) IR_LEFS="$(FEED_IR_LEFS)" IR_TILE_DEF=$(TILE_FINAL)/cps_tile.def IR_TILE_SPEF=$(TILE_FINAL)/cps_tile.spef \
-IR_TILE_MW=$(2) IR_VOLTS=0.7 IR_PLACEMENTS="$(TILE_PLACEMENTS)" IR_TOP_PDN=flow/cps_top/pdn.tcl \
-IR_TILE_PDN=flow/cps_tile/pdn.tcl \
+IR_OUT=$(1) IR_LEFS="$(FEED_IR_LEFS)" IR_TILE_DEF=$(TILE_FINAL)/cps_tile.def IR_TILE_POWER=$(1)/tile_power.txt \
+IR_VOLTS=0.7 IR_PLACEMENTS="$(TILE_PLACEMENTS)" IR_TOP_PDN=flow/cps_top/pdn.tcl IR_TILE_PDN=flow/cps_tile/pdn.tcl \
     $(call route_script,scripts/tile_feed_ir.tcl,$(1)/tile.log)
-IR_OUT=$(1) IR_LEFS="$(FEED_IR_LEFS) $(TILE_VIEWS)/cps_tile.lef" IR_TOP_DEF=$(TOP_FINAL)/cps_top.def \
-IR_TOP_SPEF=$(TOP_FINAL)/cps_top.spef IR_TILE_LIB=$(TILE_VIEWS)/cps_tile_typical.lib IR_TOP_MW=$(TOP_MW) \
-IR_TILE_MW=$(TILE_MW) IR_MACRO_MW="$(TOP_MACRO_MW)" \
-    $(call route_script,scripts/top_cell_power.tcl,$(1)/top.log)
 python3 scripts/flat_grid_def.py --top-def $(TOP_FINAL)/cps_top.def --tile-def $(TILE_FINAL)/cps_tile.def \
     $(foreach lef,$(FEED_IR_LEFS),--lef $(lef)) --out $(1)/flat.def
 IR_OUT=$(1) IR_LEFS="$(FEED_IR_LEFS)" IR_FLAT_DEF=$(1)/flat.def IR_TILE_POWER=$(1)/tile_power.txt \
@@ -818,14 +819,29 @@ endef
 
 check-tile-feed-ir: $(FEED_IR_INPUTS)
 	rm -rf $(TILE_FEED_IR)/good
-	$(call tile_feed_ir,$(TILE_FEED_IR)/good,$(TILE_MW))
+	$(call tile_feed_ir,$(TILE_FEED_IR)/good,1)
 	grep -q "TILE-FEED-IR PASS" $(TILE_FEED_IR)/good/tile_feed_ir.txt
 
-# Ten times the tile's power must fail the check.
+# Ten times the tile's power must fail the check. A power table that lacks
+# one SRAM's row, or whose SRAM draws 1 mW more than the run reports, must
+# stop the load.
 check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 	rm -rf $(TILE_FEED_IR)/bad
-	$(call tile_feed_ir,$(TILE_FEED_IR)/bad,$(shell awk 'BEGIN { print 10 * $(TILE_MW) }'))
+	$(call tile_feed_ir,$(TILE_FEED_IR)/bad,10)
 	grep -q "TILE-FEED-IR FAIL" $(TILE_FEED_IR)/bad/tile_feed_ir.txt
+	mkdir -p $(TILE_FEED_IR)/bad/no_row/power $(TILE_FEED_IR)/bad/more_power/power
+	cp $(FEED_IR_TILE_RUN)/report.json $(TILE_FEED_IR)/bad/no_row/
+	cp $(FEED_IR_TILE_RUN)/report.json $(TILE_FEED_IR)/bad/more_power/
+	awk -F'\t' '!($$2 == "fakeram_256x64" && !removed++)' $(FEED_IR_TILE_RUN)/power/instances.tsv \
+	    > $(TILE_FEED_IR)/bad/no_row/power/instances.tsv
+	awk 'BEGIN { FS = OFS = "\t" } $$2 == "fakeram_256x64" && !raised++ { $$3 += 0.001; $$6 += 0.001 } 1' \
+	    $(FEED_IR_TILE_RUN)/power/instances.tsv > $(TILE_FEED_IR)/bad/more_power/power/instances.tsv
+	! ( $(call tile_load,$(TILE_FEED_IR)/bad/no_row,$(TILE_FEED_IR)/bad/no_row,1) ) \
+	    > $(TILE_FEED_IR)/bad/no_row/load.log
+	grep "SIGNOFF-LOAD FAIL: instances of .* without a row" $(TILE_FEED_IR)/bad/no_row/load.log
+	! ( $(call tile_load,$(TILE_FEED_IR)/bad/more_power,$(TILE_FEED_IR)/bad/more_power,1) ) \
+	    > $(TILE_FEED_IR)/bad/more_power/load.log
+	grep "SIGNOFF-LOAD FAIL: the load sums to" $(TILE_FEED_IR)/bad/more_power/load.log
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -5,7 +5,9 @@
 # The top's routed grid is read with every tile's own grid and cells in place
 # and fed from all bumps. It is solved twice: with the tiles idle, which gives
 # the drop that the top's own cells and SRAMs cause under each tile, and with
-# everything drawing at once. Powers come from the two timer runs before.
+# everything drawing at once. Each cell draws the power of its row in its
+# level's sign-off run.
+#
 # The router's solver spreads an SRAM's current along the shapes of its supply
 # pins and gives the SRAM the voltage of their worst point. The sign-off
 # command draws it at one node tied to the middle of each shape instead, so
@@ -48,23 +50,40 @@ set top_powers  [read_powers $::env(IR_TOP_POWER)]
 # Each cell's group: its tile placement, or top
 set groups {}
 set members {}
+set load {}
+set srams {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set key [string map {\\ {}} $name]
   set slash [string first / $key]
   if {$slash > 0 && [dict exists $tile_powers [string range $key [expr {$slash + 1}] end]]} {
     set group [string range $key 0 [expr {$slash - 1}]]
-    dict lappend members tile [list $name [dict get $tile_powers [string range $key [expr {$slash + 1}] end]]]
+    set watts [dict get $tile_powers [string range $key [expr {$slash + 1}] end]]
+    dict lappend members tile [list $name $watts]
   } elseif {[dict exists $top_powers $key]} {
     set group top
-    dict lappend members top [list $name [dict get $top_powers $key]]
+    set watts [dict get $top_powers $key]
+    dict lappend members top [list $name $watts]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend srams $key
+    }
   } else {
     error "no power for $name"
   }
   if {$group ni $groups} {
     lappend groups $group
+    dict set load $group [list 0 0.0]
   }
+  lassign [dict get $load $group] cells sum
+  dict set load $group [list [incr cells] [expr {$sum + $watts}]]
 }
+
+set channel [open $out/flat_load.csv w]
+puts $channel "group,cells,power_w"
+dict for {group figures} $load {
+  puts $channel [join [list $group {*}$figures] ,]
+}
+close $channel
 
 # ----------------------------------------------------------------------------
 # Drop of each group, with the tiles idle and with all drawing
@@ -76,6 +95,8 @@ foreach net {VDD VSS} {
 
 set results [open $out/flat.csv w]
 puts $results "case,group,net,cells,drop_v,at"
+set sram_results [open $out/flat_srams.csv w]
+puts $sram_results "case,net,instance,drop_v"
 foreach case {idle all} {
   foreach member [dict get $members top] {
     set_pdnsim_inst_power -inst [lindex $member 0] -power [lindex $member 1]
@@ -90,6 +111,7 @@ foreach case {idle all} {
     set drop [dict create]
     set worst [dict create]
     set cells [dict create]
+    set sram_drop [dict create]
     set channel [open $file]
     gets $channel
     while {[gets $channel line] >= 0} {
@@ -108,8 +130,17 @@ foreach case {idle all} {
         dict set worst $group [string map {\\ {}} $name]
       }
       dict incr cells $group
+      if {$group eq "top" && [string map {\\ {}} $name] in $srams} {
+        dict set sram_drop [string map {\\ {}} $name] $value
+      }
     }
     close $channel
+    foreach sram $srams {
+      if {![dict exists $sram_drop $sram]} {
+        error "no voltage of $sram in $file"
+      }
+      puts $sram_results [join [list $case $net $sram [dict get $sram_drop $sram]] ,]
+    }
     foreach group $groups {
       if {![dict exists $cells $group]} {
         error "no voltage of a cell of $group in $file"
@@ -119,3 +150,4 @@ foreach case {idle all} {
   }
 }
 close $results
+close $sram_results

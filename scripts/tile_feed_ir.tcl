@@ -7,30 +7,15 @@
 # placement fed from the bumps over it through the top's M7, M8 and M9
 # straps, laid as the top lays them over that placement. The difference is
 # the top's share of the drop under a tile that draws its power over its
-# whole area. Cell powers follow the timer's power at one switching activity
-# for the whole tile, chosen so that the tile draws the power of its own
-# sign-off run; they are also written out for the solve of the whole chip.
-set platform $::env(PLATFORM_DIR)
-set out      $::env(IR_OUT)
+# whole area. Each cell draws the power of its row in the tile's sign-off
+# run.
+set out $::env(IR_OUT)
 file mkdir $out
 
-set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {SIMPLE 211120 AO 211120 OA 211120 INVBUF 220122} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_${release}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x64.lib
 foreach lef $::env(IR_LEFS) {
   read_lef $lef
 }
 read_def $::env(IR_TILE_DEF)
-
-set ::clock_tree_built 1
-read_sdc constraints/cps_tile.sdc
-set_propagated_clock [all_clocks]
-read_spef $::env(IR_TILE_SPEF)
 
 # ----------------------------------------------------------------------------
 # Layer resistances
@@ -40,26 +25,32 @@ source $::env(ROUTER_GRID_SETTINGS)
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Switching activity for the tile's power
+# Power of each cell
 # ----------------------------------------------------------------------------
-proc tile_mw {activity} {
-  set_power_activity -global -activity $activity
-  return [expr {1e3 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]
-}
-# The timer clocks every register and SRAM in every cycle, since it does not
-# see the gates' enables, so the gated tile of release 1.2 (31 mW in sign-off)
-# lies below the timer's power with no data switching (about 49 mW). The tile
-# is then drawn at that floor, more than it takes, and the report says so.
-set low  [tile_mw 0.0]
-set high [tile_mw 0.2]
-set activity [expr {max(0.0, 0.2 * ($::env(IR_TILE_MW) - $low) / ($high - $low))}]
-set drawn [tile_mw $activity]
-
-set channel [open $out/tile_power.txt w]
-foreach inst [get_cells *] {
-  puts $channel "[[sta::sta_to_db_inst $inst] getName] [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]"
+# Names are compared without DEF escapes, which the power table does not
+# keep.
+set powers {}
+set channel [open $::env(IR_TILE_POWER)]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+)\s+(\S+)$} $line - name watts] || ![string is double -strict $watts]} {
+    error "unreadable line in $::env(IR_TILE_POWER): $line"
+  }
+  dict set powers $name $watts
 }
 close $channel
+
+set drawn 0.0
+foreach inst [$block getInsts] {
+  set key [string map {\\ {}} [$inst getName]]
+  if {![dict exists $powers $key]} {
+    error "no power for [$inst getName]"
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power [dict get $powers $key]
+  set drawn [expr {$drawn + [dict get $powers $key]}]
+}
+if {[llength [$block getInsts]] != [dict size $powers]} {
+  error "[dict size $powers] powers for [llength [$block getInsts]] cells of the tile"
+}
 
 # ----------------------------------------------------------------------------
 # Drop of each rail, fed at the tile's pins
@@ -87,7 +78,7 @@ proc worst_drop {file volts} {
 set volts $::env(IR_VOLTS)
 set report [open $out/tile.txt w]
 puts $report "sheet and via resistances (ohm): $sheet"
-puts $report [format "tile power %.2f mW at activity %.3f (target %.2f mW)" $drawn $activity $::env(IR_TILE_MW)]
+puts $report [format "tile drawn in its own solves: %.4f mW on %d cells" [expr {1e3 * $drawn}] [dict size $powers]]
 close $report
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $volts : 0.0}]

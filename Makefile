@@ -849,8 +849,10 @@ check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 # One whole sign-off run at a time: the tile first, because the top's levels
 # check reads the tile's verdict on the same GDS. The project's own checks
 # then run one after another beside the top's sign-off, on inputs that are
-# all built before, so that no two makes build the same file.
-.PHONY: signoff signoff-top signoff-inputs signoff-checks
+# all built before, so that no two makes build the same file. The drop check
+# loads the power tables of both runs, so it starts when the top's run ends,
+# and it runs even where that run fails.
+.PHONY: signoff signoff-top signoff-inputs signoff-checks signoff-top-then-drop
 
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
@@ -858,16 +860,22 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-inputs
-	$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
+	$(MAKE) --no-print-directory -k -j 2 signoff-top-then-drop signoff-checks
 
 signoff-inputs: $(TOP_FINAL)/cps_top.gds $(foreach corner,slow typical fast,$(TILE_VIEWS)/cps_tile_$(corner).lib) \
                 $(SCAN_SHIFT)/cells/models.done
+
+signoff-top-then-drop:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k -j 1 check-tile-feed-ir check-tile-feed-ir-bad || status=1; \
+	exit $$status
 
 # Every check runs even where one fails, so that a miss listed in tb/pending
 # (flat timing in release 1.2) leaves the others judged; make still fails.
 signoff-checks:
 	$(MAKE) --no-print-directory -k -j 1 flat-timing check-targets check-targets-bad \
-	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
+	    check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
 	    check-gating check-gating-bad check-gating-each check-sram-open check-sram-open-bad \
 	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \

@@ -621,8 +621,9 @@ its ten M6 VDD pins, and the check reads 5.9% there (runs 116 and 122). That
 is not the drop of a tile that draws its power over its area. The project's
 whole-chip model spreads an SRAM's current along its supply pins instead and
 reads the worst point of them, 2.11% on VDD at the east end of the level-3
-SRAM's M4 rails, above the budget. Solved as the sign-off command solves it,
-the same model reads 1.67% and 1.55% at that SRAM (run 124).
+SRAM's M4 rails on the timer's load of run 120, above the budget. Solved as
+the sign-off command solves it, the same model reads 1.67% and 1.55% at that
+SRAM (run 124).
 
 The drop from the bumps to a tile's cells, through the top's grid, is
 checked by ``make check-tile-feed-ir`` for every placement. The routed tile
@@ -632,25 +633,59 @@ fed from the bumps over it, and once more fed at the tile's M6 pins as its
 own sign-off feeds it. The difference is the top's share. The drop that the
 top's own cells and SRAMs cause at the tile's cells is added, from a solve of
 the whole chip with every tile in place, and that solve with everything
-drawing at once is also taken. The cell powers follow the timer at one
-activity for each level, chosen so that the tile draws the 56.32 mW of its
-own sign-off run and the top's cells the rest of the top's power. The worst
-rail of each placement is listed below (run 120), in % of 0.7 V, against
-3% in all and 2% in the top's grid.
+drawing at once is also taken.
+
+Every cell draws the power of its row in its level's sign-off power table
+(``power/instances.tsv`` of the whole runs of the tile and the top), and every
+SRAM adds the fixed power of the sign-off configuration, so the check draws
+what sign-off draws: 31.09 mW a tile and 43.04 mW for the top's own cells and
+SRAMs. ``scripts/signoff_load.py`` refuses the load when a table or report is
+missing, when an instance of the layout has no row or a row names no
+instance, when the run read another layout, or when a level's sum, with each
+tile at the power of its own run, lies more than 0.001 mW from the power that
+the run reports. The check therefore runs after the top's sign-off in
+``make signoff``. The worst rail of each placement is listed below, from the
+layouts and power tables of runs 020 and 131, in % of 0.7 V, against 3% in
+all and 2% in the top's grid.
 
 =========  ======  ====  ==========  ==========  ==========  ==========
 Placement  Orient  Rail  From bumps  Top's grid  Top load    Total
 =========  ======  ====  ==========  ==========  ==========  ==========
-u_tile_sw  R0      VSS   1.084%      0.451%      0.023%      1.107%
-u_tile_se  MY      VDD   1.341%      0.712%      0.026%      1.367%
-u_tile_ne  MY      VSS   1.127%      0.494%      0.015%      1.142%
-u_tile_nw  MX      VDD   0.980%      0.352%      0.044%      1.024%
+u_tile_sw  R0      VSS   1.273%      0.798%      0.007%      1.280%
+u_tile_se  MY      VDD   1.539%      1.061%      0.011%      1.550%
+u_tile_ne  MY      VSS   1.314%      0.838%      0.007%      1.321%
+u_tile_nw  MX      VDD   1.156%      0.678%      0.042%      1.198%
 =========  ======  ====  ==========  ==========  ==========  ==========
 
-Fed at its pins the tile reads 0.63%, near its own sign-off's 0.57%, where
-the powers came from the workload. The check fails, as it must, when the
-tile draws ten times its power. Package and bump resistance, dynamic drop
-and current density are not covered.
+The check passes at 1.550% in all and 1.072% in the top's grid, both at
+u_tile_se on VDD. Fed at its pins the tile reads 0.478%, against 0.33% in its
+own sign-off (run 020), which draws each SRAM at one node. Release 1.2 first
+drew the timer's power, which clocks every register and SRAM in every cycle:
+49.47 mW a tile and 66.38 mW for the top's own cells, with 1.431% in all and
+0.636% in the top's grid on the same layouts (run 131). The top's share rose
+although the tile now draws less, because the tile's eight SRAMs take 27.27
+of its 31.09 mW (3.41 mW each), where the timer drew them at 22.55 of
+49.47 mW without their fixed power.
+
+The top's SRAMs are read at the worst point of their supply pins with every
+tile drawing, as listed below against the top's 2.0%. They are not part of
+the verdict.
+
+===============================  ==========  ======  ======
+SRAM                             Power       VDD     VSS
+===============================  ==========  ======  ======
+u_coarse.u_level1_red.u_macro    9.685 mW    1.525%  1.439%
+u_coarse.u_level1_black.u_macro  9.685 mW    0.890%  1.467%
+u_coarse.u_level2.u_macro        5.503 mW    1.104%  1.232%
+u_coarse.u_level3.u_macro        2.373 mW    1.091%  0.778%
+===============================  ==========  ======  ======
+
+The level-3 SRAM read 2.113% on VDD at the timer's 4.82 mW (run 131), above
+the budget, and reads 1.091% at its sign-off power. The check fails, as it
+must, when the tile draws ten times its power (15.405% in all), and the load
+is refused for a tile table without one SRAM's row and for one in which an
+SRAM draws 1 mW more than the run reports. Package and bump resistance,
+dynamic drop and current density are not covered.
 
 9 Port budget, version 2
 ========================

@@ -480,6 +480,14 @@ tiles 167.41 mW against 185.0 mW. The SRAM gates gave 19.4 mW a tile and
 4.6 mW and those of the top by 8.1 mW. 93.2% of the tile's flops and 96.9% of
 the top's sit behind a gate.
 
+The static drop check under the tile placements draws these powers cell by
+cell. The timer that it read before clocks every register and SRAM in every
+cycle, because it does not see the gates' enables, so it drew 49.47 mW a tile
+and 66.38 mW for the top's own cells. On the sign-off load the level-3 SRAM
+draws 2.37 mW, where the timer drew 4.82 mW, and reads 1.091% at the worst
+point of its supply pins against 2.113% before and the top's 2.0%
+(:doc:`floorplan`, section 8.11).
+
 The clock trees are deeper, as the figures below show. Each gate is a sink
 of the tree above and the root of its own, and the deeper trees spend more of
 the 5% derate, which took setup at SS from +23.3 to +6.2 ps in the tile and

@@ -876,6 +876,34 @@ check-tile-feed-ir-bad: $(FEED_IR_INPUTS)
 	grep "SIGNOFF-LOAD FAIL: the load sums to" $(TILE_FEED_IR)/bad/more_power/load.log
 
 # ----------------------------------------------------------------------------
+# Static drop of the top: split at the worst tile, and drop map
+# ----------------------------------------------------------------------------
+# Both read the drop analysis of a sign-off run of the top (IR_RUN). The map
+# is committed as runs/img/cps_top_ir_$(IR_RUN_NUMBER).png.
+.PHONY: ir-breakdown image-ir-top
+
+IR_RUN        ?= build/signoff/cps_top_full
+IR_RUN_NUMBER ?= latest
+IR_SCALE_PCT  ?= 2.0
+IR_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TILE_VIEWS)/cps_tile.lef \
+                 $(foreach macro,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+ir-breakdown: $(TOP_FINAL)/cps_top.def scripts/ir_breakdown.py
+	for rail in VDD VSS; do \
+	    python3 scripts/ir_breakdown.py --ir $(IR_RUN)/ir --def $(TOP_FINAL)/cps_top.def \
+	        $(foreach lef,$(IR_LEFS),--lef $(lef)) --rail $$rail \
+	        --instance $$(awk -F, -v rail=$$rail 'NR > 1 && $$1 ~ /^u_tile_/ { drop = rail == "VDD" ? 0.7 - $$6 : $$6; \
+	            if (drop > worst) { worst = drop; name = $$1 } } END { print name }' $(IR_RUN)/ir/$$rail.voltage.csv) \
+	        || exit 1; \
+	done
+
+image-ir-top: $(TOP_FINAL)/cps_top.def scripts/ir_map.py
+	mkdir -p runs/img
+	python3 scripts/ir_map.py --voltage $(IR_RUN)/ir/VDD.voltage.csv --def $(TOP_FINAL)/cps_top.def \
+	    $(foreach lef,$(filter-out %asap7_tech_1x_201209.lef,$(IR_LEFS)),--lef $(lef)) \
+	    --scale-pct $(IR_SCALE_PCT) --out runs/img/cps_top_ir_$(IR_RUN_NUMBER).png
+
+# ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # One whole sign-off run at a time: the tile first, because the top's levels

@@ -151,17 +151,19 @@ Layer  Direction   Width (um)  Pitch (um)  Role
 M1     horizontal  0.018       0.270       cell rails
 M2     horizontal  0.018       0.270       cell rails
 M5     vertical    0.120       5.4         straps
-M6     horizontal  0.288       10.8        straps and pins
+M6     horizontal  0.288       5.4         straps and pins
 =====  ==========  ==========  ==========  ===============
 
 The static drop inside the tile is budgeted at 1.0% of 0.63 V (6.3 mV),
 measured from the M6 pins. The banks set the M5 pitch. A bank draws 3 mW, or
 4.8 mA on each rail, and at 5.4 um three straps of each net cross it. One strap
-segment between M6 straps (10.8 um, about 42 ohm at 0.12 um width) then
-carries 0.41 mA, spread along its length, and drops about 2.2 mV (0.35%) at
-its middle. Cell rails between M5 straps drop well under 0.1 mV at the logic's
-current density. These are estimates from the layer resistances. The
-sign-off drop analysis has not yet been run on the tile.
+segment between M6 straps (5.4 um, about 21 ohm at 0.12 um width) then
+carries 0.2 mA, spread along its length, and drops about 0.6 mV (0.1%) at its
+middle. Cell rails between M5 straps drop well under 0.1 mV at the logic's
+current density. These are estimates from the layer resistances. Up to
+release 1.2 the M6 straps ran at 10.8 um. Release 1.3 halves their pitch,
+because the top's drop at the tiles lay mostly in these pins (section 8.12).
+The tile's own sign-off run measures its drop from the M6 pins.
 
 5 Port budget, version 1
 ========================
@@ -601,7 +603,7 @@ SLVT share of standard cells               11.3%
 ---------------
 
 The top's grid runs M1 and M2 rails, M5 straps at 5.4 um and M6 straps at
-10.8 um, M7 straps 0.544 um wide at 10.8 um, and M8 and M9 straps 2.0 um wide
+10.8 um, M7 straps 0.544 um wide at 5.4 um, and M8 and M9 straps 2.0 um wide
 (the kit's widest) at 10.8 um, with 1.2 um between the two nets, over the L
 only. M7 straps cross the tiles and join their M6 supply pins at every
 crossing, and the M5 straps join the SRAMs' M4 rails. The chip feeds M9 from
@@ -686,6 +688,41 @@ must, when the tile draws ten times its power (15.405% in all), and the load
 is refused for a tile table without one SRAM's row and for one in which an
 SRAM draws 1 mW more than the run reports. Package and bump resistance,
 dynamic drop and current density are not covered.
+
+8.12 Drop at the tiles, release 1.3
+-----------------------------------
+
+The sign-off command draws each tile's whole current at one node, tied by
+1 mOhm to the middle of each of the tile's M6 supply pins, and feeds the grid
+from the bump points. ``scripts/ir_breakdown.py`` splits the drop of its worst
+tile along the path of largest current from that node to the M8 straps, from
+the command's current and voltage files, the routed DEF (strap widths, via
+arrays and cut counts) and the layer resistances that the command uses
+(0.380 ohm a square on M6, 0.401 on M7 to M9, 8.2 ohm a V6 or V7 cut and
+6.3 a V8 cut). What is left of the node's drop above the M7 to M8 vias lies
+in the meshed M8 and M9 straps, and the bumps are ideal sources. The split of
+release 1.2 (run 131) is listed below, in mV, at the worst tile of each rail.
+
+====================================  ================  ================
+Part                                  VDD, u_tile_ne    VSS, u_tile_se
+====================================  ================  ================
+Tile M6 pin, middle to first vias     17.20 (6.88 ohm)  17.20 (6.86 ohm)
+V6 array (4 x 7 cuts, 0.293 ohm)      0.64              0.65
+M7 strap to the M8 strap              4.72              0.96
+V7 array                              0.08              0.10
+M8, V8 and M9 (rest of the drop)      0.03              3.97
+Node drop                             22.68 (3.24%)     22.89 (3.27%)
+====================================  ================  ================
+
+Three quarters of the drop lay in the tile's own M6 pin, between its middle
+and the M7 straps 5.2 and 5.6 um away, where 4.4 mA of one pin's share of the
+tile's 44.4 mA met 0.288 um of M6. The walk on VDD sums to within 0.02 mV of
+the node's drop. At the level-3 SRAM the command reads 0.86% on VDD and 0.80%
+on VSS at its node. There the path of largest current passes parallel M5 and
+M6 branches, and its sum exceeds the node's drop by 2.6 mV, so the SRAM's
+drop is not split into parts. Its M4 pin, from the middle to the first V4
+vias, takes 2.15 mV on VDD. The drop map of run 131 is in
+``runs/img/cps_top_ir_131.png``, drawn by ``scripts/ir_map.py``.
 
 9 Port budget, version 2
 ========================

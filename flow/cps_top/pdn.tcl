@@ -20,15 +20,15 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # M5 runs at half the M6 pitch, as in the tiles, because its thin straps
 # carry the rail current of the top's dense logic (run 113).
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 5.4
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 
 # The chip feeds M9 from a bump array over the L, so M9 and M8 carry current
 # a bump pitch at most. M8 and M9 run at the widest that the kit allows, and
-# their spacing is the kit's wide-wire spacing with a margin. M7 runs at the
-# pitch of the tiles' M6 pins, so that every tile supply strap meets an M7
-# strap of its net every 10.8 um.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 5.4
+# their spacing is the kit's wide-wire spacing with a margin. M7 runs at half
+# the M8 pitch, so that every tile supply pin meets an M7 strap of its net
+# every 5.4 um, and no point of a pin lies more than 2.7 um from its vias.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32  -pitch 5.4  -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.2   -pitch 10.8 -offset 2.7
 

@@ -93,6 +93,11 @@ export TILE_SDC_FILE          = $(dir $(DESIGN_CONFIG))../../constraints/cps_til
 # block alone, so hold is repaired with 10 ps in hand.
 export HOLD_SLACK_MARGIN      = 10
 export TILE_HOLD_MARGIN       = $(HOLD_SLACK_MARGIN)
+# The routed repair pads hold to this margin before the incremental route of
+# its own cells, after which nothing repairs hold. The routing took up to
+# 2 ps of it, and sign-off read the hx_in_data ports at FF 1.9 ps under the
+# block margin in a second layout (run 021).
+export TILE_ROUTE_HOLD_MARGIN = 13
 export TILE_SETUP_MARGIN      = 20
 # Input port paths: the flat's deeper clock takes up to 41 ps of their setup
 # at SS (run 205), so their hold buffers give way below 45 ps.

@@ -16,6 +16,16 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_repair.spef
 }
 
+# The port delays refer to the register nearest the tree's mean arrival,
+# which the tree's stage chose on estimated wires. Sign-off chooses it on the
+# routed tree, and read the hold of the hx_in_data paths at FF 3.9 ps under
+# this stage's 10.3 ps (run 021). The constraints are read once more on the
+# extracted wires, so that the repairs below meet every port against both
+# references.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -72,9 +82,9 @@ set ::router_hold_options {}
 if {[info exists ::env(ROUTER_HOLD_SETTINGS)]} {
     source $::env(ROUTER_HOLD_SETTINGS)
 }
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) {*}$::router_hold_options -verbose
-repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -hold_margin $::env(TILE_HOLD_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) {*}$::router_hold_options -verbose
+repair_timing -hold -hold_margin $::env(TILE_ROUTE_HOLD_MARGIN) {*}$::router_hold_options -verbose
+repair_timing -setup -setup_margin $::env(TILE_SETUP_MARGIN) -hold_margin $::env(TILE_ROUTE_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(TILE_ROUTE_HOLD_MARGIN) {*}$::router_hold_options -verbose
 
 # ----------------------------------------------------------------------------
 # Faster flavors on the last setup paths

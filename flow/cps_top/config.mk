@@ -123,8 +123,10 @@ export ECO_SETUP_MARGIN       = 15
 # The hold margin covers flat timing, whose reference at the top's ports
 # comes 4 ps earlier than the top's own (run 205).
 export ECO_HOLD_MARGIN        = 8
-# Output port paths under this margin, and any path under the floor, take
-# faster or larger cells (run 131).
+# Slew at a tile input, at SS, above which its driver is sized up (run 207)
+export ECO_TILE_INPUT_SLEW    = 80
+# Output port and tile input paths under this margin, and any path under the
+# floor, take faster or larger cells (runs 131 and 207).
 export ECO_PORT_SETUP_MARGIN  = 30
 export ECO_SETUP_FLOOR        = 5
 

@@ -8,8 +8,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_pre_eco.odb 5_route.sdc
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -78,6 +76,18 @@ proc extract_and_time {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
+  # The port delays count from the register nearest the mean clock arrival,
+  # which is chosen again on the first extraction, as sign-off chooses it.
+  # Chosen with no wires, it came 10 ps late, and the stage read ph_ready to
+  # u_phase.fill[2] 9.5 ps under sign-off and acted on it (run 131).
+  if {![info exists ::eco_constraints_read]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC_FILE)
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+    set ::eco_constraints_read 1
+  }
   return [dict create \
     setup [sta::worst_slack -max -corner slow] \
     hold  [sta::worst_slack -min -corner fast] \
@@ -103,9 +113,22 @@ set repair_slew  [expr {[dict get $before slew] + [dict get $before cap] > 0}]
 # tiles' too, which came 21 ps earlier than the top's own mean, with 4 ps
 # less common path: ph_valid met by 24.4 ps here and by -0.04 ps there
 # (run 131).
+# The tiles' inputs are counted the same way from the tile's own mean, and
+# flat timing read ld_data[28] into u_tile_se 23 ps under this stage's
+# reading on the budget view (+18.1 ps here, 5.1 ps over the top's side of
+# its budget there, run 207), so their paths keep the same margin.
+proc tile_inputs {} {
+  set found {}
+  foreach tile_pin [get_pins -of_objects [get_cells -filter "ref_name == cps_tile"] -filter "direction == input"] {
+    if {[get_name $tile_pin] ni {clk ring_clk}} {
+      lappend found $tile_pin
+    }
+  }
+  return $found
+}
 proc port_paths {} {
-  return [find_timing_paths -path_delay max -corner slow -to [all_outputs] -group_path_count 1000 \
-            -endpoint_path_count 1 -slack_max $::env(ECO_PORT_SETUP_MARGIN)]
+  return [find_timing_paths -path_delay max -corner slow -to [concat [all_outputs] [tile_inputs]] \
+            -group_path_count 1000 -endpoint_path_count 1 -slack_max $::env(ECO_PORT_SETUP_MARGIN)]
 }
 proc floor_paths {} {
   return [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
@@ -114,10 +137,23 @@ proc floor_paths {} {
 set port_count  [llength [port_paths]]
 set floor_count [llength [floor_paths]]
 set repair_paths [expr {$port_count + $floor_count > 0}]
-puts $report "output port paths under $::env(ECO_PORT_SETUP_MARGIN) ps: $port_count"
+puts $report "output port and tile input paths under $::env(ECO_PORT_SETUP_MARGIN) ps: $port_count"
 puts $report "paths under $::env(ECO_SETUP_FLOOR) ps: $floor_count"
 
-if {!$repair_setup && !$repair_hold && !$repair_slew && !$repair_paths} {
+# Tile inputs whose edge is slower than ECO_TILE_INPUT_SLEW at SS
+proc slow_tile_inputs {} {
+  set found {}
+  foreach tile_pin [tile_inputs] {
+    if {[get_property $tile_pin slew_max] > $::env(ECO_TILE_INPUT_SLEW)} {
+      lappend found $tile_pin
+    }
+  }
+  return $found
+}
+set repair_inputs [expr {[llength [slow_tile_inputs]] > 0}]
+puts $report "tile inputs slower than $::env(ECO_TILE_INPUT_SLEW) ps: [llength [slow_tile_inputs]]"
+
+if {!$repair_setup && !$repair_hold && !$repair_slew && !$repair_paths && !$repair_inputs} {
   puts $report "nothing to repair: the routed database is written unchanged"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco.odb
@@ -200,6 +236,38 @@ if {$repair_slew} {
     }
   }
 }
+
+# Nets into the tiles' inputs have no slew limit of their own. A 142 ps edge
+# at u_tile_nw's rs_ready, from a BUFx3 over a long wire, cost 43 ps in the
+# tile's input buffer and left that port 10.8 ps over its inside budget in
+# flat timing (run 207). The driver of each net whose slew at a tile input
+# exceeds ECO_TILE_INPUT_SLEW at SS takes the next larger cell, up to three
+# times.
+set sharpened 0
+foreach tile_pin [slow_tile_inputs] {
+  for {set step 0} {$step < 3} {incr step} {
+    set slew [get_property $tile_pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_TILE_INPUT_SLEW)} {
+      break
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $tile_pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set inst_name [get_name [get_cells -of_objects $driver]]
+    if {[[[ord::get_db_block] findInst $inst_name] isDoNotTouch]} {
+      break
+    }
+    set cell [larger_cell [get_lib_cells -of_objects [get_cells $inst_name]]]
+    if {$cell eq ""} {
+      break
+    }
+    replace_cell $inst_name $cell
+    incr sharpened
+    puts $report [format "tile input %s: %.1f ps, %s to %s" [get_full_name $tile_pin] $slew $inst_name $cell]
+  }
+}
+puts $report "drivers of tile inputs sized up for slew: $sharpened"
 
 if {$repair_setup || $repair_slew} {
   repair_timing -setup -setup_margin $setup_margin -verbose

@@ -24,9 +24,6 @@ foreach {corner process} {slow SS fast FF} {
 }
 read_db $::env(STAGE_DB)
 
-set ::clock_tree_built 1
-read_sdc constraints/cps_top.sdc
-set_propagated_clock [all_clocks]
 source flow/cps_top/set_rc.tcl
 
 switch $::env(STAGE_PARASITICS) {
@@ -38,6 +35,14 @@ switch $::env(STAGE_PARASITICS) {
     }
   }
 }
+
+# The port delays count from the register nearest the mean clock arrival,
+# which is chosen once the wires are in. Chosen before them, it came 10 ps
+# late and the report read the top's worst setup path 9.5 ps under sign-off
+# (run 131).
+set ::clock_tree_built 1
+read_sdc constraints/cps_top.sdc
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -435,6 +435,75 @@ check-mutant-pass-running-bad:
 	$(call mutant_proof,$(MUTANT_PASS_RUNNING)/bad/restart,differ)
 
 # ----------------------------------------------------------------------------
+# Surviving idle_step mutant of the coarse sequencer
+# ----------------------------------------------------------------------------
+.PHONY: check-mutant-idle-step check-mutant-idle-step-bad
+
+MUTANT_IDLE_STEP         ?= build/mutant_idle_step
+MUTANT_IDLE_STEP_PATCH   ?= tests/cases/coarse_ctrl_idle_step.patch
+IDLE_STEP_HARNESS        := tests/cases/coarse_ctrl_count_bound.sv
+IDLE_STEP_PROOF          := tests/cases/coarse_ctrl_idle_step_proof.sv
+IDLE_STEP_TIMEOUT        ?= 900
+IDLE_STEP_SOURCES        := cps_coarse_ctrl.sv coarse_ctrl_count_bound.sv cps_coarse_ctrl_copy.sv \
+                            coarse_ctrl_count_bound_copy.sv coarse_ctrl_idle_step_proof.sv
+
+# $(call idle_step_copy,COPY,PATCHES): rtl/ and the harness in COPY, patched
+define idle_step_copy
+rm -rf $(1) && mkdir -p $(1)/tests/cases
+cp -r rtl $(1)/ && cp $(IDLE_STEP_HARNESS) $(1)/tests/cases/
+for patch in $(2); do patch -s -d $(1) -p1 < $$patch || exit 1; done
+endef
+
+# $(call idle_step_proof,COPY,EXPECT): the sequencer of rtl/ and of COPY in
+# lockstep, both under the harness of COPY, by k-induction from one reset
+# cycle. EXPECT is equal; differ for a bad input, which passes only on a trace
+# that breaks the output comparison; or open for a bad input whose difference
+# lies deeper than the base case, which passes only where the induction step
+# breaks the output comparison.
+define idle_step_proof
+rm -rf $(1)/proof && mkdir -p $(1)/proof
+cp rtl/cps_coarse_ctrl.sv $(1)/tests/cases/coarse_ctrl_count_bound.sv $(IDLE_STEP_PROOF) $(1)/proof/
+sed 's/\bcps_coarse_ctrl\b/cps_coarse_ctrl_copy/' $(1)/rtl/cps_coarse_ctrl.sv > $(1)/proof/cps_coarse_ctrl_copy.sv
+sed 's/\bcps_coarse_ctrl\b/cps_coarse_ctrl_copy/; s/\bcoarse_ctrl_count_bound\b/coarse_ctrl_count_bound_copy/' \
+    $(1)/tests/cases/coarse_ctrl_count_bound.sv > $(1)/proof/coarse_ctrl_count_bound_copy.sv
+printf '%s\n' "[options]" "mode prove" "depth 3" "timeout $(IDLE_STEP_TIMEOUT)" "" \
+    "[engines]" "smtbmc yices" "" \
+    "[script]" "read_slang $(IDLE_STEP_SOURCES) --top coarse_ctrl_idle_step_proof" \
+    "prep -top coarse_ctrl_idle_step_proof" "" \
+    "[files]" $(IDLE_STEP_SOURCES) > $(1)/proof/idle_step.sby
+cd $(1)/proof && sby -f idle_step.sby > sby.log 2>&1; status=$$?; \
+    grep -E "summary: (engine|successful|failed)|DONE" sby.log; \
+    case "$(2)" in \
+      equal) test $$status -eq 0 && grep -q "successful proof by k-induction" sby.log ;; \
+      differ) test $$status -eq 2 && grep -q "returned FAIL for basecase" sby.log \
+              && grep -q "failed assertion coarse_ctrl_idle_step_proof.outputs_equal " sby.log ;; \
+      open) test $$status -eq 4 && grep -q "returned pass for basecase" sby.log \
+            && grep -q "returned FAIL for induction" sby.log \
+            && grep -q "failed assertion coarse_ctrl_idle_step_proof.outputs_equal " sby.log ;; \
+      *) exit 2 ;; \
+    esac
+endef
+
+# The harness holds the window count at 0 until the first commit after reset,
+# as the window does. Every output of the mutant must then equal the RTL's.
+check-mutant-idle-step:
+	$(call idle_step_copy,$(MUTANT_IDLE_STEP)/mutant,$(MUTANT_IDLE_STEP_PATCH))
+	$(call idle_step_proof,$(MUTANT_IDLE_STEP)/mutant,equal)
+
+# A copy whose window steps with nothing staged, and the mutant under a
+# harness whose count is free from reset, must each make the proof find a
+# difference. A copy whose window passes over points inside a pass must leave
+# it open at the output comparison.
+check-mutant-idle-step-bad:
+	$(call idle_step_copy,$(MUTANT_IDLE_STEP)/bad/staged,tests/cases/coarse_ctrl_idle_step_bad_staged.patch)
+	$(call idle_step_proof,$(MUTANT_IDLE_STEP)/bad/staged,differ)
+	$(call idle_step_copy,$(MUTANT_IDLE_STEP)/bad/window,$(MUTANT_IDLE_STEP_PATCH) \
+	    tests/cases/coarse_ctrl_idle_step_bad_window.patch)
+	$(call idle_step_proof,$(MUTANT_IDLE_STEP)/bad/window,differ)
+	$(call idle_step_copy,$(MUTANT_IDLE_STEP)/bad/center,tests/cases/coarse_ctrl_idle_step_bad_center.patch)
+	$(call idle_step_proof,$(MUTANT_IDLE_STEP)/bad/center,open)
+
+# ----------------------------------------------------------------------------
 # Scan shift through the routed tile
 # ----------------------------------------------------------------------------
 .PHONY: check-scan-shift check-scan-shift-bad
@@ -853,6 +922,7 @@ signoff-checks:
 	$(MAKE) --no-print-directory -k -j 1 flat-timing check-targets check-targets-bad \
 	    check-tile-feed-ir check-tile-feed-ir-bad check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-mutant-pass-running check-mutant-pass-running-bad \
+	    check-mutant-idle-step check-mutant-idle-step-bad \
 	    check-gating check-gating-bad check-gating-each check-sram-open check-sram-open-bad \
 	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
 	    check-reset-x-netlist check-reset-x-netlist-bad

@@ -466,6 +466,84 @@ reads, one after each core reset, and no step or advance. A proof that holds
 only the reads low, for the commands that the V-cycle sequencer issues and a
 window count of 0 before the first pass, was left undecided after 513 s.
 
+Top survivor 111 holds ``pass_running && steps_left == 4'd0`` at 1 in idle_step
+of the sequencer (u_coarse.u_ctrl). idle_step moves the window on by one pair
+where no group steps, which is over row -1, over the pairs that fill the line
+buffer before the centre is valid, and over the even rows of a residual pass.
+It waits while the centre is at a point that a group must step, in the cycle
+after an own-read, after the last step of the pass, and until a pair is staged
+or the stream has ended. The mutant lets it act outside a running pass and
+during the steps of a group as well. Neither happens in cps_top. A group
+starts only at its first pair with the centre at an active point, and its
+steps stay in that row, so the centre is active in every step. Outside a
+running pass, steps_done stays high from the end of one pass to the start of
+the next. Before the first pass after a reset the window holds no pair and the
+stream has not ended.
+
+The sequencer with this mutant is not equivalent to the RTL on its own. With a
+window count above 0 before the first pass after a reset, it raises advance in
+IDLE. The window is reset with the sequencer and its count rises only by a
+commit, which needs a running pass, so the mutant is equivalent in cps_top and
+no test can kill it. ``make check-mutant-idle-step`` proves this. It runs the
+sequencer of ``rtl/`` and the patched copy in lockstep on the same inputs, each
+in the harness ``tests/cases/coarse_ctrl_count_bound.sv``, and asserts that
+every output is equal in every cycle after the reset cycle
+(``tests/cases/coarse_ctrl_idle_step_proof.sv``). Equal outputs and equal
+state are not inductive alone, because the mutant differs in states that no run
+reaches. The proof therefore adds lemmas on the RTL for the command in each
+state, the window position against the pairs inserted, the groups launched
+against the group at the centre, and the rho fetch of each residual span. All
+are proved together by k-induction at depth 3 in SymbiYosys with Yices, in 40
+to 58 s. Without the lemmas the induction fails at the output comparison. An
+unbounded search without them (PDR) had not ended after 20 minutes, and the
+equivalence check left the proof undecided.
+
+The proof limits the start and the inputs as listed below. Every other input
+of the sequencer is free in every cycle, and rst_n is free after the first.
+
+=====================================  ==============================================
+Assumption                             Reason
+=====================================  ==============================================
+rst_n low in the first cycle           The coarse levels are cleared by the core
+                                       reset (:doc:`interface`, section 5.1), and
+                                       no output is judged before it.
+Both designs power up alike            capture and rho_words have no reset. A
+                                       mutant is compared with the RTL from the
+                                       same state.
+SMOOTH at level 1, 2 or 3, RESTRICT    cps_coarse takes commands only from the
+or PROLONG at level 1 or 2, GATHER,    V-cycle sequencer (:doc:`top`, section 1.2),
+SCATTER or an unused code at any       which issues no other level. :doc:`coarse`,
+level                                  section 2 accepts the same levels.
+Window count 0 from reset until the    cps_coarse_window clears count on the
+first push_commit, and free after it   sequencer's reset and changes it only by
+                                       push_commit and by a pop, which needs a
+                                       count above 0.
+=====================================  ==============================================
+
+``make check-mutant-idle-step-bad`` runs the same proof on the three bad inputs
+listed below, in about 25 s, and each fails it as intended.
+
+====================================  ===================================  ==========================================
+Bad input                             Change                               Result
+====================================  ===================================  ==========================================
+``coarse_ctrl_idle_step_bad_staged``  the mutant's idle_step without its   advance differs in the cycle after reset
+                                      wait for a staged pair
+``coarse_ctrl_idle_step_bad_window``  the mutant, with the harness count   advance differs in the cycle after reset
+                                      free from reset
+``coarse_ctrl_idle_step_bad_center``  the RTL's idle_step without its      the base case passes and the induction
+                                      wait at an active centre             fails at the output comparison, because
+                                                                           the difference needs the centre at an
+                                                                           active point
+====================================  ===================================  ==========================================
+
+The mutant is therefore equivalent in cps_top, and on its own only while the
+window count stays 0 from reset to the first commit. The proof covers the
+commands of the V-cycle sequencer. It says nothing of a SMOOTH at level 0 or a
+RESTRICT or PROLONG at level 0 or 3, which cps_coarse never receives. At some
+of these the groups of a row do not add up to its pairs, and the lemmas fail. The third bad input shows no
+trace, because a bounded search reached only 16 cycles in 15 minutes, short of
+the first active point of a pass.
+
 The scores of the check are given below. The first row is the last run before
 the extremes and nvc16 runs were added, and the second is the run with them.
 

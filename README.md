@@ -143,10 +143,10 @@ its log to `build/test`.
 rebuilds both levels to GDS, runs the sign-off command on the tile and then
 on the top beside the project's checks: flat timing, the targets outside
 sign-off, the drop under every tile placement, the four-state reset checks of
-the RTL and the routed netlist, the level-3 mean check, the proof of the
-pass_running mutant, the gating checks, the workload with the SRAMs ungated,
-and the scan shift and functional-scan checks, each also on the bad input that
-must fail it. It runs outside CI.
+the RTL and the routed netlist, the level-3 mean check, the proofs of the
+pass_running and idle_step mutants, the gating checks, the workload with the
+SRAMs ungated, and the scan shift and functional-scan checks, each also on the
+bad input that must fail it. It runs outside CI.
 
     make handoff
 
@@ -167,7 +167,8 @@ link to a cache folder and is never committed.
 
 The project needs the installed sign-off command `signoff`, whose verdict is
 the project's sign-off, the OpenROAD flow scripts at `$FLOW_HOME` with the
-ASAP7 platform, Verilator 5, Python 3 with numpy and pytest, and the four tools
+ASAP7 platform, Verilator 5, Python 3 with numpy and pytest, SymbiYosys with
+Yosys (read_slang) and Yices for the idle_step proof, and the four tools
 named in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step. Nothing outside `tools/` names them.
 

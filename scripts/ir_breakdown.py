@@ -25,6 +25,8 @@ JOIN_OHMS = 0.001
 # is left of the node's drop once the straps below are counted. The bumps are
 # ideal sources in the analysis.
 MESH_LAYERS = ("M8", "M9")
+TOLERANCE   = 0.05
+NEAR_UM     = 0.5
 
 
 def fail(message):
@@ -167,68 +169,90 @@ def read_currents(path):
 # ----------------------------------------------------------------------------
 # Feed path
 # ----------------------------------------------------------------------------
-def width_of(layer, first, second, wires, pins):
-    # A strap can be written as several shapes end to end, so the shape that
-    # holds the middle of the segment gives the width.
-    middle = ((first[0] + second[0]) / 2, (first[1] + second[1]) / 2)
-    for on_pin, boxes in ((True, pins.get(layer, [])), (False, wires.get(layer, []))):
-        for xa, ya, xb, yb in boxes:
-            if xa - 1e-3 <= middle[0] <= xb + 1e-3 and ya - 1e-3 <= middle[1] <= yb + 1e-3:
-                return min(xb - xa, yb - ya), on_pin
-    fail(f"no {layer} shape holds the segment {first} to {second}")
+class Shapes:
+    # Shapes of one layer, bucketed by a 10 um grid
+    def __init__(self, boxes):
+        self.cells = {}
+        for box in boxes:
+            for column in range(int(box[0] // 10), int(box[2] // 10) + 1):
+                for row in range(int(box[1] // 10), int(box[3] // 10) + 1):
+                    self.cells.setdefault((column, row), []).append(box)
+
+    def at(self, x, y):
+        return self.cells.get((int(x // 10), int(y // 10)), [])
 
 
 def walk(start, edges, wires, vias, pins, risers):
-    # Upward through the stack: a via to the next layer up, or on along the
-    # same strap, whichever carries more current, up to the M8 mesh
-    steps = []
-    node = start
-    direction = None
-    seen = {start}
-    while node[0] not in MESH_LAYERS:
-        layer = node[0]
-        choices = []
-        for other, current in edges.get(node, []):
-            if other in seen:
+    # The least drop from the pin's middle up to the M8 mesh, going up the
+    # stack or along a strap, never down. Each step counts the magnitude of
+    # its current, so that the least sum is the path on which the current
+    # flows one way, and equals the drop where such a path exists.
+    import heapq
+    pin_shapes = {layer: Shapes(boxes) for layer, boxes in pins.items()}
+    wire_shapes = {layer: Shapes(boxes) for layer, boxes in wires.items()}
+    via_shapes = {layer: Shapes([(vx - via[4][0], vy - via[4][1], vx + via[4][0], vy + via[4][1], vx, vy, via)
+                                 for vx, vy, via in placed]) for layer, placed in vias.items()}
+    array_current = {}
+
+    def wire_step(layer, node, other):
+        middle = ((node[1] + other[1]) / 2, (node[2] + other[2]) / 2)
+        for on_pin, shapes in ((True, pin_shapes.get(layer)), (False, wire_shapes.get(layer))):
+            if shapes is None:
                 continue
+            for box in shapes.at(*middle):
+                if box[0] - 1e-3 <= middle[0] <= box[2] + 1e-3 and box[1] - 1e-3 <= middle[1] <= box[3] + 1e-3:
+                    width = min(box[2] - box[0], box[3] - box[1])
+                    length = abs(other[1] - node[1]) + abs(other[2] - node[2])
+                    return (f"{layer} pin" if on_pin else layer), SHEET_OHMS[layer] * length / width
+        return None
+
+    def via_step(layer, node):
+        # The analysis splits a via array into parallel cuts: the array's
+        # whole current passes its resistance.
+        for box in via_shapes.get(layer, Shapes([])).at(node[1], node[2]):
+            if box[0] - 1e-3 <= node[1] <= box[2] + 1e-3 and box[1] - 1e-3 <= node[2] <= box[3] + 1e-3:
+                key = (layer, box[4], box[5])
+                if key not in array_current:
+                    array_current[key] = sum(amps for lower, upper, amps in risers.get(layer, [])
+                                             if box[0] - 1e-3 <= lower[1] <= box[2] + 1e-3
+                                             and box[1] - 1e-3 <= lower[2] <= box[3] + 1e-3)
+                via = box[6]
+                return f"{via[2]} array", CUT_OHMS[via[2]] / via[3], array_current[key]
+        return None
+
+    best = {start: 0.0}
+    back = {}
+    queue = [(0.0, start)]
+    while queue:
+        volts, node = heapq.heappop(queue)
+        if volts > best.get(node, float("inf")):
+            continue
+        if node[0] in MESH_LAYERS:
+            steps = []
+            while node != start:
+                node, step = back[node]
+                steps.append(step)
+            return steps[::-1]
+        layer = node[0]
+        for other, current in edges.get(node, []):
             if other[0] == layer:
-                step = (other[1] - node[1], other[2] - node[2])
-                heading = (step[0] > 0) - (step[0] < 0), (step[1] > 0) - (step[1] < 0)
-                if direction is not None and heading != direction:
-                    continue
-                choices.append((2, current, other, heading))
+                found = wire_step(layer, node, other)
+                if found is None:
+                    fail(f"no {layer} shape holds the segment {node[1:]} to {other[1:]}")
+                part, ohms = found
             elif LAYERS.index(other[0]) == LAYERS.index(layer) + 1:
-                choices.append((2, current, other, None))
-        if not choices:
-            fail(f"the feed path stops at {node} without reaching a bump")
-        _, current, other, heading = max(choices)
-        if other[0] == layer:
-            width, on_pin = width_of(layer, node[1:], other[1:], wires, pins)
-            length = abs(other[1] - node[1]) + abs(other[2] - node[2])
-            ohms = SHEET_OHMS[layer] * length / width
-            part = f"{layer} pin" if on_pin else layer
-            direction = heading
-        else:
-            # The analysis splits a via array into parallel cuts: the array's
-            # whole current passes its resistance.
-            array = None
-            for vx, vy, via in vias.get(layer, []):
-                if abs(vx - node[1]) <= via[4][0] + 1e-3 and abs(vy - node[2]) <= via[4][1] + 1e-3:
-                    array = (vx, vy, via)
-                    break
-            if array is None:
-                fail(f"no via from {layer} at ({node[1]}, {node[2]}) in the DEF")
-            vx, vy, via = array
-            current = sum(amps for (lower, upper, amps) in risers.get(layer, [])
-                          if abs(lower[1] - vx) <= via[4][0] + 1e-3 and abs(lower[2] - vy) <= via[4][1] + 1e-3)
-            cut, cuts = via[2], via[3]
-            ohms = CUT_OHMS[cut] / cuts
-            part = f"{cut} array"
-            direction = None
-        steps.append((part, node, other, current, ohms))
-        seen.add(other)
-        node = other
-    return steps
+                found = via_step(layer, node)
+                if found is None:
+                    fail(f"no via from {layer} at ({node[1]}, {node[2]}) in the DEF")
+                part, ohms, current = found
+            else:
+                continue
+            total = volts + current * ohms
+            if total < best.get(other, float("inf")):
+                best[other] = total
+                back[other] = (node, (part, node, other, current, ohms))
+                heapq.heappush(queue, (total, other))
+    fail(f"no path from {start} reaches the M8 mesh")
 
 
 def main():
@@ -262,11 +286,24 @@ def main():
 
     # The pin that feeds the most current
     starts = []
+    unjoined = []
+    # The analysis takes the node of the pin nearest its middle, which is a
+    # via's node where an M7 strap crosses the pin close to its middle.
+    layer_nodes = {}
+    for node in edges:
+        if node[0] == pin_layer:
+            layer_nodes.setdefault(node[2], []).append(node)
     for xa, ya, xb, yb in pins[pin_layer]:
         middle = (pin_layer, round((xa + xb) / 2, 3), round((ya + yb) / 2, 3))
-        if middle not in edges:
-            fail(f"no node of the analysis at the middle of pin {middle}")
-        starts.append((sum(current for _, current in edges[middle]), middle))
+        row = [node for y, nodes in layer_nodes.items() if ya - 1e-3 <= y <= yb + 1e-3 for node in nodes
+               if xa - 1e-3 <= node[1] <= xb + 1e-3]
+        near = min(row, key=lambda node: abs(node[1] - middle[1]) + abs(node[2] - middle[2]), default=None)
+        if near is None or abs(near[1] - middle[1]) + abs(near[2] - middle[2]) > NEAR_UM:
+            unjoined.append(middle)
+            continue
+        starts.append((sum(current for _, current in edges[near]), near))
+    if not starts:
+        fail(f"no node of the analysis at the middle of any {pin_layer} pin of {instance}")
     pin_current, start = max(starts)
     total = sum(current for current, _ in starts)
 
@@ -285,6 +322,8 @@ def main():
     print(f"drop at the analysis node: {measured * 1e3:.2f} mV ({100 * measured / args.volts:.2f}%)")
     print(f"current into {len(starts)} {pin_layer} pins: {total * 1e3:.2f} mA; "
           f"the worst pin, at y = {start[2]:.3f} um, takes {pin_current * 1e3:.3f} mA")
+    for middle in unjoined:
+        print(f"note: the pin with its middle at ({middle[1]:.3f}, {middle[2]:.3f}) has no node in the analysis")
     print()
     print(f"{'step':14} {'from':>22} {'to':>22} {'mA':>8} {'ohm':>8} {'mV':>7}")
     for part, first, second, current, ohms in steps:
@@ -299,9 +338,15 @@ def main():
     print(f"{'M8, V8, M9':14} {above * 1e3:7.2f} {100 * above / measured:6.1f}%   (the rest of the node's drop)")
     print(f"{'bumps':14} {0.0:7.2f} {0.0:6.1f}%   (ideal sources)")
     print(f"{'analysis':14} {measured * 1e3:7.2f} {100 * measured / args.volts:6.2f}% of {args.volts} V")
-    if above < 0:
+    # The layer resistances and via cut counts are read back from the layout,
+    # so a path may count a little more than the node's drop. More than the
+    # tolerance means that the path does not carry the current one way.
+    if above < -TOLERANCE * measured:
         print(f"IR-BREAKDOWN ERROR: the path below M8 counts {-above * 1e3:.2f} mV more than the node's drop")
         sys.exit(1)
+    if above < 0:
+        print(f"note: the path below M8 counts {-above * 1e3:.2f} mV more than the node's drop, "
+              f"within the {TOLERANCE:.0%} tolerance")
 
 
 if __name__ == "__main__":

@@ -229,8 +229,30 @@ foreach placement $::env(IR_PLACEMENTS) {
       } else {
         set lead [expr {$first - $origin}]
       }
+      # The grid builder lays a pair a pitch back where a strap of it falls
+      # inside the core. At a pitch shorter than the top's offset that pair
+      # can lie before the top's first pair, so it is left out where the top
+      # has none of its straps. Its strap centres lie at the offset and one
+      # width and spacing on.
+      set offset [expr {[phase [expr {$lead - [lindex $tile_core $axis]}] ${-pitch}] - ${-pitch}}]
+      set start [expr {[lindex $tile_core $axis] + $offset}]
+      set label [expr {$axis == 0 ? "x" : "y"}]
+      set nets [expr {$starts eq "POWER" ? {VDD VSS} : {VSS VDD}}]
+      set back [list [list $layer [lindex $nets 0] $label $start] \
+                     [list $layer [lindex $nets 1] $label [expr {$start + ${-width} + ${-spacing}}]]]
+      set known 0
+      set inside 0
+      foreach strap $back {
+        set known [expr {$known || [same_strap $strap $expected]}]
+        set centre [lindex $strap 3]
+        set inside [expr {$inside || ($centre >= [lindex $tile_core $axis]
+                                      && $centre <= [lindex $tile_size $axis] - [lindex $tile_core $axis])}]
+      }
+      if {$inside && !$known} {
+        set offset [expr {$offset + ${-pitch}}]
+      }
       add_pdn_stripe -grid over -layer $layer -width ${-width} -spacing ${-spacing} -pitch ${-pitch} \
-        -offset [expr {[phase [expr {$lead - [lindex $tile_core $axis]}] ${-pitch}] - ${-pitch}}] -starts_with $starts
+        -offset $offset -starts_with $starts
     }
   }
   dict for {layers options} $joins {

@@ -392,15 +392,18 @@ G2   The gated tree is deeper (mean insertion 285.6  medium    Measured at every
      (u_restrict.sum_v at global route).
 G3   No test sees a gate left open: readers take     medium    The gating check holds each gate's edges to     make check-gating (every gate within its
      rdata only after an access, so a bank gate                the busy count of the unit or SRAM behind it,   bound) and make check-gating-each (eleven
-     stuck open changes nothing, and the power goals           and every kind of RTL gate is forced open once  gates forced open in turn, each fails),
-     cannot see 2.4 mW of one bank. The unit's busy            and must fail. The bounds of the unit gates     check-gating-bad in CI.
-     fraction of release 1.1 is a loose bound for a            come from the busy counts of the gated RTL.
-     gate (u_restrict busy 12.5%, restricting 4.4%).
+     stuck open changes nothing, and the power                 and every kind of RTL gate is forced open once  gates forced open in turn, each fails),
+     goals cannot see 2.4 mW of one bank. The                  and must fail. The bounds of the unit gates     check-gating-bad in CI.
+     unit's busy fraction of release 1.1 is a loose            come from the busy counts of the gated RTL.
+     bound for a gate (u_restrict busy 12.5%,
+     restricting 4.4%).
 G4   With the SRAM gates the models' unknown read    low       A bench run with every SRAM clocked in every    make check-sram-open (passes) and
      data after a cycle without an access never                cycle, as before the gates.                     check-sram-open-bad (a bank wrapper whose
-     fire, so a reader that samples late would pass.                                                           readers see data a cycle late fails).
+     fire, so a reader that samples late would                                                                 readers see data a cycle late fails).
+     pass.
 G5   The halo relay's gate is open through load,     low       None. It costs about 0.09 mW.                   make check-gating: u_halo_gate within a
-     commit, divide and emit, when no message flows.                                                           bound of twice the relay's busy count.
+     commit, divide and emit, when no message                                                                  bound of twice the relay's busy count.
+     flows.
 G6   The expected savings were overstated: SRAM      low       :doc:`power`, section 3, gives the corrected    Sign-off power of both levels (run 130)
      gating alone brings a tile to 37.1 mW, not 36,            figures and the share that each measure must    and the table of power by part.
      and the whole design to 201.1 mW; the other               deliver.
@@ -410,3 +413,67 @@ G7   The plan quoted the pr_ input budget as 0.6 ns  text      Corrected. The co
      in place of budget version 2's 670 ps.                    670 ps passes the gate's required time before
                                                                any logic.
 ===  ==============================================  ========  ==============================================  ==========================================
+
+6 Findings on release 1.2
+=========================
+
+Release 1.2 left the weaknesses below in its records. Their causes were taken
+from the reports of its layouts (runs 020, 131 and 206): the sign-off
+command's timing and clock reports, the flow's stage reports and logs, and
+timing sessions on copies of the sign-off databases, which gave sign-off's
+figures exactly (top setup +17.825 ps, hold +24.383 ps). Those whose cause lies
+in the flow are fixed in release 1.3, and the rest are listed with their
+cause.
+
+===  ==============================================  ==============================================  ==========================================
+No.  Finding and cause                               Fix, or reason for none                         Covering test or run
+===  ==============================================  ==============================================  ==========================================
+H1   The top's sign-off skew rose to 79.3 ps. Only   Not fixed. The gates of spread registers        Sign-off clock check of runs 131 and 132.
+     the 16 bits of u_coarse.u_merge.clamp_count,    would be split by placed cluster before the
+     behind clockgate$_509, lie more than 20 ps      tree (:doc:`floorplan`, section 8.9), with a
+     from the mean (+38 to +60 ps). The gate's root  clock check after routing. Release 1.3's top
+     net to one of its BUFx12f (56 um) was routed    reads 44.4 ps on a new placement.
+     north and back, about 215 um through the
+     congested area between them: its wire went
+     from 6.8 to 52.2 ps and the next buffer saw a
+     169 ps edge. It was 24.0 ps at the tree stage
+     and 79.4 ps before the ECO stage, which added
+     no delay buffer. Without those 16 bits the
+     skew is 37.4 ps.
+H2   Hold buffers were about a tenth of the cells.   Not fixed. Stitching each chain by clock gate    Classes counted on the final netlists of
+     In the tile 3,479 of 4,348 pad scan hops (QN    first and by place inside a gate would save     runs 020 and 131. Release 1.3 has
+     to SI), 704 input port paths, 117 functional    about 3,200 in the tile and 3,050 in the top.   4,657 and 5,876 (runs 021 and 132).
+     paths and 38 SRAM pins. In the top 3,433 pad    Timing the top's hold against the tile's real
+     scan hops, 1,074 tile outputs into top          fast view would save about 1,050. Both change
+     registers, 558 functional paths and 226 SRAM    the chains or the budget and need the scan
+     pins. The chains are stitched by place before   and flat checks again.
+     the tree exists, so half the hops between two
+     gates' subtrees need a buffer, for the 5%
+     derate on 65 to 123 ps of unshared clock path.
+     The top pads tile outputs against the budget
+     view, whose outputs change at the split.
+H3   Thin margins: flat setup +4.3 ps, the rs\_      Fixed. The top's ECO stage sizes up the         Flat timing and the tile's sign-off slack
+     inputs 4.3 ps inside their budget, tile hold    drivers of tile inputs slower than 80 ps and    check (runs 207 and 021).
+     at FF +8.2 ps. The rs_ready input of u_tile_sw  keeps 30 ps on tile input paths as on output
+     came through a 42 ps wire with a 162 ps edge.   ports. The tile's routed repair reads the
+     The tile's routed repair timed its ports from   constraints again on the extracted wires and
+     the reference register that the tree stage      pads hold to 13 ps before routing its own
+     chose on estimated wires, and routing its own   cells.
+     cells took up to 2 ps of the hold it padded.
+H4   The router's timer read the top's worst setup   Fixed. Both read the constraints after the      Stage reports of run 132.
+     path 9.5 ps worse than sign-off (ph_ready to    parasitics.
+     u_phase.fill[2]). The stage report and the
+     ECO stage read the constraints before the
+     parasitics, so the reference register of the
+     port delays was chosen on pin loads alone and
+     came 10 ps late. Derates, drivers, port delays
+     and the data path agree within 1.3 ps.
+H5   Tile mutant survivor 103 adds bank-0 reads in   The gating check bounds each SRAM's ce cycles   make check-gating and
+     every read-out cycle, which no check saw.       on the workload by the model's access count.    check-gating-ce-bad (fails on the
+                                                                                                     mutant's bank-0 rows).
+H6   Top mutant survivor 111 holds                   None needed. It cannot change an output of      make check-mutant-idle-step (the proof
+     'pass_running && steps_left == 4'd0' at 1 in    cps_top: a lockstep proof of the sequencer      passes) and check-mutant-idle-step-bad
+     idle_step, with no answer.                      and the patched copy shows every output equal   (three bad inputs fail it), in make
+                                                     under the sequencer's commands and a window     signoff (:doc:`verification`).
+                                                     count of 0 before the first commit.
+===  ==============================================  ==============================================  ==========================================

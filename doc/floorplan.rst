@@ -694,35 +694,117 @@ dynamic drop and current density are not covered.
 
 The sign-off command draws each tile's whole current at one node, tied by
 1 mOhm to the middle of each of the tile's M6 supply pins, and feeds the grid
-from the bump points. ``scripts/ir_breakdown.py`` splits the drop of its worst
-tile along the path of largest current from that node to the M8 straps, from
-the command's current and voltage files, the routed DEF (strap widths, via
-arrays and cut counts) and the layer resistances that the command uses
-(0.380 ohm a square on M6, 0.401 on M7 to M9, 8.2 ohm a V6 or V7 cut and
-6.3 a V8 cut). What is left of the node's drop above the M7 to M8 vias lies
-in the meshed M8 and M9 straps, and the bumps are ideal sources. The split of
-release 1.2 (run 131) is listed below, in mV, at the worst tile of each rail.
+from the bump points. ``make ir-breakdown`` (``scripts/ir_breakdown.py``)
+splits the drop of the worst tile of each rail from the command's current and
+voltage files, the routed DEF (strap widths, via arrays and their cuts) and
+the layer resistances that the command uses (0.380 ohm a square on M6, 0.401
+on M7 to M9, 8.2 ohm a V6 or V7 cut, 6.3 a V8 cut). It takes the path from
+the middle of a pin up to the M8 straps on which the magnitudes of the
+step drops sum least. Where the current flows one way along a path, that sum
+is the drop between its ends. What is left of the node's drop lies in the
+meshed M8 and M9 straps, and the bumps are ideal sources in the command's
+analysis. The split of release 1.2 (run 131) is listed below, in mV.
 
 ====================================  ================  ================
 Part                                  VDD, u_tile_ne    VSS, u_tile_se
 ====================================  ================  ================
-Tile M6 pin, middle to first vias     17.20 (6.88 ohm)  17.20 (6.86 ohm)
-V6 array (4 x 7 cuts, 0.293 ohm)      0.64              0.65
-M7 strap to the M8 strap              4.72              0.96
-V7 array                              0.08              0.10
-M8, V8 and M9 (rest of the drop)      0.03              3.97
+Tile M6 pin, middle to first vias     16.22             17.26
+V6 array (4 x 7 cuts, 0.293 ohm)      0.55              0.60
+M7 strap to the M8 strap              2.08              0.83
+V7 array                              0.08              0.09
+M8, V8 and M9 (rest of the drop)      3.75              4.10
 Node drop                             22.68 (3.24%)     22.89 (3.27%)
 ====================================  ================  ================
 
 Three quarters of the drop lay in the tile's own M6 pin, between its middle
-and the M7 straps 5.2 and 5.6 um away, where 4.4 mA of one pin's share of the
-tile's 44.4 mA met 0.288 um of M6. The walk on VDD sums to within 0.02 mV of
-the node's drop. At the level-3 SRAM the command reads 0.86% on VDD and 0.80%
-on VSS at its node. There the path of largest current passes parallel M5 and
-M6 branches, and its sum exceeds the node's drop by 2.6 mV, so the SRAM's
-drop is not split into parts. Its M4 pin, from the middle to the first V4
-vias, takes 2.15 mV on VDD. The drop map of run 131 is in
-``runs/img/cps_top_ir_131.png``, drawn by ``scripts/ir_map.py``.
+and the M7 straps 5.2 and 5.6 um away, where 4.4 mA, one pin's share of the
+tile's 44.4 mA, met 6.9 ohm of 0.288 um M6 on either side. The level-3 SRAM
+reads 0.86% on VDD and 0.80% on VSS at its node. Its split is listed below.
+
+====================================  ================  ================
+Part                                  VDD               VSS
+====================================  ================  ================
+M4 pin, middle to first vias          3.33              3.34
+V4 array                              0.25              0.57
+M5                                    1.40              none
+V5 array                              0.62              0.76
+M6 and M7, with their vias            0.59              0.37
+M8, V8 and M9 (rest of the drop)      -0.16             0.56
+Node drop                             6.03 (0.86%)      5.61 (0.80%)
+====================================  ================  ================
+
+On VDD the path counts 0.16 mV more than the node's drop, which lies within
+the accuracy of the resistances read back from the layout (the script allows
+5%). Half the SRAM's drop lies in its own M4 pins, under the top's grid,
+which stays as it was. The drop map of run 131 is
+``runs/img/cps_top_ir_131.png``, drawn by ``make image-ir-top`` with a scale
+of 0 to 3.5%.
+
+Release 1.3 changes the grid where the drop lay, and nowhere else. The
+layers, outlines, pins, channels and bumps stay, and one tile GDS still
+serves all four placements, since the change is the same for each.
+
+- The tile's M6 supply straps run at 5.4 um in place of 10.8 um, with the
+  same width (0.288 um) and offset, so that each rail has 20 pins, each
+  carrying half the current of before, and M5 and M6 meet at twice as many
+  crossings inside the tile.
+- The top's M7 straps run at 5.4 um in place of 10.8 um, over the whole L,
+  so that every tile pin meets an M7 strap of its net every 5.4 um and no
+  point of a pin lies more than 2.7 um from its vias. The new straps fall
+  between those of release 1.2, which stay where they were.
+
+The plan of the drop at the worst tile is listed below, in mV at 0.7 V,
+for the worse of the two rails in each part, against the top's budget of
+2.0% (14 mV). A pin's worst point lies midway between two straps of its net,
+where two 2.7 um branches of 3.56 ohm each carry its 2.2 mA (4.0 mV). The M7
+straps carry half the current of before. The tile's own budget, 1.0% from its
+M6 pins, is measured by its own sign-off run.
+
+=====================================  ============  ================
+Part                                   Release 1.2   Release 1.3 plan
+=====================================  ============  ================
+Tile M6 pin, middle to first vias      17.26         4.0 at most
+V6 array                               0.60          0.3
+M7 strap to the M8 strap               2.08          1.1
+V7 array                               0.09          0.1
+M8, V8 and M9                          4.10          4.1
+Worst tile                             22.89         9.6 (1.4%)
+=====================================  ============  ================
+
+The new straps take 8.4% of the tile's M6 routing resources and 15% of the
+top's M7 resources at global route. The tile's M6 usage rises from 34.0% to
+34.2%, and its one gcell edge over capacity of release 1.2 is gone (97% at
+the tightest point, against 99%). The top's M7 usage stays at 7.0%, and its
+congestion count falls from 2,304 to 170 gcell edges, with 0.5% of the die
+above capacity against 1.0%, on a top placed again against the new tile
+views.
+
+The sign-off command's ir check of release 1.3 passes (run 132): 1.20% on
+VDD at u_tile_nw and 1.07% on VSS at u_tile_se, against 2.0%, with every
+tile drawing its 30.81 mW. The split of the worst tile of each rail is listed
+below, in mV, against the plan. On VSS an M7 strap crosses the pin 0.2 um
+from its middle, so that the pin itself takes nothing.
+
+====================================  ================  ================  ============
+Part                                  VDD, u_tile_nw    VSS, u_tile_se    Plan
+====================================  ================  ================  ============
+Tile M6 pin, middle to first vias     3.83              none              4.0 at most
+V6 array                              0.14              0.71              0.3
+M7 strap to the M8 strap              0.54              1.21              1.1
+V7 array                              0.05              0.15              0.1
+M8, V8 and M9 (rest of the drop)      3.81              5.45              4.1
+Node drop                             8.37 (1.20%)      7.52 (1.07%)      9.6 (1.4%)
+====================================  ================  ================  ============
+
+Both rails meet the plan in all, and the tile pins meet their part of it.
+On VSS the V6 and M7 parts and the M8 and M9 straps each take more than
+planned (1.4 mV more in the straps), since the pin hands most of its current
+to the one M7 strap at its middle. The sum stays under the plan. The
+level-3 SRAM reads 0.57% on VDD and
+0.56% on VSS at its node (0.86% and 0.80% before), and the level-1 red SRAM
+1.04% on VDD, the worst of the top's SRAMs. The tile's own drop from its
+M6 pins fell from 0.33% to 0.23% (run 021). The drop map of run 132 is
+``runs/img/cps_top_ir_132.png``, on a scale of 0 to 2.0%.
 
 9 Port budget, version 2
 ========================

@@ -11,6 +11,14 @@ described in :doc:`index`, and every port and register is specified in
 :doc:`interface`. Layout figures come from the routed top of run 121 unless a
 run is named.
 
+Release 1.3 hands over both levels built again from the RTL of release 1.2
+on a denser supply grid: the tile has 20 M6 supply pins a rail at 5.4 um in
+place of 10 at 10.8 um, and the top's M7 straps run at 5.4 um (runs 021 and
+132). Nothing that the chip sees changes beyond the tile's pin shapes inside
+the block: the top's M8 and M9 straps, its supply pins, the bump array, the
+outline, the signal pins and their order are those of release 1.2. The
+sign-off command's drop check now passes at the tiles (section 3.3).
+
 Release 1.2 hands over both levels built again from RTL, with the phase
 offset of release 1.1 in the RTL and the SRAMs and registers clocked only in
 the cycles that use them (:doc:`power`). Outline, notch, pins, pin order,
@@ -152,8 +160,9 @@ straps of section 3.
 
 The block has one supply, VDD and VSS, with no power domains. Its grid uses M8
 and M9 over the whole L, and the M9 straps are the supply pins. Each tile
-joins the top grid at its M6 supply pins through M7 straps. The grid layers
-that the chip sees are listed below (run 121).
+joins the top grid at its M6 supply pins, 20 a rail at 5.4 um from release
+1.3, through M7 straps at 5.4 um. The grid layers that the chip sees are
+listed below (run 121, unchanged in run 132).
 
 =====  ==========  ==========  ==========  ================================
 Layer  Direction   Width (um)  Pitch (um)  Straps per net
@@ -212,23 +221,26 @@ in the top's grid (:doc:`index`, section 7). Drops are given in percent of
 ==========================================  ==================  ======  ====  ======
 Figure                                      VDD, VSS            Limit   Run   Status
 ==========================================  ==================  ======  ====  ======
-Tile, own sign-off, fed at its M6 pins      0.57%, not          1.0%    018   met
-                                            recorded
-Top's own cells and SRAMs, from the bumps   1.67%, 1.55%        2.0%    122   met
-Sign-off ir check, tile drawn at one node   5.88%, 5.93%        2.0%    122   open
-Own check, worst tile from the bumps        1.367%, 1.142%      3%      120   met
-Own check, worst share of the top's grid    0.738% (VDD)        2%      120   met
-Own check, whole chip solved at once        1.127% (VSS)        3%      120   met
+Tile, own sign-off, fed at its M6 pins      0.23%, 0.22%        1.0%    021   met
+Sign-off ir check at the top, every tile    1.20%, 1.07%        2.0%    132   met
+drawing its power
+Own check, worst tile from the bumps        0.980% in all       3%      132   met
+Own check, worst share of the top's grid    0.705%              2%      132   met
 ==========================================  ==================  ======  ====  ======
 
-The sign-off command's ir check draws each tile's power at one node at the
-tile's centre, so its figure is not the drop of a tile that draws over its
-area. It stays open with a reason (section 10). ``make check-tile-feed-ir``
-stands in for it. It solves each placement of the routed tile under the top's
-M7, M8 and M9 straps, fed from the bumps over that placement, adds the drop
-that the top's own cells and SRAMs cause there, and solves the whole chip from
-all 147 bumps as well. Its figures for each placement are listed below, VDD
-first and VSS second (run 120, routed tile of run 015 and top of run 115).
+The sign-off command's ir check draws each tile's power at one node tied to
+the middle of each of its M6 supply pins. Up to release 1.2 that crowded a
+pin's share of the tile's current into 5 um of 0.288 um M6 on either side of
+the middle, and the check read 3.24% and 3.27% (run 131). With 20 pins a
+rail and M7 straps at 5.4 um it reads 1.20% and 1.07%, and passes
+(:doc:`floorplan`, section 8.12). The worst of the top's SRAMs, level 1 red,
+reads 1.04% on VDD at its node. ``make check-tile-feed-ir`` still solves each
+placement of the routed tile under the top's M7, M8 and M9 straps, fed from
+the bumps over that placement, adds the drop that the top's own cells and
+SRAMs cause there, and solves the whole chip from all 147 bumps as well,
+each cell drawing its power in the sign-off run. The figures below are those
+of release 1.0 (run 120, routed tile of run 015 and top of run 115), VDD
+first and VSS second, kept for the bump counts of each placement.
 
 =========  ======  ======  ==============  ==============  ==============  ==============
 Placement  Orient  Bumps   From bumps      Top's load      Total           Whole chip
@@ -676,31 +688,9 @@ ECO cps_top  shift  hold, fast   12.514    12.514    12.500    u_right_operator.
 10 Open items
 =============
 
-The tile is signed off (runs 018 and 129). The top's sign-off ends SIGNOFF
-OPEN with one item open, listed below with its figures (run 122); the ECO top
-of release 1.1 ends the same way, with the same ir figures and every other
-check passed (run 129). signoff 1.6d still draws each tile at one node (run
-127).
-
-==========================  ====================================================
-Item                        Figures
-==========================  ====================================================
-Sign-off ir check, open     5.88% on VDD and 5.93% on VSS at the tile centres
-with a tool reason          against 2.0% (runs 116 and 122), because a whole
-                            run draws each tile's power at one node. ``make
-                            check-tile-feed-ir`` stands in with 1.366% in all
-                            and 0.738% in the top's grid at u_tile_se, and
-                            1.127% with the whole chip solved at once (runs 120
-                            and 124). With the tiles at no power the sign-off
-                            command reads 1.67% on VDD and 1.55% on VSS, both
-                            at the level-3 SRAM (run 124).
-==========================  ====================================================
-
-The stand-in does not judge the top's own cells. Its whole-chip model spreads
-an SRAM's current along the SRAM's supply pins and reads the worst point of
-them, 2.11% on VDD at the level-3 SRAM, which is 0.11 percentage point over
-the top's 2.0%. The sign-off command draws every macro at one node tied to
-the middle of each supply pin shape and reads 1.67% at the same SRAM. Solved
-as the command solves it, the whole-chip model reads 1.67% and 1.55% there,
-within 0.005 percentage point of the command (run 124). Dynamic drop and
-current density are not checked.
+Both levels are signed off (runs 021 and 132), and no item is open. The
+weaknesses of release 1.3 are listed in the README and in
+:doc:`design_review`, section 6: the top's clock skew (44.4 ps) and the hold
+buffers that the scan stitching causes are not fixed at their cause, and the
+top's setup, hold and shift margins are smaller than in release 1.2. Dynamic
+drop and current density are not checked.

@@ -543,6 +543,31 @@ draws 2.37 mW, where the timer drew 4.82 mW, and reads 1.091% at the worst
 point of its supply pins against 2.113% before and the top's 2.0%
 (:doc:`floorplan`, section 8.11).
 
+Release 1.3 builds both levels again on a denser supply grid, with the same
+RTL and gates (runs 021 and 132). The power of each part is listed below
+against release 1.2, from the sign-off power group of those runs.
+
+=================================  ==========  ==========  ==========  ==========
+Part                               Tile 1.2    Tile 1.3    Top 1.2     Top 1.3
+=================================  ==========  ==========  ==========  ==========
+SRAMs, fixed                       24.00       24.00       25.00       25.00
+SRAMs, Liberty energy              3.27        3.27        2.25        2.24
+Flops                              1.65        1.65        6.64        6.62
+Clock gates                        0.023       0.023       0.43        0.43
+Buffers and inverters              1.88        1.59        7.42        7.61
+of which clock tree                1.52        1.27        5.73        5.63
+Other logic                        0.28        0.28        1.30        1.28
+Own power                          31.09       30.81       43.04       43.18
+With the four tiles                                        167.41      166.42
+Workload energy (nJ)               7,528       7,459       40,531      40,289
+=================================  ==========  ==========  ==========  ==========
+
+The tile's clock tree draws 0.25 mW less on the new placement, and the top's
+buffers and inverters 0.19 mW more, among them the 670 drivers of tile
+inputs that its ECO stage sized up. The grid is described in
+:doc:`floorplan`, section 8.12. The drop check under the tile placements
+reads 0.980% in all and 0.705% in the top's grid on these powers.
+
 The clock trees are deeper, as the figures below show. Each gate is a sink
 of the tree above and the root of its own, and the deeper trees spend more of
 the 5% derate, which took setup at SS from +23.3 to +6.2 ps in the tile and

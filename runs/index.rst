@@ -19,7 +19,13 @@ clean make signoff of release 1.1, whose top row is the ECO top. Runs 019
 and 130 are release 1.2: their first rows are the first gated layouts at
 global route (gates from four bits), their second rows the signed-off
 layouts. Runs 020, 131 and 206 are release 1.2 as recorded, with the flat
-margins, from a clean make signoff of commit 4e3c320.
+margins, from a clean make signoff of commit 4e3c320. Runs 021, 132 and 207
+are release 1.3, on the denser grid: their last rows are the release, from a
+clean make signoff of commit 7bf4499, and the rows before them are the
+layouts tried on the way (the first top row by the sign-off command's slack
+check of a partial run, the second by its slack check alone). The flat rows
+of run 207 break the port budget in the first, third and fourth layouts (1,
+2 and 2 port bits).
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -44,6 +50,9 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 019  tile   global     -34.0     -590      +9.9       4         not run  26,952
 019  tile   sign-off   +6.2      0         +12.7      2         0        26,952
 020  tile   sign-off   +13.5     0         +8.2       2         0        26,952
+021  tile   sign-off   +13.8     0         +6.4       0         not run  26,952
+021  tile   sign-off   +24.2     0         +8.1       0         not run  26,952
+021  tile   sign-off   +24.2     0         +9.6       0         0        26,952
 100  top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
 101  top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
 102  top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
@@ -75,6 +84,9 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 130  top    global     -90.0     -7,481    -19.8      not run   not run  151,018
 130  top    sign-off   +1.3      0         +6.2       2         0        151,018
 131  top    sign-off   +17.8     0         +12.2      1         0        151,018
+132  top    sign-off   +10.0     0         +14.0      1         not run  151,018
+132  top    sign-off   +9.6      0         +12.3      1         not run  151,018
+132  top    sign-off   +13.6     0         +10.2      1         0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
@@ -82,6 +94,11 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 204  flat   GDS        +15.9     0         +8.6       not run   not run  151,018
 205  flat   GDS        +2.0      0         -0.6       not run   not run  151,018
 206  flat   GDS        +4.3      0         +10.1      not run   not run  151,018
+207  flat   GDS        +10.2     0         met        not run   not run  151,018
+207  flat   GDS        +15.6     0         +10.3      not run   not run  151,018
+207  flat   GDS        +9.4      0         met        not run   not run  151,018
+207  flat   GDS        +9.5      0         met        not run   not run  151,018
+207  flat   GDS        +9.5      0         +10.3      not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 
 The runs that check the function are listed below.

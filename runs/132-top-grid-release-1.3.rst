@@ -55,7 +55,7 @@ Release
 =======
 
 The last layout was built and signed off by the clean ``make signoff`` of
-release 1.3, commit 7bf4499, in a fresh clone, in one invocation (CLEAN_TEXT); its DEF is
+release 1.3, commit 7bf4499, in a fresh clone, in one invocation (88 minutes, 5,271 s, exit 0); its DEF is
 identical to that of the working build.
 
 .. code-block:: text
@@ -66,7 +66,7 @@ identical to that of the working build.
    PASS  slack        36 of 36 items passed
    PASS  goals        4 of 4 items passed
    figures: ... power_mw=166.42 period_ns=1 setup_slack_ns=0.013578 hold_slack_ns=0.010172 ...
-   SIGNOFF PASS cps_top: ...
+   SIGNOFF PASS cps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top against release 1.2 (run 131) is given below.
 
@@ -121,7 +121,7 @@ layouts. The top's power was recorded from a run on the first clean build,
 because in the working build the top's power check drew the tiles at no
 power (43.18 mW): its tile report was that of the clean build, whose tile GDS
 differs in its bytes from the working build's. With the drop check mended,
-the release is the clean run of commit 7bf4499 (CLEAN_TEXT).
+the release is the clean run of commit 7bf4499 (88 minutes, 5,271 s, exit 0).
 
 .. image:: img/cps_top_route.png
 

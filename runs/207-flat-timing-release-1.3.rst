@@ -85,5 +85,5 @@ inside, and hold from +10.1 to +10.3 ps. The thinnest figure is now the
 top's side of the hy_corner\_ inputs, 4.1 ps (hy_corner_in_data[18] of
 u_tile_sw), and of the ld\_ inputs, 8.5 ps. Shift setup at SS falls from
 +287.6 to +148.0 ps. The layouts of the last row are those of the clean
-``make signoff`` of release 1.3, whose own flat run gave the same result
-(FLAT_CHECK).
+``make signoff`` of release 1.3 (commit 7bf4499), whose own flat run gave
+the same result, FLAT PASS in both modes at both corners.

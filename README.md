@@ -8,9 +8,10 @@ phase modulator's pattern as 10-bit wrapped phases. It is built in ASAP7 at
 1.0 GHz as four hardened instances of one tile partition (`cps_tile`, one 64x64
 quadrant and eight banks each) and an L-shaped top (`cps_top`) with the coarse
 levels, the sequencer and the streams. From release 1.2 its SRAMs and
-registers are clocked only in the cycles that use them.
+registers are clocked only in the cycles that use them, and from release 1.3
+its supply grid meets the static drop budget at the tiles.
 
-![Routed top with its four tiles, run 131](runs/img/cps_top_route.png)
+![Routed top with its four tiles, run 132](runs/img/cps_top_route.png)
 
 ## Releases
 
@@ -24,106 +25,120 @@ running `make signoff` (and `make handoff` for its views).
 | 1.0 | 7a02219 (sources), 963949e (record) | 2026-12-23 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row) |
 | 1.1 | eee1132 (sources), 0355cd0 (record) | 2026-12-24 | SIGNOFF PASS | ECO top (cps_top_eco): SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
 | 1.2 | 4e3c320 (sources), 53785fa (record) | 2026-12-24 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
+| 1.3 | 7bf4499 (sources), 7af857f (record) | 2026-12-25 | SIGNOFF PASS | SIGNOFF PASS | none |
 
-Release 1.2 is the first power recovery. It is a new build of both levels
-from RTL that includes release 1.1's phase offset, which is now part of
-`rtl/`, `model/` and the bench; the ECO of release 1.1 and its configuration
-have left main, and history keeps them. Its figures come from one clean
-`make signoff` of commit 4e3c320 in a fresh clone with an empty build folder,
-which ran in one invocation of 99 minutes and exited 0 (runs 020, 131 and
-206), and `make handoff` built its views from commit b359751. At 4e3c320
-`make handoff` stops at its plain-SDC check's bad input, which assumed that
-the tile's worst setup path starts at a port; b359751 mends only that, so
-its layouts are those of 4e3c320. A first record of release 1.2, at
-2481db4 and 55491c8 (runs 019, 130 and 205), left flat timing open; those
-commits are superseded.
+Release 1.3 is the top's sign-off. It builds both levels again, from the RTL
+of release 1.2, on a denser supply grid: the tile's M6 supply pins and the
+top's M7 straps run at 5.4 um in place of 10.8 um, since three quarters of
+the drop that the sign-off command read at the tiles lay in the tile's own
+M6 pins (`doc/floorplan.rst`, section 8.12). Function, power figures,
+outlines, pins, channels and bumps are unchanged. Its figures come from one
+clean `make signoff` of commit 7bf4499 in a fresh clone with an empty build
+folder, which ran in one invocation of 88 minutes and exited 0 (runs
+021, 132 and 207), and `make handoff` built its views in the same clone at
+that commit. A first clean run, of commit f59b2d7, built the same layouts
+and passed every check but two: the top's record check (its wire length was
+9% over release 1.2's recorded figure) and the drop check under the tile
+placements, which stopped on the new M7 pitch. 7bf4499 mends that check and
+holds the figures recorded on those layouts. `make handoff` ran in 24 minutes,
+its plain-SDC timing check within 1 ps of sign-off and its manifest naming
+runs 021 and 132 at commit 7bf4499.
+
+Release 1.2 was the first power recovery (runs 020, 131 and 206, commit
+4e3c320; its views need b359751). A first record of release 1.2, at 2481db4
+and 55491c8, is superseded.
 
 ## Targets and results
 
-Every figure below is release 1.2's, from the runs named (the clean
-`make signoff` of commit 4e3c320). Release 1.1's figures are those of run 129
-(commit eee1132).
+Every figure below is release 1.3's, from the runs named (the clean
+`make signoff` of commit 7bf4499). Release 1.2's figures, where they changed,
+follow in parentheses (runs 020, 131 and 206).
 
-| Target | Specification | Measured (release 1.2) | Run |
+| Target | Specification | Measured (release 1.3) | Run |
 |---|---|---|---|
-| Power, tile, workload at TT | <= 36.0 mW | 31.09 mW (56.42 in release 1.1) | 020 |
-| Power, top with four tiles | <= 185.0 mW | 167.41 mW (287.45 in release 1.1) | 131 |
-| Energy per workload | no limit | tile 7,528 nJ, top with tiles 40,531 nJ | 020, 131 |
-| Flops behind a clock gate | no limit | tile 93.2% (466 gates), top 96.9% (518 gates) | 020, 131 |
-| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +13.5 ps, top +17.8 ps, flat +4.3 ps | 020, 131, 206 |
-| Hold at FF | slack >= 0 | tile +8.2 ps, top +12.2 ps, flat +10.1 ps | 020, 131, 206 |
-| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,789 ps, top +260.2 ps, flat +287.6 ps | 020, 131, 206 |
-| Scan shift through every chain | all chains shift | 4 tile and 21 top chains, gates open under scan_en | 131 |
-| Scan inputs in functional mode | no functional path | the model's phases with scan_in random every cycle | 131 |
-| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners | 206 |
-| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 131 |
-| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms), unchanged | 131 |
+| Power, tile, workload at TT | <= 36.0 mW | 30.81 mW (31.09) | 021 |
+| Power, top with four tiles | <= 185.0 mW | 166.42 mW (167.41) | 132 |
+| Energy per workload | no limit | tile 7,459 nJ, top with tiles 40,289 nJ | 021, 132 |
+| Flops behind a clock gate | no limit | 466 gates in the tile and 518 at the top, as in release 1.2 | 021, 132 |
+| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +24.2 ps (+13.5), top +13.6 ps (+17.8), flat +9.5 ps (+4.3) | 021, 132, 207 |
+| Hold at FF | slack >= 0 | tile +9.6 ps (+8.2), top +10.2 ps (+12.2), flat +10.3 ps (+10.1) | 021, 132, 207 |
+| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,743 ps, top +124.9 ps (+260.2), flat +148.0 ps (+287.6) | 021, 132, 207 |
+| Scan shift through every chain | all chains shift | 4 tile and 21 top chains | 132 |
+| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners; rs\_ inputs 32.2 ps inside (4.3) | 207 |
+| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 132 |
+| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms), unchanged | 132 |
 | Lowest mode left after 16 V-cycles | <= 1% | 0.6% on the ramp | 300 |
-| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion, 12 links in the layout) | 131 |
-| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 131 |
-| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 020 |
-| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 131 |
-| Plain channels between tiles | <= 12 um | 11.856 to 11.874 um | 131 |
-| SLVT share of cells | <= 32% | tile 9.9%, top 10.0% | 020, 131 |
-| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 131 |
-| Static IR drop | 1.0% tile, 2.0% top | tile 0.33%; under every tile placement 1.431% in all, 0.636% in the top's grid (own check, tiles drawn at 49.5 mW); 3.24% and 3.27% by the sign-off check's point load (open, tool) | 020, 131 |
-| Cells per tile (LANES = 2) | ceiling 50,000 | 41,413 synthesized | 020 |
-| Cells of the top's own logic | ceiling 95,000 | 41,325 synthesized | 131 |
-| Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches | 131 |
-| Mutants | 85% of all, 70% of control logic | tile 93.3% and 90%, top 96.7% and 80% | 020, 131 |
+| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion) | 132 |
+| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 132 |
+| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 021 |
+| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 132 |
+| Plain channels between tiles | <= 12 um | 11.856 to 11.874 um | 132 |
+| SLVT share of cells | <= 32% | tile 6.3%, top 12.3% | 021, 132 |
+| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 132 |
+| Static IR drop, sign-off | 1.0% tile, 2.0% top | tile 0.23% (0.33%); top 1.20% on VDD at u_tile_nw and 1.07% on VSS at u_tile_se (3.24% and 3.27%) | 021, 132 |
+| Static IR drop, own check under every placement | 3% in all, 2% in the top's grid | 0.980% in all, 0.705% in the top's grid, at the sign-off power | 132 |
+| Cells per tile (LANES = 2) | ceiling 50,000 | 41,413 synthesized | 021 |
+| Cells of the top's own logic | ceiling 95,000 | 41,357 synthesized | 132 |
+| Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches | 132 |
+| Mutants | 85% of all, 70% of control logic | tile 93.3% and 90%, top 96.7% and 80% | 021, 132 |
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS, run 020). The top ends SIGNOFF OPEN with
-only ir open on its 'tool:' row (run 131). Both power targets are met, and the
-flat timing of the two levels, the project's own check, passes in both modes
-at both corners with no port bit over budget (run 206). Every project check
-passed and failed on its bad input in the same clean `make signoff`.
+Both levels are signed off: the tile (SIGNOFF PASS, run 021) and, for the
+first time, the top (SIGNOFF PASS, run 132), whose ir check now passes at
+1.20% and 1.07% against 2.0%. `tb/pending` is empty. Both power targets are
+met, flat timing passes in both modes at both corners with no port bit over
+budget (run 207), and every project check passed and failed on its bad input
+in the same clean `make signoff`.
 
-Closed in release 1.2:
-- Power analysis by unit and busy fractions (`doc/power.rst`), the plan and
-  its review (`doc/design_review.rst`, section 5, rows G1 to G7).
-- SRAM clock gates on ce at both levels, unit gates by the sequencer's phase,
-  and register gates from synthesis (sixteen bits or more).
-- The gating check on the workload (`make check-gating`), which fails on a
-  gate forced open, and every kind of gate forced open in turn
-  (`make check-gating-each`); the workload with the SRAMs ungated
-  (`make check-sram-open`); the four-state reset check on the routed
-  netlist; scan shift and functional-scan checks on the new netlists.
-- Flat timing, open after two attempts in the first record (run 205), closed
-  by a third: the tile's routed repair keeps 45 ps of setup on input port
-  paths and pads hold only where it misses the margin, and the top's ECO
-  stage keeps 30 ps on output port paths and 8 ps of hold (run 206).
-- A clean `make signoff` of release 1.2 from a fresh clone (99 minutes, one
-  invocation, exit 0), and `make handoff` of its views.
+Closed in release 1.3:
+- The drop at the tiles, taken apart from the sign-off run's files
+  (`make ir-breakdown`, `doc/floorplan.rst`, section 8.12): 17.3 of its
+  22.9 mV lay in the tile's own M6 pins. The tile's M6 pins and the top's M7
+  straps now run at 5.4 um.
+- The drop check's load, now each instance's sign-off power
+  (`scripts/signoff_load.py`); the level-3 SRAM reads 1.091% at its worst pin
+  point on release 1.2 (2.113% on the timer's load).
+- The margins of release 1.2: flat setup +9.5 ps, the rs\_ inputs 32.2 ps
+  inside, tile hold at FF +9.6 ps. The tile's routed repair reads its port
+  constraints again on the extracted wires and pads hold to 13 ps; the top's
+  ECO stage sizes up the drivers of slow tile inputs and keeps 30 ps on tile
+  input paths.
+- The router's 9.5 ps on the top's worst path: the stage reports and the ECO
+  stage read the port constraints after the parasitics.
+- Tile survivor 103: the gating check bounds each SRAM's ce cycles by the
+  model's access count and fails on the mutant (`make check-gating-ce-bad`).
+- Top survivor 111: a lockstep proof that it cannot change an output of
+  cps_top (`make check-mutant-idle-step`, `doc/verification.rst`).
 
-Open:
-- The top's ir check (tool, `tb/pending`): signoff 1.6d still draws each
-  tile's power at one node and reads 3.24% and 3.27% at the tile centres
-  (run 131); `make check-tile-feed-ir` stands in. With the tiles gated, the
-  timer that this check uses clocks every register, so it draws each tile at
-  about 49.5 mW rather than the sign-off's 31.09 mW, which overstates its drop;
-  on that load the level-3 SRAM reads 2.113% at the worst point of its pins,
-  above the top's 2.0%.
+Open: nothing in `tb/pending`.
 
 Known weaknesses:
-- Flat setup at SS is +4.3 ps, and the rs_ inputs keep 4.3 ps of their inside
-  budget in the flat (run 206). Tile hold at FF is +8.2 ps, under the flow's
-  10 ps margin, since the routed repair no longer pads ends that meet it.
-- The top's sign-off skew rose to 79.3 ps (43.2 ps in run 130), within the
-  clocks check.
+- The top's skew is 44.4 ps. Its cause in release 1.2 (79.3 ps), the
+  registers of clockgate$_509 spread over 230 um and a detoured root net, is
+  not fixed in the flow (review row H1).
+- Hold buffers rose to 4,657 in the tile and 5,876 at the top. 80% and 63%
+  pad scan hops between gates, since the chains are stitched by place before
+  the tree; stitching by gate would save about 6,200 (review row H2, not
+  done).
+- Setup at the top fell from +17.8 to +13.6 ps, hold at the top from +12.2
+  to +10.2 ps and the top's shift setup from +260.2 to +124.9 ps; the
+  thinnest flat figure is now the top's side of the hy_corner\_ inputs,
+  4.1 ps.
+- On VSS at u_tile_se the V6, M7 and M8/M9 parts each take more than the
+  grid plan gave them; the total stays under the plan.
 - The gating check counts the RTL's gates on the RTL only; the 447 and 509
   gates that synthesis puts in are covered by the bench and the equivalence
-  check, not by an edge count on the netlist.
-- Tile mutant survivor 103 reads bank 0 in every read-out cycle, opening its
-  ce and its gate together. The sign-off command's mutant check still counts
-  it as a survivor. The gating check now holds every SRAM's ce cycles to the
-  model's accesses and fails on it (`make check-gating-ce-bad`,
-  `doc/verification.rst`, section 13.4).
+  check, not by an edge count on the netlist. Its SRAM bounds are checked
+  on one workload only, and a count below the model passes.
+- The sign-off command's mutant check still counts tile survivor 103 and top
+  survivor 111 as survivors. The proof of 111 runs in SymbiYosys, since the
+  equivalence check left it undecided, covers the sequencer's commands only,
+  and its third bad input ends undecided rather than with a trace.
 - The halo relay's gate stays open through load, commit, divide and emit
   (about 0.09 mW, review row G5).
-- Hold buffers rose from 2,792 to 4,348 in the tile and from 2,432 to 5,416
-  at the top (0.04 and 0.16 mW).
+- The top's ir split of the level-3 SRAM of run 132 does not close within
+  the script's tolerance, and is given for release 1.2 only.
 
 ## Build and test
 
@@ -143,11 +158,17 @@ its log to `build/test`.
 
 rebuilds both levels to GDS, runs the sign-off command on the tile and then
 on the top beside the project's checks: flat timing, the targets outside
-sign-off, the drop under every tile placement, the four-state reset checks of
-the RTL and the routed netlist, the level-3 mean check, the proofs of the
-pass_running and idle_step mutants, the gating checks, the workload with the
-SRAMs ungated, and the scan shift and functional-scan checks, each also on the
-bad input that must fail it. It runs outside CI.
+sign-off, the four-state reset checks of the RTL and the routed netlist, the
+level-3 mean check, the proofs of the pass_running and idle_step mutants, the
+gating checks with their SRAM access bounds, the workload with the SRAMs
+ungated, and the scan shift and functional-scan checks, each also on the bad
+input that must fail it. The drop under every tile placement follows the
+top's sign-off, whose power table it loads. It runs outside CI.
+
+    make ir-breakdown image-ir-top IR_RUN_NUMBER=NNN
+
+split the sign-off run's drop at the worst tile of each rail and draw its drop
+map into `runs/img`.
 
     make handoff
 

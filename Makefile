@@ -53,8 +53,8 @@ else \
 fi
 endef
 
-# $(call function_run,LEVEL,CORES): the sign-off command's design, bench and mutant checks
-function_run = signoff run signoff/cps_$(1).toml --only lock,design,bench,mutants -j $(2) \
+# $(call function_run,LEVEL,CORES): the sign-off command's design, bench, coverage and mutant checks
+function_run = signoff run signoff/cps_$(1).toml --only lock,design,bench,coverage,mutants -j $(2) \
                --out build/signoff/ci-$(1)-function
 
 test: test-model test-function test-reset-x test-tile-checks test-tile-early test-top-early

@@ -146,8 +146,8 @@ The test command, which continuous integration runs, is
 
     make -j 8 test
 
-It runs the model's tests, the sign-off command's design, bench and mutant
-checks at both levels, the four-state reset check, the level-3 mean check, the
+It runs the model's tests, the sign-off command's design, bench, coverage and
+mutant checks at both levels, the four-state reset check, the level-3 mean check, the
 gating check and the workload with the SRAMs ungated,
 the tile flow through placement with the floorplan check and the equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed tile

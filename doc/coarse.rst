@@ -394,10 +394,12 @@ PROLONG 2 to 1     519 (corrections)                            4 x 619
 =================  ======================  ===================  ===============
 
 With the level-0 steps and the sequencer's own cycles, the workload run
-reports vcycle_cycles = 38,497 and color_cycles = 46,739. A frame then takes
+reports vcycle_cycles = 38,497 and color_cycles = 46,739, counted as
+:doc:`top`, section 1.4, gives. A frame then takes
 3 x (46,739 + 15 x 38,497) = 1,872,582 cycles, 6.4% below the limit of
 2,000,000. Each further level-3 sweep adds 628 cycles to a V-cycle, so NU3 =
-15 gives about 2,030,000 and exceeds the limit. The level-1 half-sweeps and operator passes run at one point per
+15 gives 1,872,582 + 10 x 48 x 628 = 2,174,022 cycles and exceeds the limit.
+The level-1 half-sweeps and operator passes run at one point per
 cycle on the single lane and the single operator and take 13,135 cycles. The
 tiles' streams set another 5,286 cycles in GATHER and SCATTER. SCATTER reads
 the macros once for every two beats and takes about 300 cycles more than with

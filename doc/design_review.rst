@@ -223,21 +223,22 @@ P1   The 43-bit word cannot be captured in part.     risk      None in the RTL. 
      qualified, but it judges only where the enable
      comes from, not that hold is stable when it is
      sampled.
-P2   A reset in mid-transfer cannot mix two          risk      None. The reset runs already cut transfers of   Bench run offset_reset: rst_n pulsed 0 to
-     updates. One update loads all ring-side fields            another scale, and they are extended to the     9 ring_clk cycles after updates that
-     at one edge, hold takes all 43 bits at one                offset.                                         change only the offset (300 and 517 in
+P2   A reset in mid-transfer cannot mix two          risk      The sender's load of hold is gated by its own   Bench run offset_reset: rst_n pulsed 0 to
+     updates. One update loads all ring-side fields            reset. The reset runs cut transfers of another  9 ring_clk cycles after updates that
+     at one edge, hold takes all 43 bits at one                scale and of the offset.                        change only the offset (300 and 517 in
      edge and the core captures them at one edge.                                                              turn), and each restarted frame carries
      Either reset returns both ends to idle, clears                                                            the last offset written. Bench run
      the received word and the pending flag and                                                                reset_ring with PHASE_OFFSET 1,023 in its
-     sets cfg_dirty, so the whole set is sent                                                                  14 cut transfers: not written.
-     again. The sender loads hold even while it is
-     held in reset, because taken is not gated by
-     the reset, but req is low then, and the
-     receiving end is held in reset or has flushed
-     its synchronizer within the minimum reset
-     lengths. A set that is applied at the edge
-     where the reset arrives is the complete
-     earlier set.
+     sets cfg_dirty, so the whole set is sent                                                                  14 cut transfers: not written. Directed
+     again. The sender loads hold only out of                                                                  test check-status-hold: 400 core resets
+     reset, because a reset clears its req at once                                                             across a status transfer, every word that
+     while the receiving end, reset through its                                                                the ring end captures equals the word sent
+     own synchronizer up to three of its clock                                                                 with its request, and hold never changes
+     periods later, may still see req high and                                                                 while that end can see req high.
+     capture. hold therefore keeps the word sent
+     with the request. A set that is applied at
+     the edge where the reset arrives is the
+     complete earlier set.
 P3   What the offset is after each reset is sound    text      The outcome table of :doc:`interface`, section  Bench run offset_reset, all planes black:
      but only implied. After rst_n alone,                      5.3, states the offset for each reset: the      PHASE_OFFSET 517, rst_n pulsed while frame
      phase_offset and the received word read 0, but            restarted frame after rst_n alone carries the   2 streams (restarted frame at 517),

@@ -129,7 +129,7 @@ three phases:
 den_ready is low while a plane solves and emits, so the next plane loads only
 after the last phase beat of the previous one has been accepted. After plane 2
 is emitted, plane 0 of the next frame loads. A plane whose samples sum to zero
-is not solved, and every phase of it is zero. The V-cycle order is given in
+is not solved, and every phase of it equals PHASE_OFFSET. The V-cycle order is given in
 :doc:`numerics`, the commands in :doc:`top` and the stream formats in
 :doc:`interface`.
 
@@ -170,9 +170,12 @@ Total per V-cycle                                                         42,700
 
 Load, the normalizing factor and emit add 8,242 cycles per plane (46,739 less
 38,497). The bench run workload measures the throughput: it prints the cycles
-of one plane with one V-cycle (color_cycles) and the cycles added by a second
-V-cycle (vcycle_cycles). The frame time of three planes of 16 V-cycles is
-derived below from those figures.
+of one plane with one V-cycle (color_cycles), counted from the edge that takes
+the plane's first density beat to the edge that takes its last phase beat, and
+the cycles added by a second V-cycle (vcycle_cycles). The frame time of three
+planes of 16 V-cycles is derived below from those figures. Measured at the
+ports from one frame's first density beat to the next frame's, it is about
+1,872,591 cycles (:doc:`top`, section 1.4).
 
 ==========  =================================  ==============  =========
 Basis       Cycles per frame                   Time (1.0 GHz)  Against
@@ -203,7 +206,11 @@ clk       1.0 GHz    core, tiles and top       setup at SS 0.63 V 100 C,
 ring_clk  200 MHz    configuration ring        asynchronous to clk
 ========  =========  ========================  ===============================
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. Two modes
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The
+figures that :doc:`interface` counts in ring_clk periods (the configuration
+bounds, the age of a status snapshot and the first access after a reset) hold
+for any ring_clk up to 250 MHz with clk at 1.0 GHz. The reset lengths count
+periods of both clocks and hold at any frequency. Two modes
 are timed. In func both clocks run at their own frequency. In shift, clk and
 ring_clk both run at 100 MHz and scan_en is 1. The top's clock tree drives the
 clock pins of the four tiles and the top's own registers and macros, and the
@@ -225,7 +232,8 @@ reset, because the macros have no reset. Inside each tile the logic behind the
 input port registers takes the reset through one more register
 (:doc:`tile`, section 14).
 
-Either reset returns both ends of the ring-to-core crossing to idle. After
+Either reset returns both ends of the configuration crossing to idle, and the
+core reset alone both ends of the status crossing. After
 either reset ends, the ring side sends its whole configuration again, and the
 core applies only complete sets, at a frame boundary. A core reset discards the
 frame in progress, and den_ready stays low until the first complete set has
@@ -340,9 +348,9 @@ departs from the plan where the table below says, each time on purpose.
 ==================  ==================================  ==================================  ======================================
 Topic               Plan, revision 2                    This specification                  Reason
 ==================  ==================================  ==================================  ======================================
-Halo data           64-bit halo links                   48-bit line messages and a          A line message needs only the two
-                                                        separate 21-bit corner link         20-bit potentials of a word with their
-                                                                                            index, and the corner point goes to
+Halo data           64-bit halo links                   line messages of 29 bits (hx)       A line message needs only the two
+                                                        and 48 bits (hy) and a separate     20-bit potentials of a word with their
+                                                        21-bit corner link                  index, and the corner point goes to
                                                                                             the diagonal tile, which neither line
                                                                                             link reaches. Fewer wires cross the
                                                                                             strip under the notch.
@@ -362,7 +370,8 @@ after reset                                             sets discarded, complete
                                                         applied at a frame boundary         waiting for good.
 Core reset in       not specified                       frame discarded, the source         The streams carry no frame marker.
 mid-frame                                               restarts at beat 0 of plane 0
-Zero-sum plane      not specified                       no solve, every phase zero          The normalizing factor is undefined.
+Zero-sum plane      not specified                       no solve, every phase equals        The normalizing factor is undefined.
+                                                        PHASE_OFFSET
 Level-3 smoothing   four red-black sweeps               five sweeps over-relaxed by 27/16,  Plain sweeps at the coarsest level
                                                         the mean of the restricted          left a quarter of the lowest mode
                                                         residual removed                    after 16 V-cycles, and the mean keeps

@@ -305,7 +305,9 @@ ring_clk  configuration     200 MHz     100 MHz     asynchronous to clk
 ========  ================  ==========  ==========  ========================
 
 The chip must provide both clocks from its own sources, free-running, with
-no phase relation between them. Both must run while either reset is low
+no phase relation between them. ring_clk may run at any frequency up to
+250 MHz, for which the figures counted in ring_clk periods hold
+(:doc:`index`, section 4). Both must run while either reset is low
 (section 6). The constraints of both modes assume 30 ps of setup uncertainty
 and 8 ps of hold uncertainty on each clock, and a BUFx4_ASAP7_75t_R driving
 each clock pin, like every other input. Jitter or skew beyond that uncertainty is
@@ -460,9 +462,10 @@ source and a receiver that never stall.
 The block's part of the chip's configuration ring is a chain of six 16-bit
 registers, REG0 to REG5, from ring_din to ring_dout. With ring_en at 1 each
 ring_clk edge shifts the chain by one word. With ring_en at 0, ring_upd sends
-REG0 to REG3 to the core as one set and loads REG4 and REG5 with the status.
-A set is complete in the core at most 2 ring_clk periods plus 5 clk periods
-after the update and applies at the next frame boundary. Registers, access
+REG0 to REG3 to the core as one set, where a field changes, and loads REG4 and
+REG5 with the status. The bound within which a set is complete in the core, and
+the frame boundary at which it applies, are given in :doc:`interface`,
+section 4.4. Registers, access
 sequences and the cases in which requests meet are given in
 :doc:`interface`, sections 4 and 6.
 

@@ -117,13 +117,15 @@ ring_en   ring_upd  Action
 ========  ========  =========================================================
 1         any       shift: REG0 takes ring_din, REGn takes REGn-1
 0         1         update: REG0 to REG3 are copied to the ring-side
-                    configuration and sent to the core as one set, and REG4
-                    and REG5 are loaded from the core's status
+                    configuration and, where a field changes, sent to the
+                    core as one set, and REG4 and REG5 are loaded from the
+                    core's status
 0         0         hold
 ========  ========  =========================================================
 
-Every edge with ring_upd at 1 and ring_en at 0 is one update. An update that
-repeats the same words sends the same set again, which has no further effect.
+Every edge with ring_upd at 1 and ring_en at 0 is one update. An update whose
+REG0 to REG3 fields equal the ring-side configuration sends nothing and leaves
+configuration pending as it is, so a read never sends a set.
 
 4.2 Registers
 ~~~~~~~~~~~~~
@@ -162,11 +164,18 @@ value other than 0 there now moves every phase by that value.
 
 The status fields have the following meaning. busy is 1 from the first density
 beat of plane 0 until the last phase beat of plane 2. Configuration pending is 1
-from an update until the set it sent has been applied in the core. The frame
-count is the number of frames completed since the last core reset.
+from an update that sends a set until that set has been applied in the core.
+The frame count is the number of frames completed since the last core reset.
 CLAMP_COUNT is the saturating count of clamped coarse right-hand sides since
-the last core reset (:doc:`coarse`). All status fields read 0 after a core
-reset.
+the last core reset (:doc:`coarse`). After a core reset busy, the frame count
+and CLAMP_COUNT read 0, and configuration pending is 1 until the configuration
+that the ring sends again has been applied.
+
+busy rises one clk cycle after the edge that takes the first density beat of
+plane 0. busy falls, and the frame count rises, one clk cycle after the edge
+that takes the last phase beat of plane 2. Every clamp of a plane is counted
+before the plane's first phase beat. The age of a snapshot (section 4.4) is
+counted from those edges.
 
 4.3 Access sequences
 ~~~~~~~~~~~~~~~~~~~~
@@ -182,9 +191,12 @@ read shows only the sets written before the update that loaded it.
 4.4 Transfer to the core
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An update sends the whole configuration (NVC, NU1, NU2, NU3, scale and
-PHASE_OFFSET) to the core as one set of 43 bits. The set is complete in the
-core at most 2 ring_clk periods plus 5 clk periods after the edge that took the
+An update that changes a field sends the whole configuration (NVC, NU1, NU2,
+NU3, scale and PHASE_OFFSET) to the core as one set of 43 bits. The set is
+complete in the core at most 2 ring_clk periods plus 5 clk periods after the
+edge that took the update. An update that comes while an earlier transfer is
+in flight is sent once that transfer has returned to idle, and its set is then
+complete at most 11 ring_clk periods plus 13 clk periods after the earlier
 update. The core holds the
 latest complete set and applies it at the next frame boundary, which lasts
 until the first density beat of plane 0 is taken. A set that completes within
@@ -194,12 +206,24 @@ for the other fields: an offset written while a frame runs applies from the
 first phase of the next frame, and every phase of one frame carries the same
 offset. A set whose update comes less than 2 ring_clk periods plus 5 clk
 periods before the first density beat of a frame may apply only to the frame
-after it. The host finds the first frame that carries a set from REG4: once a
-read shows configuration pending 0 with frame count F, the set applies from
-frame F + 1 after the last core reset, if an earlier read after the write
-showed pending 1 with the same F. Status is refreshed
-continuously, and REG4 and REG5 hold a snapshot of the core that is at most 16
-ring_clk periods old at the update.
+after it. Status is refreshed continuously, and REG4 and REG5 hold a snapshot
+of the core that is at most 16 ring_clk periods old at the update.
+Configuration pending is formed on the ring side and stays 1 until a snapshot
+taken after the core received the set has arrived, so a read never shows it 0
+early.
+
+The host finds the first frame that carries a set from the reads that follow
+its write, with frames counted from 1 after the last core reset. It reads until
+a read shows configuration pending 0. Let the last read before it, which showed
+pending 1, show frame count F. If the read that shows pending 0 also shows F,
+the set applies from frame F + 1. This is the case for a set written while the
+core waits at a frame boundary. If it shows F + 1, the set applies from frame
+F + 2. This is the case for a set written while a frame runs, which the core
+applies as that frame closes. The rule holds when the host's reads follow one
+another by less than the shortest frame, and it needs a read that shows
+pending 1, so a write whose update sends nothing gives no conclusion. The
+shortest frame is one of three zero-sum planes with neither stream stalling,
+8,232 clk cycles a plane and 24,696 in all, which is 24.7 us at 1.0 GHz.
 
 
 5 Resets
@@ -220,11 +244,18 @@ Reset          Clears                                Keeps
 =============  ====================================  ===================================
 rst_n          sequencer, loader, phase unit,        REG0 to REG3 and the ring-side
                coarse levels, tiles, status, both    configuration
-               ends of the ring-to-core crossings
-ring_rst_n     REG0 to REG5 (to their defaults),     the frame in progress and the
-               ring-side configuration, both ends    configuration applied in the core
-               of the ring-to-core crossings
+               ends of the configuration crossing
+               and of the status crossing
+ring_rst_n     REG0 to REG5 (to their defaults),     the frame in progress, the
+               ring-side configuration, both ends    configuration applied in the
+               of the configuration crossing         core, and both ends of the
+                                                     status crossing with the last
+                                                     status word
 =============  ====================================  ===================================
+
+Because a ring reset leaves the status crossing running, the first update after
+the release loads REG4 and REG5 with a snapshot as fresh as at any other
+update.
 
 5.2 Minimum lengths
 ~~~~~~~~~~~~~~~~~~~
@@ -317,14 +348,14 @@ Two or more updates before one       Only the last complete set applies. An
 frame boundary                       intermediate set may never reach the core,
                                      and no set is ever mixed from two updates.
 Update while a transfer is in        The new set is sent as soon as the
-flight                               handshake returns to idle.
+flight                               handshake returns to idle (section 4.4).
 ring_en and ring_upd at one edge     The chain shifts and no update takes place.
 Update during a core reset           The set is kept on the ring side and sent
                                      after the reset.
 Set completing within a cycle of     The set applies to the frame that starts or
 the first beat of plane 0            to the next one (order free).
-Density beats while busy             den_ready is 0 and no beat is taken. The
-                                     source holds its beat.
+Density beats while busy             den_ready is 0 and no beat is taken,
+                                     whatever den_valid and den_data carry.
 ph_ready low                         The beat holds. No loss and no reorder.
 Halo commit against a stencil read   Reads see committed values only. Messages
                                      that arrive during a pass go to the pending
@@ -379,7 +410,8 @@ Port                 Dir  Width  Function
 ===================  ===  =====  ==============================================
 clk                  in   1      core clock
 rst_n                in   1      synchronous reset, active low, already
-                                 synchronized at the top
+                                 synchronized at the top, low for at least
+                                 20 clk cycles
 tile_id              in   2      static placement code
 cf_scale             in   20     normalizing factor s of the plane, static
                                  during a solve
@@ -402,8 +434,10 @@ rs_valid             out  1      restriction beat offered
 rs_ready             in   1      restriction beat taken
 rs_data              out  64     cell n in [32n+31:32n] as {v_c[19:0], r_c}
                                  (r_c clamped to 12-bit signed)
-pr_valid             in   1      prolongation beat offered
-pr_ready             out  1      prolongation beat taken
+pr_valid             in   1      prolongation beat offered, may fall without
+                                 a beat being taken
+pr_ready             out  1      prolongation beat taken at every edge at
+                                 which pr_valid is also 1
 pr_data              in   40     v_c of cell n in [20n+19:20n]
 hx_out_valid         out  1      halo message across local column 63
 hx_out_data          out  29     halo line message
@@ -432,5 +466,11 @@ sample i is always local column 4g+i. The phase unit reverses po_data again for
 those tiles. The tile restricts its 32x32 cells in local raster order, two cells
 per beat (512 beats), and receives them back in the same order over pr\_. The
 coarse unit sends these beats as 64-bit words with ``v_c`` in bits [19:0] and
-[51:32], and the top passes only those two fields to the tile. A tile accepts a command only while it is idle, and ld\_ and po\_ are quiet while
-a command runs.
+[51:32], and the top passes only those two fields to the tile.
+
+A tile accepts a command only while it is idle. sq_cmd_valid must stay 0 while
+a pass runs, and op codes 5 to 7 must not be sent. ld\_ and po\_ are quiet
+while a command runs, and they are never active in the same cycle, because both
+reach the same single-port banks. The minimum reset of 20 clk cycles covers the
+tile's own reset register (:doc:`tile`, section 14) and keeps the tile's
+read-to-write assertion true. The top holds rst_n low for at least 22.

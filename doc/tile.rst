@@ -323,8 +323,10 @@ hy_corner  NW and SE, NE and SW
 
 Commands arrive on sq_cmd_valid, sq_cmd_op and sq_cmd_color. The tile accepts a
 command only while it is idle, and sq_done is a one-cycle pulse at the end. The
-cycle counts below were measured in the top-level workload run, from the
-command register to sq_done.
+cycle counts below were measured in the top-level workload run. Each is counted
+from the clk edge that takes sq_cmd_valid to the first edge at which sq_done is
+1. sq_cmd_valid must stay 0 while a pass runs, and op codes 5 to 7 must not be
+sent.
 
 =======  ========  ========================================  =================
 Op       Name      Pass                                      Cycles
@@ -376,8 +378,11 @@ buffer holds (section 5.1). A fine row waits until the hx neighbour's
 ``e(I + 1, 31)`` has arrived (all hy and corner values for row 63).
 
 The pr\_ input is a four-entry queue with a registered pr_ready, which falls
-when two entries are taken. A PROLONG pass takes 64 x 32 correction cycles
-plus the mean steps and their tails.
+when two entries are taken. Every beat taken is stored, at any edge and
+whether the tile is idle or not, because the port register in front of the
+queue runs on the free clock (section 14). pr_valid may fall without a beat
+being taken, and beats may arrive before the PROLONG command. A PROLONG pass
+takes 64 x 32 correction cycles plus the mean steps and their tails.
 
 The tiles' pr\_ streams may run at different rates, so one tile can finish its
 pass well after its neighbours. The corrected edge points of that tile go
@@ -490,9 +495,13 @@ section 3). Each of the eight banks sits behind a clock gate enabled by its
 ce. Each lane is gated by ``smoothing``, the restriction unit and its rs\_
 queue by ``restricting``, and the prolongation unit by ``prolonging``, a
 PROLONG command in the command port register, a seam message in the halo
-port registers, or the first cycle after reset, in which pr_ready rises. The
-gates are ICGx1 cells behind cps_clock_gate, whose SE is scan_en, and the
-unit gates open in reset. Synthesis turns every load enable of sixteen bits or
+port registers, a pr\_ beat in its port register, or the first cycle after
+reset, in which pr_ready rises. pr_ready stays 1 while the unit's clock is
+stopped, so the pr\_ port register (pr_valid with pr_ready, and pr_data) runs
+on the free clock, and a beat that it holds opens the gate for the next edge,
+which puts the beat into the queue. The gate's enable thus has no path from a
+port. The gates are ICGx1 cells behind cps_clock_gate, whose SE is scan_en,
+and the unit gates open in reset. Synthesis turns every load enable of sixteen bits or
 more into a gate of its own (447 gates over 5,394 bits).
 
 The reset reaches the enable of every gate that synthesis puts in front of a

@@ -155,11 +155,19 @@ read-out, 4,096 beats                      4,107
 Total per plane                            about 8,260
 =========================================  ======
 
-The workload run of the testbench measures 38,497 cycles for a V-cycle, 126
-more than the table, which are the barriers between tile and coarse commands.
-It measures 8,242 cycles for the rest of a plane. A frame of three planes of
-16 V-cycles then takes 3 x (46,739 + 15 x 38,497) = 1,872,582 cycles, 1.87 ms
-at 1.0 GHz and 6.4% inside the 2 ms limit. The coarse commands, GATHER and
+The workload run of the testbench counts a plane from the edge that takes its
+first density beat to the edge that takes its last phase beat. It measures
+46,739 cycles for a plane of one V-cycle (color_cycles) and 38,497 more for a
+second V-cycle (vcycle_cycles), 126 more than the table, which are the
+barriers between tile and coarse commands. The rest of a plane takes 8,242
+cycles. A frame of three planes of 16 V-cycles then takes
+3 x (46,739 + 15 x 38,497) = 1,872,582 cycles, 1.87 ms at 1.0 GHz and 6.4%
+inside the 2 ms limit. Measured at the ports from one plane's first density
+beat to the next plane's, with neither stream stalling, the same test gives
+46,749 or 46,750 cycles for a plane of one V-cycle and 38,496 or 38,497 for
+each further V-cycle, because the gap between a plane's last phase beat and
+the next plane's first density beat adds about 10 cycles. A frame then takes
+about 1,872,591 cycles from its first density beat to the next frame's. The coarse commands, GATHER and
 SCATTER included, carry about 88% of the V-cycle.
 
 
@@ -238,39 +246,48 @@ checks that the FIFO is never written while full.
 
 cps_ring_chain holds REG0 to REG5 and a ring-side copy of the configuration
 fields, both reset by the ring reset alone. An update copies the fields of REG0
-to REG2 into that copy and sets a flag that asks for a transfer. The flag is
-also set by either reset, so the whole configuration is sent after every reset.
+to REG3 into that copy and, where a field changes, sets a flag that asks for a
+transfer. An update that repeats the copy's fields sets nothing, so a read does
+not send the set again. The flag is also set by either reset, so the whole
+configuration is sent after every reset.
 
 4.2 Crossing
 ~~~~~~~~~~~~
 
 Configuration and status each cross in one four-phase handshake with held data,
-configuration from ring_clk to clk (33 bits) and status from clk to ring_clk
+configuration from ring_clk to clk (43 bits) and status from clk to ring_clk
 (26 bits). Each direction has a source end (cps_cdc_send) and a destination end
 (cps_cdc_receive), and only req and ack pass through cps_sync. The sequence is:
 
-1. The source loads its hold register, but only while its req and its
-   synchronized ack are both low.
+1. The source loads its hold register, but only out of reset and while its
+   req and its synchronized ack are both low.
 2. One cycle later it raises req.
 3. The destination sees the synchronized req, copies the hold register and
    raises ack.
 4. The source sees ack and lowers req, and the destination then lowers ack.
 
 The hold register is stable from one cycle before req rises until the source
-sees ack low again. It has no reset, because a reset of either domain must not
-change the data while the other end may still see req high. A ring reset in the
+sees ack low again. It has no reset, and it does not load while its end is in
+reset, because a reset clears req at once while the other end may still see
+req high until its own reset or synchronizer catches up. A ring reset in the
 middle of a transfer then leaves the core with the complete earlier set or with
-nothing. Either reset resets both ends of both crossings, each end through the
-reset synchronized into its own clock. A destination end only copies after a
-rising req, so a req that falls because of a reset is never taken as new data.
+nothing. Either reset resets both ends of the configuration crossing, and the
+core reset alone resets both ends of the status crossing, each end through the
+reset synchronized into its own clock. A ring reset therefore leaves the last
+status word at the ring end, and the status transfers go on through it. A
+destination end only copies after a rising req, so a req that falls because of
+a reset is never taken as new data.
 
 The core end holds the received set and a pending flag. The flag is cleared
 when the sequencer applies the set or when either reset reaches the core end.
 The status source sends continuously, starting a new transfer as soon as the
 previous one has returned to idle. Its word holds busy, the core's pending flag,
 the frame count and the clamp count. The configuration pending bit of REG4 is
-the OR of the ring-side request flag, a transfer in flight and the core's
-pending flag.
+the OR of the ring-side request flag, a configuration transfer in flight, the
+core's pending flag, and a flag that holds from the request until the second
+status word after the transfer has returned to idle. The first such word may
+have been loaded before the core's pending flag rose. The second was loaded
+after the first had arrived, so it shows the core's flag for the set.
 
 
 5 Resets and clock gating
@@ -282,9 +299,11 @@ The reset synchronizers are placed at the top, as listed below.
 Instance              Clock     Input       Resets
 ====================  ========  ==========  =====================================
 u_core_reset_sync     clk       rst_n       core units, core ends of crossings
-u_ring_reset_sync     ring_clk  ring_rst_n  chain, ring ends of crossings
+u_ring_reset_sync     ring_clk  ring_rst_n  chain, ring end of the configuration
+                                            crossing
 u_core_reset_in_ring  ring_clk  rst_n       ring ends of crossings
-u_ring_reset_in_core  clk       ring_rst_n  core ends of crossings
+u_ring_reset_in_core  clk       ring_rst_n  core end of the configuration
+                                            crossing
 ====================  ========  ==========  =====================================
 
 A register per tile (tile_rst_n) drives each tile's rst_n from a flop beside

@@ -34,7 +34,7 @@ TEST_THREADS    ?= 4
 # Lines of each part's log that are printed when it passes
 MODEL_LINES     := passed|failed|error
 SIGNOFF_LINES   := ^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|note:
-RESET_LINES     := ^RESET-X|^COARSE-MEAN|^GATING|^BENCH
+RESET_LINES     := ^RESET-X|^COARSE-MEAN|^GATING|^BENCH|^STATUS-HOLD|^TILE-EARLY-BEAT
 PLACE_LINES     := ^worst slack|^tns
 CHECK_LINES     := ^check_floorplan:|^FAIL
 
@@ -73,7 +73,8 @@ test-function-tile:
 test-reset-x:
 	$(call test_part,reset-x,$(MAKE) --no-print-directory check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-gating check-gating-bad check-sram-open \
-	    check-sram-open-bad,$(RESET_LINES))
+	    check-sram-open-bad check-status-hold check-status-hold-bad check-tile-early-beat \
+	    check-tile-early-beat-bad,$(RESET_LINES))
 
 # The three layout parts below only read the placed tile. The top is placed
 # against the views of the placed tile. Each layout part runs its own steps
@@ -1122,7 +1123,9 @@ signoff-checks:
 	    check-mutant-idle-step check-mutant-idle-step-bad \
 	    check-gating check-gating-bad check-gating-ce-bad check-gating-each check-sram-open check-sram-open-bad \
 	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
-	    check-reset-x-netlist check-reset-x-netlist-bad
+	    check-reset-x-netlist check-reset-x-netlist-bad \
+	    check-status-hold check-status-hold-bad check-status-hold-netlist \
+	    check-tile-early-beat check-tile-early-beat-bad check-tile-early-beat-netlist
 
 # The bump feed points of the static drop follow the routed M9 straps, so
 # they are written again from the final DEF. A change shows in git status.

@@ -967,3 +967,104 @@ runs the workload with the monitor, and the check fails on the ce bound of
 that bank in every tile. The sign-off command's mutant check
 still counts 103 as a survivor, because its bench sees no output change and
 does not run the gating check.
+
+
+14 Status crossing check
+========================
+
+``tb/status_hold_tb.sv`` checks the status crossing of :doc:`top`, section 4.2,
+through core resets that start at every point of a transfer. It drives
+cps_top with clk at 1.0 ns and ring_clk at 5 ns. The ring's edges start
+1.87 ns late, so that no edge of one clock lies within 130 ps of an edge of
+the other. After power-up one density beat opens a frame, so that busy is set
+in every status word until the next core reset. rst_n is then held low for
+its minimum of 23 ns (:doc:`interface`, section 5.2) 400 times. Each reset
+starts a set delay after the rise of a status request whose word has busy set.
+The delays step by 75 ps over the 30 ns from one request to the next, and each
+reset edge lies 13 ps off the 25 ps grid of the clocks.
+
+The bench reads req and the held word of u_ring.u_status_send, and the request
+synchronizer, ack and data of u_ring.u_status_receive. A capture is an edge of
+ring_clk at which ack rises. The check fails if:
+
+- a captured word differs from the held word at the rise of the last request,
+- the held word changes while req is high or a stage of the request
+  synchronizer holds 1,
+- no capture follows a reset, or no request with busy set rises within 2,000
+  cycles.
+
+It prints STATUS-HOLD PASS or STATUS-HOLD FAIL, with the number of resets after
+which each rule broke. ``make check-status-hold`` runs it with
+``tb/status_hold.f``. ``make check-status-hold-bad`` applies
+``tests/cases/status_hold_bad_load.patch`` to a copy of the RTL, which restores
+the source end of release 1.3, and expects the check to fail. That source
+loads its held word in every cycle of its reset, because the status crossing
+ties start to 1, while the ring end runs on for up to 15 ns until the reset
+reaches it through its own synchronizer.
+
+``make check-status-hold-netlist`` runs the same bench on the routed top with
+the tiles' netlists and the kit's cell models. The probe lines are generated
+from the instance names of the crossing's 56 flops in the netlist, each read as
+the complement of its QN, and the run stops if a flop is missing.
+STATUS_HOLD_NETLIST_TRIALS sets a smaller number of resets. On the synthesized
+top, a copy whose data[0] and data[1] flops of the ring end had their inputs
+swapped failed after 37 of 40 resets, and a copy with the request flop renamed
+stopped the run.
+
+The results are given below.
+
+=====================================  ==============================================
+Run                                    Result
+=====================================  ==============================================
+RTL of this revision                   pass, 832 requests and 780 captures
+source end of release 1.3 (bad input)  fail after 147 of 400 resets: a wrong word
+                                       captured after 82, the held word changed
+                                       under a request after 147
+RTL of release 1.3                     the same as the bad input
+synthesized top and tiles              pass, in 8 s
+=====================================  ==============================================
+
+The check covers core resets alone. Ring resets and the words that a status
+read shows at ring_dout are left to the top-level bench.
+
+
+15 Early pr\_ beat check
+========================
+
+``tb/tile_early_beat_tb.sv`` drives cps_tile alone and checks that every beat
+that pr_ready takes is stored (:doc:`interface`, section 8, and :doc:`tile`,
+sections 8 and 14). The RTL runs with two lanes at tile_id 0 and one lane at
+tile_id 1 side by side, and the netlist run takes the routed tile. Each of
+the three runs resets the tile, sends CLEAR, loads all 1,024 words with
+v = 0, sends COMMIT and then PROLONG at edge E0. The pr\_ stream carries the
+coarse field ``v_c(I, J) = ((37 I + 11 J + I J) mod 101 - 50) * 97`` in 512
+beats, and its first beat is offered at E0, at E0 - 3 while the tile is idle,
+or at E1. Every halo link is looped back through one relay register, so that
+each neighbour is a twin in lockstep with the same field.
+
+With v = 0 every ``e`` equals its ``v_c``, and the corrected point is
+``(9 e + 3 e_row + 3 e_column + e_diagonal + 8) >>> 4``, with the cell indices
+clamped to 0 to 31 for the reflection at the outer edges and the twins at
+the inner edges. The check fails if pr_ready is not 1 at the first beat, if a
+run takes other than 512 beats, if sq_done does not follow within 4,000
+cycles, if a seam or edge message or a point read out over po\_ differs from
+the field, or if the messages and read-out of a run differ from those of the
+run at E0. It prints one line a run and TILE-EARLY-BEAT PASS or FAIL.
+
+``make check-tile-early-beat`` runs it with ``tb/tile_early_beat.f``. ``make
+check-tile-early-beat-bad`` applies ``tests/cases/tile_early_beat_bad_gate.patch``,
+the prolongation gate of release 1.3, and expects the check to fail. That gate
+stays shut while the tile is idle, so the port register behind it misses a
+beat that pr_ready takes. ``make check-tile-early-beat-netlist`` runs the bench
+on the routed tile. The results are given below.
+
+============================  =====================  =====================  =====================
+Tile                          First beat at E0       At E0 - 3              At E1
+============================  =====================  =====================  =====================
+RTL, one and two lanes        pass, sq_done 2,962    pass, 2,963 cycles     pass, 2,963 cycles
+                              cycles after E0
+release 1.3 gate (bad input)  no sq_done, beat 0     no sq_done, the beats  pass
+                              lost, hx e(0, 31)      of E0 - 3 to E0 lost,
+                              from cell (1, 1)       e(0, 31) from (1, 7)
+routed tile                   pass                   pass                   pass
+============================  =====================  =====================  =====================

@@ -148,7 +148,8 @@ The test command, which continuous integration runs, is
 
 It runs the model's tests, the sign-off command's design, bench and mutant
 checks at both levels, the four-state reset check, the level-3 mean check, the
-gating check and the workload with the SRAMs ungated,
+gating check, the workload with the SRAMs ungated, the status crossing check
+under core resets and the tile's early pr\_ beat check,
 the tile flow through placement with the floorplan check and the equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed tile
 and of the placed top, side by side at pinned core counts. Each part writes
@@ -162,8 +163,9 @@ sign-off, the four-state reset checks of the RTL and the routed netlist, the
 level-3 mean check, the proofs of the pass_running and idle_step mutants, the
 gating checks with their SRAM access bounds, the workload with the SRAMs
 ungated, and the scan shift and functional-scan checks, each also on the bad
-input that must fail it. The drop under every tile placement follows the
-top's sign-off, whose power table it loads. It runs outside CI.
+input that must fail it, and the status crossing and early pr\_ beat checks on
+the RTL, on their bad inputs and on the routed netlists. The drop under every
+tile placement follows the top's sign-off, whose power table it loads. It runs outside CI.
 
     make ir-breakdown image-ir-top IR_RUN_NUMBER=NNN
 

@@ -1007,9 +1007,9 @@ the tiles' netlists and the kit's cell models. The probe lines are generated
 from the instance names of the crossing's 56 flops in the netlist, each read as
 the complement of its QN, and the run stops if a flop is missing.
 STATUS_HOLD_NETLIST_TRIALS sets a smaller number of resets. On the synthesized
-top, a copy whose data[0] and data[1] flops of the ring end had their inputs
-swapped failed after 37 of 40 resets, and a copy with the request flop renamed
-stopped the run.
+and on the routed top, a copy whose data[0] and data[1] flops of the ring end
+had their inputs swapped failed after 37 of 40 resets, and a copy with the
+request flop renamed stopped the run.
 
 The results are given below.
 
@@ -1022,6 +1022,7 @@ source end of release 1.3 (bad input)  fail after 147 of 400 resets: a wrong wor
                                        under a request after 147
 RTL of release 1.3                     the same as the bad input
 synthesized top and tiles              pass, in 8 s
+routed top and tiles                   pass, in 10 s
 =====================================  ==============================================
 
 The check covers core resets alone. Ring resets and the words that a status

@@ -148,8 +148,8 @@ The test command, which continuous integration runs, is
 
 It runs the model's tests, the sign-off command's design, bench and mutant
 checks at both levels, the four-state reset check, the level-3 mean check, the
-gating check, the workload with the SRAMs ungated, the status crossing check
-under core resets and the tile's early pr\_ beat check,
+gating check and the workload with the SRAMs ungated,
+the status crossing check under core resets, the tile's early pr\_ beat check,
 the tile flow through placement with the floorplan check and the equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed tile
 and of the placed top, side by side at pinned core counts. Each part writes

@@ -60,9 +60,9 @@ module status_hold_tb;
   // ==========================================================================
   // Crossing probes
   // ==========================================================================
-  // Source end on clk: request and held word. Ring end on ring_clk: the two
-  // request synchronizer stages, ack and the captured word. A capture is an
-  // edge at which ack rises, since only a capture raises it.
+  // The source end gives its request and held word on clk, the ring end its
+  // two request synchronizer stages, ack and captured word on ring_clk. A
+  // capture is an edge at which ack rises, since only a capture raises it.
   logic                source_req;
   logic [STATUS_W-1:0] source_hold;
   logic [1:0]          ring_req_sync;
@@ -232,7 +232,7 @@ module status_hold_tb;
     trials = TRIALS;
     void'($value$plusargs("trials=%d", trials));
 
-    // Power-up: the ring leaves reset first and sends its defaults
+    // Power-up, with the ring out of reset first to send its defaults
     repeat (4) @(posedge ring_clk);
     repeat (8) @(posedge clk);
     ring_rst_n = 1'b1;

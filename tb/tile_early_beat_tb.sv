@@ -48,8 +48,9 @@ module tile_early_beat_tb;
   // ==========================================================================
   // Every halo link of a tile is looped back to the same tile through one
   // relay register. Each neighbour is then a twin in lockstep with the same
-  // field, which the mirrored local coordinates make exact: its e(I, 31),
-  // e(31, J) and e(31, 31) are this tile's e(I, 32), e(32, J) and e(32, 32).
+  // field, which the mirrored local coordinates make exact, since its
+  // e(I, 31), e(31, J) and e(31, 31) are this tile's e(I, 32), e(32, J) and
+  // e(32, 32).
   logic        clk          = 1'b0;
   logic        rst_n        = 1'b0;
   logic        sq_cmd_valid = 1'b0;
@@ -336,7 +337,7 @@ module tile_early_beat_tb;
   endfunction
 
   // ==========================================================================
-  // One run: reset, CLEAR, load, COMMIT, PROLONG, read-out
+  // One run of reset, CLEAR, load, COMMIT, PROLONG and read-out
   // ==========================================================================
   task automatic prolong_run(input int index);
     bit finished;

@@ -1054,9 +1054,10 @@ run at E0. It prints one line a run and TILE-EARLY-BEAT PASS or FAIL.
 
 ``make check-tile-early-beat`` runs it with ``tb/tile_early_beat.f``. ``make
 check-tile-early-beat-bad`` applies ``tests/cases/tile_early_beat_bad_gate.patch``,
-the prolongation gate of release 1.3, and expects the check to fail. That gate
-stays shut while the tile is idle, so the port register behind it misses a
-beat that pr_ready takes. ``make check-tile-early-beat-netlist`` runs the bench
+which restores the prolongation unit and its gate as they were in release
+1.3, and expects the check to fail. There the pr\_ port register sits behind
+the gate, which stays shut while the tile is idle, so it misses a beat that
+pr_ready takes. ``make check-tile-early-beat-netlist`` runs the bench
 on the routed tile. The results are given below.
 
 ============================  =====================  =====================  =====================
@@ -1064,7 +1065,7 @@ Tile                          First beat at E0       At E0 - 3              At E
 ============================  =====================  =====================  =====================
 RTL, one and two lanes        pass, sq_done 2,962    pass, 2,963 cycles     pass, 2,963 cycles
                               cycles after E0
-release 1.3 gate (bad input)  no sq_done, beat 0     no sq_done, the beats  pass
+release 1.3 unit (bad input)  no sq_done, beat 0     no sq_done, the beats  pass
                               lost, hx e(0, 31)      of E0 - 3 to E0 lost,
                               from cell (1, 1)       e(0, 31) from (1, 7)
 routed tile                   pass                   pass                   pass

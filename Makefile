@@ -34,7 +34,7 @@ TEST_THREADS    ?= 4
 # Lines of each part's log that are printed when it passes
 MODEL_LINES     := passed|failed|error
 SIGNOFF_LINES   := ^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|note:
-RESET_LINES     := ^RESET-X|^COARSE-MEAN|^GATING|^BENCH
+RESET_LINES     := ^RESET-X|^COARSE-MEAN|^GATING|^BENCH|^RING-
 PLACE_LINES     := ^worst slack|^tns
 CHECK_LINES     := ^check_floorplan:|^FAIL
 
@@ -73,7 +73,8 @@ test-function-tile:
 test-reset-x:
 	$(call test_part,reset-x,$(MAKE) --no-print-directory check-reset-x check-reset-x-bad \
 	    check-coarse-mean check-coarse-mean-bad check-gating check-gating-bad check-sram-open \
-	    check-sram-open-bad,$(RESET_LINES))
+	    check-sram-open-bad check-ring-pending check-ring-pending-bad check-ring-reread \
+	    check-ring-reread-bad check-ring-reset-status check-ring-reset-status-bad,$(RESET_LINES))
 
 # The three layout parts below only read the placed tile. The top is placed
 # against the views of the placed tile. Each layout part runs its own steps
@@ -397,6 +398,58 @@ check-coarse-mean-bad:
 	    ( cd $(COARSE_MEAN)/bad/$$fault && ! ( $(call simulate,tb/coarse_mean.f,coarse_mean_tb,1,coarse_mean.log) ) ) && \
 	    grep "COARSE-MEAN FAIL" $(COARSE_MEAN)/bad/$$fault/coarse_mean.log || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Configuration ring checks
+# ----------------------------------------------------------------------------
+# Pending read just after a write, reads that must leave a sent set alone
+# under the host's rule for its first frame, and the core's status read just
+# after a ring reset. Each bad input is the RTL before the ring's mend of that
+# fault, which must fail its check.
+.PHONY: check-ring-pending check-ring-pending-bad check-ring-reread check-ring-reread-bad \
+        check-ring-reset-status check-ring-reset-status-bad
+
+RING_CHECKS := build/ring_checks
+RING_CASES  := tests/cases/stars.txt
+
+# $(call ring_check,NAME,LINE): tb/NAME_tb.sv on the RTL
+define ring_check
+mkdir -p $(RING_CHECKS)/$(1)
+$(call simulate,tb/$(1).f,$(1)_tb,1,$(RING_CHECKS)/$(1)/$(1).log)
+grep "^$(2) PASS" $(RING_CHECKS)/$(1)/$(1).log
+endef
+
+# $(call ring_check_bad,NAME,LINE): the same on a copy of the RTL patched with
+# tests/cases/NAME_before_mend.patch
+define ring_check_bad
+rm -rf $(RING_CHECKS)/bad/$(1)
+mkdir -p $(RING_CHECKS)/bad/$(1)/tb $(RING_CHECKS)/bad/$(1)/tests/cases
+cp -r rtl models $(RING_CHECKS)/bad/$(1)/
+cp tb/$(1).f tb/$(1)_tb.sv tb/ring_host.svh $(RING_CHECKS)/bad/$(1)/tb/
+cp $(RING_CASES) $(RING_CHECKS)/bad/$(1)/tests/cases/
+patch -s -d $(RING_CHECKS)/bad/$(1) -p1 < tests/cases/$(1)_before_mend.patch
+cd $(RING_CHECKS)/bad/$(1) && ! ( $(call simulate,tb/$(1).f,$(1)_tb,1,$(1).log) )
+grep "^$(2) FAIL" $(RING_CHECKS)/bad/$(1)/$(1).log
+endef
+
+check-ring-pending:
+	$(call ring_check,ring_pending,RING-PENDING)
+
+check-ring-pending-bad:
+	$(call ring_check_bad,ring_pending,RING-PENDING)
+
+check-ring-reread:
+	$(call ring_check,ring_reread,RING-REREAD)
+	grep "^FIGURE" $(RING_CHECKS)/ring_reread/ring_reread.log
+
+check-ring-reread-bad:
+	$(call ring_check_bad,ring_reread,RING-REREAD)
+
+check-ring-reset-status:
+	$(call ring_check,ring_reset_status,RING-RESET-STATUS)
+
+check-ring-reset-status-bad:
+	$(call ring_check_bad,ring_reset_status,RING-RESET-STATUS)
 
 # ----------------------------------------------------------------------------
 # Surviving pass_running mutant of the coarse sequencer
@@ -738,6 +791,42 @@ check-reset-x-netlist-bad: $(RESET_X_NETLIST)/reset_x.f $(RESET_X_NETLIST)/reset
 	grep "RESET-X FAIL" $(RESET_X_NETLIST)/bad/reset_x.log
 
 # ----------------------------------------------------------------------------
+# Configuration ring checks on the routed netlists
+# ----------------------------------------------------------------------------
+# The RTL checks on the routed top with both tiles' netlists, the kit's cell
+# models and the memory models. Half the trials and sets of the RTL runs keep
+# each run to a few minutes.
+.PHONY: check-ring-pending-netlist check-ring-reread-netlist check-ring-reset-status-netlist
+
+RING_NETLIST        := build/ring_netlist
+RING_NETLIST_INPUTS  = $(TOP_FINAL)/cps_top.v $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done \
+                       tb/scan_shift_top.f tb/ring_host.svh
+RING_PENDING_TRIALS ?= 24
+RING_REREAD_SETS    ?= 12
+
+# $(call ring_netlist_check,NAME,LINE,PLUSARGS): the file list of the top's
+# scan check with this build's netlists and tb/NAME_tb.sv in place of its own
+define ring_netlist_check
+mkdir -p $(RING_NETLIST)/$(1)
+grep -v -e '^tb/' -e '^+incdir' -e '^build/cps_top/final/cps_top.v$$' -e '^build/cps_tile/final/cps_tile.v$$' \
+    tb/scan_shift_top.f > $(RING_NETLIST)/$(1)/$(1).f
+printf '%s\n' $(TILE_FINAL)/cps_tile.v $(TOP_FINAL)/cps_top.v +incdir+tb tb/$(1)_tb.sv $(3) \
+    >> $(RING_NETLIST)/$(1)/$(1).f
+test $$(grep -c -e '^$(TILE_FINAL)/cps_tile.v$$' -e '^$(TOP_FINAL)/cps_top.v$$' $(RING_NETLIST)/$(1)/$(1).f) -eq 2
+$(call simulate,$(RING_NETLIST)/$(1)/$(1).f,$(1)_tb,1,$(RING_NETLIST)/$(1)/$(1).log)
+grep "^$(2) PASS" $(RING_NETLIST)/$(1)/$(1).log
+endef
+
+check-ring-pending-netlist: $(RING_NETLIST_INPUTS) tb/ring_pending_tb.sv
+	$(call ring_netlist_check,ring_pending,RING-PENDING,+trials=$(RING_PENDING_TRIALS))
+
+check-ring-reread-netlist: $(RING_NETLIST_INPUTS) tb/ring_reread_tb.sv
+	$(call ring_netlist_check,ring_reread,RING-REREAD,+sets=$(RING_REREAD_SETS))
+
+check-ring-reset-status-netlist: $(RING_NETLIST_INPUTS) tb/ring_reset_status_tb.sv $(RING_CASES)
+	$(call ring_netlist_check,ring_reset_status,RING-RESET-STATUS,)
+
+# ----------------------------------------------------------------------------
 # The top-level testbench's sweeps run on the routed netlists, with scan_en
 # low and new random bits on every scan_in bit in every cycle, must give the
 # model's phases, and every scan_out must follow the last flop of its chain.
@@ -1009,7 +1098,10 @@ signoff-checks:
 	    check-mutant-idle-step check-mutant-idle-step-bad \
 	    check-gating check-gating-bad check-gating-ce-bad check-gating-each check-sram-open check-sram-open-bad \
 	    check-scan-shift check-scan-shift-bad check-scan-functional check-scan-functional-bad \
-	    check-reset-x-netlist check-reset-x-netlist-bad
+	    check-reset-x-netlist check-reset-x-netlist-bad \
+	    check-ring-pending check-ring-pending-bad check-ring-pending-netlist \
+	    check-ring-reread check-ring-reread-bad check-ring-reread-netlist \
+	    check-ring-reset-status check-ring-reset-status-bad check-ring-reset-status-netlist
 
 # The bump feed points of the static drop follow the routed M9 straps, so
 # they are written again from the final DEF. A change shows in git status.

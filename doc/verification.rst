@@ -967,3 +967,119 @@ runs the workload with the monitor, and the check fails on the ce bound of
 that bank in every tile. The sign-off command's mutant check
 still counts 103 as a survivor, because its bench sees no output change and
 does not run the gating check.
+
+
+14 Configuration ring checks
+============================
+
+Three benches of their own check the status that the ring reports against
+:doc:`interface`, sections 4 and 5. Each drives cps_top at its ports with clk
+at 1.0 ns and ring_clk at 5 ns, and they share ``tb/ring_host.svh``: a density
+source of black planes or of one case from ``tests/cases``, a phase receiver
+that takes every beat, and a ring host that writes and reads as interface
+section 4.3 gives, a read feeding ring_dout back to ring_din. Every phase of a
+black plane equals PHASE_OFFSET, so when each set carries an offset of its own
+the receiver finds the first frame that carries it. Frames are counted from 1
+after the core reset. The stream and ring signals are driven and sampled on
+falling edges, so the benches run unchanged on the routed netlists, and they
+run in Verilator with the same results.
+
+14.1 Pending just after a write
+-------------------------------
+
+``tb/ring_pending_tb.sv`` runs one trial a frame, with NVC = 1 and black
+planes. A trial writes a set with a new offset 300 to 6,000 cycles after the
+first density beat of frame n, and reads with the update 2 to 20 ring_clk
+periods after the write's update, 8 to 11 periods in half of the trials.
+Before each write the ring edges are moved to a new phase against clk, from
+0.05 to 0.95 ns after a clk edge in steps of 0.1 ns, and the write starts 0 to
+7 ring periods later, so that the update meets the status transfer at many
+points. The set must first show in frame n + 1, and a read whose update comes
+before the first density beat of that frame must show configuration pending
+1, busy 1 and frame count n - 1. The check prints RING-PENDING PASS or
+RING-PENDING FAIL.
+
+14.2 Reads and the host's rule
+------------------------------
+
+``tb/ring_reread_tb.sv`` applies the host's rule of interface section 4.4 to
+25 sets, on black frames with NVC = 1. After a write the host reads until a
+read shows pending 0 with frame count C. If the last read before it that
+showed pending 1 showed F, C = F names frame F + 1 and C = F + 1 names frame
+F + 2. Any other case leaves the set undecided.
+
+The host reads every 1 to 6 ring periods, starts a read as soon as a frame
+has ended, and reads back to back while the core waits at a boundary. Odd sets are
+written while a frame runs, and the source starts the next frame without
+waiting. Even sets are written while the source holds the first beat of a
+frame back, which it does for 1,000 to 2,500 cycles at every other boundary.
+Half of each kind have their update within 60 cycles of the next frame's
+first beat, so that some miss it. The rule must name, for every set, the
+first frame that carries its offset. A read changes no field and so sends
+nothing, and every read after that, up to the next write, must show pending
+0. The check prints RING-REREAD PASS or RING-REREAD FAIL with the counts of
+right, wrong and undecided sets.
+
+The check also prints the shortest frame at which the source did not wait:
+24,686 cycles from the first density beat of plane 0 to the last phase beat of
+plane 2, and 24,696 cycles to the first beat of the next frame. Black planes
+are not solved, so no configuration gives a shorter frame. A frame of solved
+planes at NVC = 1 with no sweeps takes 85,494 to 85,555 cycles to its last
+phase beat on the flat, random and stars cases, and 10 more to the next
+frame's first beat.
+
+14.3 Status after a ring reset
+------------------------------
+
+``tb/ring_reset_status_tb.sv`` first runs two frames whose colour 0 is the
+stars case, with NVC = 1, NU1 = 1 and NU2 = NU3 = 0, each of which clamps
+5,095 coarse right-hand sides (CLAMP_COUNT 10,190). The source then holds
+frame 3, which is black, and the core is idle. Later it stops the source inside
+plane 0 of frame 3, and the core is busy. In each state a read gives the
+reference status, and ring_rst_n is then pulsed 12 times, for its minimum
+length of 3 ring_clk and 3 clk edges plus 0.05 to 4.9 ns, at six phases of
+ring_clk against clk. After each release the first read has its update at the
+first edge that takes one (the third from the release, interface section 5.4)
+or 1 to 6 edges later, and two more reads follow back to back. busy, the frame
+count and CLAMP_COUNT must equal the reference in every read, and REG0 to REG3
+must read their defaults in the first. Configuration pending is not judged,
+because the ring sends its defaults again after the reset. Frame 3 then
+completes, after which the status must show frame count 3 and the same
+CLAMP_COUNT. The check prints RING-RESET-STATUS PASS or RING-RESET-STATUS
+FAIL.
+
+14.4 Runs
+---------
+
+``make check-ring-pending``, ``make check-ring-reread`` and ``make
+check-ring-reset-status`` run the checks on the RTL in a few seconds each.
+Each ``-bad`` target runs its check on a copy of the RTL patched with
+``tests/cases/ring_pending_before_mend.patch``,
+``ring_reread_before_mend.patch`` or ``ring_reset_status_before_mend.patch``,
+which restore the ring of release 1.3 for that fault alone, and expects the
+check to fail. The results on the RTL, with these patches and on the RTL of
+release 1.3 are given below.
+
+=============  ========================  ===========================  ===========================
+Check          RTL                       Patch of the fault           RTL of release 1.3
+=============  ========================  ===========================  ===========================
+pending        pass, pending 1 in all    fail, pending 0 in 10 of     fail, the same 10 reads
+               48 reads                  the 30 reads 8 to 11
+                                         periods after the write
+                                         (all at 8 and 9)
+reread         pass, 25 sets right,      fail, 25 sets undecided,     fail, 5 sets right and 20
+               none of 10,122 reads      pending 1 in every read      wrong, 13,608 of 13,735
+               after a set was applied                                reads after a set was
+               pending                                                applied pending
+reset status   pass, 72 reads            fail, status 0002 and        fail, the same 14 reads
+                                         CLAMP_COUNT 0 in the first
+                                         read after 14 of 24 resets
+=============  ========================  ===========================  ===========================
+
+With the status crossing reset by the ring reset, the status read at the
+first update edge is 0002 with CLAMP_COUNT 0, and the true values return from
+two edges after it, about 4 ring periods after the release.
+
+The ``-netlist`` targets run the same benches on the routed top with the
+tiles' netlists, the kit's cell models and the memory models, with 24 trials
+and 12 sets (``RING_PENDING_TRIALS`` and ``RING_REREAD_SETS``).

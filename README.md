@@ -148,7 +148,8 @@ The test command, which continuous integration runs, is
 
 It runs the model's tests, the sign-off command's design, bench and mutant
 checks at both levels, the four-state reset check, the level-3 mean check, the
-gating check and the workload with the SRAMs ungated,
+configuration ring checks, the gating check and the workload with the SRAMs
+ungated,
 the tile flow through placement with the floorplan check and the equivalence
 of the placed netlist with the RTL, and the early sign-off of the placed tile
 and of the placed top, side by side at pinned core counts. Each part writes
@@ -161,8 +162,9 @@ on the top beside the project's checks: flat timing, the targets outside
 sign-off, the four-state reset checks of the RTL and the routed netlist, the
 level-3 mean check, the proofs of the pass_running and idle_step mutants, the
 gating checks with their SRAM access bounds, the workload with the SRAMs
-ungated, and the scan shift and functional-scan checks, each also on the bad
-input that must fail it. The drop under every tile placement follows the
+ungated, the configuration ring checks on the RTL and the routed netlists,
+and the scan shift and functional-scan checks, each also on the bad input
+that must fail it. The drop under every tile placement follows the
 top's sign-off, whose power table it loads. It runs outside CI.
 
     make ir-breakdown image-ir-top IR_RUN_NUMBER=NNN

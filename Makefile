@@ -794,15 +794,15 @@ check-reset-x-netlist-bad: $(RESET_X_NETLIST)/reset_x.f $(RESET_X_NETLIST)/reset
 # Configuration ring checks on the routed netlists
 # ----------------------------------------------------------------------------
 # The RTL checks on the routed top with both tiles' netlists, the kit's cell
-# models and the memory models. Half the trials and sets of the RTL runs keep
-# each run to a few minutes.
+# models and the memory models. Each run takes up to about five minutes with
+# the trials and sets of the RTL runs, which the two counts below can lower.
 .PHONY: check-ring-pending-netlist check-ring-reread-netlist check-ring-reset-status-netlist
 
 RING_NETLIST        := build/ring_netlist
 RING_NETLIST_INPUTS  = $(TOP_FINAL)/cps_top.v $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done \
                        tb/scan_shift_top.f tb/ring_host.svh
-RING_PENDING_TRIALS ?= 24
-RING_REREAD_SETS    ?= 12
+RING_PENDING_TRIALS ?= 48
+RING_REREAD_SETS    ?= 24
 
 # $(call ring_netlist_check,NAME,LINE,PLUSARGS): the file list of the top's
 # scan check with this build's netlists and tb/NAME_tb.sv in place of its own

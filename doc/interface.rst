@@ -297,7 +297,8 @@ rst_n alone       The frame in progress is discarded. den_ready and ph_valid
                   restarts at beat 0 of plane 0, with the PHASE_OFFSET
                   written before the reset.
 ring_rst_n alone  The chain and the ring-side configuration return to the
-                  defaults, and ring_dout reads 0. A set in flight reaches the
+                  defaults, and ring_dout reads 0. The core's status is kept,
+                  and the first update after the release loads it. A set in flight reaches the
                   core whole or not at all. After the reset the ring sends the
                   defaults as a complete set, which apply at the next frame
                   boundary, PHASE_OFFSET 0 among them. The frame in

@@ -1095,6 +1095,28 @@ reread         pass    25 sets right, none of 10,122 reads    265 s
 reset status   pass    72 reads, CLAMP_COUNT 10,190           23 s
 =============  ======  =====================================  ========
 
+14.5 Late synchronizers
+-----------------------
+
+In the two-state simulation every synchronizer takes its second edge, so the
+status transfers keep a fixed rhythm. The sign-off command's top mutant 92
+inverts valid at the status end, so that the pending bit's fresh-word term
+ends two ring_clk periods after the configuration transfer returns to idle,
+whatever has arrived. Those two periods cover the gap before the next status
+word in every trial of section 14.1, and in 60 trials at each ring_clk period
+of 4, 6, 8 and 12 ns with the read 4 to 9 periods after the write, so the
+pending check passes on it. With late synchronizers, as after a metastable
+first sample, the gap is longer. ``make check-ring-pending-late`` runs the
+pending check with the macro LATE_STATUS_SYNC, which forces the request input
+of the status crossing's ring end and the acknowledge input of its core end to
+copies delayed by one edge of their own clocks. The RTL passes it. ``make
+check-ring-pending-late-bad`` applies ``tests/cases/ring_pending_status_valid.patch``,
+which counts every cycle without valid as a fresh word, as the mutant does,
+and the check fails with pending 0 in 10 reads. The late variant runs on the
+RTL only, because it forces signals by their names in the RTL. The sign-off
+command's mutant check still counts 92 as a survivor, because it runs only the
+top-level bench.
+
 
 15 Status crossing check
 ========================

@@ -104,6 +104,27 @@ module ring_pending_tb;
                              trial, status, frame, frame - 1));
   endtask
 
+`ifdef LATE_STATUS_SYNC
+  // ==========================================================================
+  // Late synchronizers
+  // ==========================================================================
+  // Both synchronizers of the status crossing take a third edge, as after a
+  // metastable first sample, so that a status word arrives as late as it can.
+  logic status_req_late = 1'b0;
+  logic status_ack_late = 1'b0;
+
+  always @(posedge ring_clk)
+    status_req_late <= dut.u_ring.status_req;
+
+  always @(posedge clk)
+    status_ack_late <= dut.u_ring.status_ack;
+
+  initial begin
+    force dut.u_ring.u_status_receive.req_async = status_req_late;
+    force dut.u_ring.u_status_send.ack_async = status_ack_late;
+  end
+`endif
+
   // ==========================================================================
   // Main
   // ==========================================================================

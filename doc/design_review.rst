@@ -478,3 +478,37 @@ H6   Top mutant survivor 111 holds                   None needed. It cannot chan
                                                      under the sequencer's commands and a window     signoff (:doc:`verification`).
                                                      count of 0 before the first commit.
 ===  ==============================================  ==============================================  ==========================================
+
+
+7 Faults found on release 1.3
+=============================
+
+Simulation of release 1.3 at the ports of cps_top and cps_tile showed the five
+faults below. None corrupted a phase. Each is mended in the RTL, and each has
+a directed test of its own that fails on the RTL of release 1.3 and passes on
+the RTL and on the routed netlists (:doc:`verification`, sections 14 to 16).
+
+===  ==============================================  ==============================================  ==========================================
+No.  Finding and cause                               Fix                                             Covering test or run
+===  ==============================================  ==============================================  ==========================================
+J1   Configuration pending read 0 while a set        The ring side keeps the bit until the second    make check-ring-pending and its -bad,
+     waited in the core, in reads 8 to 9 ring_clk    status word after the transfer has returned     -late, -late-bad and -netlist targets.
+     periods after the write. The bit was the OR of  to idle, which was loaded after the core took
+     the ring-side request, the transfer in flight   the set (:doc:`top`, section 4.2).
+     and a status word that could predate the set.
+J2   Every read's update sent the set again and      An update sends the set only where a field      make check-ring-reread and its -bad and
+     raised pending until the next boundary, so the  changes. The host's rule of :doc:`interface`,   -netlist targets, sets written during a
+     host's rule named wrong frames.                 section 4.4, also covers a set written while a  frame and at a boundary.
+                                                     frame runs.
+J3   The first status read after a ring reset        The status crossing follows the core reset      make check-ring-reset-status and its
+     showed frame count 0 and CLAMP_COUNT 0,         alone (:doc:`interface`, section 5.1).          -bad and -netlist targets.
+     because the ring reset cleared the status
+     crossing's ring end.
+J4   During a core reset the status source loaded    The source loads hold only out of reset (row    make check-status-hold and its -bad and
+     hold in every cycle, while the ring end, reset  P2).                                            -netlist targets, 400 core resets across
+     up to 15 ns later, could still capture it.                                                      a transfer.
+J5   cps_tile lost a pr\_ beat taken while it was    The pr\_ port register runs on the free clock,  make check-tile-early-beat and its -bad
+     idle, at or before the edge that took PROLONG,  and a beat that it holds opens the gate for     and -netlist targets, first beat at E0 -
+     because the port register sat behind the        the next edge (:doc:`tile`, section 14).        3, E0 and E1, one and two lanes.
+     prolongation gate, which was shut.
+===  ==============================================  ==============================================  ==========================================

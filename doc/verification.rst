@@ -968,6 +968,14 @@ that bank in every tile. The sign-off command's mutant check
 still counts 103 as a survivor, because its bench sees no output change and
 does not run the gating check.
 
+The RTL of runs 022 and 133 changed the draw of the top. The tile's check
+caught 93.3% of all and 90% of control logic again, with the same survivors
+17, 18, 101 and 103. The top's caught 96.7% and 80%, with survivors 7, 92,
+95, 102 and 108. Survivor 102 is the prolong_reset_tail mutant above, and 7,
+95 and 108 are answered in section 8.1. Survivor 92 inverts valid at the
+status end of the ring's crossing and is answered in section 14.5. Top
+mutant 111 of the earlier draw was not drawn again.
+
 
 14 Configuration ring checks
 ============================

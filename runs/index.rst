@@ -25,7 +25,8 @@ clean make signoff of commit 7bf4499, and the rows before them are the
 layouts tried on the way (the first top row by the sign-off command's slack
 check of a partial run, the second by its slack check alone). The flat rows
 of run 207 break the port budget in the first, third and fourth layouts (1,
-2 and 2 port bits).
+2 and 2 port bits). Runs 022, 133 and 208 are release 1.3.1, built
+from the RTL with the ring and the tile's pr\_ port mended.
 
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um²)
@@ -53,6 +54,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 021  tile   sign-off   +13.8     0         +6.4       0         not run  26,952
 021  tile   sign-off   +24.2     0         +8.1       0         not run  26,952
 021  tile   sign-off   +24.2     0         +9.6       0         0        26,952
+022  tile   sign-off   +20.8     0         +10.7      0         0        26,952
 100  top    placement  -604.8    -174,340  +30.2      not run   not run  120,867
 101  top    placement  -161.3    -16,066   +29.6      not run   not run  120,867
 102  top    placement  -445.9    -75,305   +31.4      not run   not run  173,736
@@ -87,6 +89,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 132  top    sign-off   +10.0     0         +14.0      1         not run  151,018
 132  top    sign-off   +9.6      0         +12.3      1         not run  151,018
 132  top    sign-off   +13.6     0         +10.2      1         0        151,018
+133  top    sign-off   +12.0     0         +9.8       1         0        151,018
 200  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 201  flat   GDS        +13.9     0         +9.9       not run   not run  151,120
 202  flat   GDS        +14.2     0         +7.8       not run   not run  151,099
@@ -99,6 +102,7 @@ Run  Level  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (u
 207  flat   GDS        +9.4      0         met        not run   not run  151,018
 207  flat   GDS        +9.5      0         met        not run   not run  151,018
 207  flat   GDS        +9.5      0         +10.3      not run   not run  151,018
+208  flat   GDS        +15.1     0         +6.9       not run   not run  151,018
 ===  =====  =========  ========  ========  =========  ========  =======  ==========
 
 The runs that check the function are listed below.

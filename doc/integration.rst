@@ -11,6 +11,16 @@ described in :doc:`index`, and every port and register is specified in
 :doc:`interface`. Layout figures come from the routed top of run 121 unless a
 run is named.
 
+Release 1.3.1 hands over both levels built again from RTL that mends the
+configuration ring and the tile's pr\_ port (:doc:`design_review`, section 7,
+runs 022 and 133). Outline, pins, pin order, supply grid and bumps are those
+of release 1.3. At the ring, an update that changes no field sends nothing, so
+a read no longer raises configuration pending, and the bit stays 1 until the
+set has been applied. The first read after a ring reset shows the core's
+status, and the host finds the first frame of a set by the rule of
+:doc:`interface`, section 4.4. Inside the block each tile now stores a pr\_
+beat taken at any edge.
+
 Release 1.3 hands over both levels built again from the RTL of release 1.2
 on a denser supply grid: the tile has 20 M6 supply pins a rail at 5.4 um in
 place of 10 at 10.8 um, and the top's M7 straps run at 5.4 um (runs 021 and
@@ -453,8 +463,9 @@ the same raster order, on ph_data[39:0]. ph_ready may be held low for any
 number of cycles, and no beat is lost, repeated or reordered. With ph_ready
 held at 1 a plane leaves in 4,105 cycles. The format is given in
 :doc:`interface`, section 3. A frame of three planes of 16 V-cycles takes
-1,872,582 clk cycles, 1.87 ms at 1.0 GHz (:doc:`index`, section 3), with a
-source and a receiver that never stall.
+1,872,582 clk cycles, 1.87 ms at 1.0 GHz, with a source and a receiver that
+never stall, counted as :doc:`index`, section 3, gives. From one frame's first
+density beat to the next frame's it takes about 1,872,591.
 
 7.3 Configuration ring
 ----------------------
@@ -691,9 +702,9 @@ ECO cps_top  shift  hold, fast   12.514    12.514    12.500    u_right_operator.
 10 Open items
 =============
 
-Both levels are signed off (runs 021 and 132), and no item is open. The
-weaknesses of release 1.3 are listed in the README and in
-:doc:`design_review`, section 6: the top's clock skew (44.4 ps) and the hold
-buffers that the scan stitching causes are not fixed at their cause, and the
-top's setup, hold and shift margins are smaller than in release 1.2. Dynamic
+Both levels are signed off (runs 022 and 133), and no item is open. The
+weaknesses of release 1.3.1 are listed in the README and in
+:doc:`design_review`, section 6: the top's clock skew (49.9 ps) and the hold
+buffers that the scan stitching causes are not fixed at their cause, and flat
+hold at FF is +6.9 ps (run 208). Dynamic
 drop and current density are not checked.

@@ -40,9 +40,40 @@ length is 8.7% under the figure recorded for release 1.3.
    SIGNOFF FAIL cps_top (not signed off): 29 passed; failed: record
 
 Both levels' figures were then recorded with ``--record`` on the same
-layouts, by the routing, slack, power, size, placement and exceptions checks.
-The release is the clean ``make signoff`` of the recorded commit (see the
-README).
+layouts, by the routing, slack, power, size, placement and exceptions checks,
+in commit 27c6f1a.
+
+Release
+=======
+
+A clean ``make signoff`` of commit 27c6f1a in a fresh clone with an empty
+build folder ran in one invocation of 124 minutes (7,461 s) and exited 0. Its
+DEFs of both levels are identical to the working build's, and every figure
+above came out the same. Continuous integration (``.ci/run`` with an empty
+HOME) passed at the same commit in 853 s, on the same host at the same time.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cps_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 4217 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cps_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   TILE-FEED-IR PASS: 0.951% in all (at most 3%), 0.669% in the top's grid (at most 2%), worst at u_tile_se VDD
+   FLAT PASS func_fast
+   FLAT PASS func_slow
+   FLAT PASS shift_fast
+   FLAT PASS shift_slow
+   TARGETS PASS
+
+``make handoff`` then ran in the same clone at commit 27c6f1a in 31 minutes
+(1,836 s) and exited 0. Its manifest names runs 022 and 133, and no file is
+marked dirty.
+
+.. code-block:: text
+
+   SDC-TIMING PASS: 24 figures within 1 ps of sign-off, same worst paths
 
 The top against release 1.3 (run 132) is given below.
 

@@ -9,9 +9,10 @@ phase modulator's pattern as 10-bit wrapped phases. It is built in ASAP7 at
 quadrant and eight banks each) and an L-shaped top (`cps_top`) with the coarse
 levels, the sequencer and the streams. From release 1.2 its SRAMs and
 registers are clocked only in the cycles that use them, and from release 1.3
-its supply grid meets the static drop budget at the tiles.
+its supply grid meets the static drop budget at the tiles. Release 1.3.1
+mends four faults of the configuration ring and one of the tile's pr\_ port.
 
-![Routed top with its four tiles, run 132](runs/img/cps_top_route.png)
+![Routed top with its four tiles, run 133](runs/img/cps_top_route.png)
 
 ## Releases
 
@@ -26,8 +27,26 @@ running `make signoff` (and `make handoff` for its views).
 | 1.1 | eee1132 (sources), 0355cd0 (record) | 2026-12-24 | SIGNOFF PASS | ECO top (cps_top_eco): SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
 | 1.2 | 4e3c320 (sources), 53785fa (record) | 2026-12-24 | SIGNOFF PASS | SIGNOFF OPEN | top ir ('tool:' row), as in 1.0 |
 | 1.3 | 7bf4499 (sources), 7af857f (record) | 2026-12-25 | SIGNOFF PASS | SIGNOFF PASS | none |
+| 1.3.1 | 27c6f1a (sources), 25f1bb2 (record) | 2026-12-25 | SIGNOFF PASS | SIGNOFF PASS | none |
 
-Release 1.3 is the top's sign-off. It builds both levels again, from the RTL
+Release 1.3.1 mends five faults that simulation of release 1.3 showed at the
+ports (`doc/design_review.rst`, section 7): configuration pending could read 0
+while a set waited in the core, every read sent the set again, the first
+status read after a ring reset showed zeros, the status crossing's source
+reloaded its held word during a core reset, and cps_tile lost a pr\_ beat
+taken while it was idle. Each has a directed test that fails on the RTL of
+release 1.3 and passes on the RTL and on the routed netlists. It adds no
+feature. Both levels were laid out again from synthesis with the flow,
+floorplan and grid of release 1.3 (runs 022, 133 and 208), and their figures
+were recorded on those layouts in commit 27c6f1a. Its figures come from one
+clean `make signoff` of commit 27c6f1a in a fresh clone with an empty build
+folder, which ran in one invocation of 124 minutes and exited 0, with DEFs
+identical to the working build's (runs 022, 133 and 208). `make handoff` built
+its views in the same clone at that commit in 31 minutes, its plain-SDC timing
+check within 1 ps of sign-off and its manifest naming runs 022 and 133.
+No ECO or metal-change script was retired by this release.
+
+Release 1.3 was the top's sign-off. It built both levels again, from the RTL
 of release 1.2, on a denser supply grid: the tile's M6 supply pins and the
 top's M7 straps run at 5.4 um in place of 10.8 um, since three quarters of
 the drop that the sign-off command read at the tiles lay in the tile's own
@@ -50,91 +69,100 @@ and 55491c8, is superseded.
 
 ## Targets and results
 
-Every figure below is release 1.3's, from the runs named (the clean
-`make signoff` of commit 7bf4499). Release 1.2's figures, where they changed,
-follow in parentheses (runs 020, 131 and 206).
+Every figure below is release 1.3.1's, from the runs named. Release 1.3's
+figures, where they changed, follow in parentheses (runs 021, 132 and 207).
 
-| Target | Specification | Measured (release 1.3) | Run |
+| Target | Specification | Measured (release 1.3.1) | Run |
 |---|---|---|---|
-| Power, tile, workload at TT | <= 36.0 mW | 30.81 mW (31.09) | 021 |
-| Power, top with four tiles | <= 185.0 mW | 166.42 mW (167.41) | 132 |
-| Energy per workload | no limit | tile 7,459 nJ, top with tiles 40,289 nJ | 021, 132 |
-| Flops behind a clock gate | no limit | 466 gates in the tile and 518 at the top, as in release 1.2 | 021, 132 |
-| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +24.2 ps (+13.5), top +13.6 ps (+17.8), flat +9.5 ps (+4.3) | 021, 132, 207 |
-| Hold at FF | slack >= 0 | tile +9.6 ps (+8.2), top +10.2 ps (+12.2), flat +10.3 ps (+10.1) | 021, 132, 207 |
-| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,743 ps, top +124.9 ps (+260.2), flat +148.0 ps (+287.6) | 021, 132, 207 |
-| Scan shift through every chain | all chains shift | 4 tile and 21 top chains | 132 |
-| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners; rs\_ inputs 32.2 ps inside (4.3) | 207 |
-| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 132 |
-| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms), unchanged | 132 |
+| Power, tile, workload at TT | <= 36.0 mW | 30.97 mW (30.81) | 022 |
+| Power, top with four tiles | <= 185.0 mW | 166.85 mW (166.42) | 133 |
+| Energy per workload | no limit | tile 7,498 nJ, top with tiles 40,395 nJ | 022, 133 |
+| Flops behind a clock gate | no limit | 466 gates in the tile and 518 at the top, as in release 1.2 | 022, 133 |
+| Core clock 1.0 GHz at SS, setup | slack >= 0 | tile +20.8 ps (+24.2), top +12.0 ps (+13.6), flat +15.1 ps (+9.5) | 022, 133, 208 |
+| Hold at FF | slack >= 0 | tile +10.7 ps (+9.6), top +9.8 ps (+10.2), flat +6.9 ps (+10.3) | 022, 133, 208 |
+| Scan shift at 100 MHz, setup | slack >= 0 | tile +4,765 ps, top +215.6 ps (+124.9), flat +236.3 ps (+148.0) | 022, 133, 208 |
+| Scan shift through every chain | all chains shift | 4 tile and 21 top chains | 133 |
+| No flat path breaks a port budget | 0 port bits | 0 in both modes at both corners; thinnest 9.7 ps inside (pr_data[18] of u_tile_nw) and 33.9 ps outside | 208 |
+| One tile GDS serves all four placements | one GDS | one GDS placed R0, MX, MY, MY; DRC and LVS pass at the top | 133 |
+| Frame: 3 colours of 16 V-cycles | <= 2,000,000 cycles (2 ms) | 1,872,582 cycles (1.87 ms), unchanged | 133 |
 | Lowest mode left after 16 V-cycles | <= 1% | 0.6% on the ramp | 300 |
-| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion) | 132 |
-| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 132 |
-| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 021 |
-| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 132 |
-| Plain channels between tiles | <= 12 um | 11.856 to 11.874 um | 132 |
-| SLVT share of cells | <= 32% | tile 6.3%, top 12.3% | 021, 132 |
-| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 132 |
-| Static IR drop, sign-off | 1.0% tile, 2.0% top | tile 0.23% (0.33%); top 1.20% on VDD at u_tile_nw and 1.07% on VSS at u_tile_se (3.24% and 3.27%) | 021, 132 |
-| Static IR drop, own check under every placement | 3% in all, 2% in the top's grid | 0.980% in all, 0.705% in the top's grid, at the sign-off power | 132 |
-| Cells per tile (LANES = 2) | ceiling 50,000 | 41,413 synthesized | 021 |
-| Cells of the top's own logic | ceiling 95,000 | 41,357 synthesized | 132 |
-| Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches | 132 |
-| Mutants | 85% of all, 70% of control logic | tile 93.3% and 90%, top 96.7% and 80% | 021, 132 |
+| Halo link, lane to neighbouring lane | <= 4 cycles | 4 (RTL assertion) | 133 |
+| Lane read to write-back | <= 20 cycles | 17 tile lanes, 18 top lane (RTL assertions) | 133 |
+| Tile outline | 26,950 to 26,977 um² | 258.606 x 104.220 um, 26,952 um² | 022 |
+| Top outline | 201,250 to 201,460 um² | 801.900 x 251.100 um, 201,357 um² | 133 |
+| Plain channels between tiles | <= 12 um | 11.856 to 11.874 um | 133 |
+| SLVT share of cells | <= 32% | tile 8.8% (6.3%), top 9.0% (12.3%) | 022, 133 |
+| Layers | tile M1-M6, top to M7, power M8-M9 | as specified | 133 |
+| Static IR drop, sign-off | 1.0% tile, 2.0% top | tile 0.22% (0.23%); top 1.20% on VDD at u_tile_nw and 1.08% on VSS at u_tile_se (1.20% and 1.07%) | 022, 133 |
+| Static IR drop, own check under every placement | 3% in all, 2% in the top's grid | 0.951% in all, 0.669% in the top's grid, at the sign-off power | 133 |
+| Cells per tile (LANES = 2) | ceiling 50,000 | 41,264 synthesized | 022 |
+| Cells of the top's own logic | ceiling 95,000 | 42,116 synthesized | 133 |
+| Testbench, coverage | 90% lines and branches | 12 runs pass at both levels; top 100% lines and branches, tile 99.8% and 99.7% | 022, 133 |
+| Mutants | 85% of all, 70% of control logic | tile 93.3% and 90%, top 96.7% and 80% | 022, 133 |
 
 ## Status
 
-Both levels are signed off: the tile (SIGNOFF PASS, run 021) and, for the
-first time, the top (SIGNOFF PASS, run 132), whose ir check now passes at
-1.20% and 1.07% against 2.0%. `tb/pending` is empty. Both power targets are
-met, flat timing passes in both modes at both corners with no port bit over
-budget (run 207), and every project check passed and failed on its bad input
-in the same clean `make signoff`.
+Both levels are signed off on release 1.3.1: the tile (SIGNOFF PASS, run 022)
+and the top (SIGNOFF PASS, run 133). `tb/pending` is empty. Both power targets
+are met, flat timing passes in both modes at both corners with no port bit
+over budget (run 208), and every project check passed and failed on its bad
+input in the clean `make signoff` of commit 27c6f1a. Continuous integration
+passed at that commit in 853 s.
 
-Closed in release 1.3:
-- The drop at the tiles, taken apart from the sign-off run's files
-  (`make ir-breakdown`, `doc/floorplan.rst`, section 8.12): 17.3 of its
-  22.9 mV lay in the tile's own M6 pins. The tile's M6 pins and the top's M7
-  straps now run at 5.4 um.
-- The drop check's load, now each instance's sign-off power
-  (`scripts/signoff_load.py`); the level-3 SRAM reads 1.091% at its worst pin
-  point on release 1.2 (2.113% on the timer's load).
-- The margins of release 1.2: flat setup +9.5 ps, the rs\_ inputs 32.2 ps
-  inside, tile hold at FF +9.6 ps. The tile's routed repair reads its port
-  constraints again on the extracted wires and pads hold to 13 ps; the top's
-  ECO stage sizes up the drivers of slow tile inputs and keeps 30 ps on tile
-  input paths.
-- The router's 9.5 ps on the top's worst path: the stage reports and the ECO
-  stage read the port constraints after the parasitics.
-- Tile survivor 103: the gating check bounds each SRAM's ce cycles by the
-  model's access count and fails on the mutant (`make check-gating-ce-bad`).
-- Top survivor 111: a lockstep proof that it cannot change an output of
-  cps_top (`make check-mutant-idle-step`, `doc/verification.rst`).
+Closed in release 1.3.1 (`doc/design_review.rst`, section 7):
+- Configuration pending holds from an update that sends a set until a status
+  word loaded after the core took it has arrived (`make check-ring-pending`,
+  and `check-ring-pending-late` with late synchronizers).
+- An update that changes no field sends nothing, and the host's rule for the
+  frame that carries a set covers sets written during a frame
+  (`make check-ring-reread`, `doc/interface.rst`, section 4.4).
+- The status crossing follows the core reset alone, so the first read after
+  a ring reset shows the core's status (`make check-ring-reset-status`).
+- The status source loads its held word only out of reset
+  (`make check-status-hold`).
+- cps_tile stores every pr\_ beat that pr_ready takes: its port register runs
+  on the free clock (`make check-tile-early-beat`).
+- The documents' false or missing port rules and figures: interface sections
+  2 to 8, top 1.4 and 4, tile 7, 8 and 14, coarse 9, index 2 to 5 and 9, and
+  integration 5.1 and 7.3.
+- `make test` runs the sign-off command's coverage check at both levels, in
+  continuous integration.
 
 Open: nothing in `tb/pending`.
 
 Known weaknesses:
-- The top's skew is 44.4 ps. Its cause in release 1.2 (79.3 ps), the
-  registers of clockgate$_509 spread over 230 um and a detoured root net, is
-  not fixed in the flow (review row H1).
-- Hold buffers rose to 4,657 in the tile and 5,876 at the top. 80% and 63%
-  pad scan hops between gates, since the chains are stitched by place before
-  the tree; stitching by gate would save about 6,200 (review row H2, not
-  done).
-- Setup at the top fell from +17.8 to +13.6 ps, hold at the top from +12.2
-  to +10.2 ps and the top's shift setup from +260.2 to +124.9 ps; the
-  thinnest flat figure is now the top's side of the hy_corner\_ inputs,
-  4.1 ps.
-- On VSS at u_tile_se the V6, M7 and M8/M9 parts each take more than the
-  grid plan gave them; the total stays under the plan.
+- The top's skew is 49.9 ps (44.4 ps in release 1.3). Its cause in release
+  1.2 (79.3 ps), the registers of clockgate$_509 spread over 230 um and a
+  detoured root net, is not fixed in the flow (review row H1).
+- Hold buffers are 4,558 in the tile and 6,211 at the top. Most pad scan hops
+  between gates, since the chains are stitched by place before the tree;
+  stitching by gate would save about 6,200 (review row H2, not done).
+- Flat hold at FF is +6.9 ps (+10.3 in release 1.3), on ph_ready into the
+  phase unit, and the thinnest port figure is the tile's side of
+  pr_data[18] of u_tile_nw, 9.7 ps inside its budget; why that bit lost most
+  was not traced. Top setup is +12.0 ps and top hold +9.8 ps.
+- The sign-off command's mutant check counts top survivor 92, which inverts
+  valid at the ring's status end. Only the pending check with late
+  synchronizers catches it, because with two-edge synchronizers its two
+  ring periods cover every gap tried; the late variant forces signals by
+  their RTL names and runs on the RTL only. The check also counts tile
+  survivor 103, which only the gating check's SRAM bound catches.
+- The status crossing check covers core resets alone; ring resets of that
+  crossing are left to the ring checks and the top-level bench. Its count of
+  wrong captures on release 1.3 (82 of 400 resets, 147 with any fault) was
+  measured at one clock relation.
+- The host's rule for the first frame of a set needs reads closer together
+  than the shortest frame (24,696 cycles), and concludes nothing for a write
+  whose update changes no field.
+- The configuration bound of an update made while a transfer is in flight
+  (11 ring_clk plus 13 clk periods) and the age of a status snapshot are
+  derived from the synchronizers' edges, not measured at their worst.
+- On VSS at u_tile_se the V6, M7 and M8/M9 parts each took more than the
+  grid plan gave them in release 1.3; the split was not taken again.
 - The gating check counts the RTL's gates on the RTL only; the 447 and 509
   gates that synthesis puts in are covered by the bench and the equivalence
   check, not by an edge count on the netlist. Its SRAM bounds are checked
   on one workload only, and a count below the model passes.
-- The sign-off command's mutant check still counts tile survivor 103 and top
-  survivor 111 as survivors. The proof of 111 runs in SymbiYosys, since the
-  equivalence check left it undecided, covers the sequencer's commands only,
-  and its third bad input ends undecided rather than with a trace.
 - The halo relay's gate stays open through load, commit, divide and emit
   (about 0.09 mW, review row G5).
 - The top's ir split of the level-3 SRAM of run 132 does not close within

@@ -207,10 +207,10 @@ ring_clk  200 MHz    configuration ring        asynchronous to clk
 ========  =========  ========================  ===============================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on both clocks. The
-figures that :doc:`interface` counts in ring_clk periods (the configuration
-bounds, the age of a status snapshot and the first access after a reset) hold
-for any ring_clk up to 250 MHz with clk at 1.0 GHz. The reset lengths count
-periods of both clocks and hold at any frequency. Two modes
+figures that :doc:`interface` counts in ring_clk periods alone (the age of a
+status snapshot and the first access after a reset) hold for any ring_clk up
+to 250 MHz with clk at 1.0 GHz. Those that count periods of both clocks (the
+configuration bounds and the reset lengths) hold at any frequency. Two modes
 are timed. In func both clocks run at their own frequency. In shift, clk and
 ring_clk both run at 100 MHz and scan_en is 1. The top's clock tree drives the
 clock pins of the four tiles and the top's own registers and macros, and the

@@ -192,22 +192,33 @@ read shows only the sets written before the update that loaded it.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 An update that changes a field sends the whole configuration (NVC, NU1, NU2,
-NU3, scale and PHASE_OFFSET) to the core as one set of 43 bits. The set is
-complete in the core at most 2 ring_clk periods plus 5 clk periods after the
-edge that took the update. An update that comes while an earlier transfer is
-in flight is sent once that transfer has returned to idle, and its set is then
-complete at most 11 ring_clk periods plus 13 clk periods after the earlier
-update. The core holds the
-latest complete set and applies it at the next frame boundary, which lasts
+NU3, scale and PHASE_OFFSET) to the core as one set of 43 bits. Each bound
+below is counted from the edge that took the update itself:
+
+- With no transfer in flight and none starting at that edge, the set is
+  complete in the core at most 2 ring_clk periods plus 5 clk periods after
+  the update.
+- An update that comes while a transfer is in flight, or at the edge that
+  starts one, is sent once that transfer has returned to idle, and its set is
+  then complete at most 10 ring_clk periods plus 13 clk periods after the
+  update. This holds however many updates came before it, including when the
+  transfer in flight carries an update that had itself waited.
+
+All updates that come while one transfer is in flight are sent by the next
+transfer, as one set with the fields of the last of them. Every set arrives
+whole. The bounds count one late edge at each synchronizer (:doc:`top`,
+section 4.2) and hold for any frequencies of the two clocks. The core holds
+the latest complete set and applies it at the next frame boundary, which lasts
 until the first density beat of plane 0 is taken. A set that completes within
 one clk cycle of that beat may apply to either frame. A frame already started
 keeps the configuration that it started with. This holds for PHASE_OFFSET as
 for the other fields: an offset written while a frame runs applies from the
 first phase of the next frame, and every phase of one frame carries the same
-offset. A set whose update comes less than 2 ring_clk periods plus 5 clk
-periods before the first density beat of a frame may apply only to the frame
-after it. Status is refreshed continuously, and REG4 and REG5 hold a snapshot
-of the core that is at most 16 ring_clk periods old at the update.
+offset. A set whose bound ends more than one clk period before the first
+density beat of a frame is taken applies to that frame, unless a later set is
+also complete by then. A set whose bound ends later may apply only to the
+frame after it. Status is refreshed continuously, and REG4 and REG5 hold a
+snapshot of the core that is at most 16 ring_clk periods old at the update.
 Configuration pending is formed on the ring side and stays 1 until a snapshot
 taken after the core received the set has arrived, so a read never shows it 0
 early.

@@ -289,6 +289,46 @@ status word after the transfer has returned to idle. The first such word may
 have been loaded before the core's pending flag rose. The second was loaded
 after the first had arrived, so it shows the core's flag for the set.
 
+The bounds of :doc:`interface`, section 4.4, are counted through this
+sequence, with R a ring_clk period and C a clk period. A level that changes
+just after an edge of one clock is sampled by the first edge of the other
+clock after it, at most one period later, or by the edge after that when the
+first flop resolves late. The second flop of cps_sync shows it one period
+after the sample, and the logic behind it acts at the next edge. Each pass of
+req or ack through cps_sync therefore acts at most four periods of the
+receiving clock after the change. A configuration transfer loaded at a
+ring_clk edge goes as follows, each time counted from the step before:
+
+1. req rises R after the loading edge.
+2. The core end captures the set and raises ack at most 4C later. Its pending
+   flag rises one clk period after that, so the set is complete at most
+   R + 5C after the loading edge.
+3. The ring end lowers req at most 4R after ack rises.
+4. The core end lowers ack at most 4C after that.
+5. The ring end can load again at most 4R after ack falls, since a load needs
+   its synchronized ack low.
+
+A waiting set is therefore loaded at most R + 4C + 4R + 4C + 4R = 9R + 8C
+after the edge that loaded the transfer before it. An update with nothing in flight is loaded at
+the next edge, and its set is complete at most 2R + 5C after the update. An
+update that comes while a transfer is in flight, or at the edge that loads
+one, finds that transfer loaded at its own edge or earlier, since a later
+load would carry its fields. It is loaded by the next transfer and complete
+at most 9R + 8C + R + 5C = 10R + 13C after the update. The waiting set is
+loaded by the first load after the transfer in flight, however many updates
+came before, so the bound does not grow with their number.
+
+The status crossing runs the same sequence the other way. A status transfer
+loaded at a clk edge raises req C later, is captured by the ring end at most
+4R after that, and the next load follows at most 4C + 4R + 4C later, so a
+status word is loaded at most 8R + 9C after the one before it. An update loads
+REG4 and REG5 from the last word captured before its edge. The next word is
+captured at most 8R + 9C + C + 4R = 12R + 10C after the load of the word in
+use, and that word shows the status registers as they stood one clk period
+before its load. A snapshot is therefore at most 12R + 11C old at the update,
+which is less than 16 ring_clk periods when R is at least 4C, that is for any
+ring_clk up to 250 MHz with clk at 1.0 GHz.
+
 
 5 Resets and clock gating
 -------------------------

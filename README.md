@@ -44,7 +44,10 @@ folder, which ran in one invocation of 124 minutes and exited 0, with DEFs
 identical to the working build's (runs 022, 133 and 208). `make handoff` built
 its views in the same clone at that commit in 31 minutes, its plain-SDC timing
 check within 1 ps of sign-off and its manifest naming runs 022 and 133.
-No ECO or metal-change script was retired by this release.
+No ECO or metal-change script was retired by this release. The documents
+of the release commits give a wrong bound for an update that comes while a
+configuration transfer is in flight; `doc/interface.rst`, section 4.4, of
+this commit gives the right one, with no change to sources or layouts.
 
 Release 1.3 was the top's sign-off. It built both levels again, from the RTL
 of release 1.2, on a denser supply grid: the tile's M6 supply pins and the
@@ -154,9 +157,9 @@ Known weaknesses:
 - The host's rule for the first frame of a set needs reads closer together
   than the shortest frame (24,696 cycles), and concludes nothing for a write
   whose update changes no field.
-- The configuration bound of an update made while a transfer is in flight
-  (11 ring_clk plus 13 clk periods) and the age of a status snapshot are
-  derived from the synchronizers' edges, not measured at their worst.
+- The configuration bounds and the age of a status snapshot
+  (`doc/interface.rst`, section 4.4) are derived from the synchronizers'
+  edges (`doc/top.rst`, section 4.2), not measured at their worst.
 - On VSS at u_tile_se the V6, M7 and M8/M9 parts each took more than the
   grid plan gave them in release 1.3; the split was not taken again.
 - The gating check counts the RTL's gates on the RTL only; the 447 and 509

@@ -76,6 +76,7 @@ test-reset-x:
 	    check-sram-open-bad check-ring-pending check-ring-pending-bad check-ring-pending-late \
 	    check-ring-pending-late-bad check-ring-reread \
 	    check-ring-reread-bad check-ring-reset-status check-ring-reset-status-bad \
+	    check-ring-defaults check-ring-defaults-bad \
 	    check-status-hold check-status-hold-bad check-tile-early-beat \
 	    check-tile-early-beat-bad,$(RESET_LINES))
 
@@ -411,7 +412,7 @@ check-coarse-mean-bad:
 # fault, which must fail its check.
 .PHONY: check-ring-pending check-ring-pending-bad check-ring-reread check-ring-reread-bad \
         check-ring-reset-status check-ring-reset-status-bad check-ring-pending-late \
-        check-ring-pending-late-bad
+        check-ring-pending-late-bad check-ring-defaults check-ring-defaults-bad
 
 RING_CHECKS := build/ring_checks
 RING_CASES  := tests/cases/stars.txt
@@ -470,6 +471,34 @@ check-ring-reset-status:
 
 check-ring-reset-status-bad:
 	$(call ring_check_bad,ring_reset_status,RING-RESET-STATUS,ring_reset_status_before_mend)
+
+# Frames on the configuration's reset defaults, after both resets and after a
+# ring reset alone, compared beat for beat with the reference model's, which
+# model/make_vectors.py writes to the build folder. The bad input is a one-line
+# fault of REG1's reset default that leaves the chain's own reset value right.
+RING_DEFAULTS_VECTORS := $(RING_CHECKS)/vectors
+RING_DEFAULTS_FILES   := $(foreach name,defaults_seam written_seam,\
+                           $(foreach kind,den ph cfg,$(RING_DEFAULTS_VECTORS)/$(name).$(kind).hex))
+RING_DEFAULTS_BAD     := $(RING_CHECKS)/bad/ring_defaults_sweeps_width
+
+$(RING_DEFAULTS_FILES) &: model/make_vectors.py model/cps_model.py tests/cases/seam.txt tests/cases/zero.txt
+	mkdir -p $(RING_DEFAULTS_VECTORS)
+	python3 model/make_vectors.py --output $(RING_DEFAULTS_VECTORS) --scenario defaults_seam \
+	    --scenario written_seam > $(RING_DEFAULTS_VECTORS).log
+
+check-ring-defaults: $(RING_DEFAULTS_FILES)
+	$(call ring_check,ring_defaults,RING-DEFAULTS)
+
+check-ring-defaults-bad: $(RING_DEFAULTS_FILES)
+	rm -rf $(RING_DEFAULTS_BAD)
+	mkdir -p $(RING_DEFAULTS_BAD)/tb $(RING_DEFAULTS_BAD)/tests/cases $(RING_DEFAULTS_BAD)/$(RING_DEFAULTS_VECTORS)
+	cp -r rtl models $(RING_DEFAULTS_BAD)/
+	cp tb/ring_defaults.f tb/ring_defaults_tb.sv tb/ring_host.svh $(RING_DEFAULTS_BAD)/tb/
+	cp tests/cases/seam.txt $(RING_DEFAULTS_BAD)/tests/cases/
+	cp $(RING_DEFAULTS_FILES) $(RING_DEFAULTS_BAD)/$(RING_DEFAULTS_VECTORS)/
+	patch -s -d $(RING_DEFAULTS_BAD) -p1 < tests/cases/ring_defaults_sweeps_width.patch
+	cd $(RING_DEFAULTS_BAD) && ! ( $(call simulate,tb/ring_defaults.f,ring_defaults_tb,1,ring_defaults.log) )
+	grep "^RING-DEFAULTS FAIL" $(RING_DEFAULTS_BAD)/ring_defaults.log
 
 # ----------------------------------------------------------------------------
 # Surviving pass_running mutant of the coarse sequencer
@@ -816,7 +845,8 @@ check-reset-x-netlist-bad: $(RESET_X_NETLIST)/reset_x.f $(RESET_X_NETLIST)/reset
 # The RTL checks on the routed top with both tiles' netlists, the kit's cell
 # models and the memory models. Each run takes up to about five minutes with
 # the trials and sets of the RTL runs, which the two counts below can lower.
-.PHONY: check-ring-pending-netlist check-ring-reread-netlist check-ring-reset-status-netlist
+.PHONY: check-ring-pending-netlist check-ring-reread-netlist check-ring-reset-status-netlist \
+        check-ring-defaults-netlist
 
 RING_NETLIST        := build/ring_netlist
 RING_NETLIST_INPUTS  = $(TOP_FINAL)/cps_top.v $(TILE_FINAL)/cps_tile.v $(SCAN_SHIFT)/cells/models.done \
@@ -845,6 +875,9 @@ check-ring-reread-netlist: $(RING_NETLIST_INPUTS) tb/ring_reread_tb.sv
 
 check-ring-reset-status-netlist: $(RING_NETLIST_INPUTS) tb/ring_reset_status_tb.sv $(RING_CASES)
 	$(call ring_netlist_check,ring_reset_status,RING-RESET-STATUS,)
+
+check-ring-defaults-netlist: $(RING_NETLIST_INPUTS) tb/ring_defaults_tb.sv tests/cases/seam.txt $(RING_DEFAULTS_FILES)
+	$(call ring_netlist_check,ring_defaults,RING-DEFAULTS,)
 
 # ----------------------------------------------------------------------------
 # The top-level testbench's sweeps run on the routed netlists, with scan_en
@@ -1236,6 +1269,7 @@ signoff-checks:
 	    check-ring-pending-late check-ring-pending-late-bad \
 	    check-ring-reread check-ring-reread-bad check-ring-reread-netlist \
 	    check-ring-reset-status check-ring-reset-status-bad check-ring-reset-status-netlist \
+	    check-ring-defaults check-ring-defaults-bad check-ring-defaults-netlist \
 	    check-status-hold check-status-hold-bad check-status-hold-netlist \
 	    check-tile-early-beat check-tile-early-beat-bad check-tile-early-beat-netlist
 

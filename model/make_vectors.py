@@ -26,6 +26,16 @@ SCENARIOS = {
     "offset1023_nvc1": (("ramp", "zero", "zero"), model.Config(nvc=1, offset=1023)),
 }
 
+# Frames of the reset-defaults check, which its make target writes to the
+# build folder. They are not part of tb/vectors and are written only when
+# named. The first takes every field at its reset default, the second a value
+# other than the default in every field.
+CHECK_SCENARIOS = {
+    "defaults_seam": (("seam", "zero", "zero"), model.Config()),
+    "written_seam": (("seam", "zero", "zero"),
+                     model.Config(nvc=1, nu1=0, nu2=2, nu3=1, scale=46341, offset=7)),
+}
+
 
 # The offset is named only where it is set, so that the files of offset 0
 # keep the header they had before the field existed.
@@ -57,12 +67,12 @@ def build(name, cases, config, folder):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write testbench stream vectors")
     parser.add_argument("--output", type=pathlib.Path, default=OUTPUT)
-    parser.add_argument("--scenario", action="append", choices=sorted(SCENARIOS))
+    parser.add_argument("--scenario", action="append", choices=sorted(SCENARIOS | CHECK_SCENARIOS))
     args = parser.parse_args(argv)
 
     args.output.mkdir(parents=True, exist_ok=True)
     for name in args.scenario or SCENARIOS:
-        cases, config = SCENARIOS[name]
+        cases, config = (SCENARIOS | CHECK_SCENARIOS)[name]
         clamps = build(name, cases, config, args.output)
         print(f"{name:16s} {', '.join(cases):28s} {settings(config):46s} clamps {clamps:5d}")
     return 0

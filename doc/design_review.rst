@@ -512,3 +512,21 @@ J5   cps_tile lost a pr\_ beat taken while it was    The pr\_ port register runs
      because the port register sat behind the        the next edge (:doc:`tile`, section 14).        3, E0 and E1, one and two lanes.
      prolongation gate, which was shut.
 ===  ==============================================  ==============================================  ==========================================
+
+
+8 Test gaps found after release 1.3.1
+=====================================
+
+A one-line fault of the RTL passed every test of continuous integration. It
+is not a fault of the RTL, which is unchanged; the missing test is added.
+
+===  ==============================================  ==============================================  ==========================================
+No.  Finding and cause                               Fix                                             Covering test or run
+===  ==============================================  ==============================================  ==========================================
+K1   A reset value of REG1 declared as bits 15 to 1  None in the RTL. A bench of its own runs        make check-ring-defaults and its -bad and
+     passed every test. The chain still read 0511,   frames on the defaults after both resets and    -netlist targets (:doc:`verification`,
+     but the ring-side NU1 to NU3 that a reset       after a ring reset alone, compares every phase  section 14.6).
+     loads came from the wrong bits. Every bench     beat with the reference model's, and reads
+     wrote a set before its first frame, so no       twice after each frame.
+     frame ran on the defaults.
+===  ==============================================  ==============================================  ==========================================

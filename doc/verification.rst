@@ -980,7 +980,8 @@ mutant 111 of the earlier draw was not drawn again.
 14 Configuration ring checks
 ============================
 
-Three benches of their own check the status that the ring reports against
+Four benches of their own check the status that the ring reports, and the
+frames that run on the configuration's reset defaults, against
 :doc:`interface`, sections 4 and 5. Each drives cps_top at its ports with clk
 at 1.0 ns and ring_clk at 5 ns, and they share ``tb/ring_host.svh``: a density
 source of black planes or of one case from ``tests/cases``, a phase receiver
@@ -1124,6 +1125,66 @@ and the check fails with pending 0 in 10 reads. The late variant runs on the
 RTL only, because it forces signals by their names in the RTL. The sign-off
 command's mutant check still counts 92 as a survivor, because it runs only the
 top-level bench.
+
+14.6 Frames on the reset defaults
+---------------------------------
+
+Every other bench, the top-level bench among them, writes a set before its
+first frame, so no frame of theirs runs on the defaults that a reset puts in
+the ring-side configuration. ``tb/ring_defaults_tb.sv`` runs three frames
+whose colour 0 is the seam case and whose colours 1 and 2 are black:
+
+- Frame 1 follows the release of both resets with nothing written: the ring
+  leaves reset 8 ring_clk periods before the core. It must run NVC = 16, NU1
+  = NU2 = 1, NU3 = 5, scale 1024 and PHASE_OFFSET 0 (:doc:`interface`,
+  sections 4.2 and 5.3).
+- Frame 2 runs a written set that differs from the defaults in every field:
+  NVC = 1, NU1 = 0, NU2 = 2, NU3 = 1, scale 46,341 and PHASE_OFFSET 7. The
+  source holds its first beat until 40 ring_clk periods after the write.
+- Frame 3 follows a ring reset alone, of its minimum length, while the core
+  is idle, with no ring access until the frame has ended. The ring sends the
+  defaults again, and frame 3 must run on them.
+
+Every phase beat of the three frames, 36,864 in all, is compared with the
+reference model's. ``model/make_vectors.py`` writes the two reference frames,
+``defaults_seam`` and ``written_seam``, to ``build/ring_checks/vectors``;
+they are not part of ``tb/vectors``. The bench checks that the reference's
+density equals what its source sends and that the reference configurations are
+the defaults and a set that differs from them in every field. After each
+frame two reads back to back must show REG0 to REG3 as the defaults or as the
+written set, busy 0, the frame count, configuration pending 0 and
+CLAMP_COUNT 0. Pending 0 in the second read holds because a read's update
+changes no field and so sends nothing (:doc:`interface`, section 4.4). The
+check prints RING-DEFAULTS PASS or RING-DEFAULTS FAIL.
+
+``make check-ring-defaults`` runs it on the RTL in about 5 s.
+``make check-ring-defaults-bad`` runs it on a copy of the RTL patched with
+``tests/cases/ring_defaults_sweeps_width.patch``, a one-line fault that
+declares the reset value of REG1 as bits 15 to 1. The chain still resets to
+0511, so REG1 reads its default, but the ring-side NU1, NU2 and NU3 that
+either reset loads come from bits shifted by one: NU2 = 2, NU3 = 10, and an
+NU1 whose lowest bit lies outside the constant. The check fails on it, as
+given below. The same bench and the same patched copy gave the same counts in
+Verilator 5.046 (compiled by hand, not by a make target).
+
+==============  =================================  ===================================
+Input           Phase beats                        Reads
+==============  =================================  ===================================
+RTL             pass, none of 36,864 wrong         all six as expected
+Patched copy    fail, 8,192 wrong: all 4,096 of    the second read after frames 1
+                colour 0 in frames 1 and 3;        and 3 shows pending 1, since the
+                frame 2 right                      first read's update found NU1 to
+                                                   NU3 different from the chain and
+                                                   sent the set again
+==============  =================================  ===================================
+
+``make check-ring-defaults-netlist`` runs the bench on the routed top with
+the tiles' netlists, as the other ``-netlist`` targets of section 14.4 do.
+On the routed netlists that the flow built in a fresh build folder from
+commit f10423e, whose flow and design sources are those of release 1.3.1,
+it passes with none of 36,864 beats wrong and all six reads as expected, in
+141 s. It was not run on a netlist of the patched copy, which would need a
+synthesis of that copy.
 
 
 15 Status crossing check

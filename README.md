@@ -49,6 +49,16 @@ of the release commits give a wrong bound for an update that comes while a
 configuration transfer is in flight; `doc/interface.rst`, section 4.4, of
 this commit gives the right one, with no change to sources or layouts.
 
+After release 1.3.1 a test was added and no design source changed. A bench
+runs frames on the configuration's reset defaults, after both resets and
+after a ring reset alone, and compares every phase beat with the reference
+model's (`make check-ring-defaults`, `doc/verification.rst`, section 14.6,
+and `doc/design_review.rst`, section 8). It fails on a one-line fault of
+REG1's reset value that had passed every test, because every other bench
+wrote a set before its first frame. It runs in `make test`, and with its
+netlist variant in `make signoff`. The release figures above are unchanged;
+no clean `make signoff` was run for the added test.
+
 Release 1.3 was the top's sign-off. It built both levels again, from the RTL
 of release 1.2, on a denser supply grid: the tile's M6 supply pins and the
 top's M7 straps run at 5.4 um in place of 10.8 um, since three quarters of
@@ -131,6 +141,11 @@ Closed in release 1.3.1 (`doc/design_review.rst`, section 7):
 - `make test` runs the sign-off command's coverage check at both levels, in
   continuous integration.
 
+Closed after release 1.3.1: frames on the configuration's reset defaults,
+after both resets and after a ring reset alone, are tested at the ports and
+compared with the reference model (`make check-ring-defaults`, and
+`check-ring-defaults-netlist` on the routed netlists).
+
 Open: nothing in `tb/pending`.
 
 Known weaknesses:
@@ -157,6 +172,10 @@ Known weaknesses:
 - The host's rule for the first frame of a set needs reads closer together
   than the shortest frame (24,696 cycles), and concludes nothing for a write
   whose update changes no field.
+- The reset-defaults check solves one case (seam) in colour 0 only, releases
+  the ring before the core, and was seen to fail on one bad input, the
+  one-line fault of REG1's reset value; its netlist variant ran on the
+  routed netlists but not on a patched one.
 - The configuration bounds and the age of a status snapshot
   (`doc/interface.rst`, section 4.4) are derived from the synchronizers'
   edges (`doc/top.rst`, section 4.2), not measured at their worst.
